@@ -1,0 +1,332 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, stream formats, configuration and status of dms
+.. ===========================================================================
+
+===================================
+Dannevirke-DMS interface datasheet
+===================================
+
+1 Overview
+==========
+
+The block ``dms_top`` fuses the high and low conversion-gain planes of a
+binned RGGB sensor and demosaics the result. It takes two binned pixels per
+clock at both gains on a 48-bit AXI4-Stream and returns two RGB pixels per
+clock on a 96-bit AXI4-Stream. Neither stream has ``tready``. There is one
+clock, ``clk``, at 103.95 MHz (9.62 ns), and one reset, ``rst_n``.
+
+Time is counted in rising edges of ``clk``. A signal presented in cycle n is
+stable before edge n+1, which samples it. Every figure in clocks below counts
+such cycles.
+
+2 Ports
+=======
+
+The ports are listed in the following table. All are synchronous to ``clk``
+except ``rst_n``, whose assertion is asynchronous.
+
+====================  =====  ======  ================================================
+Port                  Dir    Width   Function
+====================  =====  ======  ================================================
+clk                   in     1       core clock, 103.95 MHz (25 MHz in scan shift)
+rst_n                 in     1       reset, asserted low
+s_axis_tdata          in     48      input beat (section 3)
+s_axis_tvalid         in     1       input beat present
+s_axis_tuser          in     2       bit 0 start of frame, bit 1 configuration beat
+s_axis_tlast          in     1       end of row, or end of configuration packet
+m_axis_tdata          out    96      output beat (section 4); zero when not valid
+m_axis_tvalid         out    1       output beat present
+m_axis_tuser          out    1       start of frame, on beat 0 of output row 0
+m_axis_tlast          out    1       end of row, on beat 959 of every output row
+sts_cfg_rejected      out    1       one-cycle pulse per rejected packet
+sts_cfg_applied       out    1       one-cycle pulse per frame start that loads a new set
+sts_format_error      out    1       one-cycle pulse per malformed input event
+scan_en               in     1       scan shift enable; 0 in functional mode
+test_mode             in     1       scan test mode; 0 in functional mode
+scan_in               in     8       scan chain inputs
+scan_out              out    8       scan chain outputs
+====================  =====  ======  ================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. The RTL ties
+``scan_out`` low. Scan stitching after synthesis connects the chains.
+
+3 Input stream
+==============
+
+3.1 Pixel beats
+---------------
+
+A pixel beat has ``s_axis_tvalid`` = 1 and ``s_axis_tuser[1]`` = 0. It
+carries pixels 2b and 2b+1 of one row, both gains, as 12-bit codes.
+
+======  ================================
+Bits    Content
+======  ================================
+11:0    high-gain code of pixel 2b
+23:12   low-gain code of pixel 2b
+35:24   high-gain code of pixel 2b+1
+47:36   low-gain code of pixel 2b+1
+======  ================================
+
+A row is 1,920 pixels, so 960 beats (b = 0 to 959), presented on 960
+consecutive cycles. ``s_axis_tlast`` marks beat 959. ``s_axis_tuser[0]``
+marks beat 0 of row 0 of a frame. The color filter is RGGB at row 0,
+column 0: even rows hold R (even column) and Gr (odd column), odd rows Gb
+(even column) and B (odd column).
+
+3.2 Row timing
+--------------
+
+The block processes each row as a run of 961 steps. Step s (0 to 959) takes
+beat s of the row. Step 960 completes the row at its right border and takes
+no beat. A run starts in the cycle of the pixel beat that starts it and
+advances one step per cycle. The interval between the starts of consecutive
+runs is the row period T.
+
+======================================  ==========================
+Rule                                    Value
+======================================  ==========================
+Minimum row period T                    962 clocks
+Rows of a frame                         evenly spaced, period T
+Minimum frame height                    4 rows
+Minimum vertical blanking               3 T, from beat 959 of the last row to the next start of frame
+Nominal timing (1080p60)                T = 1,540 clocks, 1,125 row periods a frame
+======================================  ==========================
+
+The period is measured from the starts of the last two rows of the frame.
+When no row starts T clocks after the last one, the frame has ended, and the
+block runs two flush rows from its own timer, starting T and 2T clocks after
+the last row start. They produce the last two output rows of the frame. The
+timer is armed from the start of row 1 of a frame, so a frame of one row ends
+only at the next start of frame. A row
+may start earlier than T after the previous one (not below 962), and the
+newest interval is then the period.
+
+3.3 Configuration beats
+-----------------------
+
+A configuration beat has ``s_axis_tvalid`` = 1 and ``s_axis_tuser[1]`` = 1.
+Consecutive configuration beats form a packet, ended by the beat with
+``s_axis_tlast``. ``s_axis_tuser[0]`` is ignored on configuration beats.
+Packets arrive in vertical blanking. A packet has exactly 10 beats:
+
+======  ============================================================================
+Beat    Content
+======  ============================================================================
+0       header: bits 47:32 = 0xCF61, bits 7:0 = 10 (packet length); others ignored
+1       high-gain black levels: R 11:0, Gr 23:12, Gb 35:24, B 47:36
+2       low-gain black levels, same layout
+3       gain ratio 11:0 (unsigned 4.8), knee 23:12; others ignored
+4       direction margin 15:0, direction limit 31:16; others ignored
+5       weight entries 0 to 7, entry j of the beat at bits 6j+5:6j
+6       weight entries 8 to 15
+7       weight entries 16 to 23
+8       weight entries 24 to 31
+9       CRC-16 in bits 15:0, with ``s_axis_tlast``; others ignored
+======  ============================================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR; the check value of the ASCII string "123456789" is
+0x29B1). It covers the 54 bytes of beats 0 to 8, each beat sent as six bytes
+from bits 47:40 down to bits 7:0.
+
+A packet is accepted when it has exactly 10 beats, the header's bits 47:32
+and 7:0 are 0xCF61 and 10, and the CRC matches. Its values are then written
+to the shadow set in the cycle after its last beat is sampled. The shadow set
+is copied to the active set when a frame starts (section 5). Every lane,
+direction and interpolation step of a frame uses that frame's active set.
+
+4 Output stream
+===============
+
+Output row c of a frame (0 to H-1, for a frame of H rows) is produced while
+input row c+2 arrives, or during a flush row for the last two. Each output
+row is exactly 960 beats on consecutive cycles. ``m_axis_tdata`` is zero in
+every cycle in which ``m_axis_tvalid`` is 0.
+
+======  ================================
+Bits    Content
+======  ================================
+15:0    R of pixel 2b
+31:16   G of pixel 2b
+47:32   B of pixel 2b
+63:48   R of pixel 2b+1
+79:64   G of pixel 2b+1
+95:80   B of pixel 2b+1
+======  ================================
+
+The latency is fixed. Output beat b of output row c is presented exactly
+2T + 16 cycles after input beat b of input row c was presented, for every
+beat, row and frame, flush rows included. With T = 1,540 this is 3,096
+clocks, within the specification's 2T + 20.
+
+The serializer's pin order, used for the output pins on the notch edge, runs
+from north to south: ``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``, then ``m_axis_tdata[0]`` to ``m_axis_tdata[95]``.
+
+5 Function
+==========
+
+5.1 Fusion
+----------
+
+Each sample of each row is fused as it enters the 5 by 6 window, with the
+active set of the frame. All rounding is half-up. For a sample with
+high-gain code H and low-gain code L, of color k:
+
+#. H' = max(H - black_high[k], 0) and L' = max(L - black_low[k], 0).
+#. Ls = (L' x ratio + 128) >> 8, a 16-bit value.
+#. w = weight[H' >> 7], a 6-bit value (0 to 63; 32 selects the high-gain
+   sample). When H' >= knee, w = 0 and the sample is saturated.
+#. fused = clamp(Ls + ((w x (H' - Ls) + 16) >>> 5), 0, 65535), where >>> is
+   an arithmetic shift of the signed product.
+
+5.2 Window and borders
+----------------------
+
+The window holds 5 rows (c-2 to c+2) and 6 columns (2b-2 to 2b+3) of fused
+samples, with their saturation flags, around output pixels 2b and 2b+1 of
+output row c. Rows and columns outside the frame are mirrored about the
+border sample: row -1 reads row 1, row -2 row 2, row H reads row H-2, row
+H+1 row H-3; column -1 reads column 1, -2 column 2, 1920 column 1918, 1921
+column 1917. Mirroring keeps the color of every position.
+
+5.3 Direction scoring
+---------------------
+
+For each output pixel at window position (0, 0), with F(i, j) the fused
+sample i rows below and j columns right of it, and |a - b| counted as 0 when
+either sample is saturated, the gradients are:
+
+====  ===========  ==========================================================================
+Code  Direction    Gradient
+====  ===========  ==========================================================================
+0     horizontal   \|F(0,-1) - F(0,1)\| + \|F(0,-2) - F(0,0)\| + \|F(0,2) - F(0,0)\|
+1     vertical     \|F(-1,0) - F(1,0)\| + \|F(-2,0) - F(0,0)\| + \|F(2,0) - F(0,0)\|
+2     diagonal 45  \|F(-1,1) - F(1,-1)\| + \|F(-2,2) - F(0,0)\| + \|F(2,-2) - F(0,0)\|
+3     diagonal 135 \|F(-1,-1) - F(1,1)\| + \|F(-2,-2) - F(0,0)\| + \|F(2,2) - F(0,0)\|
+====  ===========  ==========================================================================
+
+Gradients are 18-bit. The design parameter ``NUM_DIRECTIONS`` (2 to 4) sets
+how many are scored, from code 0 up. The best direction has the smallest
+gradient, the lower code winning a tie. The runner-up is the smallest of the
+others. Interpolation falls back to bilinear when the runner-up minus the
+best is below the direction margin, or when the best is above the direction
+limit.
+
+5.4 Interpolation
+-----------------
+
+The native color of each output pixel is F(0,0). With avg2(a, b) =
+(a + b + 1) >> 1 and avg4(a, b, c, d) = (a + b + c + d + 2) >> 2:
+
+=====================  ===========  ================================================
+Site and color         Decision     Value
+=====================  ===========  ================================================
+G at R or B            horizontal   avg2(F(0,-1), F(0,1))
+G at R or B            vertical     avg2(F(-1,0), F(1,0))
+G at R or B            otherwise    avg4(F(0,-1), F(0,1), F(-1,0), F(1,0))
+B at R, R at B         diagonal 45  avg2(F(-1,1), F(1,-1))
+B at R, R at B         diagonal 135 avg2(F(-1,-1), F(1,1))
+B at R, R at B         otherwise    avg4(F(-1,-1), F(-1,1), F(1,-1), F(1,1))
+R at Gr, B at Gb       any          avg2(F(0,-1), F(0,1))
+B at Gr, R at Gb       any          avg2(F(-1,0), F(1,0))
+=====================  ===========  ================================================
+
+"Otherwise" includes the bilinear fallback.
+
+6 Configuration registers
+=========================
+
+The shadow and active sets hold the fields below. Reset loads both with the
+reset values.
+
+==================  ======  ===========  =========================================
+Field               Width   Reset value  Use
+==================  ======  ===========  =========================================
+black_high[4]       12      0            high-gain black level, per color
+black_low[4]        12      0            low-gain black level, per color
+ratio               12      0x100        gain ratio, unsigned 4.8
+knee                12      4095         saturation knee on H'
+dir_margin          16      0            minimum lead of the best direction
+dir_limit           16      0xFFFF       largest best gradient for a directional choice
+weight[32]          6       32           blend weight by H' >> 7
+==================  ======  ===========  =========================================
+
+7 Status outputs
+================
+
+Each status output pulses for one cycle, once per event, as listed below.
+
+==================  ============================================================
+Output              Event
+==================  ============================================================
+sts_cfg_rejected    a packet that is cut by a pixel beat, has more or fewer
+                    than 10 beats, has a wrong header or fails its CRC
+sts_cfg_applied     a frame start whose copy loads a shadow set written since
+                    the previous frame start
+sts_format_error    each malformed input event of section 8
+==================  ============================================================
+
+8 Malformed input
+=================
+
+The block never stalls and never loses its fixed timing. The outcome of each
+malformed input is given in the following table.
+
+=============================================  ==========================================================================
+Input                                          Outcome
+=============================================  ==========================================================================
+Run step 0 to 959 without a pixel beat         the step takes zeros for both pixels at both gains; the run is malformed
+Pixel beat with tlast at a step other than 959 the beat is taken; the run is malformed
+Pixel beat at step 959 without tlast           the beat is taken; the run is malformed
+Start-of-frame beat during a run               taken as an ordinary beat of that run; the run is malformed
+Malformed run                                  one sts_format_error pulse after its step 959; the run is written and used as it stands
+Pixel beat at step 960 or during a flush row   ignored; one sts_format_error pulse
+Pixel beat without start of frame, no frame    ignored; one sts_format_error pulse
+Start of frame before the flush rows start     the pending flush rows are dropped, so the old frame loses its last two output rows; one sts_format_error pulse; the new frame starts
+Frame of fewer than 4 rows                     one sts_format_error pulse when the frame ends; its output rows are produced with the same timing, content not specified
+Row later than T after the previous row        the frame has ended at T; the late beats fall in a flush row and are ignored as above
+Configuration beat during a run                the step has no pixel beat, as above; the packet is parsed as usual
+Packet cut by a pixel beat                     rejected at that beat; the shadow set is unchanged
+Packet of more than 10 beats                   rejected at beat 11; its later beats are ignored until tlast
+Packet of fewer than 10 beats                  rejected at its tlast
+Wrong header or CRC                            rejected at its tlast
+=============================================  ==========================================================================
+
+A frame starts at a start-of-frame pixel beat presented while no run is
+active. Beats between the end of a frame's flush rows and the next start of
+frame are ignored as "no frame". A row of a frame starts at any pixel beat
+presented while no run is active.
+
+9 Resets
+========
+
+``rst_n`` is the only reset. Asserting it clears every control register at
+once: the row and frame state, the flush timer, the packet parser, the
+status outputs and the output stream sideband. The shadow and active sets
+return to their reset values. The line buffer is not cleared, and its
+content is never read before it is written again, because the first output
+row of a frame mirrors rows 1 and 2 of that frame.
+
+The minimum reset pulse is 2 cycles. The deassertion passes a two-stage
+synchronizer, so if ``rst_n`` rises in cycle n, beats presented in cycles n
+and n+1 are ignored and the first beat that is accepted is the one presented
+in cycle n+2. Output beats not yet presented when ``rst_n`` falls are lost,
+the beat of the cycle in which it falls included, and the outputs are low
+while ``rst_n`` is low and until a new frame produces output. In ``test_mode`` the synchronizer is bypassed.
+
+10 Shared resources
+===================
+
+Where two requests meet on one resource, the outcome is fixed as follows.
+
+==========================================  ==================================================================
+Requests                                    Outcome
+==========================================  ==================================================================
+Line buffer write and read of one address   never in the same cycle: the write of step s lags its read by one cycle, and runs are at least 962 cycles apart
+Packet commit and frame start               a packet whose last beat is presented before the start-of-frame beat is applied at that frame start
+Shadow write and active copy                cannot meet, since one beat is either configuration or pixel
+Two packets before one frame start          the later accepted packet wins
+==========================================  ==================================================================
