@@ -157,8 +157,8 @@ Bits    Content
 ======  ================================
 
 The latency is fixed. Output beat b of output row c is presented exactly
-2T + 16 cycles after input beat b of input row c was presented, for every
-beat, row and frame, flush rows included. With T = 1,540 this is 3,096
+2T + 17 cycles after input beat b of input row c was presented, for every
+beat, row and frame, flush rows included. With T = 1,540 this is 3,097
 clocks, within the specification's 2T + 20.
 
 The serializer's pin order, used for the output pins on the notch edge, runs

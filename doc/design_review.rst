@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and what covers them
+.. ===========================================================================
+
+==============================
+Dannevirke-DMS design review
+==============================
+
+1 Findings
+==========
+
+The plan was worked through case by case against the block specification,
+by readers who had only the specification and the plan: area and pin counts
+against the floorplan, timing budgets, clock and power plans, and the
+design's own hazards. Each finding below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Rows R1 to R11 are the findings on the plan. Rows N1 onwards were found
+while the plan was turned into the interface datasheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 6 x 17 signed blend multiplier reads the unsigned weight 32 as -32.
+       H' = 1000, Ls = 960, w = 32 gives 920 in place of 1000, and every
+       weight from 32 to 63 comes out 64 too low.
+     - serious
+     - 7 x 17 signed Baugh-Wooley multiplier with the weight zero-extended.
+     - bench run ``lanes`` (w = 0, 31, 32, 63 with H' above and below Ls);
+       the lane's unit testbench
+   * - R2
+     - The west end of the channel held input, row timing, the current-row
+       lanes and the configuration sets: about 0.225 mm2 of cells in
+       0.23 mm2, and about 820 wires across a cut of about 826 tracks.
+     - serious
+     - Current-row lane pair and configuration sets moved to the channel
+       centre below the gap. The west end keeps input, delay registers and
+       row timing.
+     - placement density map and global-route overflow of the first placed
+       run (runs/)
+   * - R3
+     - Gating the configuration unit by row timing stops it in vertical
+       blanking, when packets arrive. Running it free keeps about 1,240
+       registers clocked in blanking, about 14% of full-load power against
+       the 15% limit.
+     - serious
+     - Staging, shadow and active sets gated by their own strobes.
+     - blanking power ratio of the power script; bench run ``config``
+       (packet deep in vertical blanking)
+   * - R4
+     - With the line buffer gated in blanking, the first beat of a row has
+       no enable one clock ahead, so columns 0 and 1 of rows 0 and 1 are
+       never written.
+     - minor
+     - Input registers and the line buffer's address and write-data
+       registers run ungated.
+     - bench run ``borders`` (start of frame after a long blanking, rows 0
+       to 3 and columns 0 to 3 checked)
+   * - R5
+     - ``m_axis_tvalid`` on a gated clock stays high through 580 clocks of
+       horizontal blanking after beat 959.
+     - minor
+     - Output sideband on the ungated clock.
+     - bench assertion of exactly 960 valid beats per output row; every run
+       checks that no beat comes outside its expected cycle
+   * - R6
+     - The latency table left out the DOUT capture register.
+     - minor
+     - Stage plan recounted per register edge: 2T + 17 clocks, 3 spare
+       against 2T + 20.
+     - FIGURE latency_clocks of the workload run against 3,100
+   * - R7
+     - With two flush rows of vertical blanking, a configuration applied at
+       the next frame start reached beats 951 to 959 of the previous
+       frame's last output row.
+     - minor
+     - Minimum vertical blanking of 3 T, counted from beat 959 of the last
+       row. Counted from the last row's start it would not be enough at the
+       minimum row period, since the second flush row's last output beat
+       leaves about 2 T + 977 clocks after the last row start.
+     - bench runs ``config`` and ``rowtiming`` (configuration change
+       between frames at the minimum vertical blanking)
+   * - R8
+     - A rejected packet's words stayed in staging, so a following short
+       packet with a good CRC applied them. An all-zero beat passes a
+       zero-initialized CRC.
+     - minor
+     - Exact packet length of 10 beats from the header, so every staged
+       word comes from the packet being accepted. CRC initial value 0xFFFF.
+     - bench run ``config`` (bad CRC then a short good packet, zero packet,
+       cut, long and short packets)
+   * - R9
+     - A malformed one-beat row followed at once by the next row reads and
+       writes one SRAM address in the same cycle, which the macro leaves
+       undefined.
+     - minor
+     - Each row is a run of 961 steps started by its first beat, and runs
+       start at least 962 clocks apart. Beats that come inside a run belong
+       to it, so the write of step s always follows its read by one clock
+       and no later run can meet it. The plan's rule that rows of other than
+       960 beats are not written cannot be met, because the length of a row
+       is known only at its end.
+     - bench run ``malformed``; same-address assertion in the SRAM wrapper
+   * - R10
+     - SRAM data and mask inputs need 1.03 ns of hold at the slow corner
+       (0.40 ns fast), not the address's 0.85 ns.
+     - minor
+     - Early SRAM clock and one delay cell per data pin.
+     - hold slack at the SRAM pins in the first routed run, both corners
+   * - R11
+     - The stage budget of 8.3 ns left out the scan register's setup and
+       the derate on the clock path.
+     - minor
+     - Stage budget of 7.9 ns.
+     - placed slow-corner worst slack within 5% of the period
+   * - N1
+     - The plan ends a frame when no row starts one period after the last,
+       but gives no rule for a late row, which then lands inside a flush
+       row.
+     - minor
+     - A row later than T after the previous one ends the frame at T. Its
+       beats fall in a flush row, are ignored and flag a format error.
+     - bench run ``malformed`` (late row)
+   * - N2
+     - A frame of one row has no measured period, so the flush timer has
+       nothing to count.
+     - minor
+     - The timer is armed from the start of row 1. A one-row frame ends at
+       the next start of frame, which drops its flush rows with a format
+       error.
+     - bench run ``malformed`` (frame below the minimum height)
+   * - N3
+     - A start of frame that comes during a run cannot restart the
+       pipeline without breaking the fixed output timing.
+     - minor
+     - The beat is taken as an ordinary beat of the run, which is
+       malformed. A frame starts only at a start-of-frame beat outside a
+       run.
+     - bench run ``malformed`` (start of frame mid-row)

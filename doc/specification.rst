@@ -1,0 +1,278 @@
+.. ===========================================================================
+.. specification.rst
+.. Block specification, floorplan and clocking of dms
+.. ===========================================================================
+
+=======================================
+Dannevirke-DMS block specification
+=======================================
+
+1 Design
+========
+
+Dannevirke-DMS is the HDR fusion and demosaic block of an automotive image
+sensor's on-chip ISP. The sensor reads every 2x2 binned cluster at high and
+low conversion gain. The block subtracts black levels, scales the low-gain
+sample by the gain ratio, blends it with the high-gain sample by a weight
+table, scores edge directions and interpolates the two missing colors of
+every pixel. It takes two pixels per clock at both gains and returns two RGB
+pixels per clock, which is a 1,920-pixel row in 960 clocks, for 1080p60.
+
+The block is implemented flat as level ``dms``, top module ``dms_top``, in
+IHP SG13G2 at 103.95 MHz. There is one instance per chip. The ports, stream
+formats, configuration packet, function and malformed-input outcomes are
+given in the Dannevirke-DMS interface datasheet. This document gives the
+implementation that meets them.
+
+2 Targets
+=========
+
+The targets of the block specification are listed in the following table.
+
+====================================  ============================================================
+Target                                Value
+====================================  ============================================================
+Core clock                            103.95 MHz (9.62 ns), slow corner 1.08 V 125 C; hold also fast
+Clock uncertainty                     setup 0.29 ns, hold 0.05 ns
+Modes                                 ``func``; ``shift`` (25 MHz, eight chains); full scan, clock gating
+Input delay                           4.8 ns on ``s_axis_*``
+Output delay                          3.4 ns on ``m_axis_*``
+Throughput                            960 clocks per 1,920-pixel row
+Latency                               at most 2 row periods + 20 clocks, fixed for every frame
+Starting utilization                  53%
+Layers                                signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused
+Static IR drop                        3% per rail
+Power, vertical blanking              at most 15% of continuous full load (standard cells)
+Power, mostly dark scene              at most 55% of continuous full load (standard cells)
+Size                                  about 31,000 cells and eight 1024x32 two-port SRAMs
+====================================  ============================================================
+
+3 Architecture
+==============
+
+3.1 Data flow
+-------------
+
+Each clock the block reads one word from each of eight SRAMs at the column
+that enters the window, and takes the current row's beat from the input
+register. The five rows by two columns of raw codes that result go to ten
+fusion lanes. Their fused samples enter a 5 by 6 window, which feeds
+direction scoring and interpolation for the two output pixels. Raw codes are
+stored, not fused samples, so every sample is fused again at each of its
+five window rows. This costs ten lanes in place of two, but keeps the SRAM
+word at 24 bits and makes a configuration change take effect on whole
+frames.
+
+3.2 Units
+---------
+
+The units and their modules are listed in the following table. Each module
+is in its own file.
+
+=======================  ================================  ==================================================
+Unit                     Module                            Content
+=======================  ================================  ==================================================
+Input                    ``dms_stream_in``                 port registers and beat classification
+Configuration            ``dms_config``                    packet parser, CRC-16, staging, shadow and active sets
+Row timing               ``dms_row_timing``                runs, period measurement, flush timer, format checks, stage controls, gate enables
+Line buffer              ``dms_line_buffer``               eight ``dms_sram_2p``, addressing, capture and transport registers
+Fusion lane (x10)        ``dms_fusion_lane``               black level, gain multiply, weight and knee, blend multiply, clamp
+Multipliers              ``dms_gain_multiplier``,          12 x 12 unsigned; 7 x 17 signed Baugh-Wooley
+                         ``dms_blend_multiplier``
+Window                   ``dms_window``                    row rotation into age order, border mirroring, 5 x 6 registers
+Direction                ``dms_direction``                 gradients for ``NUM_DIRECTIONS`` directions, decision
+Interpolation            ``dms_interpolate``               missing colors along the decision, bilinear fallback
+Output                   ``dms_stream_out``                output registers and sideband
+Wrappers                 ``dms_sram_2p``,                  kit SRAM, sg13g2_slgcp_1, two-flop reset synchronizer
+                         ``dms_clock_gate``,
+                         ``dms_reset_sync``
+=======================  ================================  ==================================================
+
+4 Memories
+==========
+
+SRAM pair k (k = 0 to 3) is one high-gain and one low-gain
+RM_IHPSG13_2P_1024x32_c2_bm_bist. Row r of a frame is written to pair
+r mod 4, so while row r arrives the pairs hold rows r-1 to r-4. A word holds
+the two 12-bit codes of one beat at one gain, in bits 23:0. Bits 31:24 are
+never written (bit mask 0). Port A writes and port B reads. A_DLY and B_DLY
+are tied to 1 as the datasheet requires, and the BIST inputs are tied off.
+
+Every SRAM is read in each run step 0 to 959 at the step's column. The pair
+that holds row r-4 is written with row r at the same column one clock later,
+after the read of that address, because the macro has no conflict handling.
+Two runs start at least 962 clocks apart, so no read and write of one
+address can meet. The SRAM wrapper carries an assertion for that case.
+
+Because a pair holds rows of one parity (pair k holds rows of parity
+k mod 2), the color of each lane of pairs 0 to 3 is fixed. The current-row
+lane pair takes the parity of the current row.
+
+5 Pipeline and latency
+======================
+
+The stage plan counts one register edge per clock from the input register
+(E0) to the output register (E15), as the following table gives.
+
+=====  ====================  =================================================
+Edge   Unit                  Register
+=====  ====================  =================================================
+E0     input                 input register
+E1     row timing            read address and run controls
+E2     SRAM                  read address sampled by the macro
+E3     line buffer           DOUT capture, no logic before it; write of the step
+E4     line buffer           transport register at the lane pair
+E5-E9  fusion lane           five stages
+E10    window                window load, rotation and mirroring
+E11-13 direction             gradients, sums, decision
+E14    interpolation         selection by the decision
+E15    output                output register
+=====  ====================  =================================================
+
+Output beat b of row c needs column pair b+1 of row c+2, so it is produced
+by run step b+1 and is presented 2T + 17 clocks after input
+beat b of row c: one clock for the column pair b+1, one from the presenting cycle to E0, and 15 edges from E0 to E15. At the nominal T = 1,540 this is 3,097 clocks against the
+bound of 3,100, which leaves 3 clocks spare. The current row takes the same
+edges through delay registers, which also carry it to its lane pair. Flush
+rows start from the timer at exactly T and 2T after the last row, so the
+latency of every output beat is the same.
+
+6 Arithmetic
+============
+
+The gain multiplier forms L' x ratio, 12 by 12 bits unsigned. The blend
+multiplier forms w x (H' - Ls), a 7-bit weight, zero-extended from 6 bits so
+that weights 32 to 63 stay positive, by a 17-bit signed difference. It uses
+the Baugh-Wooley form, whose partial products need no sign extension. Each
+multiplier sums its partial products in a carry-save tree and ends in a
+single adder, and is split over two pipeline stages. The structures follow
+the comparison of array, tree and Baugh-Wooley multipliers in the reference
+documents, cited in the RTL. The rounding and clamp rules are those of the
+interface datasheet, section 5.1.
+
+7 Clocking, gating and reset
+============================
+
+7.1 Clock tree
+--------------
+
+One tree from ``clk`` serves about 5,000 registers and the eight SRAMs, with
+IHP's fanout limit of 8 on every level. The SRAM clock pins hang on an early
+branch, about 0.4 ns ahead of the register mean. This helps the DOUT capture
+(clock to DOUT is 7.41 to 7.55 ns at the slow corner) and the hold
+requirement of the SRAM inputs (section 10.4).
+
+7.2 Clock gating
+----------------
+
+Datapath clock gates (sg13g2_slgcp_1) follow the valid pipeline: lane
+pairs, capture and transport registers, window and back end run only while a
+run's steps pass through them. Each gate's enable comes from a register
+beside it, loaded one stage ahead of the data. The input registers, the line
+buffer's address and write-data registers, the output sideband and the
+control state run ungated, because nothing announces the first beat of a row
+and a gated ``tvalid`` would stay high through blanking. The configuration
+staging, shadow and active sets are gated by their own strobes, so they stay
+quiet in blanking while still taking packets. SRAM enables are active only
+in steps that read or write.
+
+7.3 Reset and scan
+------------------
+
+``rst_n`` asserts asynchronously and deasserts through a two-flop
+synchronizer. In ``test_mode`` the reset comes straight from ``rst_n``.
+Every register is a scan register in one of eight balanced chains, stitched
+by location after global placement. ``scan_en`` is the test enable of every
+clock gate, and holds the SRAM enables off while it is high.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die is an L whose bounding box is W by H with W = 1.6 H. The
+serializer holds the north-east notch, 0.35 W wide and 0.40 H tall, so the L
+covers 0.86 W H = 1.376 H\ :sup:`2`. The outline is set so that the standard
+cells of the floorplan netlist, scan registers in, plus the eight SRAMs
+(2.113 mm\ :sup:`2`) fill 53% of the L. With the planned 0.65 mm\ :sup:`2` of
+cells this gives an L of 5.21 mm\ :sup:`2`, W = 3.11 mm and H = 1.95 mm. The
+floorplan script computes the values from the netlist. The measured ones are
+in the run records.
+
+8.2 Regions
+-----------
+
+The regions of the L are given in the following table.
+
+================================  ==================================================================
+Region                            Content
+================================  ==================================================================
+South row, along the south edge   high-gain SRAMs of pairs 0 to 3, west to east, pins facing north
+North row, top at 0.6 H           low-gain SRAMs of pairs 0 to 3, each above its partner, pins facing south
+Channel between the rows          capture and transport registers, lane pairs 0 to 3 between their SRAMs
+West end of the channel           input pins and registers, current-row delay registers, row timing
+Channel centre, below the gap     configuration sets, the current-row lane pair
+Gap in the north row              at least 150 um between pairs 1 and 2; fused samples rise into the arm
+Arm, east end beside the notch    window, direction scoring, interpolation, output registers
+================================  ==================================================================
+
+The SRAMs block Metal1 to Metal4, so no signal crosses an SRAM row except on
+Metal5. The gap is the main route from the channel into the arm. The channel
+is 0.6 H less two SRAM heights, 1,168 - 771 = 397 um before halos. Input
+pins are on the west edge at channel height. Output pins are on the notch's
+west-facing edge in the serializer's pin order (interface datasheet,
+section 4). Scan and test pins are on the south edge, between south-row
+SRAMs 1 and 2. The west end holds little logic, because about 800 wires
+would otherwise cross the channel beside pair 0, close to its track capacity.
+
+9 Power grid
+============
+
+Standard-cell rails are on Metal1, with straps on Metal5 and TopMetal1.
+Metal5 straps cross every SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
+The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the
+chip's grid, and the notch holds no shape of the block. The block is one
+level, so the whole static drop limit of 3% per rail belongs to it.
+
+10 Budgets
+==========
+
+10.1 Register to register
+-------------------------
+
+At the slow corner a stage has the period of 9.62 ns less 0.29 ns of
+uncertainty, about 0.4 ns of 5% derate on the clock and data paths, the
+scan register's clock-to-output (about 0.5 ns) and setup (about 0.33 ns).
+That leaves about 7.9 ns of logic and wire. Units are synthesized to about
+7.0 ns, to keep margin for placement.
+
+10.2 Ports
+----------
+
+The input stream has 9.62 - 4.8 - 0.29 = 4.53 ns from the pin to its first
+register, and the output stream 9.62 - 3.4 - 0.29 = 5.93 ns from its last
+register, so both are registered at the pins with no logic between.
+
+10.3 SRAM read
+--------------
+
+The SRAM's clock to DOUT is 7.41 to 7.55 ns at the slow corner. With the
+capture registers at the pins, the path has about 1.3 ns of margin after
+uncertainty and setup, and 0.4 ns more from the early SRAM clock.
+
+10.4 Hold at the SRAM inputs
+----------------------------
+
+The SRAM's data and mask inputs need up to 1.03 ns of hold at the slow
+corner and 0.40 ns at the fast one, the address 0.85 ns. The early SRAM
+clock covers part of it, and the rest is repaired by delay cells at the
+pins.
+
+11 Size
+=======
+
+The size estimate rests on the number of scored directions,
+``NUM_DIRECTIONS``, planned 4 and accepted from 2 to 4 after trial
+synthesis. Throughput does not change with it. The cell counts of the trial
+synthesis and the chosen value are recorded in the run records.
