@@ -94,12 +94,18 @@ Minimum vertical blanking               3 T, from beat 959 of the last row to th
 Nominal timing (1080p60)                T = 1,540 clocks, 1,125 row periods a frame
 ======================================  ==========================
 
-The period is measured from the starts of the last two rows of the frame.
+A run covers the cycles from its start to its start plus 960. A pixel beat
+presented 961 or more cycles after the start of a run, inside a frame and
+before the flush rows, starts the next row. The period is measured from the
+starts of the last two rows of the frame.
 When no row starts T clocks after the last one, the frame has ended, and the
 block runs two flush rows from its own timer, starting T and 2T clocks after
 the last row start. They produce the last two output rows of the frame. The
 timer is armed from the start of row 1 of a frame, so a frame of one row ends
-only at the next start of frame. A row
+only at the next start of frame. A pixel beat presented exactly T cycles
+after the last row start is on time and starts a row. From the first flush
+row's start to the end of the second flush row's step 960, the gap between
+them included, every pixel beat is ignored. A row
 may start earlier than T after the previous one (not below 962), and the
 newest interval is then the period.
 
@@ -264,8 +270,8 @@ Output              Event
 ==================  ============================================================
 sts_cfg_rejected    a packet that is cut by a pixel beat, has more or fewer
                     than 10 beats, has a wrong header or fails its CRC
-sts_cfg_applied     a frame start whose copy loads a shadow set written since
-                    the previous frame start
+sts_cfg_applied     a frame start after a packet was accepted since the
+                    previous frame start or reset, even with equal values
 sts_format_error    each malformed input event of section 8
 ==================  ============================================================
 
@@ -282,18 +288,28 @@ Run step 0 to 959 without a pixel beat         the step takes zeros for both pix
 Pixel beat with tlast at a step other than 959 the beat is taken; the run is malformed
 Pixel beat at step 959 without tlast           the beat is taken; the run is malformed
 Start-of-frame beat during a run               taken as an ordinary beat of that run; the run is malformed
-Malformed run                                  one sts_format_error pulse after its step 959; the run is written and used as it stands
+Malformed run                                  one sts_format_error pulse in the cycle after its step 960; the run is written and used as it stands
 Pixel beat at step 960 or during a flush row   ignored; one sts_format_error pulse
 Pixel beat without start of frame, no frame    ignored; one sts_format_error pulse
-Start of frame before the flush rows start     the pending flush rows are dropped, so the old frame loses its last two output rows; one sts_format_error pulse; the new frame starts
-Frame of fewer than 4 rows                     one sts_format_error pulse when the frame ends; its output rows are produced with the same timing, content not specified
+Start of frame before the flush rows start     the pending flush rows are dropped, so the old frame loses its last two output rows; one sts_format_error pulse, whatever the old frame's height; the new frame starts
+Frame of fewer than 4 rows                     one sts_format_error pulse when its flush rows start; its output rows are produced with the same timing, content not specified
 Row later than T after the previous row        the frame has ended at T; the late beats fall in a flush row and are ignored as above
 Configuration beat during a run                the step has no pixel beat, as above; the packet is parsed as usual
-Packet cut by a pixel beat                     rejected at that beat; the shadow set is unchanged
+Packet cut by a pixel beat                     rejected at that beat, whether the beat is taken or ignored; the shadow set is unchanged
 Packet of more than 10 beats                   rejected at beat 11; its later beats are ignored until tlast
 Packet of fewer than 10 beats                  rejected at its tlast
 Wrong header or CRC                            rejected at its tlast
 =============================================  ==========================================================================
+
+Each ignored pixel beat gives its own pulse. A run, frame or packet cut by a
+reset gives none. Idle cycles do not end a packet, and a packet already
+rejected at beat 11 is not rejected again when a pixel beat follows. Output
+beats of a frame that are still in the pipeline when the next frame starts
+are produced on time, and their content is not specified if that frame start
+loads a different active set.
+
+The fused value cannot exceed 65,504 (L' = 4095 with the largest ratio), so
+only the lower clamp of section 5.1 can act.
 
 A frame starts at a start-of-frame pixel beat presented while no run is
 active. Beats between the end of a frame's flush rows and the next start of
