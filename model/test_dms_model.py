@@ -1,0 +1,348 @@
+# =============================================================================
+# test_dms_model.py
+# Unit tests of the reference model
+# =============================================================================
+
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dms_model as model
+from dms_model import Beat, Config, End, Reset
+
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+def flat_planes(rows, high, low):
+    shape = (rows, model.WIDTH)
+    return np.full(shape, high, dtype=np.int64), np.full(shape, low, dtype=np.int64)
+
+
+class Lines:
+    def __init__(self):
+        self.lines = []
+        self.free = 0
+
+    def beat(self, cycle, data=0, sof=False, config=False, last=False):
+        self.lines.append(Beat(cycle - self.free, data, sof, config, last))
+        self.free = cycle + 1
+
+    def reset(self, cycle, length):
+        self.lines.append(Reset(cycle - self.free, length))
+        self.free = cycle + length
+
+    def packet(self, cycle, words, last=True):
+        for index, word in enumerate(words):
+            self.beat(cycle + index, word, config=True, last=last and index == len(words) - 1)
+
+    def frame(self, start, words, period):
+        for row in range(words.shape[0]):
+            for step in range(model.BEATS):
+                self.beat(start + row * period + step, int(words[row, step]),
+                          sof=row == 0 and step == 0, last=step == model.BEATS - 1)
+        return start + (words.shape[0] - 1) * period
+
+    def end(self, cycle):
+        self.lines.append(End(cycle - self.free))
+
+
+def random_words(rows, seed):
+    rng = np.random.default_rng(seed)
+    high = rng.integers(0, 4096, (rows, model.WIDTH))
+    low = rng.integers(0, 4096, (rows, model.WIDTH))
+    return high, low, model.pack_beats(high, low)
+
+
+# =============================================================================
+# CRC and packets
+# =============================================================================
+
+def test_crc_check_value():
+    assert model.crc16(b"123456789") == 0x29B1
+
+
+def test_packet_round_trip():
+    config = Config(black_high=(1, 2, 3, 4095), black_low=(5, 6, 7, 8), ratio=0xABC, knee=123,
+                    dir_margin=0x1234, dir_limit=0xFEDC, weight=tuple(range(32)))
+    words = config.packet()
+    assert model.packet_accepted(words)
+    assert Config.from_packet(words) == config
+
+
+def test_packet_rejections():
+    words = Config().packet()
+    assert not model.packet_accepted(Config().packet(crc_error=1))
+    assert not model.packet_accepted(words[:9])
+    assert not model.packet_accepted(words + [0])
+    assert not model.packet_accepted([0] * 10)
+    wrong_length = [words[0] ^ 1] + words[1:9]
+    assert not model.packet_accepted(wrong_length + [model.crc16(model.beat_bytes(wrong_length))])
+
+
+# =============================================================================
+# Fusion
+# =============================================================================
+
+def test_fusion_weight_32_selects_high_gain():
+    config = Config(ratio=0x3A7)
+    for high in range(0, 4095, 37):
+        for low in range(0, 4096, 211):
+            fused, _ = model.fuse_sample(high, low, config)
+            assert fused == high
+
+
+def test_fusion_weight_0_or_knee_selects_scaled_low_gain():
+    for ratio in (0, 0x100, 0x2C5, 0xFFF):
+        zero_weight = Config(ratio=ratio, weight=(0,) * 32)
+        at_knee = Config(ratio=ratio, knee=2000)
+        for high, low in ((0, 4095), (1999, 17), (4095, 0), (3000, 2500)):
+            scaled = (low * ratio + 128) >> 8
+            assert model.fuse_sample(high, low, zero_weight)[0] == scaled
+            if high >= 2000:
+                assert model.fuse_sample(high, low, at_knee) == (scaled, True)
+
+
+def test_design_review_r1_example():
+    config = Config(weight=(32,) * 32)
+    assert model.fuse_sample(1000, 960, config)[0] == 1000
+
+
+def test_fusion_clamps():
+    # Weight 63 on a dark high-gain sample pulls far below zero
+    config = Config(ratio=0xFFF, weight=(63,) * 32)
+    assert model.fuse_sample(0, 4095, config)[0] == 0
+
+    # The scaled low gain tops out at 65504, below the upper clamp
+    top = Config(ratio=0xFFF, knee=0)
+    assert model.fuse_sample(4095, 4095, top)[0] == 65504
+
+    high, low = np.meshgrid(np.arange(0, 4096, 15), np.arange(0, 4096, 15))
+    for weight in (0, 1, 31, 32, 33, 63):
+        for ratio in (0, 0x100, 0xFFF):
+            fused, _ = model.fuse(high, low, Config(ratio=ratio, weight=(weight,) * 32))
+            assert fused.min() >= 0 and fused.max() <= 65535
+
+
+def test_black_level_per_color():
+    config = Config(black_high=(10, 20, 30, 40), black_low=(1, 2, 3, 4))
+    high = np.array([[100, 100], [100, 100]])
+    low = np.array([[50, 50], [50, 50]])
+    fused, _ = model.fuse(high, low, config)
+    assert fused.tolist() == [[90, 80], [70, 60]]
+
+    above_code = Config(black_high=(4095,) * 4, weight=(0,) * 32)
+    fused, _ = model.fuse(high, low, above_code)
+    assert (fused == 50).all()
+
+
+def test_weight_index_is_high_gain_level():
+    weight = tuple((index * 2) % 64 for index in range(32))
+    config = Config(ratio=0, weight=weight)
+    for index in range(32):
+        high = index * 128 + 64
+        expected = (weight[index] * high + 16) >> 5
+        assert model.fuse_sample(high, 0, config)[0] == expected
+
+
+# =============================================================================
+# Window and demosaic
+# =============================================================================
+
+def test_mirroring_keeps_colors():
+    for size in (4, 5, 6, model.WIDTH):
+        index = np.arange(-2, size + 2)
+        mirrored = model.mirror(index, size)
+        assert ((mirrored - index) % 2 == 0).all()
+        assert mirrored.min() >= 0 and mirrored.max() < size
+    assert model.mirror(np.array([-1, -2, 1920, 1921]), 1920).tolist() == [1, 2, 1918, 1917]
+
+
+def test_flat_gray_scene_demosaics_to_gray():
+    for num_directions in (2, 3, 4):
+        high, low = flat_planes(6, 1000, 250)
+        config = Config(black_high=(64,) * 4, black_low=(16,) * 4, ratio=0x400)
+        rgb = model.process_frame(high, low, config, num_directions)
+        assert (rgb == 936).all()
+
+
+def test_gray_with_saturation_stays_gray():
+    high, low = flat_planes(5, 4095, 3000)
+    config = Config(ratio=0x200, knee=3000)
+    rgb = model.process_frame(high, low, config)
+    assert (rgb == 6000).all()
+
+
+def test_vertical_stripes_choose_vertical():
+    high = np.tile(np.repeat(np.array([200, 1200]), 4), (8, model.WIDTH // 8))
+    low = high // 4
+    config = Config(ratio=0x400, dir_margin=16)
+    window = model.Window(*model.fuse(high, low, config))
+    decision, _ = model.score_directions(window, config, 2)
+    assert (decision[:, 8:-8] != 0).all()
+    assert (decision[:, 12::8] == 1).all()
+
+
+def test_tie_goes_to_lower_code():
+    high, low = flat_planes(5, 500, 0)
+    config = Config()
+    for num_directions in (2, 3, 4):
+        decision, gradients = model.score_directions(
+            model.Window(*model.fuse(high, low, config)), config, num_directions)
+        assert (gradients == 0).all()
+        assert (decision == 0).all()
+    margin = Config(dir_margin=1)
+    decision, _ = model.score_directions(model.Window(*model.fuse(high, low, margin)), margin, 4)
+    assert (decision == model.FALLBACK).all()
+
+
+def test_beat_packing_round_trip():
+    high, low, words = random_words(3, 1)
+    assert words.shape == (3, model.BEATS)
+    back_high, back_low = model.unpack_beats(words)
+    assert (back_high == high).all() and (back_low == low).all()
+    pair = ((1, 2, 3), (4, 5, 65535))
+    assert model.unpack_output(model.pack_output(*pair)) == pair
+
+
+# =============================================================================
+# Cycle-level model
+# =============================================================================
+
+def test_latency_is_two_periods_plus_17():
+    high, low, words = random_words(6, 2)
+    period = 1540
+    lines = Lines()
+    last = lines.frame(100, words, period)
+    lines.end(last + 2 * period + 1200)
+    result = model.simulate(lines.lines)
+    cycles = model.line_cycles(lines.lines)
+
+    assert len(result.beats) == 6 * model.BEATS
+    assert result.counts == (0, 0, 0)
+    for beat in result.beats:
+        assert beat.cycle - cycles[beat.line] == 2 * period + model.LATENCY
+        assert beat.cycle == 100 + (beat.row + 2) * period + beat.beat + model.LATENCY
+        assert beat.sof == (beat.row == 0 and beat.beat == 0)
+        assert beat.last == (beat.beat == model.BEATS - 1)
+
+    rgb = model.process_frame(high, low)
+    first = result.beats[model.BEATS + 7]
+    assert model.unpack_output(first.data) == (tuple(rgb[1, 14]), tuple(rgb[1, 15]))
+
+
+def test_packet_applied_at_frame_start():
+    config = Config(black_high=(100,) * 4, weight=(16,) * 32)
+    high, low, words = random_words(4, 3)
+    lines = Lines()
+    lines.packet(10, Config(ratio=5).packet())
+    lines.packet(30, config.packet())
+    last = lines.frame(40, words, 962)
+    lines.end(last + 3000)
+    result = model.simulate(lines.lines)
+
+    assert result.counts == (0, 1, 0)
+    rgb = model.process_frame(high, low, config)
+    assert model.unpack_output(result.beats[0].data)[0] == tuple(rgb[0, 0])
+
+
+def test_packet_rejections_counted():
+    lines = Lines()
+    good = Config(ratio=7).packet()
+    lines.packet(10, Config().packet(crc_error=4))
+    lines.packet(30, good[:5])
+    lines.packet(50, good + [0, 0])
+    lines.packet(80, good[:6], last=False)
+    lines.beat(90, 0, sof=False)
+    lines.end(200)
+    result = model.simulate(lines.lines)
+    assert result.counts == (4, 0, 1)
+
+
+def test_reset_synchronizer_ignores_two_cycles():
+    for offset, frames in ((0, 0), (1, 0), (2, 1)):
+        lines = Lines()
+        lines.reset(20, 2)
+        lines.beat(22 + offset, 0, sof=True)
+        lines.end(22 + offset + 100)
+        simulator = model.Simulator()
+        simulator.simulate(lines.lines)
+        assert simulator.frame_count == frames
+
+
+def test_reset_drops_beats_in_flight():
+    high, low, words = random_words(5, 5)
+    lines = Lines()
+    last = lines.frame(10, words, 962)
+    flush_start = last + 962
+    lines.reset(flush_start + 300, 2)
+    lines.end(flush_start + 3000)
+    result = model.simulate(lines.lines)
+    assert max(beat.cycle for beat in result.beats) == flush_start + 299
+    assert len(result.beats) == 3 * model.BEATS + 300 - model.LATENCY
+
+
+def test_flush_rows_follow_measured_period():
+    high, low, words = random_words(4, 6)
+    lines = Lines()
+    starts = [10, 1010, 2010, 2990]
+    for row, start in enumerate(starts):
+        for step in range(model.BEATS):
+            lines.beat(start + step, int(words[row, step]), sof=row == 0 and step == 0,
+                       last=step == model.BEATS - 1)
+    lines.end(starts[-1] + 3000)
+    result = model.simulate(lines.lines)
+    row_starts = [beat.cycle - model.LATENCY for beat in result.beats if beat.beat == 0]
+    assert row_starts == [2010, 2990, 2990 + 980, 2990 + 2 * 980]
+
+
+def test_malformed_rows_counted_and_used():
+    high, low, words = random_words(4, 7)
+    lines = Lines()
+    for row in range(4):
+        start = 10 + row * 1000
+        for step in range(model.BEATS):
+            if row == 1 and 100 <= step < 110:
+                continue
+            lines.beat(start + step, int(words[row, step]), sof=row == 0 and step == 0,
+                       last=step == model.BEATS - 1)
+    lines.end(4000 + 3000)
+    result = model.simulate(lines.lines)
+    assert result.counts == (0, 0, 1)
+
+    words[1, 100:110] = 0
+    rgb = model.process_frame(*model.unpack_beats(words))
+    beat = result.beats[model.BEATS + 50]
+    assert model.unpack_output(beat.data) == (tuple(rgb[1, 100]), tuple(rgb[1, 101]))
+    assert result.beats[model.BEATS + 105].line == model.NO_LINE
+
+
+def test_short_frame_is_unchecked():
+    high, low, words = random_words(3, 8)
+    lines = Lines()
+    last = lines.frame(10, words, 962)
+    lines.end(last + 3000)
+    result = model.simulate(lines.lines)
+    assert result.counts == (0, 0, 1)
+    assert len(result.beats) == 3 * model.BEATS
+    assert all(beat.unchecked for beat in result.beats)
+
+
+@pytest.mark.parametrize("num_directions", [2, 3, 4])
+def test_stimulus_words_round_trip(num_directions):
+    lines = [Beat(5, 0xABCDEF012345, True, False, True), Reset(3, 2), Beat(2, 1, False, True, True), End(9)]
+    assert [model.decode_line(line.word()) for line in lines] == lines
+    assert model.simulate(lines, num_directions).counts == (1, 0, 0)
+
+
+def test_stimulus_file_read_back(tmp_path):
+    lines = [Beat(2, 0x123, True, False, False), Reset(7, 4), End(50)]
+    path = tmp_path / "case.stim.hex"
+    path.write_text("// comment line\n" + "".join(f"{line.word():020x}\n" for line in lines))
+    assert model.read_stimulus(path) == lines
+    assert model.line_cycles(lines) == [2, 10, 64]
