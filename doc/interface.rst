@@ -215,11 +215,15 @@ Code  Direction    Gradient
 ====  ===========  ==========================================================================
 
 Gradients are 18-bit. The design parameter ``NUM_DIRECTIONS`` (2 to 4) sets
-how many are scored, from code 0 up. The best direction has the smallest
-gradient, the lower code winning a tie. The runner-up is the smallest of the
-others. Interpolation falls back to bilinear when the runner-up minus the
-best is below the direction margin, or when the best is above the direction
-limit.
+how many are scored, from code 0 up. Both pixels of the output pair are
+scored, and the pair's score in each direction is the sum of its two
+pixels' gradients (19-bit). One decision is taken for the pair. The best
+direction has the smallest score, the lower code winning a tie. The
+runner-up is the smallest of the others. Interpolation falls back to
+bilinear when the runner-up minus the best is below the direction margin,
+or when the best is above the direction limit, both compared as 19-bit
+values. The decision acts at the pair's R or B site, since the G site's
+missing colors have one estimate each.
 
 5.4 Interpolation
 -----------------

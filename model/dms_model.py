@@ -171,10 +171,14 @@ FALLBACK = -1
 def score_directions(window, config, num_directions):
     if num_directions not in (2, 3, 4):
         raise ValueError("NUM_DIRECTIONS must be 2, 3 or 4")
-    gradients = np.stack([
+    pixel_gradients = np.stack([
         sum(window.difference(first, second) for first, second in terms)
         for terms in DIRECTION_TERMS[:num_directions]
     ])
+
+    # One decision per output pair, from the sum of its two pixels' gradients
+    pair = pixel_gradients[:, :, 0::2] + pixel_gradients[:, :, 1::2]
+    gradients = np.repeat(pair, 2, axis=2)
 
     # argmin returns the first minimum, so the lower code wins a tie
     best = np.argmin(gradients, axis=0)
