@@ -1,0 +1,60 @@
+# ===========================================================================
+# detail_place.tcl
+# Port buffers, electrical repair and legal placement
+# ===========================================================================
+
+source [file join [file dirname [info script]] stage.tcl]
+
+load_stage 3_scan
+read_constraints
+
+# ===========================================================================
+# Port buffers and repair
+# ===========================================================================
+
+estimate_parasitics -placement
+
+# The scan enable is held by case analysis in the functional constraints,
+# so its tree is only built when the repair is told to buffer such ports.
+# The margins leave room for the clock tree and for the routed wires.
+buffer_ports
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# ===========================================================================
+# Input diodes
+# ===========================================================================
+
+# The block's abstract will carry no antenna figures, so a long wire of the
+# parent into one of its inputs could break the antenna rule unseen. Each
+# input gets a diode beside its pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set inst [odb::dbInst_create $block $diode "${name}_antenna"]
+    [$inst findITerm A] connect [$bterm getNet]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [$pin xMin] [$pin yMin]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# ===========================================================================
+# Legal placement
+# ===========================================================================
+
+detailed_placement
+improve_placement
+
+# Legalization and the improvement pass move cells, which lengthens some
+# wires into the SRAM pins past their slew limit. A second repair mends
+# those before the cells are legalized again.
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+check_placement
+
+save_stage 4_dpl
