@@ -1,0 +1,125 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of level dms
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+DESIGN          := dms
+TOP             := dms_top
+DESIGN_JSON     := design.json
+RTL_FILES       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+NUM_DIRECTIONS  ?=
+
+SDC_FUNC        := constraints/dms_func.sdc
+SDC_SHIFT       := constraints/dms_shift.sdc
+SIGNOFF_CONFIG  := signoff/dms.toml
+SIGNOFF_TCL_DIR ?= /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Build folders and stage results
+# ----------------------------------------------------------------------------
+BUILD           := build/$(DESIGN)
+SYNTH_DIR       ?= $(BUILD)/synth
+SYNTH_NETLIST   := $(SYNTH_DIR)/$(DESIGN)_synth.v
+LAYOUT_DIR      := $(BUILD)/layout
+EQ_DIR          ?= $(BUILD)/eq
+PLACED_DB       := $(LAYOUT_DIR)/4_dpl.odb
+PLACED_DEF      := $(LAYOUT_DIR)/4_dpl.def
+FINAL_DEF       := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS       := $(LAYOUT_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# $(call content_stamp,FILES,TEXT) writes a hash of the files and the text to
+# the target and replaces it only when the hash changes. A stage that depends
+# on a stamp is rebuilt when the content of its inputs changes, and a new
+# date alone rebuilds nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------------
+# Main targets
+# ----------------------------------------------------------------------------
+.PHONY: all synth eq eq-placed place early check-floorplan signoff
+
+all: synth eq place eq-placed early check-floorplan signoff
+
+synth: $(SYNTH_NETLIST)
+
+eq: $(EQ_DIR)/synth/pass
+
+eq-placed: $(EQ_DIR)/placed/pass
+
+place: $(PLACED_DEF)
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.tcl scripts/check_floorplan.py))
+
+check-floorplan: $(PLACED_DEF)
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check in scripts/"; exit 1; }
+	$(if $(filter %.py,$(FLOORPLAN_CHECK)),python3,$(PNR) $(PNR_FLAGS)) $(FLOORPLAN_CHECK)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Model, cases and bench
+# ----------------------------------------------------------------------------
+.PHONY: model-test cases bench
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 tests/gen_cases.py
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs, also after a failure, and the last line counts them.
+CI_STEPS ?= model-test bench synth eq place eq-placed early check-floorplan
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) build/signoff
