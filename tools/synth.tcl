@@ -11,11 +11,14 @@ set_thread_count $::env(SYNTH_THREADS)
 # Libraries
 # ----------------------------------------------------------------------------
 # The standard cells come first because the first library sets the units.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Their views are the flow platform's, which layout and sign-off read too.
+# The two-port SRAM has views in the kit only.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
 # Clock gates come from the RTL wrapper only. Scan registers are swapped in

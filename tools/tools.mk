@@ -25,7 +25,8 @@ EQ_BUDGET_S    ?= 1800
 # Kit views read by the tools
 # ----------------------------------------------------------------------------
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS      := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
