@@ -1,0 +1,148 @@
+// ============================================================================
+// dms_line_buffer.sv
+// Four SRAM row pairs, capture, transport, current row
+// ============================================================================
+
+module dms_line_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [47:0] data_e0,
+  input  logic        pixel_e0,
+  input  logic [9:0]  read_address_e1,
+  input  logic        read_enable_e1,
+  input  logic [3:0]  write_enable_e1,
+  input  logic        capture_busy,
+  input  logic        current_busy,
+  output logic [95:0] high_e4,
+  output logic [95:0] low_e4,
+  output logic [47:0] current_e4
+);
+
+  // ==========================================================================
+  // Write path (E1, E2)
+  // ==========================================================================
+
+  // A step without a pixel beat takes zeros.
+  logic [47:0] row_e1;
+  logic [47:0] row_e2;
+  logic [9:0]  write_address_e2;
+  logic [3:0]  write_enable_e2;
+
+  always_ff @(posedge clk) begin
+    row_e1           <= pixel_e0 ? data_e0 : 48'd0;
+    row_e2           <= row_e1;
+    write_address_e2 <= read_address_e1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_e2 <= 4'd0;
+    end else begin
+      write_enable_e2 <= write_enable_e1;
+    end
+  end
+
+  // Word layout: even pixel in bits 11:0, odd pixel in bits 23:12
+  logic [23:0] high_word_e2;
+  logic [23:0] low_word_e2;
+
+  assign high_word_e2 = {row_e2[35:24], row_e2[11:0]};
+  assign low_word_e2  = {row_e2[47:36], row_e2[23:12]};
+
+  // ==========================================================================
+  // Row pairs
+  // ==========================================================================
+
+  // Pair k holds the rows r with r mod 4 = k. Every pair is read at E2 and
+  // the pair of the current row is written one cycle later, at E3.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic [23:0] high_dout;
+    logic [23:0] low_dout;
+    logic        pair_enable;
+    logic        pair_clk;
+    logic [23:0] high_e3;
+    logic [23:0] low_e3;
+    logic [23:0] high_transport;
+    logic [23:0] low_transport;
+
+    dms_sram_2p u_high (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .write_enable  (write_enable_e2[pair]),
+      .write_address (write_address_e2),
+      .write_data    (high_word_e2),
+      .read_enable   (read_enable_e1),
+      .read_address  (read_address_e1),
+      .read_data     (high_dout)
+    );
+
+    dms_sram_2p u_low (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .write_enable  (write_enable_e2[pair]),
+      .write_address (write_address_e2),
+      .write_data    (low_word_e2),
+      .read_enable   (read_enable_e1),
+      .read_address  (read_address_e1),
+      .read_data     (low_dout)
+    );
+
+    // Capture and transport clock. Each pair keeps its own copy of the
+    // enable, so that the register can sit beside its gate.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_enable <= 1'b0;
+      end else begin
+        pair_enable <= capture_busy;
+      end
+    end
+
+    dms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    // The SRAM clock-to-output leaves no room for logic before capture.
+    always_ff @(posedge pair_clk) begin
+      high_e3        <= high_dout;
+      low_e3         <= low_dout;
+      high_transport <= high_e3;
+      low_transport  <= low_e3;
+    end
+
+    assign high_e4[24*pair +: 24] = high_transport;
+    assign low_e4[24*pair +: 24]  = low_transport;
+  end
+
+  // ==========================================================================
+  // Current row (E3, E4)
+  // ==========================================================================
+
+  logic        current_enable;
+  logic        current_clk;
+  logic [47:0] current_e3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_enable <= 1'b0;
+    end else begin
+      current_enable <= current_busy;
+    end
+  end
+
+  dms_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (current_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_e3 <= row_e2;
+    current_e4 <= current_e3;
+  end
+
+endmodule

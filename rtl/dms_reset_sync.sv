@@ -1,0 +1,28 @@
+// ============================================================================
+// dms_reset_sync.sv
+// Reset synchronizer, bypassed in scan test
+// ============================================================================
+
+module dms_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic [1:0] stage;
+
+  // Asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // The port drives the reset net directly in test mode, so that scan
+  // patterns control every asynchronous clear.
+  assign sync_rst_n = test_mode ? rst_n : stage[1];
+
+endmodule

@@ -1,0 +1,338 @@
+// ============================================================================
+// dms_top.sv
+// HDR fusion and demosaic block
+// ============================================================================
+
+module dms_top #(
+  parameter int NUM_DIRECTIONS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [47:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic [1:0]  s_axis_tuser,
+  input  logic        s_axis_tlast,
+  output logic [95:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tuser,
+  output logic        m_axis_tlast,
+  output logic        sts_cfg_rejected,
+  output logic        sts_cfg_applied,
+  output logic        sts_format_error,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // ==========================================================================
+  // Reset and scan
+  // ==========================================================================
+
+  logic sync_rst_n;
+
+  dms_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (sync_rst_n)
+  );
+
+  // Scan chains are stitched after synthesis.
+  logic [7:0] unused_scan_in;
+
+  assign scan_out       = 8'd0;
+  assign unused_scan_in = scan_in;
+
+  // ==========================================================================
+  // Input stream (E0)
+  // ==========================================================================
+
+  logic [47:0] data_e0;
+  logic        pixel_e0;
+  logic        sof_e0;
+  logic        last_e0;
+  logic        config_e0;
+
+  dms_stream_in u_stream_in (
+    .clk           (clk),
+    .rst_n         (sync_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .data_e0       (data_e0),
+    .pixel_e0      (pixel_e0),
+    .sof_e0        (sof_e0),
+    .last_e0       (last_e0),
+    .config_e0     (config_e0)
+  );
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  logic [47:0]  black_high;
+  logic [47:0]  black_low;
+  logic [11:0]  ratio;
+  logic [11:0]  knee;
+  logic [15:0]  dir_margin;
+  logic [15:0]  dir_limit;
+  logic [191:0] weight_table;
+  logic         frame_start_e1;
+
+  dms_config u_config (
+    .clk              (clk),
+    .rst_n            (sync_rst_n),
+    .scan_en          (scan_en),
+    .data_e0          (data_e0),
+    .config_e0        (config_e0),
+    .pixel_e0         (pixel_e0),
+    .last_e0          (last_e0),
+    .frame_start_e1   (frame_start_e1),
+    .black_high       (black_high),
+    .black_low        (black_low),
+    .ratio            (ratio),
+    .knee             (knee),
+    .dir_margin       (dir_margin),
+    .dir_limit        (dir_limit),
+    .weight_table     (weight_table),
+    .sts_cfg_rejected (sts_cfg_rejected),
+    .sts_cfg_applied  (sts_cfg_applied)
+  );
+
+  // ==========================================================================
+  // Row timing
+  // ==========================================================================
+
+  logic [9:0]  read_address_e1;
+  logic        read_enable_e1;
+  logic [3:0]  write_enable_e1;
+  logic        capture_busy;
+  logic        current_busy;
+  logic        lanes_busy;
+  logic        current_lanes_busy;
+  logic        window_busy;
+  logic        backend_busy;
+  logic        current_odd_e4;
+  logic        load_e9;
+  logic [14:0] row_select_e9;
+  logic        mirror_left_e9;
+  logic        mirror_right_e9;
+  logic        center_odd_e10;
+  logic        valid_e14;
+  logic        sof_e14;
+  logic        last_e14;
+
+  dms_row_timing u_row_timing (
+    .clk                (clk),
+    .rst_n              (sync_rst_n),
+    .pixel_e0           (pixel_e0),
+    .sof_e0             (sof_e0),
+    .last_e0            (last_e0),
+    .read_address_e1    (read_address_e1),
+    .read_enable_e1     (read_enable_e1),
+    .write_enable_e1    (write_enable_e1),
+    .frame_start_e1     (frame_start_e1),
+    .capture_busy       (capture_busy),
+    .current_busy       (current_busy),
+    .lanes_busy         (lanes_busy),
+    .current_lanes_busy (current_lanes_busy),
+    .window_busy        (window_busy),
+    .backend_busy       (backend_busy),
+    .current_odd_e4     (current_odd_e4),
+    .load_e9            (load_e9),
+    .row_select_e9      (row_select_e9),
+    .mirror_left_e9     (mirror_left_e9),
+    .mirror_right_e9    (mirror_right_e9),
+    .center_odd_e10     (center_odd_e10),
+    .valid_e14          (valid_e14),
+    .sof_e14            (sof_e14),
+    .last_e14           (last_e14),
+    .sts_format_error   (sts_format_error)
+  );
+
+  // ==========================================================================
+  // Line buffer (E1 to E4)
+  // ==========================================================================
+
+  logic [95:0] high_e4;
+  logic [95:0] low_e4;
+  logic [47:0] current_e4;
+
+  dms_line_buffer u_line_buffer (
+    .clk             (clk),
+    .rst_n           (sync_rst_n),
+    .scan_en         (scan_en),
+    .data_e0         (data_e0),
+    .pixel_e0        (pixel_e0),
+    .read_address_e1 (read_address_e1),
+    .read_enable_e1  (read_enable_e1),
+    .write_enable_e1 (write_enable_e1),
+    .capture_busy    (capture_busy),
+    .current_busy    (current_busy),
+    .high_e4         (high_e4),
+    .low_e4          (low_e4),
+    .current_e4      (current_e4)
+  );
+
+  // ==========================================================================
+  // Fusion lanes (E5 to E9)
+  // ==========================================================================
+
+  // Lane pairs 0 to 3 take SRAM pairs 0 to 3, whose rows have the parity of
+  // the pair index. Lane pair 4 takes the current row.
+  logic [159:0] fused_e9;
+  logic [9:0]   saturated_e9;
+
+  for (genvar pair = 0; pair < 5; pair++) begin : g_lane_pair
+    logic lane_enable;
+    logic lane_clk;
+    logic row_odd;
+
+    // Lane-pair clock, with the enable register beside the gate
+    always_ff @(posedge clk or negedge sync_rst_n) begin
+      if (!sync_rst_n) begin
+        lane_enable <= 1'b0;
+      end else begin
+        lane_enable <= (pair == 4) ? current_lanes_busy : lanes_busy;
+      end
+    end
+
+    dms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    assign row_odd = (pair == 4) ? current_odd_e4 : 1'(pair % 2);
+
+    for (genvar column = 0; column < 2; column++) begin : g_lane
+      logic [11:0] high_code;
+      logic [11:0] low_code;
+      logic [1:0]  color;
+
+      if (pair == 4) begin : g_current
+        assign high_code = current_e4[24*column +: 12];
+        assign low_code  = current_e4[24*column+12 +: 12];
+      end else begin : g_stored
+        assign high_code = high_e4[24*pair+12*column +: 12];
+        assign low_code  = low_e4[24*pair+12*column +: 12];
+      end
+
+      // Color index: R, Gr, Gb, B
+      assign color = {row_odd, 1'(column)};
+
+      dms_fusion_lane u_lane (
+        .clk          (lane_clk),
+        .high_code    (high_code),
+        .low_code     (low_code),
+        .black_high   (black_high[12*color +: 12]),
+        .black_low    (black_low[12*color +: 12]),
+        .ratio        (ratio),
+        .knee         (knee),
+        .weight_table (weight_table),
+        .fused        (fused_e9[16*(2*pair+column) +: 16]),
+        .saturated    (saturated_e9[2*pair+column])
+      );
+    end
+  end
+
+  // ==========================================================================
+  // Window (E10)
+  // ==========================================================================
+
+  logic         window_enable;
+  logic         window_clk;
+  logic [479:0] window_e10;
+  logic [29:0]  saturated_e10;
+
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      window_enable <= 1'b0;
+    end else begin
+      window_enable <= window_busy;
+    end
+  end
+
+  dms_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  dms_window u_window (
+    .clk             (window_clk),
+    .load_e9         (load_e9),
+    .row_select_e9   (row_select_e9),
+    .mirror_left_e9  (mirror_left_e9),
+    .mirror_right_e9 (mirror_right_e9),
+    .fused_e9        (fused_e9),
+    .saturated_e9    (saturated_e9),
+    .window_e10      (window_e10),
+    .saturated_e10   (saturated_e10)
+  );
+
+  // ==========================================================================
+  // Direction and interpolation (E11 to E14)
+  // ==========================================================================
+
+  logic        backend_enable;
+  logic        backend_clk;
+  logic [5:0]  decision_e13;
+  logic [95:0] rgb_e14;
+
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      backend_enable <= 1'b0;
+    end else begin
+      backend_enable <= backend_busy;
+    end
+  end
+
+  dms_clock_gate u_backend_gate (
+    .clk         (clk),
+    .enable      (backend_enable),
+    .test_enable (scan_en),
+    .gated_clk   (backend_clk)
+  );
+
+  dms_direction #(
+    .NUM_DIRECTIONS (NUM_DIRECTIONS)
+  ) u_direction (
+    .clk           (backend_clk),
+    .window_e10    (window_e10),
+    .saturated_e10 (saturated_e10),
+    .dir_margin    (dir_margin),
+    .dir_limit     (dir_limit),
+    .decision_e13  (decision_e13)
+  );
+
+  dms_interpolate u_interpolate (
+    .clk            (backend_clk),
+    .window_e10     (window_e10),
+    .center_odd_e10 (center_odd_e10),
+    .decision_e13   (decision_e13),
+    .rgb_e14        (rgb_e14)
+  );
+
+  // ==========================================================================
+  // Output stream (E15)
+  // ==========================================================================
+
+  dms_stream_out u_stream_out (
+    .clk           (clk),
+    .rst_n         (sync_rst_n),
+    .rgb_e14       (rgb_e14),
+    .valid_e14     (valid_e14),
+    .sof_e14       (sof_e14),
+    .last_e14      (last_e14),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast)
+  );
+
+endmodule
