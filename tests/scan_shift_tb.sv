@@ -15,8 +15,9 @@ module scan_shift_tb;
   // Settings
   // ==========================================================================
 
-  // One window of random bits, then one window per bit of the register
-  // position, so that every register ends one window holding its own index.
+  // One window of random bits, then one window for each bit of the register
+  // position. At the end of window w every register holds bit w-1 of its
+  // own position, so a register out of order is found.
   localparam real     PERIOD_NS    = 40.0;
   localparam realtime DRIVE_DELAY  = 1ns;
   localparam int      WINDOW       = LONGEST_CHAIN;

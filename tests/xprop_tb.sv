@@ -135,8 +135,8 @@ module xprop_tb;
                       sts_cfg_rejected, sts_cfg_applied, sts_format_error})) begin
         errors++;
         if (errors <= REPORT_LIMIT) begin
-          $display("XPROP ERROR at %t: tvalid %b tuser %b tlast %b rejected %b applied %b format %b",
-                   $realtime, m_axis_tvalid, m_axis_tuser, m_axis_tlast,
+          $display("XPROP ERROR cycle %0d: tvalid %b tuser %b tlast %b rejected %b applied %b format %b",
+                   cycles, m_axis_tvalid, m_axis_tuser, m_axis_tlast,
                    sts_cfg_rejected, sts_cfg_applied, sts_format_error);
         end
       end
@@ -174,7 +174,7 @@ module xprop_tb;
     row(1'b0, 500);
     idle(100);
 
-    // Reset in mid-row, then a fresh frame
+    // Reset during a run, then a fresh frame
     rst_n = 1'b0;
     idle(2);
     rst_n = 1'b1;
