@@ -88,6 +88,7 @@ runs is the row period T.
 Rule                                    Value
 ======================================  ==========================
 Minimum row period T                    962 clocks
+Maximum row period T                    65,534 clocks
 Rows of a frame                         evenly spaced, period T
 Minimum frame height                    4 rows
 Minimum vertical blanking               3 T, from beat 959 of the last row to the next start of frame
