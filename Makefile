@@ -89,8 +89,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 model-test:
 	python3 -m pytest -q model
 
+# The cases follow the number of scored directions that dms_top holds
+CASE_DIRECTIONS := $(shell sed -n 's/^ *parameter int NUM_DIRECTIONS = \([0-9]\).*/\1/p' rtl/dms_top.sv)
+
 cases:
-	python3 tests/gen_cases.py
+	python3 tests/gen_cases.py --directions $(CASE_DIRECTIONS)
 
 BENCH_CHECKS ?= lock,design,bench
 

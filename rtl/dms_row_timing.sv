@@ -20,7 +20,6 @@ module dms_row_timing (
   output logic        window_busy,
   output logic        backend_busy,
   output logic        current_odd_e4,
-  output logic        load_e9,
   output logic [14:0] row_select_e9,
   output logic        mirror_left_e9,
   output logic        mirror_right_e9,
@@ -335,7 +334,6 @@ module dms_row_timing (
     end
   end
 
-  assign load_e9         = output_pipe[9];
   assign mirror_left_e9  = second_pipe[9];
   assign mirror_right_e9 = border_pipe[9];
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dms_top #(
-  parameter int NUM_DIRECTIONS = 4
+  parameter int NUM_DIRECTIONS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -115,7 +115,6 @@ module dms_top #(
   logic        window_busy;
   logic        backend_busy;
   logic        current_odd_e4;
-  logic        load_e9;
   logic [14:0] row_select_e9;
   logic        mirror_left_e9;
   logic        mirror_right_e9;
@@ -141,7 +140,6 @@ module dms_top #(
     .window_busy        (window_busy),
     .backend_busy       (backend_busy),
     .current_odd_e4     (current_odd_e4),
-    .load_e9            (load_e9),
     .row_select_e9      (row_select_e9),
     .mirror_left_e9     (mirror_left_e9),
     .mirror_right_e9    (mirror_right_e9),
@@ -263,9 +261,10 @@ module dms_top #(
     .gated_clk   (window_clk)
   );
 
-  dms_window u_window (
+  dms_window #(
+    .NUM_DIRECTIONS  (NUM_DIRECTIONS)
+  ) u_window (
     .clk             (window_clk),
-    .load_e9         (load_e9),
     .row_select_e9   (row_select_e9),
     .mirror_left_e9  (mirror_left_e9),
     .mirror_right_e9 (mirror_right_e9),
@@ -281,7 +280,7 @@ module dms_top #(
 
   logic        backend_enable;
   logic        backend_clk;
-  logic [5:0]  decision_e13;
+  logic [2:0]  decision_e13;
   logic [95:0] rgb_e14;
 
   always_ff @(posedge clk or negedge sync_rst_n) begin

@@ -23,7 +23,6 @@ module dms_backend_tb;
     cycle <= cycle + 1;
   end
 
-  logic         load_e9;
   logic [14:0]  row_select_e9;
   logic         mirror_left_e9;
   logic         mirror_right_e9;
@@ -35,6 +34,26 @@ module dms_backend_tb;
   logic         last_e9;
   logic [15:0]  dir_margin;
   logic [15:0]  dir_limit;
+
+  // Window and back-end clocks, gated as in the top level. Each gate is a
+  // latch transparent while clk is low, so an enable driven at the falling
+  // edge acts on the next rising edge.
+  logic window_enable;
+  logic window_enable_latched;
+  logic window_clk;
+  logic backend_enable;
+  logic backend_enable_latched;
+  logic backend_clk;
+
+  always @(clk or window_enable or backend_enable) begin
+    if (!clk) begin
+      window_enable_latched  <= window_enable;
+      backend_enable_latched <= backend_enable;
+    end
+  end
+
+  assign window_clk  = clk & window_enable_latched;
+  assign backend_clk = clk & backend_enable_latched;
 
   // Control pipeline from E9 to the edges at which the back end takes it
   logic         center_odd_e10;
@@ -61,38 +80,38 @@ module dms_backend_tb;
   // --------------------------------------------------------------------------
   // Devices under test, one chain per direction count
   // --------------------------------------------------------------------------
-  logic [479:0] window_e10;
-  logic [29:0]  saturated_e10;
-
-  dms_window u_window (
-    .clk             (clk),
-    .load_e9         (load_e9),
-    .row_select_e9   (row_select_e9),
-    .mirror_left_e9  (mirror_left_e9),
-    .mirror_right_e9 (mirror_right_e9),
-    .fused_e9        (fused_e9),
-    .saturated_e9    (saturated_e9),
-    .window_e10      (window_e10),
-    .saturated_e10   (saturated_e10)
-  );
-
   logic [95:0] out_data  [VARIANTS];
   logic        out_valid [VARIANTS];
   logic        out_sof   [VARIANTS];
   logic        out_last  [VARIANTS];
 
   for (genvar v = 0; v < VARIANTS; v++) begin : g_variant
-    logic [5:0]  decision_e13;
-    logic [95:0] rgb_e14;
-    logic [95:0] tdata;
-    logic        tvalid;
-    logic        tuser;
-    logic        tlast;
+    logic [479:0] window_e10;
+    logic [29:0]  saturated_e10;
+    logic [2:0]   decision_e13;
+    logic [95:0]  rgb_e14;
+    logic [95:0]  tdata;
+    logic         tvalid;
+    logic         tuser;
+    logic         tlast;
+
+    dms_window #(
+      .NUM_DIRECTIONS  (v + 2)
+    ) u_window (
+      .clk             (window_clk),
+      .row_select_e9   (row_select_e9),
+      .mirror_left_e9  (mirror_left_e9),
+      .mirror_right_e9 (mirror_right_e9),
+      .fused_e9        (fused_e9),
+      .saturated_e9    (saturated_e9),
+      .window_e10      (window_e10),
+      .saturated_e10   (saturated_e10)
+    );
 
     dms_direction #(
       .NUM_DIRECTIONS (v + 2)
     ) u_direction (
-      .clk            (clk),
+      .clk            (backend_clk),
       .window_e10     (window_e10),
       .saturated_e10  (saturated_e10),
       .dir_margin     (dir_margin),
@@ -101,7 +120,7 @@ module dms_backend_tb;
     );
 
     dms_interpolate u_interpolate (
-      .clk            (clk),
+      .clk            (backend_clk),
       .window_e10     (window_e10),
       .center_odd_e10 (center_odd_e10),
       .decision_e13   (decision_e13),
@@ -240,43 +259,15 @@ module dms_backend_tb;
     end
   endfunction
 
-  function automatic void choose_thresholds();
-    case (below(6))
-      0: begin
-        margin = 0;
-        limit  = 65535;
-      end
-      1: begin
-        margin = 1;
-        limit  = 65535;
-      end
-      2: begin
-        margin = below(4096);
-        limit  = 65535;
-      end
-      3: begin
-        margin = 0;
-        limit  = below(65536);
-      end
-      4: begin
-        margin = below(65536);
-        limit  = below(65536);
-      end
-      default: begin
-        margin = 65535;
-        limit  = 0;
-      end
-    endcase
-  endfunction
-
   // --------------------------------------------------------------------------
   // Reference, from the interface function
   // --------------------------------------------------------------------------
-  int decisions  [VARIANTS][4];
-  int fallbacks  [VARIANTS];
-  int over_limit [VARIANTS];
-  int ties       [VARIANTS];
-  int exclusions;
+  typedef struct {
+    int score [4];
+    int best;
+    int second;
+    int excluded;
+  } ranking_t;
 
   function automatic int mirrored(int x);
     if (x < 0) begin
@@ -296,15 +287,101 @@ module dms_backend_tb;
     return lane_sat[row_map[2 + i]][mirrored(x + j)];
   endfunction
 
+  // |F(ia, ja) - F(ib, jb)| of pixel x, zero when a sample is saturated
+  int excluded_terms;
+
   function automatic int difference(int x, int ia, int ja, int ib, int jb);
     int value;
 
     if (saturated_at(x, ia, ja) || saturated_at(x, ib, jb)) begin
-      exclusions++;
+      excluded_terms++;
       return 0;
     end
     value = pixel_at(x, ia, ja) - pixel_at(x, ib, jb);
     return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int gradient(int x, int direction);
+    case (direction)
+      0:       return difference(x, 0, -1, 0, 1) + difference(x, 0, -2, 0, 0)
+                    + difference(x, 0, 2, 0, 0);
+      1:       return difference(x, -1, 0, 1, 0) + difference(x, -2, 0, 0, 0)
+                    + difference(x, 2, 0, 0, 0);
+      2:       return difference(x, -1, 1, 1, -1) + difference(x, -2, 2, 0, 0)
+                    + difference(x, 2, -2, 0, 0);
+      default: return difference(x, -1, -1, 1, 1) + difference(x, -2, -2, 0, 0)
+                    + difference(x, 2, 2, 0, 0);
+    endcase
+  endfunction
+
+  // Pair scores of output beat b, the best direction and the runner-up score
+  function automatic ranking_t rank_pair(int directions, int b);
+    ranking_t ranking;
+
+    excluded_terms = 0;
+    for (int d = 0; d < directions; d++) begin
+      ranking.score[d] = gradient(2 * b, d) + gradient(2 * b + 1, d);
+    end
+    ranking.excluded = excluded_terms;
+    ranking.best = 0;
+    for (int d = 1; d < directions; d++) begin
+      if (ranking.score[d] < ranking.score[ranking.best]) begin
+        ranking.best = d;
+      end
+    end
+    ranking.second = 1 << 30;
+    for (int d = 0; d < directions; d++) begin
+      if (d != ranking.best && ranking.score[d] < ranking.second) begin
+        ranking.second = ranking.score[d];
+      end
+    end
+    return ranking;
+  endfunction
+
+  // Cases that the runs must reach, per variant
+  int decisions    [VARIANTS][4];
+  int fallbacks    [VARIANTS];
+  int ties         [VARIANTS];
+  int at_margin    [VARIANTS];
+  int below_margin [VARIANTS];
+  int at_limit     [VARIANTS];
+  int above_limit  [VARIANTS];
+  int exclusions;
+
+  // Decision of output beat b as {fallback, code}
+  function automatic logic [2:0] pair_decision(int variant, int b);
+    ranking_t ranking;
+    int       lead;
+    int       best_score;
+    bit       fallback;
+
+    ranking    = rank_pair(variant + 2, b);
+    best_score = ranking.score[ranking.best];
+    lead       = ranking.second - best_score;
+    fallback   = lead < margin || best_score > limit;
+
+    exclusions += ranking.excluded;
+    if (fallback) begin
+      fallbacks[variant]++;
+    end else begin
+      decisions[variant][ranking.best]++;
+    end
+    if (lead == 0 && !fallback) begin
+      ties[variant]++;
+    end
+    if (margin > 0 && best_score <= limit && lead == margin) begin
+      at_margin[variant]++;
+    end
+    if (margin > 0 && best_score <= limit && lead == margin - 1) begin
+      below_margin[variant]++;
+    end
+    if (lead >= margin && best_score == limit) begin
+      at_limit[variant]++;
+    end
+    if (lead >= margin && best_score == limit + 1) begin
+      above_limit[variant]++;
+    end
+    return {fallback, 2'(ranking.best)};
   endfunction
 
   function automatic int avg2(int a, int b);
@@ -315,58 +392,23 @@ module dms_backend_tb;
     return (a + b + c + d + 2) >> 2;
   endfunction
 
-  // Returns {B, G, R} of pixel x in the current row
-  function automatic logic [47:0] reference_pixel(int variant, int x);
-    int  directions;
-    int  gradient [4];
-    int  best;
-    int  second;
-    bit  fallback;
-    int  red;
-    int  green;
-    int  blue;
-    int  native;
-    int  cross_average;
-    int  diagonal_average;
-    bit  chroma_site;
+  // Returns {B, G, R} of pixel x in the current row. The decision acts only
+  // at the R or B site.
+  function automatic logic [47:0] reference_pixel(int x, logic [2:0] decision);
+    bit fallback;
+    int best;
+    int red;
+    int green;
+    int blue;
+    int native;
+    int cross_average;
+    int diagonal_average;
 
-    directions = variant + 2;
+    fallback = decision[2];
+    best     = int'(decision[1:0]);
+    native   = pixel_at(x, 0, 0);
 
-    gradient[0] = difference(x, 0, -1, 0, 1) + difference(x, 0, -2, 0, 0) + difference(x, 0, 2, 0, 0);
-    gradient[1] = difference(x, -1, 0, 1, 0) + difference(x, -2, 0, 0, 0) + difference(x, 2, 0, 0, 0);
-    gradient[2] = difference(x, -1, 1, 1, -1) + difference(x, -2, 2, 0, 0) + difference(x, 2, -2, 0, 0);
-    gradient[3] = difference(x, -1, -1, 1, 1) + difference(x, -2, -2, 0, 0) + difference(x, 2, 2, 0, 0);
-
-    best = 0;
-    for (int d = 1; d < directions; d++) begin
-      if (gradient[d] < gradient[best]) begin
-        best = d;
-      end
-    end
-    second = 1 << 30;
-    for (int d = 0; d < directions; d++) begin
-      if (d != best && gradient[d] < second) begin
-        second = gradient[d];
-      end
-    end
-    fallback = (second - gradient[best] < margin) || (gradient[best] > limit);
-
-    native      = pixel_at(x, 0, 0);
-    chroma_site = (x % 2) == int'(odd_row);
-
-    if (chroma_site) begin
-      if (fallback) begin
-        fallbacks[variant]++;
-      end else begin
-        decisions[variant][best]++;
-      end
-      if (gradient[best] > limit) begin
-        over_limit[variant]++;
-      end
-      if (second == gradient[best]) begin
-        ties[variant]++;
-      end
-
+    if ((x % 2) == int'(odd_row)) begin
       if (!fallback && best == 0) begin
         cross_average = avg2(pixel_at(x, 0, -1), pixel_at(x, 0, 1));
       end else if (!fallback && best == 1) begin
@@ -401,6 +443,78 @@ module dms_backend_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Thresholds
+  // --------------------------------------------------------------------------
+  // Some runs take the margin or limit from a pair of their own data, so
+  // that the lead or the best score meets the threshold exactly or misses it
+  // by one.
+  function automatic bit threshold_edge(bit on_margin);
+    ranking_t ranking;
+    int       b;
+    int       best_score;
+    int       lead;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      b          = below(STEPS - 1);
+      ranking    = rank_pair(2 + below(VARIANTS), b);
+      best_score = ranking.score[ranking.best];
+      lead       = ranking.second - best_score;
+      if (on_margin && lead >= 1 && lead <= 65534) begin
+        margin = lead + below(2);
+        limit  = 65535;
+        return 1'b1;
+      end
+      if (!on_margin && best_score >= 1 && best_score <= 65535) begin
+        margin = 0;
+        limit  = best_score - below(2);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void choose_thresholds();
+    case (below(8))
+      0: begin
+        margin = 0;
+        limit  = 65535;
+      end
+      1: begin
+        margin = 1;
+        limit  = 65535;
+      end
+      2: begin
+        margin = below(4096);
+        limit  = 65535;
+      end
+      3: begin
+        margin = 0;
+        limit  = below(65536);
+      end
+      4: begin
+        margin = below(65536);
+        limit  = below(65536);
+      end
+      5: begin
+        margin = 65535;
+        limit  = 0;
+      end
+      6: begin
+        if (!threshold_edge(1'b1)) begin
+          margin = 1;
+          limit  = 65535;
+        end
+      end
+      default: begin
+        if (!threshold_edge(1'b0)) begin
+          margin = 0;
+          limit  = below(65536);
+        end
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Expected beats and output monitor
   // --------------------------------------------------------------------------
   typedef struct packed {
@@ -417,11 +531,13 @@ module dms_backend_tb;
   int    errors  = 0;
 
   function automatic beat_t expected_beat(int step, bit frame_start);
-    beat_t beat;
+    beat_t      beat;
+    logic [2:0] decision;
 
     beat.due = cycle + LATENCY;
     for (int v = 0; v < VARIANTS; v++) begin
-      beat.data[v] = {reference_pixel(v, 2*step - 1), reference_pixel(v, 2*step - 2)};
+      decision     = pair_decision(v, step - 1);
+      beat.data[v] = {reference_pixel(2*step - 1, decision), reference_pixel(2*step - 2, decision)};
     end
     beat.sof  = frame_start && step == 1;
     beat.last = step == STEPS - 1;
@@ -478,12 +594,20 @@ module dms_backend_tb;
   // --------------------------------------------------------------------------
   // Drive
   // --------------------------------------------------------------------------
+  // Between runs the window clock runs or stops at random, and the back-end
+  // clock too once the last step has left E14. Steps 0 and 1 refill the
+  // window completely, so neither may change a result.
+  int drain = 0;
+
   task automatic idle(int cycles);
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
-      load_e9         = 1'b0;
-      mirror_left_e9  = 1'b0;
-      mirror_right_e9 = 1'b0;
+      window_enable   = 1'(next_random());
+      backend_enable  = (drain > 0) || 1'(next_random());
+      drain           = (drain > 0) ? drain - 1 : 0;
+      mirror_left_e9  = 1'(next_random());
+      mirror_right_e9 = 1'(next_random());
+      row_select_e9   = 15'(next_random());
       valid_e9        = 1'b0;
       sof_e9          = 1'(next_random());
       last_e9         = 1'(next_random());
@@ -495,19 +619,20 @@ module dms_backend_tb;
   // One run of steps 0 to 960. A reset step above 0 pulls rst_n low in that
   // step and abandons the rest of the run.
   task automatic run(bit frame_start, int reset_step);
-    for (int p = 0; p < 5; p++) begin
-      row_select_e9[3*p +: 3] = 3'(row_map[p]);
-    end
-
     for (int step = 0; step < STEPS; step++) begin
       @(negedge clk);
-      load_e9         = 1'b1;
+      window_enable   = 1'b1;
+      backend_enable  = 1'b1;
+      drain           = LATENCY - 2;
       mirror_left_e9  = step == 1;
       mirror_right_e9 = step == STEPS - 1;
       center_odd_e9   = odd_row;
       valid_e9        = step >= 1;
       sof_e9          = frame_start && step == 1;
       last_e9         = step == STEPS - 1;
+      for (int p = 0; p < 5; p++) begin
+        row_select_e9[3*p +: 3] = 3'(row_map[p]);
+      end
 
       // Sideband without valid must not reach the port
       if (step == 0) begin
@@ -560,34 +685,36 @@ module dms_backend_tb;
       random_state = random_state ^ longint'(seed);
     end
 
-    rst_n      = 1'b0;
-    dir_margin = '0;
-    dir_limit  = '1;
-    margin     = 0;
-    limit      = 65535;
-    odd_row    = 1'b0;
+    rst_n          = 1'b0;
+    dir_margin     = '0;
+    dir_limit      = '1;
+    margin         = 0;
+    limit          = 65535;
+    odd_row        = 1'b0;
     center_odd_e9  = 1'b0;
-    row_select_e9  = '0;
+    window_enable  = 1'b0;
+    backend_enable = 1'b0;
     idle(4);
     rst_n = 1'b1;
     idle(4);
 
     for (int r = 0; r < runs; r++) begin
-      int  scenario;
-      int  gap;
+      int scenario;
+      int gap;
 
-      // Thresholds change only while no beat is in flight
       scenario = r % 8;
       gap      = (r % 3 == 0) ? 1 : 8 + below(8);
+      odd_row  = below(2) == 1;
+      fill_lanes(scenario);
+      choose_rows(scenario);
+
+      // Thresholds change only while no beat is in flight
       idle(gap);
       if (gap >= 8) begin
         choose_thresholds();
         dir_margin = 16'(margin);
         dir_limit  = 16'(limit);
       end
-      odd_row = below(2) == 1;
-      fill_lanes(scenario);
-      choose_rows(scenario);
       run(r % 6 == 0, 0);
     end
 
@@ -604,16 +731,19 @@ module dms_backend_tb;
 
     // Coverage of the cases that the runs were meant to reach
     for (int v = 0; v < VARIANTS; v++) begin
-      $display("N=%0d directions %0d %0d %0d %0d, fallback %0d, over limit %0d, ties %0d",
+      $display("N=%0d directions %0d %0d %0d %0d, fallback %0d, ties %0d, margin %0d/%0d, limit %0d/%0d",
                v + 2, decisions[v][0], decisions[v][1], decisions[v][2], decisions[v][3],
-               fallbacks[v], over_limit[v], ties[v]);
+               fallbacks[v], ties[v], at_margin[v], below_margin[v], at_limit[v], above_limit[v]);
       for (int d = 0; d < v + 2; d++) begin
         if (decisions[v][d] == 0) begin
           report_error($sformatf("N=%0d direction %0d never chosen", v + 2, d));
         end
       end
-      if (fallbacks[v] == 0 || over_limit[v] == 0 || ties[v] == 0) begin
-        report_error($sformatf("N=%0d fallback, limit or tie case not reached", v + 2));
+      if (fallbacks[v] == 0 || ties[v] == 0) begin
+        report_error($sformatf("N=%0d fallback or tie case not reached", v + 2));
+      end
+      if (at_margin[v] == 0 || below_margin[v] == 0 || at_limit[v] == 0 || above_limit[v] == 0) begin
+        report_error($sformatf("N=%0d margin or limit edge not reached", v + 2));
       end
     end
     $display("beats %0d, excluded terms %0d", checked, exclusions);
