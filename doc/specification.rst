@@ -140,15 +140,23 @@ latency of every output beat is the same.
 6 Arithmetic
 ============
 
-The gain multiplier forms L' x ratio, 12 by 12 bits unsigned. The blend
+The gain multiplier forms L' x ratio, 12 by 12 bits unsigned, as a
+carry-save array cut by a register after its sixth row. The rounding
+constant 128 enters the free carry input of the first row. The blend
 multiplier forms w x (H' - Ls), a 7-bit weight, zero-extended from 6 bits so
-that weights 32 to 63 stay positive, by a 17-bit signed difference. It uses
-the Baugh-Wooley form, whose partial products need no sign extension. Each
-multiplier sums its partial products in a carry-save tree and ends in a
-single adder, and is split over two pipeline stages. The structures follow
-the comparison of array, tree and Baugh-Wooley multipliers in the reference
-documents, cited in the RTL. The rounding and clamp rules are those of the
-interface datasheet, section 5.1.
+that weights 32 to 63 stay positive, by a 17-bit signed difference. It is a
+carry-save Baugh-Wooley array, whose inverted sign row and column and
+constant terms replace sign extension, with one more row that adds Ls. Both
+products leave in carry-save form and the lane's next adder resolves them.
+At 12 bits an array is no slower than a Wallace tree and uses less energy,
+and its regular wiring suits a lane that is copied ten times. The RTL cites
+the reference documents by title and section. The rounding and clamp rules
+are those of the interface datasheet, section 5.1. The fused value never
+exceeds 65,504, so only the clamp at zero is built.
+
+Direction scoring works each absolute difference in 8-bit blocks, sums the
+terms of both pixels in carry-save form and joins the block carries only in
+its last stage, so that no stage holds a 16-bit carry chain.
 
 7 Clocking, gating and reset
 ============================
@@ -210,12 +218,18 @@ Region                            Content
 ================================  ==================================================================
 South row, along the south edge   high-gain SRAMs of pairs 0 to 3, west to east, pins facing north
 North row, top at 0.6 H           low-gain SRAMs of pairs 0 to 3, each above its partner, pins facing south
-Channel between the rows          capture and transport registers, lane pairs 0 to 3 between their SRAMs
+Channel between the rows          capture and transport registers, each in a 30 um strip along its SRAM's pin edge
 West end of the channel           input pins and registers, current-row delay registers, row timing
-Channel centre, below the gap     configuration sets, the current-row lane pair
+Channel centre, below the gap     configuration sets and the ten fusion lanes
 Gap in the north row              at least 150 um between pairs 1 and 2; fused samples rise into the arm
 Arm, east end beside the notch    window, direction scoring, interpolation, output registers
 ================================  ==================================================================
+
+The plan put lane pairs 0 to 3 between their SRAM pairs. The placer gathers
+the lanes at the channel centre instead, below the gap, because each lane's
+output goes to the window in the arm while its input is a single 24-bit
+word. Only the capture registers are held at the SRAM pins, because the
+SRAM read path has the least margin.
 
 The SRAMs block Metal1 to Metal4, so no signal crosses an SRAM row except on
 Metal5. The gap is the main route from the channel into the arm. The channel
@@ -274,5 +288,17 @@ pins.
 
 The size estimate rests on the number of scored directions,
 ``NUM_DIRECTIONS``, planned 4 and accepted from 2 to 4 after trial
-synthesis. Throughput does not change with it. The cell counts of the trial
-synthesis and the chosen value are recorded in the run records.
+synthesis. Throughput does not change with it. The trial synthesis of the
+whole block gave the counts below, which include buffers and tie cells.
+
+================  ========  ==========
+NUM_DIRECTIONS    Cells     Registers
+================  ========  ==========
+4                 35,419    5,411
+3                 33,364    n/a
+2                 33,141    5,065
+================  ========  ==========
+
+The block scores 2 directions (horizontal and vertical), the value nearest
+the planned 31,000 cells. The ten fusion lanes alone take about 19,200
+cells, which is why the count stays above the plan at every value.
