@@ -95,7 +95,7 @@ CASE_DIRECTIONS := $(shell sed -n 's/^ *parameter int NUM_DIRECTIONS = \([0-9]\)
 cases:
 	python3 tests/gen_cases.py --directions $(CASE_DIRECTIONS)
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
