@@ -334,9 +334,11 @@ row of a frame mirrors rows 1 and 2 of that frame.
 The minimum reset pulse is 2 cycles. The deassertion passes a two-stage
 synchronizer, so if ``rst_n`` rises in cycle n, beats presented in cycles n
 and n+1 are ignored and the first beat that is accepted is the one presented
-in cycle n+2. Output beats not yet presented when ``rst_n`` falls are lost,
+in cycle n+2. In ``test_mode`` the synchronizer is bypassed and the beat of
+cycle n itself is accepted. ``test_mode`` must not change within two cycles
+of a reset release. Output beats not yet presented when ``rst_n`` falls are lost,
 the beat of the cycle in which it falls included, and the outputs are low
-while ``rst_n`` is low and until a new frame produces output. In ``test_mode`` the synchronizer is bypassed.
+while ``rst_n`` is low and until a new frame produces output.
 
 10 Shared resources
 ===================

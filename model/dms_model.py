@@ -319,6 +319,15 @@ class End:
         return (self.idle << 64) | (0x02 << 56)
 
 
+@dataclass
+class SetTestMode:
+    idle: int
+    level: bool
+
+    def word(self):
+        return (self.idle << 64) | (0x03 << 56) | int(self.level)
+
+
 def decode_line(word):
     idle = (word >> 64) & 0xFFFF
     command = (word >> 56) & 0xFF
@@ -329,6 +338,8 @@ def decode_line(word):
         return Reset(idle, word & 0xFFFF)
     if command == 0x02:
         return End(idle)
+    if command == 0x03:
+        return SetTestMode(idle, bool(word & 1))
     raise ValueError(f"unknown stimulus command {command:#x}")
 
 
@@ -412,6 +423,8 @@ class Simulator:
 
         # rst_n rises in cycle 0, so beats of cycles 0 and 1 are ignored
         self.accept_from = 2
+        self.settled_from = 2
+        self.test_mode = False
 
     def _clear(self):
         self.shadow = Config()
@@ -438,6 +451,8 @@ class Simulator:
             elif isinstance(line, Reset):
                 self._reset(cycle, line.length)
                 cycle += line.length
+            elif isinstance(line, SetTestMode):
+                self._set_test_mode(cycle, line.level)
             else:
                 self.end_cycle = cycle
                 break
@@ -575,7 +590,18 @@ class Simulator:
         self.beats = [beat for beat in self.beats if beat.cycle < t]
         self.resets.append((t, length))
         self._clear()
-        self.accept_from = t + length + 2
+        self.settled_from = t + length + 2
+
+        # In test_mode the synchronizer is bypassed and the beat of the
+        # release cycle is accepted
+        self.accept_from = t + length if self.test_mode else self.settled_from
+
+    # A change of test_mode while the synchronizer still holds the reset
+    # would end or restart the reset, which the interface leaves undefined
+    def _set_test_mode(self, t, level):
+        if t < self.settled_from:
+            raise ValueError(f"test_mode changes in cycle {t}, before the reset release has settled")
+        self.test_mode = bool(level)
 
     # -------------------------------------------------------------------------
     # Output rows of a frame

@@ -37,6 +37,10 @@ class Lines:
         self.lines.append(Reset(cycle - self.free, length))
         self.free = cycle + length
 
+    def test_mode(self, cycle, level):
+        self.lines.append(model.SetTestMode(cycle - self.free, level))
+        self.free = cycle
+
     def packet(self, cycle, words, last=True):
         for index, word in enumerate(words):
             self.beat(cycle + index, word, config=True, last=last and index == len(words) - 1)
@@ -275,6 +279,23 @@ def test_reset_synchronizer_ignores_two_cycles():
         assert simulator.frame_count == frames
 
 
+def test_test_mode_bypasses_reset_synchronizer():
+    lines = Lines()
+    lines.test_mode(10, True)
+    lines.reset(20, 2)
+    lines.beat(22, 0, sof=True)
+    lines.end(200)
+    simulator = model.Simulator()
+    simulator.simulate(lines.lines)
+    assert simulator.frame_count == 1
+
+
+def test_test_mode_change_before_release_settles():
+    lines = [Reset(20, 2), model.SetTestMode(1, True), End(100)]
+    with pytest.raises(ValueError):
+        model.simulate(lines)
+
+
 def test_reset_drops_beats_in_flight():
     high, low, words = random_words(5, 5)
     lines = Lines()
@@ -335,7 +356,8 @@ def test_short_frame_is_unchecked():
 
 @pytest.mark.parametrize("num_directions", [2, 3, 4])
 def test_stimulus_words_round_trip(num_directions):
-    lines = [Beat(5, 0xABCDEF012345, True, False, True), Reset(3, 2), Beat(2, 1, False, True, True), End(9)]
+    lines = [Beat(5, 0xABCDEF012345, True, False, True), Reset(3, 2), model.SetTestMode(4, True),
+             Beat(2, 1, False, True, True), End(9)]
     assert [model.decode_line(line.word()) for line in lines] == lines
     assert model.simulate(lines, num_directions).counts == (1, 0, 0)
 

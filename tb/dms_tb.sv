@@ -12,19 +12,20 @@ module dms_tb;
   // Settings
   // ==========================================================================
 
-  localparam int          MAX_LINES     = 1 << 18;
-  localparam int          END_MARGIN    = 4_000;
-  localparam longint      HARD_LIMIT    = 8_000_000;
-  localparam int          REPORT_LIMIT  = 10;
-  localparam logic [28:0] NO_LINE       = 29'h1FFF_FFFF;
-  localparam logic [7:0]  COMMAND_BEAT  = 8'h00;
-  localparam logic [7:0]  COMMAND_RESET = 8'h01;
-  localparam logic [7:0]  COMMAND_END   = 8'h02;
+  localparam int          MAX_LINES         = 1 << 18;
+  localparam int          END_MARGIN        = 4_000;
+  localparam longint      HARD_LIMIT        = 8_000_000;
+  localparam int          REPORT_LIMIT      = 10;
+  localparam logic [28:0] NO_LINE           = 29'h1FFF_FFFF;
+  localparam logic [7:0]  COMMAND_BEAT      = 8'h00;
+  localparam logic [7:0]  COMMAND_RESET     = 8'h01;
+  localparam logic [7:0]  COMMAND_END       = 8'h02;
+  localparam logic [7:0]  COMMAND_TEST_MODE = 8'h03;
 
   // Inputs change this long after the rising edge and outputs are sampled at
   // the falling edge. Verilator lets a process resumed at the rising edge race
   // the design's registers, so nothing is driven or read at that edge.
-  localparam realtime     DRIVE_DELAY   = 100ps;
+  localparam realtime     DRIVE_DELAY       = 100ps;
 
   // ==========================================================================
   // Ports of the design
@@ -148,7 +149,7 @@ module dms_tb;
       else if (command == COMMAND_RESET && stimulus[line][15:0] != 0) begin
         cycle += stimulus[line][15:0];
       end
-      else begin
+      else if (command != COMMAND_TEST_MODE) begin
         file_error($sformatf("stim line %0d holds an unknown command or a zero reset length (%h)",
                              line, stimulus[line]));
         return;
@@ -343,6 +344,9 @@ module dms_tb;
           drive_idle();
           repeat (stimulus[line][15:0]) finish_cycle();
           rst_n = 1'b1;
+        end
+        COMMAND_TEST_MODE: begin
+          test_mode = stimulus[line][0];
         end
         default: ;
       endcase
