@@ -17,6 +17,9 @@ set cell_lef            $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef            $sram_dir/lef/$sram_master.lef
 set slow_libs           [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                               $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs           [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                              $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs         [dict create slow $slow_libs fast $fast_libs]
 set rc_script           $platform_dir/setRC.tcl
 
 # The make include passes these in. The defaults serve a run by hand from
@@ -25,6 +28,7 @@ set netlist             [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYO
 set sdc_file            [expr {[info exists ::env(LAYOUT_SDC)]     ? $::env(LAYOUT_SDC)     : "constraints/dms_func.sdc"}]
 set layout_dir          [expr {[info exists ::env(LAYOUT_DIR)]     ? $::env(LAYOUT_DIR)     : "build/dms/layout"}]
 set thread_count        [expr {[info exists ::env(PNR_THREADS)]    ? $::env(PNR_THREADS)    : 8}]
+set handoff_dir         [expr {[info exists ::env(HANDOFF_DIR)]    ? $::env(HANDOFF_DIR)    : "build/dms/handoff"}]
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -108,6 +112,52 @@ set repair_slew_margin  10
 set repair_cap_margin   10
 set place_seed          1
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_*}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set cts_cluster_size    8
+set cts_max_skew        0.10
+set sram_clock_lead     0.40
+set sram_clock_tap      sg13g2_buf_8
+set sram_clock_buffer   sg13g2_buf_4
+set sram_clock_tries    8
+set sram_lead_tolerance 0.03
+set sram_lead_retune    0.10
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set setup_margin        0.05
+set hold_margin         0.10
+set eco_setup_margin    0.02
+set eco_hold_margin     0.03
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The die uses about a tenth of its tracks, so one even cut serves. Deeper
+# cuts on Metal2 and Metal3 push the gcells at the gap's west corner over
+# their capacity.
+set routing_adjustments {Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20}
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+set rcx_rules           $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The rules are nominal only. Each corner scales the wire capacitance as
+# the sign-off timing does for these rules.
+set corner_capacitance  [dict create slow 1.12 fast 0.88]
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -1,6 +1,6 @@
 # ===========================================================================
 # layout.mk
-# Make targets from floorplan to placement report
+# Make targets from floorplan to hand-off views
 # ===========================================================================
 
 # PNR, PNR_FLAGS and PNR_THREADS come from the tool include, the netlist and
@@ -68,3 +68,88 @@ layout-pdn:       $(LAYOUT_DIR)/2_pdn.odb
 layout-place:     $(LAYOUT_DIR)/4_dpl.odb
 layout-report:    $(LAYOUT_DIR)/report_place.txt $(LAYOUT_DIR)/density.png
 layout-pictures:  doc/layout_placed.png $(LAYOUT_DIR)/density.png
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR    ?= build/dms/handoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+export HANDOFF_DIR
+
+ROUTE_COMMON   := $(LAYOUT_COMMON) flow/corners.tcl flow/sram_clock.tcl $(wildcard tools/hooks/*.tcl)
+
+$(LAYOUT_DIR)/5_cts.odb: flow/cts.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/4_dpl.odb $(LAYOUT_SDC)
+	$(call layout_stage,flow/cts.tcl,5_cts)
+
+$(LAYOUT_DIR)/6_grt.odb: flow/global_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/5_cts.odb
+	$(call layout_stage,flow/global_route.tcl,6_grt)
+
+$(LAYOUT_DIR)/6_route.odb: flow/detail_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/6_grt.odb
+	$(call layout_stage,flow/detail_route.tcl,6_route)
+
+# Parasitics are extracted in a session of their own, because extraction
+# drops the router's patches from the database in memory.
+$(LAYOUT_DIR)/6_route_slow.spef: export LAYOUT_STAGE := 6_route
+$(LAYOUT_DIR)/6_route_slow.spef: flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_route.odb
+	$(call layout_stage,flow/extract.tcl,6_route_extract)
+
+$(LAYOUT_DIR)/7_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_slow.spef
+	$(call layout_stage,flow/eco.tcl,7_eco)
+
+# ---------------------------------------------------------------------------
+# Final layout and hand-off views
+# ---------------------------------------------------------------------------
+
+KIT_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTER    := RM_IHPSG13_2P_1024x32_c2_bm_bist
+GDS_LAYER_MAP  := $(KIT_PLATFORM)/sg13g2.map
+GDS_LEFS       := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
+GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(KIT_SRAM)/gds/$(SRAM_MASTER).gds
+
+$(LAYOUT_DIR)/6_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_eco.odb
+	$(call layout_stage,flow/finish.tcl,6_final)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb ;
+
+$(LAYOUT_DIR)/6_final_slow.spef: export LAYOUT_STAGE := 6_final
+$(LAYOUT_DIR)/6_final_slow.spef: flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
+	$(call layout_stage,flow/extract.tcl,6_final_extract)
+
+$(addprefix $(LAYOUT_DIR)/,6_route_fast.spef 6_final_fast.spef): $(LAYOUT_DIR)/%_fast.spef: $(LAYOUT_DIR)/%_slow.spef ;
+$(addprefix $(LAYOUT_DIR)/,6_route_nominal.spef 6_final_nominal.spef): $(LAYOUT_DIR)/%_nominal.spef: $(LAYOUT_DIR)/%_slow.spef ;
+
+$(LAYOUT_DIR)/6_final.gds: flow/gds_merge.py $(LAYOUT_DIR)/6_final.def
+	GDS_DEF=$(LAYOUT_DIR)/6_final.def GDS_OUTPUT=$@ GDS_LAYER_MAP=$(GDS_LAYER_MAP) \
+	    GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	    $(KLAYOUT_PYTHON) flow/gds_merge.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+
+# Each corner's Liberty view is written in a session that loads that corner
+# alone. The slow session also writes the hand-off constraints.
+$(HANDOFF_DIR)/$(TOP)_%.lib: export LAYOUT_CORNER = $*
+$(HANDOFF_DIR)/$(TOP)_%.lib: flow/timing_model.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_%.spef
+	$(call layout_stage,flow/timing_model.tcl,6_final_model_$*)
+
+$(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_slow.lib ;
+
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
+	cp $< $@
+
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: route finish handoff
+
+route:   $(LAYOUT_DIR)/7_eco.odb
+finish:  $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v
+handoff: $(HANDOFF_VIEWS)
