@@ -61,13 +61,17 @@ doc/layout_placed.png: flow/picture.tcl $(LAYOUT_DIR)/4_dpl.odb
 	LAYOUT_STAGE=4_dpl LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/placed_picture.log 2>&1
 
+doc/layout_routed.png: flow/picture.tcl $(LAYOUT_DIR)/6_final.def
+	LAYOUT_STAGE=6_final LAYOUT_PICTURE=$@ LAYOUT_NETS=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+
 .PHONY: layout-floorplan layout-pdn layout-place layout-report layout-pictures
 
 layout-floorplan: $(LAYOUT_DIR)/1_scan.odb
 layout-pdn:       $(LAYOUT_DIR)/2_pdn.odb
 layout-place:     $(LAYOUT_DIR)/4_dpl.odb
 layout-report:    $(LAYOUT_DIR)/report_place.txt $(LAYOUT_DIR)/density.png
-layout-pictures:  doc/layout_placed.png $(LAYOUT_DIR)/density.png
+layout-pictures:  doc/layout_placed.png doc/layout_routed.png $(LAYOUT_DIR)/density.png
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and ECO

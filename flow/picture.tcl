@@ -11,14 +11,18 @@ source [file join [file dirname [info script]] config.tcl]
 set stage    [expr {[info exists ::env(LAYOUT_STAGE)]    ? $::env(LAYOUT_STAGE)    : "4_dpl"}]
 set picture  [expr {[info exists ::env(LAYOUT_PICTURE)]  ? $::env(LAYOUT_PICTURE)  : "doc/layout_placed.png"}]
 set heat_map [expr {[info exists ::env(LAYOUT_HEAT_MAP)] ? $::env(LAYOUT_HEAT_MAP) : 0}]
+set nets     [expr {[info exists ::env(LAYOUT_NETS)]     ? $::env(LAYOUT_NETS)     : 0}]
 
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def [file join $layout_dir $stage.def]
 
-set options {
-    -display_option {Nets/Signal false}
+set signal_nets [expr {$nets ? "true" : "false"}]
+set options [list \
+    -display_option [list Nets/Signal $signal_nets] \
+]
+lappend options {*}{
     -display_option {Nets/Power false}
     -display_option {Nets/Ground false}
     -display_option {Misc/Instances/Names false}
