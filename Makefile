@@ -53,13 +53,14 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/power.mk
 
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
 .PHONY: all synth eq eq-placed place early check-floorplan signoff
 
-all: synth eq place eq-placed early check-floorplan signoff
+all: synth eq place eq-placed early check-floorplan handoff signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -78,8 +79,32 @@ check-floorplan: $(PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check in scripts/"; exit 1; }
 	$(if $(filter %.py,$(FLOORPLAN_CHECK)),python3,$(PNR) $(PNR_FLAGS)) $(FLOORPLAN_CHECK)
 
+# The sign-off command first, then the project's own checks of the targets
+# that it does not measure. Both run to the end, and either failure fails.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: own-checks scan-shift xprop xprop-rtl
+
+own-checks: scan-shift xprop check-floorplan power
+
+scan-shift: $(FINAL_NETLIST)
+	tools/run_scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
+
+xprop: $(FINAL_NETLIST)
+	tools/run_xprop.sh $(FINAL_NETLIST)
+
+xprop-rtl:
+	tools/run_xprop.sh
 
 # ----------------------------------------------------------------------------
 # Model, cases and bench
