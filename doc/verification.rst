@@ -69,8 +69,29 @@ Four-state simulation            no control output unknown after reset, on RTL  
                                  and netlists                                       forced unknown
 Floorplan check                  outline, utilization, halos, pin sides, SRAM       a flipped SRAM, a cut and a reordered
                                  orientation, grid layers, chains                   chain file
-Power ratios                     blanking and dark-scene power against full load   a missing input file
+Power ratios                     blanking and dark-scene power against full load   a missing parasitics file, a dump cut
+                                                                                    to 7,886 of 19,240 cycles, a netlist
+                                                                                    older than the cases
 ===============================  ================================================  ========================================
+
+The power ratios (``make power``) are taken from the routed netlist with
+its nominal extraction at the typical corner (1.20 V, 25 C). The ``fullload``
+and ``dark`` runs are simulated on the netlist without delays, with the
+scan inputs at 0, and the activity of each window is dumped separately.
+The windows are counted in bench cycles as in the following table.
+
+==========  ===========  ==========================================================  ========
+Window      Case         Span                                                         Cycles
+==========  ===========  ==========================================================  ========
+Full load   fullload     first to last output beat of the 20 rows                     19,238
+Blanking    fullload     the 20 row periods after the last output beat                19,240
+Dark        dark         first to last output beat of the 20 rows                     30,220
+==========  ===========  ==========================================================  ========
+
+Standard-cell power is the total less the eight SRAMs. A window counts
+only when the bench passes, its dump spans the window's cycles with every
+clock edge, and ``m_axis_tvalid`` is high for the case's output beats in it.
+Glitches are not counted.
 
 4 Known weaknesses
 ==================

@@ -1,0 +1,50 @@
+# ===========================================================================
+# power.mk
+# Power ratios of the routed netlist, or of placement before routing
+# ===========================================================================
+
+# PNR, PNR_FLAGS and the layout folder come from the tool include and the
+# top Makefile.
+POWER_DIR       ?= build/dms/power
+POWER_THREADS   ?= 2
+
+ROUTED_NETLIST  := $(LAYOUT_DIR)/6_final.v
+ROUTED_SPEF     := $(LAYOUT_DIR)/6_final_nominal.spef
+PLACED_POWER_V  := $(POWER_DIR)/$(DESIGN)_placed.v
+PLACED_SPEF     := $(POWER_DIR)/$(DESIGN)_placed.spef
+
+# ---------------------------------------------------------------------------
+# Netlist and parasitics
+# ---------------------------------------------------------------------------
+
+# The routed netlist is measured with its nominal extraction. With
+# POWER_STAGE=placed the placed netlist is measured with parasitics
+# estimated from placement, and its figures are estimates.
+POWER_STAGE     ?= routed
+
+ifeq ($(POWER_STAGE),placed)
+POWER_NETLIST   ?= $(PLACED_POWER_V)
+POWER_SPEF      ?= $(PLACED_SPEF)
+else
+POWER_NETLIST   ?= $(ROUTED_NETLIST)
+POWER_SPEF      ?= $(ROUTED_SPEF)
+endif
+
+$(PLACED_POWER_V) $(PLACED_SPEF) &: tools/power_netlist.tcl flow/config.tcl $(PLACED_DB)
+	@mkdir -p $(POWER_DIR)
+	POWER_DB=$(PLACED_DB) POWER_NETLIST=$(PLACED_POWER_V) POWER_SPEF=$(PLACED_SPEF) \
+	    $(PNR) $(PNR_FLAGS) tools/power_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/netlist.log; rm -f $(PLACED_POWER_V) $(PLACED_SPEF); exit 1; }
+
+$(PLACED_POWER_V) $(PLACED_SPEF): private PNR_THREADS := $(POWER_THREADS)
+
+# ---------------------------------------------------------------------------
+# Measurement
+# ---------------------------------------------------------------------------
+
+.PHONY: power
+
+power: private PNR_THREADS := $(POWER_THREADS)
+power: $(POWER_NETLIST) $(POWER_SPEF)
+	POWER_DIR=$(POWER_DIR) SIM_THREADS=$(POWER_THREADS) POWER_ENGINE="$(PNR) $(PNR_FLAGS)" \
+	    scripts/power_ratios.sh $(POWER_NETLIST) $(POWER_SPEF)
