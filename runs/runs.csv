@@ -1,4 +1,10 @@
 run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,area_um2,note
+synthesis_trial_n4,2026-12-23,8888c02,synthesis,,,,,,,first direction unit: 33940 cells; revised unit (41b45a3): 35419 cells
+synthesis_trial_n3,2026-12-23,8888c02,synthesis,,,,,,,first direction unit: 32393 cells; revised unit (41b45a3): 33364 cells
+synthesis_trial_n2,2026-12-23,41b45a3,synthesis,,,,,,,33141 cells and 5065 registers; NUM_DIRECTIONS = 2 chosen; equivalence proved
+layout_first_placement,2026-12-23,3f8c22a,detailed placement,0.767,0.000,-0.483,5,,590638,34035-cell netlist with four directions; hold with ideal clocks; overflow is gcell edges at or over capacity in the placement estimate
 layout_first_route_adjustments,2026-12-23,bb64ef4,global route,0.712,0.000,0.029,13,,,layer adjustments 0.65/0.50/0.15/0.15 on the 34035-cell netlist left 13 gcell edges over capacity; flat 0.20 routes with none
 layout_first_route_untuned,2026-12-23,35b2fda,hand-off,1.538,0.000,0.019,0,0,,SRAM branches tuned on placement estimates only; SRAM clock lead 0.41 to 0.74 ns at the slow corner after routing
 layout_first_route,2026-12-23,35b2fda,hand-off,1.336,0.000,0.068,0,0,639636,branches tuned again on global routes; sign-off slack electrical clocks and layout groups pass; drc and lvs pass
+signoff_first_whole,2026-12-23,ca4fdb4,sign-off,1.336,0.000,0.068,0,0,639636,every check passed but record (no runs/signoff.csv yet); layout built from the routing stages of ca4fdb4 before they were committed
+signoff_first_pass,2026-12-23,6439c27,sign-off,1.336,0.000,0.068,0,0,639636,SIGNOFF PASS with --record; same layout as signoff_first_whole
