@@ -203,17 +203,17 @@ column 1917. Mirroring keeps the color of every position.
 ---------------------
 
 For each output pixel at window position (0, 0), with F(i, j) the fused
-sample i rows below and j columns right of it, and |a - b| counted as 0 when
+sample i rows below and j columns right of it, and \|a - b\| counted as 0 when
 either sample is saturated, the gradients are:
 
-====  ===========  ==========================================================================
-Code  Direction    Gradient
-====  ===========  ==========================================================================
-0     horizontal   \|F(0,-1) - F(0,1)\| + \|F(0,-2) - F(0,0)\| + \|F(0,2) - F(0,0)\|
-1     vertical     \|F(-1,0) - F(1,0)\| + \|F(-2,0) - F(0,0)\| + \|F(2,0) - F(0,0)\|
-2     diagonal 45  \|F(-1,1) - F(1,-1)\| + \|F(-2,2) - F(0,0)\| + \|F(2,-2) - F(0,0)\|
-3     diagonal 135 \|F(-1,-1) - F(1,1)\| + \|F(-2,-2) - F(0,0)\| + \|F(2,2) - F(0,0)\|
-====  ===========  ==========================================================================
+====  ============  ==========================================================================
+Code  Direction     Gradient
+====  ============  ==========================================================================
+0     horizontal    \|F(0,-1) - F(0,1)\| + \|F(0,-2) - F(0,0)\| + \|F(0,2) - F(0,0)\|
+1     vertical      \|F(-1,0) - F(1,0)\| + \|F(-2,0) - F(0,0)\| + \|F(2,0) - F(0,0)\|
+2     diagonal 45   \|F(-1,1) - F(1,-1)\| + \|F(-2,2) - F(0,0)\| + \|F(2,-2) - F(0,0)\|
+3     diagonal 135  \|F(-1,-1) - F(1,1)\| + \|F(-2,-2) - F(0,0)\| + \|F(2,2) - F(0,0)\|
+====  ============  ==========================================================================
 
 Gradients are 18-bit. The design parameter ``NUM_DIRECTIONS`` (2 to 4) sets
 how many are scored, from code 0 up. Both pixels of the output pair are
@@ -232,18 +232,18 @@ missing colors have one estimate each.
 The native color of each output pixel is F(0,0). With avg2(a, b) =
 (a + b + 1) >> 1 and avg4(a, b, c, d) = (a + b + c + d + 2) >> 2:
 
-=====================  ===========  ================================================
-Site and color         Decision     Value
-=====================  ===========  ================================================
-G at R or B            horizontal   avg2(F(0,-1), F(0,1))
-G at R or B            vertical     avg2(F(-1,0), F(1,0))
-G at R or B            otherwise    avg4(F(0,-1), F(0,1), F(-1,0), F(1,0))
-B at R, R at B         diagonal 45  avg2(F(-1,1), F(1,-1))
-B at R, R at B         diagonal 135 avg2(F(-1,-1), F(1,1))
-B at R, R at B         otherwise    avg4(F(-1,-1), F(-1,1), F(1,-1), F(1,1))
-R at Gr, B at Gb       any          avg2(F(0,-1), F(0,1))
-B at Gr, R at Gb       any          avg2(F(-1,0), F(1,0))
-=====================  ===========  ================================================
+=====================  ============  ================================================
+Site and color         Decision      Value
+=====================  ============  ================================================
+G at R or B            horizontal    avg2(F(0,-1), F(0,1))
+G at R or B            vertical      avg2(F(-1,0), F(1,0))
+G at R or B            otherwise     avg4(F(0,-1), F(0,1), F(-1,0), F(1,0))
+B at R, R at B         diagonal 45   avg2(F(-1,1), F(1,-1))
+B at R, R at B         diagonal 135  avg2(F(-1,-1), F(1,1))
+B at R, R at B         otherwise     avg4(F(-1,-1), F(-1,1), F(1,-1), F(1,1))
+R at Gr, B at Gb       any           avg2(F(0,-1), F(0,1))
+B at Gr, R at Gb       any           avg2(F(-1,0), F(1,0))
+=====================  ============  ================================================
 
 "Otherwise" includes the bilinear fallback.
 
@@ -290,7 +290,7 @@ malformed input is given in the following table.
 Input                                          Outcome
 =============================================  ==========================================================================
 Run step 0 to 959 without a pixel beat         the step takes zeros for both pixels at both gains; the run is malformed
-Pixel beat with tlast at a step other than 959 the beat is taken; the run is malformed
+Pixel beat with tlast at a step below 959      the beat is taken; the run is malformed
 Pixel beat at step 959 without tlast           the beat is taken; the run is malformed
 Start-of-frame beat during a run               taken as an ordinary beat of that run; the run is malformed
 Malformed run                                  one sts_format_error pulse in the cycle after its step 960; the run is written and used as it stands

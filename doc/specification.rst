@@ -114,25 +114,26 @@ lane pair takes the parity of the current row.
 The stage plan counts one register edge per clock from the input register
 (E0) to the output register (E15), as the following table gives.
 
-=====  ====================  =================================================
-Edge   Unit                  Register
-=====  ====================  =================================================
-E0     input                 input register
-E1     row timing            read address and run controls
-E2     SRAM                  read address sampled by the macro
-E3     line buffer           DOUT capture, no logic before it; write of the step
-E4     line buffer           transport register at the lane pair
-E5-E9  fusion lane           five stages
-E10    window                window load, rotation and mirroring
-E11-13 direction             gradients, sums, decision
-E14    interpolation         selection by the decision
-E15    output                output register
-=====  ====================  =================================================
+======  ====================  =================================================
+Edge    Unit                  Register
+======  ====================  =================================================
+E0      input                 input register
+E1      row timing            read address and run controls
+E2      SRAM                  read address sampled by the macro
+E3      line buffer           DOUT capture, no logic before it; write of the step
+E4      line buffer           transport register at the lane pair
+E5-E9   fusion lane           five stages
+E10     window                window load, rotation and mirroring
+E11-13  direction             gradients, sums, decision
+E14     interpolation         selection by the decision
+E15     output                output register
+======  ====================  =================================================
 
 Output beat b of row c needs column pair b+1 of row c+2, so it is produced
-by run step b+1 and is presented 2T + 17 clocks after input
-beat b of row c: one clock for the column pair b+1, one from the presenting cycle to E0, and 15 edges from E0 to E15. At the nominal T = 1,540 this is 3,097 clocks against the
-bound of 3,100, which leaves 3 clocks spare. The current row takes the same
+by run step b+1 and is presented 2T + 17 clocks after input beat b of row
+c. One clock is for the column pair b+1, one from the presenting cycle to
+E0, and 15 are the edges from E0 to E15. At the nominal T = 1,540 this is
+3,097 clocks against the bound of 3,100, which leaves 3 clocks spare. The current row takes the same
 edges through delay registers, which also carry it to its lane pair. Flush
 rows start from the timer at exactly T and 2T after the last row, so the
 latency of every output beat is the same.

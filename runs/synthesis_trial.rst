@@ -3,9 +3,9 @@
 .. Trial synthesis and the number of scored directions
 .. ===========================================================================
 
-==================================================
+===================================================
 Trial synthesis and the number of scored directions
-==================================================
+===================================================
 
 1 Runs
 ======

@@ -1,0 +1,105 @@
+# Dannevirke-DMS
+
+Dannevirke-DMS is the HDR fusion and demosaic block of an automotive image
+sensor's on-chip ISP, in IHP SG13G2 at 103.95 MHz. It takes two binned
+pixels per clock at high and low conversion gain on a 48-bit AXI4-Stream,
+subtracts black levels, scales and blends the two gains, scores edge
+directions and interpolates the missing colors, and returns two RGB pixels
+per clock on a 96-bit AXI4-Stream. It is about 33,000 cells and eight
+1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
+an L-shaped outline around the serializer.
+
+<img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
+
+## Status
+
+The block is signed off. `signoff run signoff/dms.toml` gave
+**SIGNOFF PASS dms: 29 passed** (frozen, rebuilt, levels and faults not
+applicable) on the layout built from commit `6439c27` (run record
+`runs/signoff_first_pass.rst`, verdict lines in
+`runs/excerpts/signoff_first_pass.txt`). The project's own checks of the
+targets that the command does not measure pass on the same final netlist:
+scan shift through all eight chains, the four-state simulation, the
+floorplan check and the power ratios. `signoff/pending` lists nothing.
+Later commits change documents and records only.
+
+## Targets and results
+
+The table gives each target of the block specification against the
+measured result and the run that gave it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +1.336 ns worst slack, TNS 0 | signoff_first_pass |
+| Hold, slow and fast corners | 0.05 ns uncertainty | +0.261 ns slow, +0.068 ns fast | signoff_first_pass |
+| Scan shift mode | 25 MHz, eight chains | setup +26.17 ns, hold +0.077 ns; 8 chains of 633 or 634; shift simulation passes | signoff_first_pass, `make scan-shift` |
+| Port budgets | input 4.8 ns, output 3.4 ns | met (sdc, constrained, slack checks); port register skew 0.121 ns | signoff_first_pass |
+| Throughput | 960 clocks per row | 960 | bench workload run |
+| Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | bench workload run |
+| Starting utilization | 53% | 52.93% of the L (final 53.9%) | layout_first_placement |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | routing check, floorplan check |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV), ideal supplies at the TopMetal1 pins | signoff_first_pass |
+| Power in vertical blanking | at most 15% of full load | 7.96% (2.71 of 34.06 mW) | power_first_routed |
+| Power, mostly dark scene | at most 55% of full load | 54.46% (18.55 of 34.06 mW) | power_first_routed |
+| Size | about 31,000 cells, 8 SRAMs | 33,133 synthesized cells, 2 scored directions | synthesis_trial |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | signoff_first_pass |
+
+## Open items and known weaknesses
+
+- The dark-scene power ratio meets its limit by 0.19 mW. It is measured in
+  the place-and-route tool's power engine; sta reads 58.75% from the same
+  activity, because it counts the flip-flop's unconditional internal power
+  group on top of its state-dependent ones (`tools/README.rst`, section 6).
+- The IR drop is the block's own share, fed at its TopMetal1 pins. The
+  chip's TopMetal2 grid and package take the rest of the 3%.
+- The DRC density rules were not checked, since the block has no metal
+  fill. Fill is left to chip assembly.
+- Two drawn mutants survive because no output can show them (a redundant
+  border mirror select and a power-only clock-gate enable). See
+  `doc/verification.rst`, section 4.
+- The hand-off views have not been read back by a parent design.
+- The synthesized size is 7% above the planned 31,000 cells at the smallest
+  accepted number of scored directions (`runs/synthesis_trial.rst`).
+
+## Tools
+
+The sign-off command `signoff` is the project's sign-off; only its
+SIGNOFF PASS counts. Synthesis, place and route, simulation and
+equivalence use the team's tools, whose commands, versions and steps are in
+`tools/README.rst`. OpenROAD draws the pictures, KLayout merges the GDS,
+and Verilator builds the bench. Python 3 with numpy and pytest runs the
+reference model and the case generator. The IHP SG13G2 kit is read from
+`$PDK_ROOT` and the flow platform's views from `$FLOW_HOME`.
+
+## Use
+
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+model tests, the bench with coverage and mutants, synthesis, equivalence,
+the flow through placement, equivalence of the placed netlist,
+`signoff --early` and the floorplan check.
+
+| Command | Result |
+|---|---|
+| `make` | every stage from the RTL to GDS and the hand-off views, then sign-off |
+| `make signoff` | the sign-off command, then the own checks (`make own-checks`) |
+| `make handoff` | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC in `build/dms/handoff/` |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make power` | the power ratios on the final netlist |
+
+Every result is rebuilt from committed files. The build folder `build/` is
+not committed.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `tests/` | top-level testbench, unit testbenches, scan, four-state and power benches, generated cases |
+| `model/` | bit-exact and cycle-exact reference model and its tests |
+| `constraints/` | SDC of the functional and scan shift modes |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and finish stages |
+| `scripts/` | floorplan check and power ratios |
+| `signoff/` | sign-off configuration and the locked limits |
+| `tools/` | tool commands, synthesis script, hooks and log excerpts |
+| `doc/` | specification, interface datasheet, design review, verification plan, integration notes |
+| `runs/` | runs table, records of the runs that decided something, recorded sign-off figures |
