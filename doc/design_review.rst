@@ -155,8 +155,8 @@ following table.
 Id    Result
 ====  ==========================================================================================
 R1    ``lanes`` passes; the lane's unit testbench catches the sign-extended weight
-R2    nets crossing the channel beside pair 0: 274 against 900 tracks per layer; no global-route overflow (runs/layout_first_placement.rst, runs/layout_first_route.rst)
-R3    blanking power 7.96% of full load (runs/power_first_routed.rst); ``config`` passes
+R2    nets crossing the channel beside pair 0: 274 against 900 tracks per layer; no global-route overflow (run records "First placement of the full netlist" and "First routed layout and hand-off views")
+R3    blanking power 7.96% of full load (run record "Power ratios of the first routed netlist"); ``config`` passes
 R4    ``borders`` passes
 R5    every run passes with the 960-beat assertion
 R6    latency_clocks 3,097 in the workload run
@@ -164,7 +164,7 @@ R7    ``config`` and ``rowtiming`` pass
 R8    ``config`` passes, with 8 rejected packets counted
 R9    ``malformed`` passes; the same-address assertion never fired
 R10   hold slack at the SRAM inputs +0.283 ns slow and +0.062 ns fast in the final layout
-R11   placed worst setup slack +0.767 ns at the slow corner (runs/layout_first_placement.rst)
+R11   placed worst setup slack +0.767 ns at the slow corner (run record "First placement of the full netlist")
 N1    ``malformed`` passes (late row, 960 ignored beats counted)
 N2    ``malformed`` and ``rowtiming`` pass (one-row frames)
 N3    ``malformed`` passes (start of frame mid-row)

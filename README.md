@@ -15,9 +15,8 @@ an L-shaped outline around the serializer.
 
 The block is signed off. `signoff run signoff/dms.toml` gave
 **SIGNOFF PASS dms: 29 passed** (frozen, rebuilt, levels and faults not
-applicable) on the layout built from commit `6439c27` (run record
-`runs/signoff_first_pass.rst`, verdict lines in
-`runs/excerpts/signoff_first_pass.txt`). The project's own checks of the
+applicable) on the layout built from commit `6439c27` (run record "First whole sign-off of dms" in
+runs/, verdict lines in runs/excerpts/). The project's own checks of the
 targets that the command does not measure pass on the same final netlist:
 scan shift through all eight chains, the four-state simulation, the
 floorplan check and the power ratios. `signoff/pending` lists nothing.
@@ -49,24 +48,25 @@ measured result and the run that gave it.
 - The dark-scene power ratio meets its limit by 0.19 mW. It is measured in
   the place-and-route tool's power engine; sta reads 58.75% from the same
   activity, because it counts the flip-flop's unconditional internal power
-  group on top of its state-dependent ones (`tools/README.rst`, section 6).
+  group on top of its state-dependent ones ("Dannevirke-DMS flow tools", section 6).
 - The IR drop is the block's own share, fed at its TopMetal1 pins. The
   chip's TopMetal2 grid and package take the rest of the 3%.
 - The DRC density rules were not checked, since the block has no metal
   fill. Fill is left to chip assembly.
 - Two drawn mutants survive because no output can show them (a redundant
-  border mirror select and a power-only clock-gate enable). See
-  `doc/verification.rst`, section 4.
+  border mirror select and a power-only clock-gate enable). See the
+  Dannevirke-DMS verification plan, section 4.
 - The hand-off views have not been read back by a parent design.
 - The synthesized size is 7% above the planned 31,000 cells at the smallest
-  accepted number of scored directions (`runs/synthesis_trial.rst`).
+  accepted number of scored directions (run record "Trial synthesis and the number of scored
+  directions").
 
 ## Tools
 
 The sign-off command `signoff` is the project's sign-off; only its
 SIGNOFF PASS counts. Synthesis, place and route, simulation and
 equivalence use the team's tools, whose commands, versions and steps are in
-`tools/README.rst`. OpenROAD draws the pictures, KLayout merges the GDS,
+the folder tools/ ("Dannevirke-DMS flow tools"). OpenROAD draws the pictures, KLayout merges the GDS,
 and Verilator builds the bench. Python 3 with numpy and pytest runs the
 reference model and the case generator. The IHP SG13G2 kit is read from
 `$PDK_ROOT` and the flow platform's views from `$FLOW_HOME`.
