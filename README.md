@@ -20,7 +20,8 @@ runs/, verdict lines in runs/excerpts/). The project's own checks of the
 targets that the command does not measure pass on the same final netlist:
 scan shift through all eight chains, the four-state simulation, the
 floorplan check and the power ratios. `signoff/pending` lists nothing.
-Later commits change documents and records only.
+Later commits add the power-ratio scripts, records and documents, and
+change no RTL, constraint or layout stage.
 
 ## Targets and results
 
