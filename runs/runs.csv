@@ -8,3 +8,4 @@ layout_first_route_untuned,2026-12-23,35b2fda,hand-off,1.538,0.000,0.019,0,0,,SR
 layout_first_route,2026-12-23,35b2fda,hand-off,1.336,0.000,0.068,0,0,639636,branches tuned again on global routes; sign-off slack electrical clocks and layout groups pass; drc and lvs pass
 signoff_first_whole,2026-12-23,ca4fdb4,sign-off,1.336,0.000,0.068,0,0,639636,every check passed but record (no runs/signoff.csv yet); layout built from the routing stages of ca4fdb4 before they were committed
 signoff_first_pass,2026-12-23,6439c27,sign-off,1.336,0.000,0.068,0,0,639636,SIGNOFF PASS with --record; same layout as signoff_first_whole
+signoff_make_final,2026-12-23,50cda5b,sign-off,1.336,0.000,0.068,0,0,639636,make signoff: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift; four-state; floorplan; power ratios 7.96% and 54.46%)

@@ -51,9 +51,13 @@ them. The static IR drop is fed with ideal supplies over the 34 TopMetal1
 pin shapes of each rail, so it is the block's own share and leaves the
 chip's TopMetal2 grid and package the rest of the 3%.
 
-3 Not checked here
-==================
+3 Whole run with the own checks
+===============================
 
-The project's own checks (scan shift, four-state simulation, floorplan
-check, power ratios) are not part of the sign-off command and are recorded
-separately in the README.
+``make signoff`` was then run at commit 50cda5b on the same layout. The
+sign-off command gave ``SIGNOFF PASS dms: 30 passed``, ``record`` now
+comparing the 17 recorded figures within their 2%, and the own checks that
+follow it passed: scan shift through the eight chains, the four-state
+simulation of the final netlist, the floorplan check and the power ratios
+(blanking 7.96%, dark scene 54.46%). The make run exited 0. Its verdict
+lines are in runs/excerpts/make_signoff_final.txt.

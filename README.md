@@ -13,15 +13,16 @@ an L-shaped outline around the serializer.
 
 ## Status
 
-The block is signed off. `signoff run signoff/dms.toml` gave
-**SIGNOFF PASS dms: 29 passed** (frozen, rebuilt, levels and faults not
-applicable) on the layout built from commit `6439c27` (run record "First whole sign-off of dms" in
-runs/, verdict lines in runs/excerpts/). The project's own checks of the
-targets that the command does not measure pass on the same final netlist:
-scan shift through all eight chains, the four-state simulation, the
-floorplan check and the power ratios. `signoff/pending` lists nothing.
-Later commits add the power-ratio scripts, records and documents, and
-change no RTL, constraint or layout stage.
+The block is signed off. `make signoff` at commit `50cda5b` ran the
+sign-off command, which gave **SIGNOFF PASS dms: 30 passed** (frozen,
+rebuilt, levels and faults not applicable), and then the project's own
+checks of the targets that the command does not measure, which all passed
+on the same final netlist: scan shift through all eight chains, the
+four-state simulation, the floorplan check and the power ratios. The layout
+is the one first signed off at commit `6439c27` (run record "First whole
+sign-off of dms" in runs/); the later commits add the power-ratio scripts,
+records and documents and change no RTL, constraint or layout stage. The
+verdict lines are in runs/excerpts/. `signoff/pending` lists nothing.
 
 ## Targets and results
 
