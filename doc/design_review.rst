@@ -16,7 +16,10 @@ against the floorplan, timing budgets, clock and power plans, and the
 design's own hazards. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Rows R1 to R11 are the findings on the plan. Rows N1 onwards were found
-while the plan was turned into the interface datasheet.
+while the plan was turned into the interface datasheet. Rows S1 to S4 came
+from a second reading of the plan against the specification, after the
+first layout was signed off, and were each run on the design as it then
+stood.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +147,51 @@ while the plan was turned into the interface datasheet.
        malformed. A frame starts only at a start-of-frame beat outside a
        run.
      - bench run ``malformed`` (start of frame mid-row)
+   * - S1
+     - At ratio 8.0 and knee 3,800, an edge between L' = 1,000 and 3,000
+       with clipped high-gain codes fuses to 8,000 and 24,000, both valid.
+       The plan marked every sample with H' at or above the knee saturated,
+       so no gradient was scored and the edge fell back to bilinear over
+       most of the fused range.
+     - serious
+     - A sample is saturated only when its low-gain code is 4095. The knee
+       only forces the weight to 0. Interface datasheet section 5.1, the
+       reference model and the fusion lane were changed.
+     - bench run ``lanes`` (bright-edge frame); model tests of the bright
+       edge and of a clipped low-gain code; the lane's unit testbench
+   * - S2
+     - A row of wrong length is written into the line buffer as it arrives,
+       so the plan's rule that such a row is not written cannot hold, and a
+       model built on that rule would differ from the hardware.
+     - minor
+     - None needed. The interface datasheet already writes every run as it
+       stands (R9), with zeros in steps without a beat and beats past step
+       959 ignored, and the model does the same.
+     - bench run ``malformed`` (900-beat and 961-beat rows read by the rows
+       after them); model test of rows of wrong length
+   * - S3
+     - A reset released in mid-frame leaves the rest of the frame without a
+       start of frame, and a start-of-frame beat inside the release delay is
+       lost. The plan gave neither the outcome nor the minimum reset length
+       and release time.
+     - minor
+     - None needed in the design. The datasheet already gave the 2-cycle
+       minimum, the first accepted beat in cycle n+2 and the reset values.
+       Section 9 now states that pixel beats are ignored until a start of
+       frame, so such a frame gives no output and a format error per beat.
+     - bench run ``resets`` (reset after row 1 with rows 2 and 3 on time,
+       start of frame in cycle n+1 of a release, then a normal frame); model
+       tests of both
+   * - S4
+     - A packet whose CRC beat is presented in cycle n, with start of frame
+       in cycle n+1, could have its shadow write and the active copy on one
+       edge, so that the frame would take the old set.
+     - minor
+     - None needed. The CRC result is registered before the shadow write
+       (edge n+3), and the frame start is registered before the active copy
+       (edge n+4), so the copy takes the new set one edge later.
+     - bench run ``config`` (last packet beat in the cycle before start of
+       frame); model test with start of frame in cycles n+1 and n+2
 
 2 Results
 =========
@@ -168,4 +216,8 @@ R11   placed worst setup slack +0.767 ns at the slow corner (run record "First p
 N1    ``malformed`` passes (late row, 960 ignored beats counted)
 N2    ``malformed`` and ``rowtiming`` pass (one-row frames)
 N3    ``malformed`` passes (start of frame mid-row)
+S1    on the lane before the change, 3,287 of the 7,680 beats of the bright-edge frame in ``lanes`` differ from the model, and the lane's unit testbench fails on its first directed case; after it, every run passes, and the frame takes 4,257 directional decisions of 7,680 pairs (960 under the old rule)
+S2    ``malformed`` passes on the design before and after the S1 change
+S3    the extended ``resets`` passes on the design before and after the S1 change (5,720 format errors counted, no output from the two dropped frames)
+S4    ``config`` passes on the design before and after the S1 change (set G applied at a start of frame one cycle after the packet's last beat)
 ====  ==========================================================================================

@@ -140,8 +140,10 @@ from bits 47:40 down to bits 7:0.
 
 A packet is accepted when it has exactly 10 beats, the header's bits 47:32
 and 7:0 are 0xCF61 and 10, and the CRC matches. Its values are then written
-to the shadow set in the cycle after its last beat is sampled. The shadow set
-is copied to the active set when a frame starts (section 5). Every lane,
+to the shadow set, and the shadow set is copied to the active set when a
+frame starts (section 5). A packet whose last beat is presented before the
+start-of-frame beat, even in the cycle just before it, is applied at that
+frame start. Every lane,
 direction and interpolation step of a frame uses that frame's active set.
 
 4 Output stream
@@ -185,9 +187,15 @@ high-gain code H and low-gain code L, of color k:
 #. H' = max(H - black_high[k], 0) and L' = max(L - black_low[k], 0).
 #. Ls = (L' x ratio + 128) >> 8, a 16-bit value.
 #. w = weight[H' >> 7], a 6-bit value (0 to 63; 32 selects the high-gain
-   sample). When H' >= knee, w = 0 and the sample is saturated.
+   sample). When H' >= knee, w = 0, so the fused value is Ls.
 #. fused = clamp(Ls + ((w x (H' - Ls) + 16) >>> 5), 0, 65535), where >>> is
    an arithmetic shift of the signed product.
+
+A sample is saturated when its low-gain code L is 4095. The knee does not
+mark a sample saturated, because above the knee the fused value is Ls, which
+stays valid until the low-gain code itself clips. The knee should be set no
+higher than the high-gain clip level less its black level, so that a clipped
+high-gain code never enters the blend.
 
 5.2 Window and borders
 ----------------------
@@ -259,7 +267,7 @@ Field               Width   Reset value  Use
 black_high[4]       12      0            high-gain black level, per color
 black_low[4]        12      0            low-gain black level, per color
 ratio               12      0x100        gain ratio, unsigned 4.8
-knee                12      4095         saturation knee on H'
+knee                12      4095         H' from which the blend weight is 0
 dir_margin          16      0            minimum lead of the best direction
 dir_limit           16      0xFFFF       largest best gradient for a directional choice
 weight[32]          6       32           blend weight by H' >> 7
@@ -306,8 +314,9 @@ Packet of fewer than 10 beats                  rejected at its tlast
 Wrong header or CRC                            rejected at its tlast
 =============================================  ==========================================================================
 
-Each ignored pixel beat gives its own pulse. A run, frame or packet cut by a
-reset gives none. Idle cycles do not end a packet, and a packet already
+Each ignored pixel beat gives its own pulse. The reset itself gives no pulse
+for the run, frame or packet that it cuts, and beats that arrive while the
+block is still held in reset (section 9) are not seen at all. Idle cycles do not end a packet, and a packet already
 rejected at beat 11 is not rejected again when a pixel beat follows. Output
 beats of a frame that are still in the pipeline when the next frame starts
 are produced on time, and their content is not specified if that frame start
@@ -333,12 +342,20 @@ row of a frame mirrors rows 1 and 2 of that frame.
 
 The minimum reset pulse is 2 cycles. The deassertion passes a two-stage
 synchronizer, so if ``rst_n`` rises in cycle n, beats presented in cycles n
-and n+1 are ignored and the first beat that is accepted is the one presented
-in cycle n+2. In ``test_mode`` the synchronizer is bypassed and the beat of
+and n+1 are not seen (they give no status pulse) and the first beat that is
+accepted is the one presented in cycle n+2. In ``test_mode`` the synchronizer is bypassed and the beat of
 cycle n itself is accepted. ``test_mode`` must not change within two cycles
 of a reset release. Output beats not yet presented when ``rst_n`` falls are lost,
 the beat of the cycle in which it falls included, and the outputs are low
 while ``rst_n`` is low and until a new frame produces output.
+
+After a reset the block holds no frame, so every pixel beat is ignored as
+"no frame" (section 8) until a start-of-frame beat is accepted. A frame cut
+by a reset, or whose start-of-frame beat is not seen because it falls in
+cycle n or n+1 of the release, therefore produces no output, and each of its
+pixel beats from cycle n+2 on gives one ``sts_format_error`` pulse. The configuration registers return to
+the reset values of section 6, so a frame that follows a reset without a new
+packet uses those values.
 
 10 Shared resources
 ===================

@@ -34,11 +34,11 @@ Run         Content
 workload    busy scene, one frame of 20 rows at T = 1,540 after a configuration packet; prints the figures
 fullload    the same scene at T = 962 (rows back to back), then 20 row periods of vertical blanking
 dark        mostly dark scene, 20 rows at T = 1,540
-lanes       fusion arithmetic: weights 0, 31, 32, 63 with H' above and below Ls, black levels above the code, ratio 0 and 0xFFF, knee 0 and 4095, every table index
+lanes       fusion arithmetic: weights 0, 31, 32, 63 with H' above and below Ls, black levels above the code, ratio 0 and 0xFFF, knee 0 and 4095, every table index; edges above the knee with the high gain clipped (ratio 8.0, knee 3,800) and clipped low-gain spots
 config      good, bad-CRC, short, long, cut, zero and wrong-header packets; two packets before one frame start; packets inside a frame, a flush row and deep blanking; a change at the minimum vertical blanking
 borders     frames of 4, 5 and 6 rows, mirroring on every side, start of frame after a long blanking
 malformed   short, long and one-beat rows, gaps, start of frame mid-row and right after a frame, late rows, beats with no frame, frames below the minimum height
-resets      resets mid-row, mid-packet and in a flush row, at the minimum length, beats in the two ignored cycles and the first accepted one, the test-mode bypass
+resets      resets mid-row, mid-packet and in a flush row, at the minimum length, beats in the two unseen cycles and the first accepted one, the test-mode bypass; a reset after row 1 with the frame still arriving, start of frame in cycle n+1 of a release, then a normal frame
 rowtiming   row periods of 962 to 2,000, early rows, frames at the minimum vertical blanking, direction ties, the margin and limit at every bit position, timer saturation after a one-row frame
 random      frames of 4 to 8 rows with random configuration values and scenes
 ==========  ======================================================================================
@@ -58,9 +58,12 @@ to fail once on a planted fault.
 Check                            Content                                            Seen failing on
 ===============================  ================================================  ========================================
 Model tests                      CRC check value, fusion identities, R1 example,    n/a (they test the model itself)
-                                 clamps, mirroring, latency, packets, resets
+                                 saturation only at L = 4095 (S1), clamps,
+                                 mirroring, latency, packets (S4), resets (S3),
+                                 rows of wrong length (S2)
 Fusion lane unit testbench       both multipliers over all inputs, 16.4 M lane      weight sign-extended (R1), missing
-                                 samples with the corner cases of the lanes run     Baugh-Wooley constant, rounding
+                                 samples with the corner cases of the lanes run,    Baugh-Wooley constant, rounding,
+                                 L = 4095 below and H' >= knee with L < 4095        the knee taken as saturation (S1)
 Back-end unit testbench          window, direction, interpolation and output        23 planted faults (tie rule, margin
                                  for 2, 3 and 4 directions                          and limit edges, mirroring)
 Scan shift simulation            patterns through all eight chains of a stitched   a chain input tied low, two registers
@@ -115,6 +118,11 @@ power only.
 Coverage reaches every RTL line but two and 98.9% of branches. The two lines
 not reached are the diagonal decisions of ``dms_interpolate``, which cannot
 occur with two scored directions.
+
+In the ``resets`` run, the frame whose start of frame falls in cycle n+1
+of a release leaves out steps 1 to 39 of its row 0, because the case
+generator keeps every status pulse at least 40 cycles away from a reset.
+Rows 1 to 3 of that frame arrive in full.
 
 A row starting exactly 961 cycles after the previous one is accepted as the
 datasheet states, but no case tests it, because it is below the minimum row

@@ -111,9 +111,10 @@ def fuse(high, low, config):
     low_net = np.maximum(low - np.array(config.black_low)[color], 0)
     low_scaled = (low_net * config.ratio + 128) >> 8
 
-    saturated = high_net >= config.knee
+    # Only a clipped low-gain code is saturated; the knee just selects Ls
+    saturated = low == 4095
     weight = np.array(config.weight, dtype=np.int64)[high_net >> 7]
-    weight = np.where(saturated, 0, weight)
+    weight = np.where(high_net >= config.knee, 0, weight)
 
     # numpy's >> on int64 is arithmetic, as the blend needs
     blend = (weight * (high_net - low_scaled) + 16) >> 5

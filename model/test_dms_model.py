@@ -56,6 +56,14 @@ class Lines:
         self.lines.append(End(cycle - self.free))
 
 
+def assert_frame_output(beats, rgb):
+    assert len(beats) == rgb.shape[0] * model.BEATS
+    for beat in beats:
+        pair = (tuple(rgb[beat.row, 2 * beat.beat]), tuple(rgb[beat.row, 2 * beat.beat + 1]))
+        assert not beat.unchecked
+        assert model.unpack_output(beat.data) == pair
+
+
 def random_words(rows, seed):
     rng = np.random.default_rng(seed)
     high = rng.integers(0, 4096, (rows, model.WIDTH))
@@ -105,11 +113,19 @@ def test_fusion_weight_0_or_knee_selects_scaled_low_gain():
     for ratio in (0, 0x100, 0x2C5, 0xFFF):
         zero_weight = Config(ratio=ratio, weight=(0,) * 32)
         at_knee = Config(ratio=ratio, knee=2000)
-        for high, low in ((0, 4095), (1999, 17), (4095, 0), (3000, 2500)):
+        for high, low in ((0, 4095), (1999, 17), (4095, 0), (3000, 2500), (2000, 4094), (2500, 4095)):
             scaled = (low * ratio + 128) >> 8
-            assert model.fuse_sample(high, low, zero_weight)[0] == scaled
+            assert model.fuse_sample(high, low, zero_weight) == (scaled, low == 4095)
             if high >= 2000:
-                assert model.fuse_sample(high, low, at_knee) == (scaled, True)
+                assert model.fuse_sample(high, low, at_knee) == (scaled, low == 4095)
+
+
+def test_saturation_marks_only_clipped_low_gain_code():
+    high, low = np.meshgrid(np.arange(0, 4096, 13), np.arange(0, 4096, 13))
+    for knee in (0, 1000, 4095):
+        config = Config(black_high=(30,) * 4, black_low=(20,) * 4, ratio=0x800, knee=knee)
+        _, saturated = model.fuse(high, low, config)
+        assert (saturated == (low == 4095)).all()
 
 
 def test_design_review_r1_example():
@@ -205,6 +221,58 @@ def test_tie_goes_to_lower_code():
     assert (decision == model.FALLBACK).all()
 
 
+BRIGHT_EDGE_CONFIG = Config(black_high=(64, 60, 60, 66), black_low=(16, 15, 15, 17), ratio=0x800,
+                            knee=3800, dir_margin=64)
+
+
+def bright_edge_planes(config, rows=6):
+    # High gain clipped everywhere, low gain stepping from L' = 1,000 to
+    # L' = 3,000 between columns 959 and 960
+    color = model.color_map(rows, model.WIDTH)
+    low_net = np.tile(np.where(np.arange(model.WIDTH) < 960, 1000, 3000), (rows, 1))
+    high = np.full((rows, model.WIDTH), 4095, dtype=np.int64)
+    low = low_net + np.array(config.black_low)[color]
+    return high, low
+
+
+def test_bright_edge_above_knee_is_scored():
+    config = BRIGHT_EDGE_CONFIG
+    high, low = bright_edge_planes(config)
+    fused, saturated = model.fuse(high, low, config)
+    assert set(np.unique(fused[:, 954:960]).tolist()) == {8000}
+    assert set(np.unique(fused[:, 960:966]).tolist()) == {24000}
+    assert not saturated.any()
+
+    # The pairs on either side of the edge choose vertical
+    decision, gradients = model.score_directions(model.Window(fused, saturated), config, 4)
+    assert (decision[:, 958:962] == 1).all()
+    assert (gradients[1, :, 958:962] == 0).all()
+    assert (gradients[0, :, 958:962] >= 48000).all()
+
+    # Green at the red and blue sites stays on its own side of the edge,
+    # where the bilinear fallback would mix both sides at columns 959 and 960
+    rgb = model.process_frame(high, low, config)
+    assert (rgb[0::2, 958, 1] == 8000).all() and (rgb[1::2, 959, 1] == 8000).all()
+    assert (rgb[0::2, 960, 1] == 24000).all() and (rgb[1::2, 961, 1] == 24000).all()
+
+
+def test_clipped_low_gain_code_is_excluded_from_scoring():
+    config = BRIGHT_EDGE_CONFIG
+    high, low = bright_edge_planes(config)
+    for clipped in (4095, 4094):
+        spot_low = low.copy()
+        spot_low[2, 100] = clipped
+        fused, saturated = model.fuse(high, spot_low, config)
+        assert saturated[2, 100] == (clipped == 4095)
+        assert saturated.sum() == (clipped == 4095)
+        _, gradients = model.score_directions(model.Window(fused, saturated), config, 4)
+        near = gradients[:, :, 96:105]
+        if clipped == 4095:
+            assert (near == 0).all()
+        else:
+            assert (near > 0).any()
+
+
 def test_beat_packing_round_trip():
     high, low, words = random_words(3, 1)
     assert words.shape == (3, model.BEATS)
@@ -255,6 +323,23 @@ def test_packet_applied_at_frame_start():
     assert model.unpack_output(result.beats[0].data)[0] == tuple(rgb[0, 0])
 
 
+@pytest.mark.parametrize("gap", [1, 2])
+def test_packet_ending_just_before_start_of_frame_is_applied(gap):
+    config = Config(black_high=(70, 75, 72, 68), black_low=(20, 22, 21, 19), ratio=0x2D0, knee=3500,
+                    dir_margin=30, dir_limit=40000, weight=tuple(range(0, 64, 2)))
+    high, low, words = random_words(4, 11)
+    lines = Lines()
+    crc_cycle = 200 + model.PACKET_BEATS - 1
+    lines.packet(200, config.packet())
+    last = lines.frame(crc_cycle + gap, words, 962)
+    lines.end(last + 3000)
+    result = model.simulate(lines.lines)
+
+    assert result.events["applied"] == [crc_cycle + gap]
+    assert result.counts == (0, 1, 0)
+    assert_frame_output(result.beats, model.process_frame(high, low, config))
+
+
 def test_packet_rejections_counted():
     lines = Lines()
     good = Config(ratio=7).packet()
@@ -294,6 +379,54 @@ def test_test_mode_change_before_release_settles():
     lines = [Reset(20, 2), model.SetTestMode(1, True), End(100)]
     with pytest.raises(ValueError):
         model.simulate(lines)
+
+
+def test_reset_after_row_1_ignores_rest_of_frame():
+    period = 1540
+    _, _, words = random_words(4, 12)
+    lines = Lines()
+    lines.packet(20, Config(ratio=0x200, knee=1000, dir_margin=8).packet())
+
+    # Reset between rows 1 and 2, then rows 2 and 3 on time without start of frame
+    for row in range(4):
+        if row == 2:
+            lines.reset(100 + period + 1200, 2)
+        for step in range(model.BEATS):
+            lines.beat(100 + row * period + step, int(words[row, step]), sof=row == 0 and step == 0,
+                       last=step == model.BEATS - 1)
+
+    # The next frame after the minimum blanking uses the reset values
+    next_high, next_low, next_words = random_words(4, 13)
+    next_start = 100 + 3 * period + model.BEATS - 1 + 3 * period
+    last = lines.frame(next_start, next_words, period)
+    lines.end(last + 2 * period + 1200)
+    result = model.simulate(lines.lines)
+
+    assert result.counts == (0, 1, 2 * model.BEATS)
+    assert result.events["format"][0] == 100 + 2 * period
+    assert all(beat.cycle >= next_start for beat in result.beats)
+    assert_frame_output(result.beats, model.process_frame(next_high, next_low))
+
+
+@pytest.mark.parametrize("offset, taken", [(0, False), (1, False), (2, True)])
+def test_start_of_frame_after_reset_release(offset, taken):
+    period = 1540
+    high, low, words = random_words(4, 14)
+    lines = Lines()
+    lines.reset(500, 2)
+    release = 502
+    last = lines.frame(release + offset, words, period)
+    lines.end(last + 2 * period + 1200)
+    result = model.simulate(lines.lines)
+
+    if taken:
+        assert result.counts == (0, 0, 0)
+        assert_frame_output(result.beats, model.process_frame(high, low))
+    else:
+        assert result.beats == []
+        # Beats of cycles n and n+1 pass no check, every later one is "no frame"
+        assert result.counts == (0, 0, 4 * model.BEATS - 2 + offset)
+        assert min(result.events["format"]) == release + 2
 
 
 def test_reset_drops_beats_in_flight():
@@ -341,6 +474,28 @@ def test_malformed_rows_counted_and_used():
     beat = result.beats[model.BEATS + 50]
     assert model.unpack_output(beat.data) == (tuple(rgb[1, 100]), tuple(rgb[1, 101]))
     assert result.beats[model.BEATS + 105].line == model.NO_LINE
+
+
+def test_rows_of_wrong_length_are_used_as_they_stand():
+    period = 962
+    _, _, words = random_words(5, 15)
+    lines = Lines()
+    for row in range(5):
+        start = 100 + row * period
+        steps = {1: 900, 2: model.BEATS + 1}.get(row, model.BEATS)
+        for step in range(steps):
+            lines.beat(start + step, int(words[row, step % model.BEATS]), sof=row == 0 and step == 0,
+                       last=step == steps - 1)
+    lines.end(100 + 6 * period + 3000)
+    result = model.simulate(lines.lines)
+
+    # Short row, long row, and the long row's beat at step 960
+    assert result.counts == (0, 0, 3)
+    assert result.events["format"][1] == 100 + 2 * period + model.BEATS
+
+    written = words.copy()
+    written[1, 900:] = 0
+    assert_frame_output(result.beats, model.process_frame(*model.unpack_beats(written)))
 
 
 def test_short_frame_is_unchecked():

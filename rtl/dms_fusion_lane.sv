@@ -17,9 +17,12 @@ module dms_fusion_lane (
 );
 
   // ==========================================================================
-  // E4 to E5: black level
+  // E4 to E5: black level and clip
   // ==========================================================================
 
+  // A sample is marked saturated only where its low-gain code clips. Above
+  // the knee the fused value is Ls, which is still valid for scoring.
+  //
   // The low-gain difference enters the gain multiplier unclamped, and the
   // product is cleared after E6 when the code is below its black level. The
   // low bits then reach the first array rows without waiting for the borrow
@@ -28,6 +31,7 @@ module dms_fusion_lane (
   logic [12:0] low_difference;
   logic [11:0] high_sample_e5;
   logic        low_below_black_e5;
+  logic        saturated_e5;
 
   assign high_difference = {1'b0, high_code} - {1'b0, black_high};
   assign low_difference  = {1'b0, low_code} - {1'b0, black_low};
@@ -35,6 +39,7 @@ module dms_fusion_lane (
   always_ff @(posedge clk) begin
     high_sample_e5     <= high_difference[12] ? 12'd0 : high_difference[11:0];
     low_below_black_e5 <= low_difference[12];
+    saturated_e5       <= &low_code;
   end
 
   // ==========================================================================
@@ -46,6 +51,7 @@ module dms_fusion_lane (
   logic [15:0] scaled_carry_e6;
   logic [11:0] high_sample_e6;
   logic        low_below_black_e6;
+  logic        saturated_e6;
 
   dms_gain_multiplier u_gain (
     .clk          (clk),
@@ -58,6 +64,7 @@ module dms_fusion_lane (
   always_ff @(posedge clk) begin
     high_sample_e6     <= high_sample_e5;
     low_below_black_e6 <= low_below_black_e5;
+    saturated_e6       <= saturated_e5;
   end
 
   // ==========================================================================
@@ -88,7 +95,7 @@ module dms_fusion_lane (
     low_scaled_e7 <= low_scaled;
     difference_e7 <= difference;
     weight_e7     <= above_knee ? 6'd0 : table_entry;
-    saturated_e7  <= above_knee;
+    saturated_e7  <= saturated_e6;
   end
 
   // ==========================================================================

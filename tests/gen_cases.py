@@ -38,6 +38,7 @@ class Stimulus:
         self.lines = []
         self.free = 0
         self.frames = []
+        self.dropped = []
 
     def _idle(self, cycle):
         idle = cycle - self.free
@@ -213,6 +214,31 @@ def parity_scene(rng, rows=6):
     return high, low
 
 
+def bright_edge_scene(rng, rows, config):
+    row = np.arange(rows)[:, None] + np.zeros((1, WIDTH), dtype=np.int64)
+    column = np.arange(WIDTH)[None, :] + np.zeros((rows, 1), dtype=np.int64)
+    band = column // 480
+
+    # L' = 3,000 against 1,000 in vertical stripes, row pairs and diagonal
+    # stripes, then 1,000 against a dim level below the knee
+    bright = np.select([band == 0, band == 1, band == 2],
+                       [(column // 16) % 2, (row // 2) % 2, ((column - row) // 12) % 2],
+                       (column // 24) % 2)
+    level = np.where(band == 3, 1000, 3000)
+    dim = np.where(band == 3, 150 + 40 * (row % 4), 1000)
+    low_net = np.where(bright == 1, level, dim) + rng.integers(-2, 3, (rows, WIDTH))
+
+    # The high gain clips everywhere but in the dim parts
+    color = model.color_map(rows, WIDTH)
+    high = (config.ratio >> 8) * low_net + np.array(config.black_high)[color]
+    high = np.clip(high + rng.integers(-3, 4, (rows, WIDTH)), 0, 4095)
+    low = low_net + np.array(config.black_low)[color]
+
+    # Clipped spots
+    spots = rng.random((rows, WIDTH)) < 0.003
+    return np.where(spots, 4095, high), np.where(spots, 4095, low)
+
+
 def lane_scene(rng, rows, config, low_offset):
     color = model.color_map(rows, WIDTH)
     index = rng.integers(0, 32, (rows, WIDTH))
@@ -229,11 +255,12 @@ def lane_scene(rng, rows, config, low_offset):
 # =============================================================================
 
 # Weight 0 below H' = 128 passes the scaled low gain, in steps of 16 up to
-# 65,504 at ratio 0xFFF, and weight 32 above it passes H' itself. Every pair
+# 65,488 at ratio 0xFFF, and weight 32 above it passes H' itself. Every pair
 # score can then be set exactly, with large terms from the low gain and the
-# last unit from the high gain.
+# last unit from the high gain. Low-gain code 4095 is left out, because it
+# marks the sample saturated.
 THRESHOLD_CONFIG = Config(ratio=0xFFF, weight=(0,) + (32,) * 31)
-SCALED_VALUES    = (np.arange(4096) * THRESHOLD_CONFIG.ratio + 128) >> 8
+SCALED_VALUES    = (np.arange(4095) * THRESHOLD_CONFIG.ratio + 128) >> 8
 EXACT_LOW        = 128
 EXACT_HIGH       = 4094
 FAR_VALUE        = int(SCALED_VALUES[-1])
@@ -256,7 +283,7 @@ VERTICAL_TERMS   = ((1, (-1, 2), (1, 2)), (1, (-1, 3), (1, 3)), (1, (2, 2), (0, 
 def reachable(target):
     if EXACT_LOW <= target <= EXACT_HIGH:
         return int(target)
-    index = int(np.clip(np.searchsorted(SCALED_VALUES, target), 1, 4095))
+    index = int(np.clip(np.searchsorted(SCALED_VALUES, target), 1, len(SCALED_VALUES) - 1))
     if target - SCALED_VALUES[index - 1] <= SCALED_VALUES[index] - target:
         index -= 1
     return int(SCALED_VALUES[index])
@@ -264,7 +291,7 @@ def reachable(target):
 
 def sample_codes(value, rng):
     if EXACT_LOW <= value <= EXACT_HIGH:
-        return value, int(rng.integers(0, 4096))
+        return value, int(rng.integers(0, len(SCALED_VALUES)))
     return int(rng.integers(0, EXACT_LOW)), int(np.searchsorted(SCALED_VALUES, value))
 
 
@@ -415,7 +442,7 @@ LANE_CONFIGS = (
     Config(black_high=(0, 16, 16, 16), black_low=(0, 8, 8, 8), ratio=0x100, knee=4095,
            weight=tuple(LANE_PATTERN[index % 4] for index in range(16))
            + (1, 2, 4, 8, 16, 15, 17, 30, 33, 34, 47, 48, 49, 61, 62, 5)),
-    # Every sample saturated, black levels above the codes, largest scaled low gain
+    # Knee 0, black levels above the codes, largest scaled low gain
     Config(black_high=(4095, 2048, 100, 0), black_low=(0, 4095, 100, 2000), ratio=0xFFF, knee=0,
            weight=(63,) * 32),
     # Weight 63 against a large scaled low gain clamps at 0
@@ -423,7 +450,14 @@ LANE_CONFIGS = (
     # Ratio 0, knee in mid range
     Config(black_high=(5, 6, 7, 8), black_low=(1, 2, 3, 4), ratio=0, knee=2048,
            weight=tuple(range(0, 64, 2))),
+    # Ratio 8.0, edges above the knee with the high gain clipped
+    Config(black_high=(64, 60, 61, 66), black_low=(16, 14, 15, 17), ratio=0x800, knee=3800,
+           dir_margin=64, dir_limit=20000, weight=WORKLOAD_CONFIG.weight),
 )
+
+# The bright edge frame gives about 4,000 directional pairs of its 7,680.
+# With the knee marking samples saturated it would give fewer than 1,000.
+BRIGHT_EDGE_DECISIONS = 2000
 
 
 def lane_planes(rng, number, config):
@@ -444,6 +478,8 @@ def lane_planes(rng, number, config):
         high = np.where(dark, rng.integers(0, 2048, high.shape), high)
         low = np.where(dark, rng.integers(2048, 4096, high.shape), rng.integers(0, 1024, high.shape))
         return high, low
+    if number == 4:
+        return bright_edge_scene(rng, 8, config)
     return uniform_scene(rng, 4)
 
 
@@ -671,6 +707,38 @@ def case_resets(rng):
     for row in range(1, 4):
         stimulus.row(release + row * period, test_words[row])
     last = release + 3 * period
+
+    # Reset after row 1, while rows 2 and 3 still arrive on time without
+    # start of frame
+    row_period = 1540
+    start = output_done(last, period) + 200
+    cut_words = model.pack_beats(*busy_scene(rng, 4))
+    stimulus.row(start, cut_words[0], sof=True)
+    stimulus.row(start + row_period, cut_words[1])
+    stimulus.reset(start + row_period + BEATS + 200, 2)
+    for row in (2, 3):
+        stimulus.row(start + row * row_period, cut_words[row])
+    last = start + 3 * row_period
+    stimulus.dropped.append((start, output_done(last, row_period)))
+
+    # Start of frame in cycle n+1 of the release, the rest of the frame on
+    # time. Steps 1 to 39 of row 0 are left out, so that no status event
+    # falls within STATUS_GUARD cycles of the reset.
+    reset = last + BEATS + 200
+    stimulus.reset(reset, 2)
+    release = reset + 2
+    start = release + 1
+    late_words = model.pack_beats(*busy_scene(rng, 4))
+    stimulus.beat(start, late_words[0, 0], sof=True)
+    for step in range(STATUS_GUARD, BEATS):
+        stimulus.beat(start + step, late_words[0, step], last=step == BEATS - 1)
+    for row in range(1, 4):
+        stimulus.row(start + row * row_period, late_words[row])
+    last = start + 3 * row_period
+    stimulus.dropped.append((start, output_done(last, row_period)))
+
+    # Next frame with start of frame, on the reset values
+    last = accepted_frame(next_frame(last, row_period))
     stimulus.end(output_done(last, period) + 64)
     return stimulus
 
@@ -823,6 +891,34 @@ def check_lanes(stimulus):
         raise AssertionError("lanes misses the lower clamp or the largest fused value")
 
 
+def check_bright_edges(stimulus, num_directions):
+    config = LANE_CONFIGS[4]
+    high, low = next(planes for planes, frame_config in stimulus.frames if frame_config == config)
+    fused, saturated = model.fuse(high, low, config)
+    decision, _ = model.score_directions(model.Window(fused, saturated), config, num_directions)
+    directional = int(np.sum(decision[:, 0::2] != model.FALLBACK))
+    color = model.color_map(*high.shape)
+    high_net = np.maximum(high - np.array(config.black_high)[color], 0)
+
+    if directional < BRIGHT_EDGE_DECISIONS:
+        raise AssertionError(f"lanes has only {directional} directional pairs in the bright edge frame")
+    if not ((high_net >= config.knee) & (low < 4095)).any():
+        raise AssertionError("lanes has no sample above the knee with its low-gain code below 4095")
+    if not (low == 4095).any():
+        raise AssertionError("lanes has no clipped low-gain code")
+
+
+def check_dropped(name, stimulus, result):
+    for first, last in stimulus.dropped:
+        if any(first <= beat.cycle <= last for beat in result.beats):
+            raise AssertionError(f"{name}: output from the frame dropped at cycle {first}")
+    if stimulus.dropped:
+        following = [beat for beat in result.beats if beat.cycle > stimulus.dropped[-1][1]]
+        (high, _), _ = stimulus.frames[-1]
+        if len(following) != high.shape[0] * BEATS:
+            raise AssertionError(f"{name}: the frame after the dropped ones is not produced in full")
+
+
 def check_case(name, stimulus, result):
     cycles = model.line_cycles(stimulus.lines)
     end = result.end_cycle
@@ -857,8 +953,10 @@ def build(name, num_directions):
         stimulus = function(rng)
     result = model.simulate(stimulus.lines, num_directions)
     check_case(name, stimulus, result)
+    check_dropped(name, stimulus, result)
     if name == "lanes":
         check_lanes(stimulus)
+        check_bright_edges(stimulus, num_directions)
     return stimulus, result
 
 

@@ -59,7 +59,7 @@ module dms_fusion_lane_tb;
     weight      = high_sample >= knee ? 0 : int'(weight_table[6 * (high_sample >>> 7) +: 6]);
     unclamped   = low_scaled + ((weight * (high_sample - low_scaled) + 16) >>> 5);
     fused       = unclamped < 0 ? 0 : (unclamped > 65535 ? 65535 : unclamped);
-    return {high_sample >= knee, 16'(fused)};
+    return {low == 4095, 16'(fused)};
   endfunction
 
   // ==========================================================================
@@ -233,7 +233,8 @@ module dms_fusion_lane_tb;
   typedef enum int {
     W0_ABOVE, W0_BELOW, W31_ABOVE, W31_BELOW, W32_ABOVE, W32_BELOW, W63_ABOVE, W63_BELOW,
     BLACK_ABOVE_HIGH, BLACK_ABOVE_LOW, RATIO_ZERO, RATIO_FULL, KNEE_ZERO, KNEE_FULL,
-    CLAMP_ZERO, LARGEST_OUTPUT, SATURATED_SET, SATURATED_CLEAR, CASE_COUNT
+    CLAMP_ZERO, LARGEST_OUTPUT, SATURATED_SET, SATURATED_CLEAR, KNEE_UNSATURATED,
+    SATURATED_BELOW_KNEE, CASE_COUNT
   } lane_case_t;
 
   int case_hits [CASE_COUNT];
@@ -307,7 +308,7 @@ module dms_fusion_lane_tb;
   endfunction
 
   // Directed frames: {black_high, black_low, ratio, knee, table entry, high, low}
-  localparam int DIRECTED = 10;
+  localparam int DIRECTED = 12;
 
   function automatic void directed_case(input int index, output logic [11:0] values [7]);
     case (index)
@@ -325,10 +326,14 @@ module dms_fusion_lane_tb;
       6: values = '{12'd0, 12'd0, 12'h100, 12'd4095, 12'd31, 12'd700, 12'd801};
       // Black levels above both codes
       7: values = '{12'd4095, 12'd4095, 12'h100, 12'd4095, 12'd32, 12'd4000, 12'd17};
-      // Knee at zero saturates every sample
+      // Knee at zero forces weight 0 on every sample
       8: values = '{12'd0, 12'd0, 12'h100, 12'd0, 12'd63, 12'd100, 12'd50};
-      // Knee at 4095 saturates full scale only
-      default: values = '{12'd0, 12'd0, 12'h100, 12'd4095, 12'd63, 12'd4095, 12'd4000};
+      // Knee at 4095 acts at full scale only
+      9: values = '{12'd0, 12'd0, 12'h100, 12'd4095, 12'd63, 12'd4095, 12'd4000};
+      // Above the knee one code below the low-gain clip: Ls, not saturated
+      10: values = '{12'd64, 12'd16, 12'h800, 12'd3800, 12'd32, 12'd4095, 12'd4094};
+      // Clipped low-gain code below the knee: blended, saturated
+      default: values = '{12'd64, 12'd16, 12'h800, 12'd3800, 12'd32, 12'd1000, 12'd4095};
     endcase
   endfunction
 
@@ -417,6 +422,8 @@ module dms_fusion_lane_tb;
         if (unclamped == 65504) case_hits[LARGEST_OUTPUT]++;
         if (expected[16]) case_hits[SATURATED_SET]++;
         if (!expected[16]) case_hits[SATURATED_CLEAR]++;
+        if (high_sample >= int'(knee) && low_code != 12'd4095) case_hits[KNEE_UNSATURATED]++;
+        if (high_sample < int'(knee) && low_code == 12'd4095) case_hits[SATURATED_BELOW_KNEE]++;
       end
 
       if (frame_step == FRAME_SAMPLES + LANE_LATENCY) begin
