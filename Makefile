@@ -93,9 +93,9 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: own-checks scan-shift xprop xprop-rtl
+.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback
 
-own-checks: scan-shift xprop check-floorplan power
+own-checks: scan-shift xprop check-floorplan power handoff-readback
 
 scan-shift: $(FINAL_NETLIST)
 	tools/run_scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
@@ -105,6 +105,17 @@ xprop: $(FINAL_NETLIST)
 
 xprop-rtl:
 	tools/run_xprop.sh
+
+# Each corner's view in a session of its own, as a parent would read it
+STA ?= sta
+
+handoff-readback: $(HANDOFF_VIEWS)
+	@for corner in slow fast; do \
+	  echo "=== hand-off views, $$corner corner"; \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(STA) -no_init -no_splash -exit scripts/read_handoff.tcl \
+	    > $(HANDOFF_DIR)/readback_$$corner.log 2>&1 || { cat $(HANDOFF_DIR)/readback_$$corner.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL) |READBACK' $(HANDOFF_DIR)/readback_$$corner.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Model, cases and bench

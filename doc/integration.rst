@@ -28,7 +28,27 @@ dms_top.sdc            functional constraints without the port driving cells
 
 Each timing model is written with one corner loaded, because with several
 corners the fast view takes the slow corner's clock-to-output and hides hold
-misses at the parent.
+misses at the parent. The models are functional-mode views, written with
+``scan_en`` and ``test_mode`` held at 0, so those two pins carry no arc and
+the scan ports are timed only inside the block.
+
+``make handoff-readback`` reads the views back as a parent would, one
+corner a session. A parent netlist with one instance of the block and every
+port brought out is linked against the block's Liberty view alone, the LEF
+and Liberty pins are compared with the netlist's ports, and the parent is
+timed with the specification's port budgets taken at the block's clock pin.
+The run on the layout of this release gave the following figures.
+
+======  ==========  ==========  ==========================================
+Corner  Setup (ns)  Hold (ns)   Worst paths
+======  ==========  ==========  ==========================================
+slow    +2.287      +0.448      s_axis_tuser[1] setup, s_axis_tdata hold
+fast    +3.792      +0.166      s_axis_tuser[1] setup, s_axis_tdata hold
+======  ==========  ==========  ==========================================
+
+These differ from the block's own port slack because the block counts its
+budgets from the mean register clock arrival, and the parent from the clock
+pin with the tree's insertion delay inside the model.
 
 2 Outline and pins
 ==================
@@ -68,7 +88,7 @@ their supply from Metal5 straps inside the block.
 =================
 
 The clock tree starts at the ``clk`` pin. The insertion delay to the
-registers is 1.52 to 1.76 ns at the slow corner and 0.62 to 0.71 ns at the
+registers is 1.41 to 1.63 ns at the slow corner and 0.59 to 0.68 ns at the
 fast one, and the timing models carry it. The port budgets count from the
 mean register arrival. ``rst_n`` is timed against its input budget, so its
 release must meet 4.8 ns like the stream. Its assertion is asynchronous.

@@ -75,6 +75,8 @@ Floorplan check                  outline, utilization, halos, pin sides, SRAM   
 Power ratios                     blanking and dark-scene power against full load   a missing parasitics file, a dump cut
                                                                                     to 7,886 of 19,240 cycles, a netlist
                                                                                     older than the cases
+Hand-off read-back               LEF and Liberty pins against the netlist, port     a pin dropped from the slow view, a
+                                 arcs, parent timing at the slow and fast corners   fast view cut short
 ===============================  ================================================  ========================================
 
 The power ratios (``make power``) are taken from the routed netlist with
