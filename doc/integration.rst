@@ -37,7 +37,8 @@ corner a session. A parent netlist with one instance of the block and every
 port brought out is linked against the block's Liberty view alone, the LEF
 and Liberty pins are compared with the netlist's ports, and the parent is
 timed with the specification's port budgets taken at the block's clock pin.
-The run on the layout of this release gave the following figures.
+Its run on the layout of this release (run record "Sign-off after the
+saturation flag change", section 4) gave the following figures.
 
 ======  ==========  ==========  ==========================================
 Corner  Setup (ns)  Hold (ns)   Worst paths
@@ -96,7 +97,7 @@ release must meet 4.8 ns like the stream. Its assertion is asynchronous.
 5 Test
 ======
 
-There are eight scan chains of 633 or 634 registers, from ``scan_in[k]``
+There are eight scan chains of 635 or 636 registers, from ``scan_in[k]``
 to ``scan_out[k]``, shifting on ``clk`` at 25 MHz with ``scan_en`` and
 ``test_mode`` high. The chain order is written by the layout flow to
 build/dms/layout/scan_chains.txt. In test mode the reset synchronizer is

@@ -5,7 +5,7 @@ sensor's on-chip ISP, in IHP SG13G2 at 103.95 MHz. It takes two binned
 pixels per clock at high and low conversion gain on a 48-bit AXI4-Stream,
 subtracts black levels, scales and blends the two gains, scores edge
 directions and interpolates the missing colors, and returns two RGB pixels
-per clock on a 96-bit AXI4-Stream. It is about 33,000 cells and eight
+per clock on a 96-bit AXI4-Stream. It is about 31,500 cells and eight
 1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
 an L-shaped outline around the serializer.
 
@@ -13,42 +13,46 @@ an L-shaped outline around the serializer.
 
 ## Status
 
-The block is signed off. `make signoff` at commit `50cda5b` ran the
-sign-off command, which gave **SIGNOFF PASS dms: 30 passed** (frozen,
-rebuilt, levels and faults not applicable), and then the project's own
-checks of the targets that the command does not measure, which all passed
-on the same final netlist: scan shift through all eight chains, the
-four-state simulation, the floorplan check and the power ratios. The layout
-is the one first signed off at commit `6439c27` (run record "First whole
-sign-off of dms" in runs/); the later commits add the power-ratio scripts,
-records and documents and change no RTL, constraint or layout stage. The
-verdict lines are in runs/excerpts/. `signoff/pending` lists nothing.
+The block is signed off. The sign-off command, run with `--record` on the
+layout of commit `bd1e0c9`, gave **SIGNOFF PASS** with 29 checks passed
+(frozen, rebuilt, levels, faults and record not applicable) and wrote
+`runs/signoff.csv`. Of the project's own checks of the targets that the
+command does not measure, the power ratios and the read-back of the hand-off
+views passed on the same final netlist. `signoff/pending` lists nothing.
+
+This layout follows the change that flags a sample saturated only where its
+low-gain code clips (design review, row S1; run record "Sign-off after the
+saturation flag change"). The layout signed off before it, at commit
+`6439c27`, is described in the run record "First whole sign-off of dms".
 
 ## Targets and results
 
 The table gives each target of the block specification against the
-measured result and the run that gave it.
+measured result and the run that gave it. "signoff_saturation" is the
+sign-off run recorded in runs/signoff_saturation.rst, on the RTL of commit
+`bd1e0c9`; the clean-clone `make signoff` repeated it on the same RTL and
+flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +1.336 ns worst slack, TNS 0 | signoff_first_pass |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.261 ns slow, +0.068 ns fast | signoff_first_pass |
-| Scan shift mode | 25 MHz, eight chains | setup +26.17 ns, hold +0.077 ns; 8 chains of 633 or 634; shift simulation passes | signoff_first_pass, `make scan-shift` |
-| Port budgets | input 4.8 ns, output 3.4 ns | met (sdc, constrained, slack checks); port register skew 0.121 ns | signoff_first_pass |
+| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +1.442 ns worst slack, TNS 0 | signoff_saturation |
+| Hold, slow and fast corners | 0.05 ns uncertainty | +0.245 ns slow, +0.078 ns fast | signoff_saturation |
+| Scan shift mode | 25 MHz, eight chains | setup +25.88 ns, hold +0.088 ns; 8 chains of 635 or 636; shift simulation passes | signoff_saturation, `make scan-shift` |
+| Port budgets | input 4.8 ns, output 3.4 ns | met (sdc, constrained, slack checks); port register skew 0.118 ns | signoff_saturation |
 | Throughput | 960 clocks per row | 960 | bench workload run |
 | Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | bench workload run |
-| Starting utilization | 53% | 52.93% of the L (final 53.9%) | layout_first_placement |
+| Starting utilization | 53% | 52.59% of the L | signoff_saturation (floorplan check) |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | routing check, floorplan check |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV), ideal supplies at the TopMetal1 pins | signoff_first_pass |
-| Power in vertical blanking | at most 15% of full load | 7.96% (2.71 of 34.06 mW) | power_first_routed |
-| Power, mostly dark scene | at most 55% of full load | 54.46% (18.55 of 34.06 mW) | power_first_routed |
-| Size | about 31,000 cells, 8 SRAMs | 33,133 synthesized cells, 2 scored directions | synthesis_trial |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | signoff_first_pass |
+| Static IR drop | 3% per rail | 0.104% VDD (1.25 mV), 0.044% VSS, ideal supplies at the TopMetal1 pins | signoff_saturation |
+| Power in vertical blanking | at most 15% of full load | 7.69% (2.61 of 33.91 mW) | signoff_saturation (`make power`) |
+| Power, mostly dark scene | at most 55% of full load | 54.28% (18.41 of 33.91 mW) | signoff_saturation (`make power`) |
+| Size | about 31,000 cells, 8 SRAMs | 31,527 synthesized cells, 2 scored directions | signoff_saturation |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | signoff_saturation |
 
 ## Open items and known weaknesses
 
-- The dark-scene power ratio meets its limit by 0.19 mW. It is measured in
-  the place-and-route tool's power engine; sta reads 58.75% from the same
+- The dark-scene power ratio meets its limit by 0.24 mW. It is measured in
+  the place-and-route tool's power engine; sta reads more from the same
   activity, because it counts the flip-flop's unconditional internal power
   group on top of its state-dependent ones ("Dannevirke-DMS flow tools", section 6).
 - The IR drop is the block's own share, fed at its TopMetal1 pins. The
@@ -58,10 +62,10 @@ measured result and the run that gave it.
 - Two drawn mutants survive because no output can show them (a redundant
   border mirror select and a power-only clock-gate enable). See the
   Dannevirke-DMS verification plan, section 4.
-- The hand-off views have not been read back by a parent design.
-- The synthesized size is 7% above the planned 31,000 cells at the smallest
-  accepted number of scored directions (run record "Trial synthesis and the number of scored
-  directions").
+- The Liberty views are functional-mode views. `scan_en` and `test_mode`
+  carry no arc, so the parent cannot time the scan ports from them.
+- In the `resets` run, one frame whose start of frame falls in the release
+  delay leaves out 39 beats of its first row (verification plan, section 4).
 
 ## Tools
 
@@ -87,6 +91,7 @@ the flow through placement, equivalence of the placed netlist,
 | `make handoff` | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC in `build/dms/handoff/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make power` | the power ratios on the final netlist |
+| `make handoff-readback` | reads the hand-off views back into a parent netlist at both corners |
 
 Every result is rebuilt from committed files. The build folder `build/` is
 not committed.
@@ -100,7 +105,7 @@ not committed.
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and finish stages |
-| `scripts/` | floorplan check and power ratios |
+| `scripts/` | floorplan check, power ratios and hand-off read-back |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | tool commands, synthesis script, hooks and log excerpts |
 | `doc/` | specification, interface datasheet, design review, verification plan, integration notes |
