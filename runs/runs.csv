@@ -10,3 +10,4 @@ signoff_first_whole,2026-12-23,ca4fdb4,sign-off,1.336,0.000,0.068,0,0,639636,eve
 signoff_first_pass,2026-12-23,6439c27,sign-off,1.336,0.000,0.068,0,0,639636,SIGNOFF PASS with --record; same layout as signoff_first_whole
 signoff_make_final,2026-12-23,50cda5b,sign-off,1.336,0.000,0.068,0,0,639636,make signoff: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift; four-state; floorplan; power ratios 7.96% and 54.46%)
 signoff_saturation_record,2026-12-23,bd1e0c9,sign-off,1.442,0.000,0.078,0,0,635360,lane flags saturation at L = 4095 only; flow rebuilt from synthesis; signoff run --record: SIGNOFF PASS 29 passed; synth_cells 31527 (33133 before)
+signoff_make_saturation,2026-12-23,a5d8770,sign-off,1.442,0.000,0.078,0,0,635360,clean clone make signoff from RTL to GDS: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift 8 chains; four-state; floorplan; power ratios 7.69% and 54.28%; hand-off read-back both corners)

@@ -91,6 +91,18 @@ Dark-scene ratio          54.46 %     54.28 %     55 %
 
 The dark scene is now 0.24 mW below its limit, against 0.19 mW before.
 
+``make signoff`` was then run in a clean clone of commit ``a5d8770`` with an
+empty build folder. It rebuilt the design from the RTL to GDS in 33 minutes
+58 seconds (8 threads for the layout stages). The sign-off command gave
+SIGNOFF PASS dms with 30 checks passed, the record compared against
+runs/signoff.csv among them, and every figure it reports equalled the run
+above. The own checks that followed all passed: scan shift through the 8
+chains of 635 or 636 registers (6,996 shifts, 0 errors), the four-state
+simulation (19,507 cycles, no unknown control output), the floorplan check,
+the power ratios (7.69% and 54.28%) and the hand-off read-back at both
+corners. Its verdict lines are kept in runs/excerpts/ under the run's name,
+make_signoff_saturation.
+
 4 Other runs on this layout
 ===========================
 

@@ -13,12 +13,16 @@ an L-shaped outline around the serializer.
 
 ## Status
 
-The block is signed off. The sign-off command, run with `--record` on the
-layout of commit `bd1e0c9`, gave **SIGNOFF PASS** with 29 checks passed
-(frozen, rebuilt, levels, faults and record not applicable) and wrote
-`runs/signoff.csv`. Of the project's own checks of the targets that the
-command does not measure, the power ratios and the read-back of the hand-off
-views passed on the same final netlist. `signoff/pending` lists nothing.
+The block is signed off. `make signoff` in a clean clone of commit
+`a5d8770`, with an empty build folder, rebuilt the design from the RTL to
+GDS, ran the sign-off command, which gave **SIGNOFF PASS dms: 30 passed**
+(frozen, rebuilt, levels and faults not applicable), and then the project's
+own checks of the targets that the command does not measure, which all
+passed on the same final netlist: scan shift through all eight chains, the
+four-state simulation, the floorplan check, the power ratios and the
+read-back of the hand-off views. The verdict lines are in runs/excerpts/
+(make_signoff_saturation). `signoff/pending` lists nothing. The commits
+after `a5d8770` change only records and documents.
 
 This layout follows the change that flags a sample saturated only where its
 low-gain code clips (design review, row S1; run record "Sign-off after the
@@ -29,9 +33,10 @@ saturation flag change"). The layout signed off before it, at commit
 
 The table gives each target of the block specification against the
 measured result and the run that gave it. "signoff_saturation" is the
-sign-off run recorded in runs/signoff_saturation.rst, on the RTL of commit
-`bd1e0c9`; the clean-clone `make signoff` repeated it on the same RTL and
-flow.
+sign-off run recorded in the run record "Sign-off after the saturation flag
+change", on the RTL of commit `bd1e0c9`; the clean-clone `make signoff` at
+`a5d8770` (make_signoff_saturation) gave the same figures on the same RTL
+and flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
