@@ -76,3 +76,8 @@ max    = 3100
 [[goal]]
 figure = "bench_latency_spread_clocks"
 max    = 0
+
+# Outline fixed at RTL freeze: bounding box 3,081.60 x 1,927.80 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5940709
