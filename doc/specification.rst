@@ -202,12 +202,29 @@ clock gate, and holds the SRAM enables off while it is high.
 
 The die is an L whose bounding box is W by H with W = 1.6 H. The
 serializer holds the north-east notch, 0.35 W wide and 0.40 H tall, so the L
-covers 0.86 W H = 1.376 H\ :sup:`2`. The outline is set so that the standard
-cells of the floorplan netlist, scan registers in, plus the eight SRAMs
-(2.113 mm\ :sup:`2`) fill 53% of the L. With the planned 0.65 mm\ :sup:`2` of
-cells this gives an L of 5.21 mm\ :sup:`2`, W = 3.11 mm and H = 1.95 mm. The
-floorplan script computes the values from the netlist. The measured ones are
-in the run records.
+covers 0.86 W H = 1.376 H\ :sup:`2`. The outline was sized at RTL freeze so
+that the standard cells of the floorplan netlist, scan registers in
+(0.592 mm\ :sup:`2`), plus the eight SRAMs (2.113 mm\ :sup:`2`) fill 53% of
+the L. This asks for an L of 5.104 mm\ :sup:`2` and H = 1,925.9 um. H was
+rounded to a whole number of five rows (18.90 um) and W = 1.6 H to a whole
+number of twenty sites (9.60 um), so that the notch corner at 0.65 W and
+0.60 H lies on a row edge and a site edge.
+
+From freeze on, the outline is fixed. The flow settings hold the numbers in
+the following table, and the floorplan check holds the die to them.
+
+================================  ====================================
+Figure                            Value
+================================  ====================================
+Bounding box W x H                3,081.60 x 1,927.80 um (5,940,709 um\ :sup:`2`)
+Notch corner                      (2,003.04, 1,156.68) um
+Notch                             1,078.56 x 771.12 um
+L area                            5,109,009 um\ :sup:`2`
+Core margins, x and y             4.80 and 3.78 um (one row)
+================================  ====================================
+
+The floorplan stage reports the starting utilization of the current netlist
+against this outline. The measured values are in the run records.
 
 8.2 Regions
 -----------

@@ -34,15 +34,17 @@ set handoff_dir         [expr {[info exists ::env(HANDOFF_DIR)]    ? $::env(HAND
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline, as fractions of the bounding box W x H
-set target_utilization  0.53
-set aspect_ratio        1.6
-set notch_width         0.35
-set notch_height        0.40
-set north_row_top       0.60
-set core_site           CoreSite
+# Outline, fixed at RTL freeze. The specification's floorplan section derives
+# these numbers. The die is the bounding box less the north-east notch, and the
+# core is the L set in by the margins.
+set die_width           3081.60
+set die_height          1927.80
+set notch_x             2003.04
+set notch_y             1156.68
 set core_margin_x       4.80
 set core_margin_y       3.78
+set north_row_top       0.60
+set core_site           CoreSite
 
 # SRAM rows, found by the line buffer's hierarchy names, whose brackets may
 # come escaped

@@ -20,8 +20,23 @@ set dbu   [$block getDefUnits]
 # Outline
 # ===========================================================================
 
-# Registers are counted at the area of their scan twin, since the swap
-# follows the floorplan.
+# The outline is the one fixed at RTL freeze.
+set width   $die_width
+set height  $die_height
+
+set die_outline  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
+set core_west    $core_margin_x
+set core_south   $core_margin_y
+set core_east    [expr {$width - $core_margin_x}]
+set core_north   [expr {$height - $core_margin_y}]
+set core_notch_x [expr {$notch_x - $core_margin_x}]
+set core_notch_y [expr {$notch_y - $core_margin_y}]
+set core_outline [list $core_west $core_south  $core_east $core_south  $core_east $core_notch_y \
+    $core_notch_x $core_notch_y  $core_notch_x $core_north  $core_west $core_north]
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site $core_site
+
+# Starting utilization, with registers counted at the area of their scan
+# twin, since the swap follows the floorplan
 set scan_twin [dict create {*}$scan_cell_map]
 set cell_area 0.0
 set sram_area 0.0
@@ -42,45 +57,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The L is the bounding box less the notch.
-set l_area     [expr {($cell_area + $sram_area) / $target_utilization}]
-set l_fraction [expr {1.0 - $notch_width * $notch_height}]
-set height     [expr {sqrt($l_area / ($l_fraction * $aspect_ratio))}]
-
-# H is a whole number of five rows so that the notch floor at 0.6 H lies on a
-# row edge. W is a whole number of twenty sites for the same reason at 0.65 W.
-foreach lib [$db getLibs] {
-    if {[set site [$lib findSite $core_site]] ne "NULL"} {
-        break
-    }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set height_step [expr {5 * $row_height}]
-set width_step  [expr {20 * $site_width}]
-
-set height  [expr {round($height / $height_step) * $height_step}]
-set width   [expr {round($aspect_ratio * $height / $width_step) * $width_step}]
-set notch_x [expr {(1.0 - $notch_width) * $width}]
-set notch_y [expr {(1.0 - $notch_height) * $height}]
-
-# The core is the L set in by a margin, which keeps the outer rails and
-# straps inside the die.
-set die_outline  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
-set core_west    $core_margin_x
-set core_south   $core_margin_y
-set core_east    [expr {$width - $core_margin_x}]
-set core_north   [expr {$height - $core_margin_y}]
-set core_notch_x [expr {$notch_x - $core_margin_x}]
-set core_notch_y [expr {$notch_y - $core_margin_y}]
-set core_outline [list $core_west $core_south  $core_east $core_south  $core_east $core_notch_y \
-    $core_notch_x $core_notch_y  $core_notch_x $core_north  $core_west $core_north]
-initialize_floorplan -die_area $die_outline -core_area $core_outline -site $core_site
-
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 puts [format "Outline: W %.2f um, H %.2f um, notch at (%.2f, %.2f), L area %.0f um2" \
     $width $height $notch_x $notch_y $l_area]
-puts [format "Start: cells with scan %.0f um2, SRAMs %.0f um2, utilization %.2f %%" \
+puts [format "Start: cells with scan %.0f um2, SRAMs %.0f um2, utilization %.2f %% of the fixed outline" \
     $cell_area $sram_area [expr {100.0 * ($cell_area + $sram_area) / $l_area}]]
 
 # ===========================================================================

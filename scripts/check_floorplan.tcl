@@ -37,7 +37,14 @@ foreach file [list $placed_def $start_def $chain_file] {
 # Targets
 # ===========================================================================
 
-# From the specification's floorplan and targets
+# From the specification's floorplan and targets. The outline is the one
+# fixed at RTL freeze.
+set target_die_width    3081.60
+set target_die_height   1927.80
+set target_notch_x      2003.04
+set target_notch_y      1156.68
+set target_margin_x     4.80
+set target_margin_y     3.78
 set target_ratio        1.6
 set target_notch_width  0.35
 set target_notch_height 0.40
@@ -51,17 +58,18 @@ set chip_layer          TopMetal2
 
 set tolerance_shape     0.01
 set tolerance_util      0.01
+set tolerance_outline   0.001
 
 # ===========================================================================
 # Flow settings
 # ===========================================================================
 
-check settings:utilization [close_to $target_utilization $target_start_util 1e-6] \
-    "target_utilization $target_utilization"
-check settings:outline [expr {[close_to $aspect_ratio $target_ratio 1e-6] \
-    && [close_to $notch_width $target_notch_width 1e-6] && [close_to $notch_height $target_notch_height 1e-6] \
-    && [close_to $north_row_top $target_north_top 1e-6]}] \
-    "aspect $aspect_ratio, notch $notch_width x $notch_height, north row top $north_row_top"
+check settings:outline [expr {[close_to $die_width $target_die_width 1e-6] \
+    && [close_to $die_height $target_die_height 1e-6] && [close_to $notch_x $target_notch_x 1e-6] \
+    && [close_to $notch_y $target_notch_y 1e-6] && [close_to $north_row_top $target_north_top 1e-6]}] \
+    "die $die_width x $die_height um, notch corner ($notch_x, $notch_y), north row top $north_row_top"
+check settings:margins [expr {[close_to $core_margin_x $target_margin_x 1e-6] \
+    && [close_to $core_margin_y $target_margin_y 1e-6]}] "core margins $core_margin_x and $core_margin_y um"
 check settings:gap [expr {$north_gap_min >= $target_gap}] "north_gap_min $north_gap_min um"
 check settings:halos [expr {$halo_short_edge > 0 && $halo_long_edge > 0}] \
     "halos $halo_short_edge um at the short edges, $halo_long_edge um at the long edges"
@@ -141,6 +149,18 @@ check outline:notch [expr {[close_to $notch_w $target_notch_width $tolerance_sha
     && [close_to $notch_h $target_notch_height $tolerance_shape]}] \
     [format "notch %.3f W x %.3f H" $notch_w $notch_h]
 
+check outline:fixed [expr {$die_x0 == 0 && $die_y0 == 0 && [close_to $width $target_die_width $tolerance_outline] \
+    && [close_to $height $target_die_height $tolerance_outline] && [close_to $notch_x $target_notch_x $tolerance_outline] \
+    && [close_to $notch_y $target_notch_y $tolerance_outline]}] \
+    [format "bounding box %.2f x %.2f um at (%.2f, %.2f), notch corner (%.2f, %.2f)" \
+        $width $height $die_x0 $die_y0 $notch_x $notch_y]
+set core [box_of [$block getCoreArea]]
+check outline:core [expr {[close_to [lindex $core 0] $target_margin_x $tolerance_outline] \
+    && [close_to [lindex $core 1] $target_margin_y $tolerance_outline] \
+    && [close_to [lindex $core 2] [expr {$width - $target_margin_x}] $tolerance_outline] \
+    && [close_to [lindex $core 3] [expr {$height - $target_margin_y}] $tolerance_outline]}] \
+    [format "core box (%.2f %.2f) (%.2f %.2f)" {*}$core]
+
 set notch    [list $notch_x $notch_y $width $height]
 set l_area   [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
@@ -178,7 +198,6 @@ foreach inst [$block getInsts] {
 }
 check sram:count [expr {[llength $srams] == 8}] "[llength $srams] of $sram_master"
 
-set core [box_of [$block getCoreArea]]
 set core_notch_y [expr {$notch_y - $core_margin_y}]
 set sram_boxes {}
 foreach inst $srams {
