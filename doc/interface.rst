@@ -370,3 +370,79 @@ Packet commit and frame start               a packet whose last beat is presente
 Shadow write and active copy                cannot meet, since one beat is either configuration or pixel
 Two packets before one frame start          the later accepted packet wins
 ==========================================  ==================================================================
+
+11 Clock gates
+==============
+
+11.1 Enable rules
+-----------------
+
+The block has 15 clock gates, each a latch-based ``sg13g2_slgcp_1`` behind
+``dms_clock_gate``, whose test enable is ``scan_en``. A gate passes the
+rising edge that ends cycle c when its enable or ``scan_en`` is high in
+cycle c. The registers behind it then load at edge c+1, and the gated clock
+is high in the first half of cycle c+1. The blanking and dark-scene power
+targets of the specification rest on these enables.
+
+The datapath rules count cycles from the cycle n in which a run starts at
+the ports (section 3.2). That is the cycle of the pixel beat that starts a
+row, or T and 2T cycles after the last row start for the two flush rows.
+Step s of the run belongs to cycle n+s, and stage edge Ek of step s (E0 is
+the input register) is edge n+s+k+1. An output run is a run that produces
+an output row (section 4), which is every row from row 2 of its frame on and
+each flush row. Rows 0 and 1 of a frame read no SRAM and open no datapath
+gate. An output run reads all four SRAM pairs in each of its steps 0 to 959,
+so the four pair gates open together whichever pair the row is written to.
+Steps 0 to 960 pass the window and the back end, because step 960 loads the
+right border.
+
+The cycles in which each enable is high are given in the following table.
+In every other cycle it is low. Runs start at least 961 cycles apart, so the
+windows of consecutive runs abut or overlap and the gate stays open across
+them.
+
+========================  ==================================  ===============  ==================================================================
+Gate                      Instance                            Stage edges      Enable high in cycles
+========================  ==================================  ===============  ==================================================================
+Configuration staging     ``u_config.u_staging_gate``         E1               n+1 for each configuration beat presented in cycle n and not lost
+                                                                               to a reset, whether its packet is later accepted or not
+Shadow set                ``u_config.u_shadow_gate``          E2               n+2 for each accepted packet whose last beat is presented in cycle
+                                                                               n, and every cycle in which the internal reset is asserted
+Active set                ``u_config.u_active_gate``          E2               n+2 for each start-of-frame beat presented in cycle n that starts a
+                                                                               frame (section 8), and every cycle in which the internal reset is
+                                                                               asserted
+Line-buffer pair k        ``u_line_buffer.g_pair[k].u_gate``  E3, E4           n+3 to n+963 of each output run (k = 0 to 3, all alike)
+Current row               ``u_line_buffer.u_current_gate``    E3, E4           n+3 to n+963 of each output run that is not a flush row
+Lane pair k               ``g_lane_pair[k].u_gate``           E5 to E9         n+5 to n+968 of each output run (k = 0 to 3, all alike)
+Lane pair 4               ``g_lane_pair[4].u_gate``           E5 to E9         n+5 to n+968 of each output run that is not a flush row
+Window                    ``u_window_gate``                   E10              n+10 to n+970 of each output run
+Back end                  ``u_backend_gate``                  E11 to E14       n+11 to n+974 of each output run
+========================  ==================================  ===============  ==================================================================
+
+For the configuration gates, n is the cycle of the beat named in the table,
+and the stage edges count from that beat as for a run step. A packet whose
+last beat is presented in cycle n has its ``sts_cfg_rejected`` pulse in
+cycle n+2 when it is rejected, so the shadow gate opens in exactly the
+cycle of that pulse when the packet is accepted instead.
+
+11.2 Reset and scan
+-------------------
+
+The internal reset is asserted from the cycle in which ``rst_n`` falls. If
+``rst_n`` rises in cycle m, the internal reset is deasserted from cycle m+2
+on, or from cycle m in ``test_mode`` (section 9).
+
+The enables of the datapath gates are low in every cycle in which the
+internal reset is asserted. The reset clears the run and the registers that
+carry its steps to the gates, so a window that a reset cuts is not resumed
+after the release. The next output run starts at row 2 of a new frame at the
+earliest. The staging enable is the beat class of the input register, which
+the reset clears. The shadow and active gates are open in every cycle in
+which the internal reset is asserted, so that both sets also take their
+reset values at the clock edges.
+
+While ``scan_en`` is high every gate passes every edge, whatever its enable.
+In ``test_mode`` with ``scan_en`` low the rules of section 11.1 hold, with
+the internal reset taken from ``rst_n``. They assume a state that
+functional operation reaches, so after a scan load they hold again from the
+next reset.

@@ -245,6 +245,40 @@ module dms_config (
     end
   end
 
+  // ==========================================================================
+  // Clock-gate rules
+  // ==========================================================================
+
+  // Each gated clock is sampled at the falling edge, so a pulse shows one
+  // cycle after the enable that let it through. A packet is taken as accepted
+  // when its closing beat gives no rejection pulse.
+  property staging_gate_rule;
+    @(negedge clk) !$isunknown($past(config_e0)) |->
+      staging_clk == ($past(scan_en) || $past(config_e0));
+  endproperty
+
+  property shadow_gate_rule;
+    @(negedge clk) !$isunknown($past(rst_n, 2)) |->
+      shadow_clk == ($past(scan_en) || !$past(rst_n) || ($past(closing, 2) && !$past(sts_cfg_rejected)));
+  endproperty
+
+  property active_gate_rule;
+    @(negedge clk) !$isunknown($past(rst_n)) |->
+      active_clk == ($past(scan_en) || !$past(rst_n) || $past(frame_start_e1));
+  endproperty
+
+  assert property (staging_gate_rule)
+    else $error("dms_config: staging clock gate %0s",
+                $sampled(staging_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
+  assert property (shadow_gate_rule)
+    else $error("dms_config: shadow clock gate %0s",
+                $sampled(shadow_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
+  assert property (active_gate_rule)
+    else $error("dms_config: active clock gate %0s",
+                $sampled(active_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
   // Field outputs
   assign black_high   = active[47:0];
   assign black_low    = active[95:48];

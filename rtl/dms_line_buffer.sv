@@ -115,6 +115,21 @@ module dms_line_buffer (
 
     assign high_e4[24*pair +: 24] = high_transport;
     assign low_e4[24*pair +: 24]  = low_transport;
+
+    // Each gated clock is sampled at the falling edge, so a pulse shows one
+    // cycle after the enable that let it through. The rules are built from
+    // the SRAM enables and the reset, not from the busy inputs, so that a
+    // fault in the enable path shows.
+    property pair_gate_rule;
+      @(negedge clk) !$isunknown($past(rst_n, 2)) |->
+        pair_clk == ($past(scan_en)
+                     || ($past(rst_n) && $past(rst_n, 2)
+                         && ($past(read_enable_e1, 2) || $past(read_enable_e1, 3))));
+    endproperty
+
+    assert property (pair_gate_rule)
+      else $error("dms_line_buffer: pair %0d clock gate %0s", pair,
+                  $sampled(pair_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
   end
 
   // ==========================================================================
@@ -144,5 +159,17 @@ module dms_line_buffer (
     current_e3 <= row_e2;
     current_e4 <= current_e3;
   end
+
+  // Current-row steps are the read steps that also write
+  property current_gate_rule;
+    @(negedge clk) !$isunknown($past(rst_n, 2)) |->
+      current_clk == ($past(scan_en)
+                      || ($past(rst_n) && $past(rst_n, 2)
+                          && ($past(read_enable_e1 && |write_enable_e1, 2) || $past(read_enable_e1 && |write_enable_e1, 3))));
+  endproperty
+
+  assert property (current_gate_rule)
+    else $error("dms_line_buffer: current-row clock gate %0s",
+                $sampled(current_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
 
 endmodule

@@ -204,6 +204,26 @@ module dms_top #(
       .gated_clk   (lane_clk)
     );
 
+    // Each gated clock is sampled at the falling edge, so a pulse shows one
+    // cycle after the enable that let it through. A reset clears the step
+    // pipes, so the reset must also have been released in every cycle since
+    // the read step. Pair 4 takes only the read steps that also write.
+    property lane_gate_rule;
+      @(negedge clk) !$isunknown($past(sync_rst_n, 7)) |->
+        lane_clk == ($past(scan_en)
+                     || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
+                         && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
+                         && ($past(read_enable_e1 && (pair != 4 || |write_enable_e1), 4)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 5)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 6)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 7)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 8))));
+    endproperty
+
+    assert property (lane_gate_rule)
+      else $error("dms_top: lane pair %0d clock gate %0s", pair,
+                  $sampled(lane_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
     assign row_odd = (pair == 4) ? current_odd_e4 : 1'(pair % 2);
 
     for (genvar column = 0; column < 2; column++) begin : g_lane
@@ -261,6 +281,21 @@ module dms_top #(
     .gated_clk   (window_clk)
   );
 
+  // Output steps run one cycle past the read steps, so each read step opens
+  // the window for two cycles.
+  property window_gate_rule;
+    @(negedge clk) !$isunknown($past(sync_rst_n, 9)) |->
+      window_clk == ($past(scan_en)
+                     || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
+                         && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
+                         && $past(sync_rst_n, 8) && $past(sync_rst_n, 9)
+                         && ($past(read_enable_e1, 9) || $past(read_enable_e1, 10))));
+  endproperty
+
+  assert property (window_gate_rule)
+    else $error("dms_top: window clock gate %0s",
+                $sampled(window_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
   dms_window #(
     .NUM_DIRECTIONS  (NUM_DIRECTIONS)
   ) u_window (
@@ -297,6 +332,22 @@ module dms_top #(
     .test_enable (scan_en),
     .gated_clk   (backend_clk)
   );
+
+  // Back-end gate rule, from the read steps as for the window
+  property backend_gate_rule;
+    @(negedge clk) !$isunknown($past(sync_rst_n, 13)) |->
+      backend_clk == ($past(scan_en)
+                      || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
+                          && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
+                          && $past(sync_rst_n, 8) && $past(sync_rst_n, 9) && $past(sync_rst_n, 10)
+                          && $past(sync_rst_n, 11) && $past(sync_rst_n, 12) && $past(sync_rst_n, 13)
+                          && ($past(read_enable_e1, 10) || $past(read_enable_e1, 11) || $past(read_enable_e1, 12)
+                              || $past(read_enable_e1, 13) || $past(read_enable_e1, 14))));
+  endproperty
+
+  assert property (backend_gate_rule)
+    else $error("dms_top: back-end clock gate %0s",
+                $sampled(backend_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
 
   dms_direction #(
     .NUM_DIRECTIONS (NUM_DIRECTIONS)
