@@ -48,3 +48,20 @@ power: private PNR_THREADS := $(POWER_THREADS)
 power: $(POWER_NETLIST) $(POWER_SPEF)
 	POWER_DIR=$(POWER_DIR) SIM_THREADS=$(POWER_THREADS) POWER_ENGINE="$(PNR) $(PNR_FLAGS)" \
 	    scripts/power_ratios.sh $(POWER_NETLIST) $(POWER_SPEF)
+
+# ---------------------------------------------------------------------------
+# Cell power against the Liberty tables
+# ---------------------------------------------------------------------------
+
+# The samples come from the netlist copy and the dark dump that make power
+# leaves in POWER_DIR when POWER_KEEP_DUMPS=1.
+POWER_CELLS_DIR ?= build/dms/power_cells
+
+.PHONY: power-cells
+
+power-cells: private PNR_THREADS := $(POWER_THREADS)
+power-cells:
+	POWER_CELLS_DIR=$(POWER_CELLS_DIR) POWER_ENGINE="$(PNR) $(PNR_FLAGS)" \
+	    POWER_CHECK_ENGINE="$(STA) -no_init -no_splash -exit" \
+	    scripts/power_cells.sh $(POWER_DIR)/inputs/$(notdir $(POWER_NETLIST)) \
+	    $(POWER_DIR)/inputs/$(notdir $(POWER_SPEF)) $(POWER_DIR)/dark.vcd

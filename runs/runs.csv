@@ -11,3 +11,4 @@ signoff_first_pass,2026-12-23,6439c27,sign-off,1.336,0.000,0.068,0,0,639636,SIGN
 signoff_make_final,2026-12-23,50cda5b,sign-off,1.336,0.000,0.068,0,0,639636,make signoff: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift; four-state; floorplan; power ratios 7.96% and 54.46%)
 signoff_saturation_record,2026-12-23,bd1e0c9,sign-off,1.442,0.000,0.078,0,0,635360,lane flags saturation at L = 4095 only; flow rebuilt from synthesis; signoff run --record: SIGNOFF PASS 29 passed; synth_cells 31527 (33133 before)
 signoff_make_saturation,2026-12-23,a5d8770,sign-off,1.442,0.000,0.078,0,0,635360,clean clone make signoff from RTL to GDS: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift 8 chains; four-state; floorplan; power ratios 7.69% and 54.28%; hand-off read-back both corners)
+power_accounting,2026-12-23,08100d9,power analysis,,,,,,,make power on the signed-off netlist 12a6d7b5370b41a1 repeated 7.69% and 54.28%; make power-cells: the place-and-route engine matched the Liberty tables within 0.1% on 14 clocked samples and sta gave registers 1.5 to 2 times; sta ratios 8.89% and 58.60%; propagated clock 7.65% and 54.19%
