@@ -106,16 +106,22 @@ xprop: $(FINAL_NETLIST)
 xprop-rtl:
 	tools/run_xprop.sh
 
-# Each corner's view in a session of its own, as a parent would read it
+# Each mode and corner in a session of its own, as a parent would read the
+# views. Every session runs, and any failure fails the target.
 STA ?= sta
 
-handoff-readback: $(HANDOFF_VIEWS)
-	@for corner in slow fast; do \
-	  echo "=== hand-off views, $$corner corner"; \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(STA) -no_init -no_splash -exit scripts/read_handoff.tcl \
-	    > $(HANDOFF_DIR)/readback_$$corner.log 2>&1 || { cat $(HANDOFF_DIR)/readback_$$corner.log; exit 1; }; \
-	  grep -E '^(PASS|FAIL) |READBACK' $(HANDOFF_DIR)/readback_$$corner.log; \
-	done
+handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(HANDOFF_DIR)/readback_$${mode}_$$corner.log; \
+	    echo "=== hand-off views, $$mode mode, $$corner corner"; \
+	    MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	      $(STA) -no_init -no_splash -exit scripts/read_handoff.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |READBACK' $$log || { tail -n 20 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Model, cases and bench

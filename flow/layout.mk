@@ -5,12 +5,13 @@
 
 # PNR, PNR_FLAGS and PNR_THREADS come from the tool include, the netlist and
 # the constraints from the top Makefile.
-LAYOUT_DIR     ?= build/dms/layout
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC     ?= $(SDC_FUNC)
-OPENROAD       ?= openroad
+LAYOUT_DIR       ?= build/dms/layout
+LAYOUT_NETLIST   ?= $(SYNTH_NETLIST)
+LAYOUT_SDC       ?= $(SDC_FUNC)
+LAYOUT_SHIFT_SDC ?= $(SDC_SHIFT)
+OPENROAD         ?= openroad
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC PNR_THREADS
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC PNR_THREADS
 
 LAYOUT_COMMON  := flow/config.tcl flow/stage.tcl
 
@@ -133,13 +134,25 @@ $(LAYOUT_DIR)/6_final.gds: flow/gds_merge.py $(LAYOUT_DIR)/6_final.def
 	    $(KLAYOUT_PYTHON) flow/gds_merge.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 
-# Each corner's Liberty view is written in a session that loads that corner
-# alone. The slow session also writes the hand-off constraints.
-$(HANDOFF_DIR)/$(TOP)_%.lib: export LAYOUT_CORNER = $*
-$(HANDOFF_DIR)/$(TOP)_%.lib: flow/timing_model.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_%.spef
+# Each Liberty view is written in a session that loads one corner and one
+# mode alone. The slow session of each mode also writes that mode's
+# hand-off constraints.
+MODEL_INPUTS   := flow/timing_model.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
+FUNC_MODELS    := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+SHIFT_MODELS   := $(HANDOFF_DIR)/$(TOP)_shift_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_fast.lib
+
+$(FUNC_MODELS): export LAYOUT_MODE = func
+$(FUNC_MODELS): export LAYOUT_CORNER = $*
+$(FUNC_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_INPUTS) $(LAYOUT_SDC) $(LAYOUT_DIR)/6_final_%.spef
 	$(call layout_stage,flow/timing_model.tcl,6_final_model_$*)
 
+$(SHIFT_MODELS): export LAYOUT_MODE = shift
+$(SHIFT_MODELS): export LAYOUT_CORNER = $*
+$(SHIFT_MODELS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(MODEL_INPUTS) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/6_final_%.spef
+	$(call layout_stage,flow/timing_model.tcl,6_final_model_shift_$*)
+
 $(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_slow.lib ;
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_shift_slow.lib ;
 
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
@@ -150,7 +163,8 @@ $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 	cp $< $@
 
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _shift.sdc _slow.lib _fast.lib \
+                    _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef)
 
 .PHONY: route finish handoff
 

@@ -1,6 +1,6 @@
 # ===========================================================================
 # timing_model.tcl
-# Liberty view and final timing at one corner
+# Liberty view and final timing at one corner and mode
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -8,6 +8,23 @@ source [file join [file dirname [info script]] corners.tcl]
 set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
 if {![dict exists $corner_libs $corner]} {
     stage_fail "unknown corner $corner"
+}
+set mode [expr {[info exists ::env(LAYOUT_MODE)] ? $::env(LAYOUT_MODE) : "func"}]
+switch $mode {
+    func {
+        set view ${design_top}_$corner
+        set tag  $corner
+        set sdc_name $design_top.sdc
+    }
+    shift {
+        set view ${design_top}_shift_$corner
+        set tag  shift_$corner
+        set sdc_name ${design_top}_shift.sdc
+        set sdc_file $::env(LAYOUT_SHIFT_SDC)
+    }
+    default {
+        stage_fail "unknown mode $mode"
+    }
 }
 
 # One corner a session: with several loaded, the view of the fast corner
@@ -24,7 +41,8 @@ set ::clock_tree_built 1
 # ===========================================================================
 
 # The view is written without the port driving cells, which would otherwise
-# add the driver's delay to every arc of the model.
+# add the driver's delay to every arc of the model. Both modes read their
+# file with its case analysis in place.
 rename ::set_driving_cell ::kept_set_driving_cell
 proc ::set_driving_cell {args} {}
 read_constraints func
@@ -32,9 +50,20 @@ rename ::set_driving_cell {}
 rename ::kept_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
+# A pin held by case analysis gets no arc in the model, so the shift view
+# frees scan_en and test_mode to give the parent their checks. Freed, they
+# add only arcs that are real in test: the capture paths of the data inputs
+# and the reset release through the synchronizer. The functional view keeps
+# both pins held, because a free test_mode would give rst_n the bypass
+# arcs to every clear, which a parent's case analysis cannot take out of
+# the model.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 file mkdir $handoff_dir
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-    [file join $handoff_dir ${design_top}_$corner.lib]
+write_timing_model -library_name $view -cell_name $design_top \
+    [file join $handoff_dir $view.lib]
 
 # ===========================================================================
 # Final timing
@@ -43,23 +72,27 @@ write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
 read_constraints func
 set_propagated_clock [all_clocks]
 
-open_report 6_final_$corner.rpt
-note [format "final    %-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+open_report 6_final_$tag.rpt
+note [format "final    %-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $tag \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-note [format "final    %-5s electrical: %d slew, %d capacitance, %d fanout violations" $corner \
+note [format "final    %-5s electrical: %d slew, %d capacitance, %d fanout violations" $tag \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 lassign [register_arrivals] first mean last
 note [format "final    %-5s registers: insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-    $corner $first $last $mean [expr {$last - $first}]]
-note_srams final $corner
+    $tag $first $last $mean [expr {$last - $first}]]
+# Every SRAM access is held off while scan_en is high, so the SRAM inputs
+# have no timed path in shift.
+if {$mode eq "func"} {
+    note_srams final $tag
+}
 close_report
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${corner}_setup.txt]
+    -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${tag}_setup.txt]
 report_checks -path_delay min -group_path_count $report_path_count -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${corner}_hold.txt]
+    -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${tag}_hold.txt]
 
-# The hand-off constraints come from the slow session, with the port
-# budgets already counted from this layout's mean clock arrival.
+# The hand-off constraints of the mode come from its slow session, with the
+# port budgets already counted from this layout's mean clock arrival.
 if {$corner eq "slow"} {
-    write_sdc [file join $handoff_dir $design_top.sdc]
+    write_sdc [file join $handoff_dir $sdc_name]
 }
