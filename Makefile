@@ -163,6 +163,18 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+PIN_TABLES := doc/pins.rst doc/supply_pins.rst
+
+.PHONY: pin-table
+
+pin-table: $(PIN_TABLES)
+
+$(PIN_TABLES) &: scripts/pin_table.py $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF) $(PIN_TABLES)
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 .PHONY: clean

@@ -13,92 +13,406 @@ Dannevirke-DMS integration notes
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
 
-=====================  ===============================================================
-File                   Content
-=====================  ===============================================================
-dms_top.gds            layout, standard cells and SRAMs merged, top cell dms_top
-dms_top.lef            abstract: the L outline, pins, obstructions clipped to the L
-dms_top.v              final netlist, without fill cells
-dms_top_slow.lib       timing model at slow_1p08V_125C, written alone in its session
-dms_top_fast.lib       timing model at fast_1p32V_m40C, written alone in its session
-dms_top_slow.spef      parasitics at the slow corner (maximum RC)
-dms_top_fast.spef      parasitics at the fast corner (minimum RC)
-dms_top.sdc            functional constraints without the port driving cells
-=====================  ===============================================================
+======================  ==========  ==========  ==============================================================
+File                    Mode        Corner      Content
+======================  ==========  ==========  ==============================================================
+dms_top.gds             both        n/a         layout, standard cells and SRAMs merged, top cell dms_top
+dms_top.lef             both        n/a         abstract: the L on the overlap layer, pins as placed,
+                                                obstructions clipped to the L
+dms_top.v               both        n/a         final netlist, without fill cells
+dms_top_slow.spef       both        slow        parasitics for flat timing (maximum RC)
+dms_top_fast.spef       both        fast        parasitics for flat timing (minimum RC)
+dms_top_slow.lib        functional  slow        timing model, slow_1p08V_125C
+dms_top_fast.lib        functional  fast        timing model, fast_1p32V_m40C
+dms_top_shift_slow.lib  scan shift  slow        timing model, slow_1p08V_125C, scan ports with their arcs
+dms_top_shift_fast.lib  scan shift  fast        timing model, fast_1p32V_m40C, scan ports with their arcs
+dms_top.sdc             functional  both        block constraints, budgets counted from the mean register
+                                                clock arrival
+dms_top_shift.sdc       scan shift  both        block constraints of scan shift at 25 MHz
+scan_chains.txt         scan shift  n/a         register order of each chain, from scan_in to scan_out
+======================  ==========  ==========  ==============================================================
 
-Each timing model is written with one corner loaded, because with several
-corners the fast view takes the slow corner's clock-to-output and hides hold
-misses at the parent. The models are functional-mode views, written with
-``scan_en`` and ``test_mode`` held at 0, so those two pins carry no arc and
-the scan ports are timed only inside the block.
+Each timing model is written in a session that loads one corner and one
+mode alone, because with several corners loaded the fast view takes the
+slow corner's clock-to-output and hides hold misses at the parent. The
+models are written without the port driving cells, whose delay would
+otherwise be counted into every arc. The hand-off SDC files keep the
+driving cell (``sg13g2_buf_4``) and the 20 fF output load that the block
+was signed off with. They hold only plain SDC commands and read in an STA
+session with the kit's Liberty and the block's netlist and parasitics.
 
-``make handoff-readback`` reads the views back as a parent would, one
-corner a session. A parent netlist with one instance of the block and every
-port brought out is linked against the block's Liberty view alone, the LEF
-and Liberty pins are compared with the netlist's ports, and the parent is
-timed with the specification's port budgets taken at the block's clock pin.
-Its run on the layout of this release (run record "Sign-off after the
-saturation flag change", section 4) gave the following figures.
+The parent uses the views of each mode as follows.
 
-======  ==========  ==========  ==========================================
-Corner  Setup (ns)  Hold (ns)   Worst paths
-======  ==========  ==========  ==========================================
-slow    +2.287      +0.448      s_axis_tuser[1] setup, s_axis_tdata hold
-fast    +3.792      +0.166      s_axis_tuser[1] setup, s_axis_tdata hold
-======  ==========  ==========  ==========================================
+* Functional mode. The parent times the block with ``dms_top_slow.lib``
+  and ``dms_top_fast.lib`` and holds ``scan_en`` and ``test_mode`` at 0 by
+  case analysis. These two pins carry no arc in the functional views.
+* Scan shift. The parent uses ``dms_top_shift_slow.lib`` and
+  ``dms_top_shift_fast.lib``. They carry the arcs of ``scan_in``,
+  ``scan_out``, ``scan_en``, ``test_mode`` and ``rst_n``. A parent that
+  leaves ``scan_en`` free also times its switch between shift and capture,
+  which the block's own shift constraints do not, since they hold it at 1.
+* The block's own netlist is timed with ``dms_top.sdc`` (functional) or
+  ``dms_top_shift.sdc`` (shift) at either corner, with the kit's Liberty of
+  that corner and the SPEF of that corner.
+
+A single view without case analysis was not delivered, because a free
+``test_mode`` gives ``rst_n`` the reset bypass arcs to every register
+clear, which the parent's case analysis cannot remove from a model.
+
+``make handoff-readback`` reads the views back as a parent would, one mode
+and one corner a session. A parent netlist with one instance of the block
+and every port brought out is linked against the block's Liberty view
+alone. The LEF and Liberty pins are compared with the netlist's ports, the
+LEF outline with the L and its notch, the mode's arcs are checked for
+every port that the mode needs, the parent is timed with the
+specification's port budgets at the block's clock pin, and the hand-off SDC
+of the mode is read on the block's netlist. Its run in
+make_signoff_saturation gave the following figures.
+
+==========  ======  ==========  ==========
+Mode        Corner  Setup (ns)  Hold (ns)
+==========  ======  ==========  ==========
+functional  slow    +2.287      +0.448
+functional  fast    +3.792      +0.166
+scan shift  slow    +26.370     +0.448
+scan shift  fast    +28.362     +0.166
+==========  ======  ==========  ==========
+
+The worst functional paths are the setup of ``s_axis_tuser[1]`` and the
+hold of ``s_axis_tdata``.
 
 These differ from the block's own port slack because the block counts its
 budgets from the mean register clock arrival, and the parent from the clock
 pin with the tree's insertion delay inside the model.
 
-2 Outline and pins
-==================
+2 Outline and keep-outs
+=======================
 
-The block is an L. Its bounding box is 3,081.60 by 1,927.80 um, and the
-notch, which holds the serializer, is the north-east corner from
-(2,003.04, 1,156.68) um. The abstract leaves every layer of the notch free,
-TopMetal2 included, and gives the L on the overlap layer. The pin groups
-are placed as the following table gives.
+2.1 Outline
+-----------
 
-==========================  ===================================  =========
-Pins                        Edge                                 Layer
-==========================  ===================================  =========
-s_axis_*                    west, at channel height               Metal3
-sts_format_error            west, below the input stream          Metal3
-m_axis_*                    notch's west-facing edge              Metal3
-clk, rst_n, sts_cfg_*       south, between south SRAMs 1 and 2    Metal2
-scan_*, test_mode           south, between south SRAMs 1 and 2    Metal2
-VDD, VSS                    TopMetal1 straps over the whole L     TopMetal1
-==========================  ===================================  =========
+The block is an L around the serializer, which holds the north-east notch.
+The outline was fixed at RTL freeze, and its sizes and margins are derived
+in the specification, section 8.1. The origin is the south-west corner of
+the bounding box. The outline figures are given in the following table.
 
-The output pins run from north to south in the serializer's order
-(interface datasheet, section 4), at a pitch of 7.14 um. They stop 0.21 um,
-one Metal3 spacing, inside the notch edge, so the serializer's wires must
-reach 0.21 um into the block to meet them.
+================================  ==========================================================
+Figure                            Value
+================================  ==========================================================
+Bounding box                      3,081.60 x 1,927.80 um
+Corners, clockwise from origin    (0, 0), (0, 1,927.80), (2,003.04, 1,927.80),
+                                  (2,003.04, 1,156.68), (3,081.60, 1,156.68), (3,081.60, 0)
+Notch corner                      (2,003.04, 1,156.68) um
+Notch                             1,078.56 x 771.12 um
+L area                            5,109,009 um\ :sup:`2`
+Core margins, x and y             4.80 and 3.78 um (one row), on every edge of the L
+================================  ==========================================================
 
-3 Power
-=======
+The abstract gives the L as a polygon on the overlap layer, and every
+obstruction in it is cut back to the L. Cells, rows and rails stay inside
+the core margins. Only the signal pins with the wires that reach them, and
+the ends of the TopMetal1 straps, come closer to the outline. The straps end
+3.15 um from the south and north edges and 1.64 um below the notch. The SRAM
+halos (10 um at the short edges, 15 um at the long ones) lie inside the core
+and do not concern the parent.
 
-The block's supply pins are TopMetal1 straps, 3 um wide at a 90 um pitch.
-The chip grid joins them from TopMetal2, which the block leaves free. The
-block's own static drop is 0.06% with its pins held at the supply, so the
-chip grid and package have the rest of the 3% limit. The eight SRAMs take
-their supply from Metal5 straps inside the block.
+2.2 Layers
+----------
 
-4 Clock and reset
-=================
+The block leaves the notch free on every layer. The floorplan check of
+make_signoff_saturation found no cell, row or grid shape in it, and the
+hand-off GDS of that run holds no shape inside it. Over the L,
+the layers are used as the following table gives. The wire lengths are the
+router's, from the sign-off report of make_signoff_saturation.
 
-The clock tree starts at the ``clk`` pin. The insertion delay to the
-registers is 1.41 to 1.63 ns at the slow corner and 0.59 to 0.68 ns at the
-fast one, and the timing models carry it. The port budgets count from the
-mean register arrival. ``rst_n`` is timed against its input budget, so its
-release must meet 4.8 ns like the stream. Its assertion is asynchronous.
+=========  ===================================================  =================
+Layer      Use in the block                                     Parent over the L
+=========  ===================================================  =================
+Metal1     cells, rails and SRAMs                               no
+Metal2     signals (500.8 mm of wire), SRAMs, south-edge pins   no
+Metal3     signals (678.2 mm), SRAMs, west and notch-edge pins  no
+Metal4     signals (552.5 mm), SRAMs with their supply pins     no
+Metal5     signals (540.1 mm), supply straps over the SRAMs     no
+TopMetal1  VDD and VSS straps, the block's supply pins          no
+TopMetal2  none                                                 yes
+=========  ===================================================  =================
 
-5 Test
+Signals are routed on Metal2 to Metal5, within the specification's Metal1
+to Metal5. The router left no wire on Metal1, TopMetal1 or TopMetal2.
+
+TopMetal2 is free over the whole block, with no exception. The abstract has
+no TopMetal2 obstruction, the hand-off GDS holds no TopMetal2 shape, and
+the block has no routing tracks on it. The parent may route signals and its own grid
+on TopMetal2 anywhere over the L, and on every layer in the notch. The
+abstract blocks TopMetal1 over the whole L apart from the strap pins. Its
+obstructions on Metal1 to Metal5 follow the block's own shapes, and the
+gaps between them must not be used by the parent, because the block's
+timing views include no coupling to wires of the parent.
+
+3 Pins
 ======
 
-There are eight scan chains of 635 or 636 registers, from ``scan_in[k]``
-to ``scan_out[k]``, shifting on ``clk`` at 25 MHz with ``scan_en`` and
-``test_mode`` high. The chain order is written by the layout flow to
-build/dms/layout/scan_chains.txt. In test mode the reset synchronizer is
-bypassed, and the SRAM enables are held off while ``scan_en`` is high.
+The signal pins lie on three edges. The stream inputs enter on the west
+edge at the height of the channel between the SRAM rows, and the format
+error output sits below them. The stream outputs leave on the notch's
+west-facing edge, from north to south in the serializer's pin order
+(interface datasheet, section 4), which the floorplan check of
+make_signoff_saturation found in place for all 99 outputs. The clock, the
+reset, the configuration status and the scan and test pins are on the
+south edge, between south-row SRAMs 1 and 2.
+
+The output pins stop 0.21 um, one Metal3 spacing, inside the notch edge,
+so the serializer's wires must reach 0.21 um into the block to meet them.
+The tables are generated from the final DEF by ``make pin-table``.
+
+.. include:: pins.rst
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+The block's supply pins are the VDD and VSS straps on TopMetal1. They run
+north-south, 3.00 um wide at a 90.00 um pitch. The first VDD strap is
+centred 20.00 um east of the core's west edge, at x = 24.80 um, and every
+VSS strap lies half a pitch east of a VDD strap. The centres are therefore
+at x = 24.80 + 90 k um for VDD and x = 69.80 + 90 k um for VSS
+(k = 0 to 33). Straps west of the notch run the full height of the L, and
+those south of the notch stop at its floor.
+
+.. include:: supply_pins.rst
+
+The chip grid must join the straps from TopMetal2, with straps that cross
+them east-west and vias down to TopMetal1. The block's drop (section 4.2)
+was computed with every one of the 34 straps of each net held at the
+supply, so every strap must be reached.
+
+4.2 Static drop
+---------------
+
+The specification's limit is 3% of the supply per rail. The block's own
+drop was measured by the sign-off IR check, static and with ideal supplies
+at its TopMetal1 pins, from the power of the ``workload`` run at the
+typical corner (40.05 mW at 1.20 V). The results are given in the
+following table.
+
+======  ==========  =========  =======================================  ==================
+Rail    Drop (%)    Drop (mV)  Worst instance                           Run
+======  ==========  =========  =======================================  ==================
+VDD     0.104       1.25       clkbuf_leaf_2_clk (1,418.36, 952.11)     signoff_saturation
+VSS     0.044       0.53       clkbuf_leaf_8_clk (1,668.92, 941.52)     signoff_saturation
+======  ==========  =========  =======================================  ==================
+
+The drop of the chip grid and package up to the TopMetal1 pins adds to
+the block's own, so the two share the limit. The block leaves 2.896% of
+VDD (34.75 mV) and 2.956% of VSS (35.47 mV) to the chip.
+
+4.3 SRAM supply
+---------------
+
+The eight SRAMs take their supply from Metal5 straps inside the block,
+4.00 um wide at a 40.00 um pitch, which cross every Metal4 supply pin of
+each SRAM (VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps above.
+VDDARRAY! is tied to VDD, so the block has one supply domain. The
+floorplan check of make_signoff_saturation found all 896 SRAM supply pin
+shapes crossed by a strap of their net.
+
+5 Clock
+=======
+
+One tree from the ``clk`` pin serves every register and the eight SRAMs.
+The pin drives the root buffer (sg13g2_buf_16), and the slow Liberty view
+gives it 19.5 fF. The SRAM clock pins hang on an early branch, ahead of the
+register mean (specification, section 7.1). The tree figures at each corner
+are given in the following table.
+
+=====================================  ==================  ==================  =======================
+Figure                                 Slow, 1.08 V 125 C  Fast, 1.32 V -40 C  Run
+=====================================  ==================  ==================  =======================
+Register insertion delay               1.410 to 1.633 ns   0.585 to 0.676 ns   make_signoff_saturation
+Register insertion delay, mean         1.515 ns            0.631 ns            make_signoff_saturation
+Register skew                          0.224 ns            0.091 ns            make_signoff_saturation
+SRAM clock lead on the register mean   0.356 to 0.469 ns   0.146 to 0.200 ns   make_signoff_saturation
+Mean register clock arrival, sign-off  1.554 ns            0.674 ns            make_signoff_saturation
+Port register skew to that mean        0.118 ns            0.048 ns            make_signoff_saturation
+=====================================  ==================  ==================  =======================
+
+The first four rows come from the layout's final timing reports, and the
+last two from the sign-off clock check, whose timer places the mean about
+0.04 ns later. The clock slew at the register pins is at most 52.4 ps at
+the typical corner (run signoff_saturation), against the sign-off limit of
+150 ps.
+
+The specification's port budgets (4.8 ns input delay, 3.4 ns output delay,
+0 for hold) are counted from the mean register clock arrival of the
+sign-off timer. Counted from the edge at the ``clk`` pin, they move by that
+arrival, as the following table gives. The block was signed off to these
+windows, with every input driven by sg13g2_buf_4 and every output loaded
+with 20 fF.
+
+==============================================  ========  ========
+Window at the clk pin, after the clock edge     Slow      Fast
+==============================================  ========  ========
+Input valid, at the latest                      6.354 ns  5.474 ns
+Input changes, at the earliest                  1.554 ns  0.674 ns
+Output valid, at the latest                     7.774 ns  6.894 ns
+Output changes, at the earliest                 1.554 ns  0.674 ns
+==============================================  ========  ========
+
+The Liberty views hold the insertion delay, so the parent times the ports
+from the ``clk`` pin with them directly. With the specification's budgets
+taken at the pin itself, the read-back of section 1 still met setup and
+hold at both corners.
+
+6 Reset
+=======
+
+``rst_n`` is the only reset and is asserted low. Its assertion clears every
+control register at once, and its release passes a two-flop synchronizer.
+The behavior is specified in the interface datasheet, section 9, and its
+figures are collected in the following table.
+
+=======================================  ======================================
+Figure                                   Value
+=======================================  ======================================
+Minimum reset pulse                      2 cycles
+First accepted beat, release in cycle n  the beat presented in cycle n+2
+First accepted beat, ``test_mode`` high  the beat presented in cycle n
+``test_mode`` around a release           no change within two cycles of it
+Outputs during reset                     low, until a new frame produces output
+=======================================  ======================================
+
+After a reset the block holds no frame, so every pixel beat is ignored
+until a start-of-frame beat is accepted. A frame whose start-of-frame beat
+falls in cycle n or n+1 of the release produces no output.
+
+``rst_n`` is timed like the stream inputs, against the 4.8 ns input
+budget. In functional mode the recovery slack at the synchronizer is
++3.646 ns at the slow corner, and the removal slack +0.453 ns at the slow
+corner and +0.173 ns at the fast one (run make_signoff_saturation). A
+release that misses the budget is still safe in functional mode, because it
+passes the synchronizer, but the first accepted beat can then move by one
+cycle. The sign-off crossing check lists ``rst_n`` with its reason and does
+not verify it.
+
+7 Scan
+======
+
+Every register of the block is a scan register in one of eight chains,
+stitched by location after placement. The scan ports are listed in the
+following table.
+
+=============  ===  ============================================================================
+Port           Dir  Function
+=============  ===  ============================================================================
+scan_in[7:0]   in   input of chain k on bit k
+scan_out[7:0]  out  output of chain k on bit k
+scan_en        in   high to shift, with every clock gate held open and the SRAM enables held off
+test_mode      in   high in scan test, when ``rst_n`` drives every clear past the synchronizer
+=============  ===  ============================================================================
+
+The chains shift on ``clk`` at 25 MHz with ``scan_en`` and ``test_mode``
+high. In functional mode both are held at 0. The chain figures are given
+in the following table.
+
+====================================  ==============================================  =======================
+Figure                                Value                                           Run
+====================================  ==============================================  =======================
+Chains                                8                                               make_signoff_saturation
+Registers per chain                   636 in five chains, 635 in three, 5,085 in all  make_signoff_saturation
+Shift setup slack, slow corner        +25.88 ns, ``rst_n`` to a clock-gate enable     signoff_saturation
+Shift recovery slack, slow corner     +25.81 ns, ``rst_n`` to a register clear        signoff_saturation
+Shift hold slack, fast corner         +0.088 ns                                       signoff_saturation
+Shift simulation through every chain  6,996 shifts, 0 errors                          make_signoff_saturation
+====================================  ==============================================  =======================
+
+The shift constraints take a 40 ns period and 10 ns input and output
+delays on every port, counted from the mean register clock arrival.
+
+The layout flow writes the chain order, which the hand-off copies to
+scan_chains.txt, one line a chain, holding the chain's index and then its registers from
+scan input to scan output, named as in the final netlist. It goes to test
+pattern generation with the other views of section 1.
+
+The SRAMs are outside the chains, and their BIST inputs are tied off
+(specification, section 4), so the memories cannot be tested from the
+block's ports.
+
+8 Clock gating
+==============
+
+The block contains 15 latch-based clock gates (sg13g2_slgcp_1). Each
+gate's enable comes from a register beside it, and ``scan_en`` is the test
+enable of every gate. The gates and the registers behind them are listed in
+the following table, with the register counts of make_signoff_saturation.
+The rule of each enable is given in the interface datasheet, section on
+clock-gate enables.
+
+======================================  ==========  ============================================================
+Gate                                    Registers   Clocks
+======================================  ==========  ============================================================
+u_line_buffer.g_pair[k].u_gate, k 0-3   96 each     capture and transport registers of SRAM pair k
+u_line_buffer.u_current_gate            96          current-row delay registers
+g_lane_pair[k].u_gate, k 0-3            358 each    the two fusion lanes of SRAM pair k
+g_lane_pair[4].u_gate                   358         the two fusion lanes of the current row
+u_window_gate                           406         the 5 by 6 window
+u_backend_gate                          912         direction scoring and interpolation
+u_config.u_staging_gate                 344         configuration staging set, open on configuration beats
+u_config.u_shadow_gate                  344         shadow set, open on an accepted packet and during reset
+u_config.u_active_gate                  344         active set, open at a frame start and during reset
+======================================  ==========  ============================================================
+
+The other 465 registers run on the ungated clock. They hold the input and
+output registers, the row timing, the packet parser, the line buffer's
+addresses and write data, the reset synchronizer and the gate enables.
+
+9 Power
+=======
+
+The power ratios are measured on the routed netlist with its nominal
+extraction at the typical corner (1.20 V, 25 C), in the place-and-route
+tool's power engine, each from a window of 20 simulated rows. SRAM power is
+excluded from the ratios, as the specification defines them. The results
+are given in the following table.
+
+=========================  ==========  ==========  ======  =========================
+Window                     Power       Ratio       Limit   Run
+=========================  ==========  ==========  ======  =========================
+Full load, T = 962         33.91 mW                        make_signoff_saturation
+Vertical blanking          2.61 mW     7.69 %      15 %    make_signoff_saturation
+Mostly dark scene          18.41 mW    54.28 %     55 %    make_signoff_saturation
+=========================  ==========  ==========  ======  =========================
+
+The ``workload`` run at T = 1,540 draws 40.05 mW in all at the typical
+corner, SRAMs included (run signoff_saturation), of which the SRAMs take
+14.69 mW (run make_signoff_saturation).
+
+10 Known limitations
+====================
+
+The following limitations concern integration.
+
+* The block's own shift constraints hold ``scan_en`` at 1, so its switch
+  between shift and capture is timed only by a parent that leaves it free
+  with the shift views (section 1).
+* The static drop of section 4.2 is the block's share alone, with ideal
+  supplies at its TopMetal1 pins, at ``workload`` activity. On the first
+  routed layout, an estimate outside the flow found that full load draws
+  about 2.2 times the power of the ``workload`` run and gives 1.7 times its
+  VSS drop (run record "Power ratios of the first routed netlist",
+  section 4).
+* The block has no metal fill, so the DRC density rules were not checked.
+  Fill is left to chip assembly, and the block's extraction and timing do
+  not include it.
+* The sign-off DRC and LVS take the SRAMs as black boxes, so their inside
+  was not checked with the block.
+* The extraction rules are nominal only. The slow and fast parasitics, the
+  SPEF views among them, are the nominal capacitance scaled by 1.12 and
+  0.88.
+* The dark-scene ratio meets its limit by 0.24 mW. The place-and-route
+  tool's power engine was taken for the ratios because sta counts the
+  flip-flops' clock pin power twice, and on the first routed layout sta
+  gave a dark-scene ratio of 58.75 % (run record "Power ratios of the first
+  routed netlist", section 2).
+* The memories have no test access (section 7).

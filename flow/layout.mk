@@ -163,8 +163,11 @@ $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 	cp $< $@
 
+$(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/6_final.def
+	cp $(LAYOUT_DIR)/scan_chains.txt $@
+
 HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _shift.sdc _slow.lib _fast.lib \
-                    _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef)
+                    _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt
 
 .PHONY: route finish handoff
 
