@@ -126,7 +126,7 @@ handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Model, cases and bench
 # ----------------------------------------------------------------------------
-.PHONY: model-test cases bench
+.PHONY: model-test cases bench gate-faults
 
 model-test:
 	python3 -m pytest -q model
@@ -142,11 +142,16 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
+# Power-only faults in the clock-gate enables, which the bench's assertions
+# must catch
+gate-faults:
+	python3 tests/gate_faults.py
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test bench synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test bench gate-faults synth eq place eq-placed early check-floorplan
 
 .PHONY: ci
 ci:
