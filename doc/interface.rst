@@ -288,6 +288,22 @@ sts_cfg_applied     a frame start after a packet was accepted since the
 sts_format_error    each malformed input event of section 8
 ==================  ============================================================
 
+Each pulse is presented a fixed number of cycles after its event, as given
+in the following table. Cycle t is the one in which the beat that causes
+the event is presented.
+
+=============================================  ==============================================
+Event                                          Pulse presented in cycle
+=============================================  ==============================================
+Malformed run                                  the cycle after its step 960
+Frame of fewer than 4 rows                     two cycles after its first flush row starts
+Frame start that applies a set                 t + 3
+Every other event                              t + 2
+=============================================  ==============================================
+
+A pulse not yet presented when ``rst_n`` falls is lost, the pulse of the
+cycle in which it falls included.
+
 8 Malformed input
 =================
 

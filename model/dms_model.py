@@ -18,6 +18,9 @@ NO_LINE     = 0x1FFFFFFF
 # later, which is 2T + 17 after its own input beat when rows are evenly spaced
 LATENCY     = 17
 
+# Status pulse delay from the cycle of its event
+PULSE_DELAY = {"rejected": 2, "applied": 3, "format": 2}
+
 PACKET_BEATS  = 10
 PACKET_HEADER = 0xCF61
 
@@ -376,6 +379,7 @@ class Result:
     events: dict
     end_cycle: int
     resets: list
+    pulses: dict
 
     @property
     def counts(self):
@@ -417,6 +421,7 @@ class Simulator:
         self.num_directions = num_directions
         self.beats = []
         self.events = {"rejected": [], "applied": [], "format": []}
+        self.pulses = {"rejected": [], "applied": [], "format": []}
         self.resets = []
         self.frame_count = 0
         self.end_cycle = None
@@ -461,7 +466,15 @@ class Simulator:
         if self.end_cycle is None:
             self.end_cycle = cycle
         self.beats.sort(key=lambda beat: beat.cycle)
-        return Result(self.beats, self.events, self.end_cycle, self.resets)
+        return Result(self.beats, self.events, self.end_cycle, self.resets, self.pulses)
+
+    # -------------------------------------------------------------------------
+    # Status events and their pulses
+    # -------------------------------------------------------------------------
+
+    def _event(self, kind, t, delay=None):
+        self.events[kind].append(t)
+        self.pulses[kind].append(t + (PULSE_DELAY[kind] if delay is None else delay))
 
     # -------------------------------------------------------------------------
     # Timed events before cycle t
@@ -474,13 +487,13 @@ class Simulator:
             if run is not None and run.start + LAST_STEP < t:
                 self.run = None
                 if run.malformed or NO_LINE in run.lines:
-                    self.events["format"].append(run.start + LAST_STEP + 1)
+                    self._event("format", run.start + LAST_STEP + 1, delay=0)
             elif frame is not None and frame.flush_starts is None and frame.timer is not None \
                     and frame.timer < t:
                 start = frame.timer
                 frame.flush_starts = [start, start + frame.period]
                 if len(frame.rows) < MIN_HEIGHT:
-                    self.events["format"].append(start)
+                    self._event("format", start)
             elif frame is not None and frame.flush_starts is not None \
                     and frame.flush_starts[1] + LAST_STEP < t:
                 self._end_frame(frame, None)
@@ -500,7 +513,7 @@ class Simulator:
 
         # Any pixel beat ends a packet
         if self.packet is not None:
-            self.events["rejected"].append(t)
+            self._event("rejected", t)
         self.packet = None
         self.discarding = False
 
@@ -510,7 +523,7 @@ class Simulator:
             if step < BEATS:
                 self._take(run, step, index, line)
             else:
-                self.events["format"].append(t)
+                self._event("format", t)
             return
 
         frame = self.frame
@@ -518,11 +531,11 @@ class Simulator:
             if line.sof:
                 self._start_frame(index, t, line)
             else:
-                self.events["format"].append(t)
+                self._event("format", t)
         elif frame.flush_starts is not None:
-            self.events["format"].append(t)
+            self._event("format", t)
         elif line.sof:
-            self.events["format"].append(t)
+            self._event("format", t)
             self._end_frame(frame, None)
             self._start_frame(index, t, line)
         else:
@@ -539,7 +552,7 @@ class Simulator:
         previous = self.active
         self.active = self.shadow
         if self.shadow_written:
-            self.events["applied"].append(t)
+            self._event("applied", t)
             self.shadow_written = False
 
         # Beats of an earlier frame still in the pipeline may see the new set
@@ -568,7 +581,7 @@ class Simulator:
         if self.packet is not None:
             self.packet.append(line.data)
             if len(self.packet) > PACKET_BEATS:
-                self.events["rejected"].append(t)
+                self._event("rejected", t)
                 self.packet = None
                 self.discarding = True
         if line.last:
@@ -577,7 +590,7 @@ class Simulator:
                     self.shadow = Config.from_packet(self.packet)
                     self.shadow_written = True
                 else:
-                    self.events["rejected"].append(t)
+                    self._event("rejected", t)
             self.packet = None
             self.discarding = False
 
@@ -589,6 +602,13 @@ class Simulator:
         if self.frame is not None:
             self._end_frame(self.frame, t)
         self.beats = [beat for beat in self.beats if beat.cycle < t]
+
+        # Status pulses not yet presented are lost, that of cycle t included
+        for kind in self.events:
+            kept = [index for index, pulse in enumerate(self.pulses[kind]) if pulse < t]
+            self.events[kind] = [self.events[kind][index] for index in kept]
+            self.pulses[kind] = [self.pulses[kind][index] for index in kept]
+
         self.resets.append((t, length))
         self._clear()
         self.settled_from = t + length + 2

@@ -441,6 +441,53 @@ def test_reset_drops_beats_in_flight():
     assert len(result.beats) == 3 * model.BEATS + 300 - model.LATENCY
 
 
+@pytest.mark.parametrize("gap, kept", [(1, 0), (2, 0), (3, 1), (4, 1)])
+def test_status_pulse_lost_at_reset(gap, kept):
+    lines = Lines()
+    lines.beat(100 - gap, 0)
+    lines.reset(100, 2)
+    lines.beat(110 - gap, 0, config=True, last=True)
+    lines.reset(110, 2)
+    lines.end(300)
+    result = model.simulate(lines.lines)
+    assert result.counts == (kept, 0, kept)
+    assert all(pulse == event + 2 for pulse, event in zip(result.pulses["format"], result.events["format"]))
+
+
+@pytest.mark.parametrize("gap, kept", [(3, 0), (4, 1)])
+def test_applied_pulse_lost_at_reset(gap, kept):
+    lines = Lines()
+    lines.packet(20, Config(ratio=9).packet())
+    lines.beat(100 - gap, 0, sof=True)
+    lines.reset(100, 2)
+    lines.end(300)
+    assert model.simulate(lines.lines).counts == (0, kept, 0)
+
+
+@pytest.mark.parametrize("gap, kept", [(model.BEATS + 1, 0), (model.BEATS + 2, 1)])
+def test_malformed_run_pulse_lost_at_reset(gap, kept):
+    lines = Lines()
+    lines.beat(2000 - gap, 0, sof=True, last=True)
+    lines.reset(2000, 2)
+    lines.end(2200)
+    result = model.simulate(lines.lines)
+    assert result.counts == (0, 0, kept)
+    assert result.pulses["format"] == [2000 - gap + model.BEATS + 1] * kept
+
+
+@pytest.mark.parametrize("gap, kept", [(2, 0), (3, 1)])
+def test_short_frame_pulse_lost_at_reset(gap, kept):
+    _, _, words = random_words(2, 16)
+    lines = Lines()
+    last = lines.frame(10, words, 962)
+    flush_start = last + 962
+    lines.reset(flush_start + gap, 2)
+    lines.end(flush_start + 3000)
+    result = model.simulate(lines.lines)
+    assert result.counts == (0, 0, kept)
+    assert result.beats == []
+
+
 def test_flush_rows_follow_measured_period():
     high, low, words = random_words(4, 6)
     lines = Lines()
