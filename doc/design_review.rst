@@ -19,7 +19,8 @@ it. Rows R1 to R11 are the findings on the plan. Rows N1 onwards were found
 while the plan was turned into the interface datasheet. Rows S1 to S4 came
 from a second reading of the plan against the specification, after the
 first layout was signed off, and were each run on the design as it then
-stood.
+stood. Rows T1 to T5 are weaknesses of the checks and the flow found in a
+reading of the signed-off layout and its records.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +194,51 @@ stood.
      - bench run ``config`` (last packet beat in the cycle before start of
        frame); model test with start of frame in cycles n+1 and n+2
 
+   * - T1
+     - Both power targets rest on the clock-gate enables, but no output
+       shows a fault in them. Three drawn mutants that cost power only
+       survived or were set aside (pair 0 gate enable held at 1, lane busy
+       held at 1, window enable without reset).
+     - serious
+     - Every gate's enable rule given exactly in the interface datasheet,
+       section 11, and asserted in the RTL against that rule, in every
+       bench run.
+     - every bench run; ``make gate-faults`` (the three faults planted)
+   * - T2
+     - The right-border mirror select of the window's saturation flag
+       (row 0, column 4) survives the mutant check.
+     - minor
+     - None possible in the tests: the changed sample is read only by a
+       step whose slot never becomes valid with two directions.
+     - a hand-applied copy of the mutant against the bench; the equivalence
+       checker on the mutated RTL
+   * - T3
+     - The ``resets`` run left steps 1 to 39 of one row unchecked, because
+       the case generator kept status pulses 40 cycles from a reset. The
+       datasheet did not say what a reset does to a pulse in flight.
+     - minor
+     - Pulse cycles and their loss at a reset stated in the interface
+       datasheet, section 7. The model decides them, and the guard is gone.
+     - bench run ``resets`` (every beat of the frame at n+1, status events
+       just before resets); model tests of pulses at a reset edge
+   * - T4
+     - The floorplan stage sized the outline from the netlist's area, so a
+       change of the netlist could move the die after RTL freeze. The
+       floorplan check's tolerances passed a die 9.60 um wider.
+     - minor
+     - Outline set as fixed numbers in the flow settings, derived in the
+       specification, section 8.1, and held by the floorplan check.
+     - floorplan check (outline:fixed, outline:core); sign-off goal
+       die_area_um2
+   * - T5
+     - The dark-scene ratio meets its limit by 0.72 points in one power
+       engine, while sta reads 58.75% from the same activity. The choice
+       rested on one idle register.
+     - minor
+     - None in the design. Every clocked cell kind compared with the
+       Liberty tables in both engines.
+     - ``make power-cells`` (power record, section 3)
+
 2 Results
 =========
 
@@ -220,4 +266,9 @@ S1    on the lane before the change, 3,287 of the 7,680 beats of the bright-edge
 S2    ``malformed`` passes on the design before and after the S1 change
 S3    the extended ``resets`` passes on the design before and after the S1 change (5,720 format errors counted, no output from the two dropped frames)
 S4    ``config`` passes on the design before and after the S1 change (set G applied at a start of frame one cycle after the packet's last beat)
+T1    all bench runs pass with the 15 gate assertions; each of the three faults fails a run on its assertion (``make gate-faults``: 3 of 3 caught). The sign-off mutant check reads the RTL without assertions and still lists two of them as survivors and one as set aside
+T2    open: the mutant passes every bench run, and every equivalence run ended undecided (verification plan, section 4)
+T3    ``resets`` passes with 3,840 beats of the n+1 frame checked (none before); a status register without reset fails it (5,766 format errors against 5,763)
+T4    the floorplan check passes on the fixed outline and fails outline:fixed and outline:core on a die 9.60 um wider; the floorplan DEF is unchanged
+T5    the place-and-route tool's engine matches the tables within 0.1% on all 14 samples and sta gives registers 1.5 to 2 times; the dark ratio stands at 54.28% (run power_accounting)
 ====  ==========================================================================================

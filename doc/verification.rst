@@ -38,7 +38,7 @@ lanes       fusion arithmetic: weights 0, 31, 32, 63 with H' above and below Ls,
 config      good, bad-CRC, short, long, cut, zero and wrong-header packets; two packets before one frame start; packets inside a frame, a flush row and deep blanking; a change at the minimum vertical blanking
 borders     frames of 4, 5 and 6 rows, mirroring on every side, start of frame after a long blanking
 malformed   short, long and one-beat rows, gaps, start of frame mid-row and right after a frame, late rows, beats with no frame, frames below the minimum height
-resets      resets mid-row, mid-packet and in a flush row, at the minimum length, beats in the two unseen cycles and the first accepted one, the test-mode bypass; a reset after row 1 with the frame still arriving, start of frame in cycle n+1 of a release, then a normal frame
+resets      resets mid-row, mid-packet and in a flush row, at the minimum length, beats in the two unseen cycles and the first accepted one, the test-mode bypass; a reset after row 1 with the frame still arriving, start of frame in cycle n+1 of a release, then a normal frame; status events in the last cycles before a reset
 rowtiming   row periods of 962 to 2,000, early rows, frames at the minimum vertical blanking, direction ties, the margin and limit at every bit position, timer saturation after a one-row frame
 random      frames of 4 to 8 rows with random configuration values and scenes
 ==========  ======================================================================================
@@ -47,6 +47,15 @@ The workload run prints ``FIGURE row_clocks``, ``FIGURE latency_clocks``
 and ``FIGURE latency_spread_clocks``, which the locked goals read. The
 bench also asserts 960 valid beats per output row, no valid output while
 ``rst_n`` is low and zero data outside valid beats.
+
+The clock-gate enables change no output, so the bench cannot see them at
+the ports, and the sign-off rules keep the bench from reaching inside the
+design. Each module that holds a clock gate therefore asserts its gated
+clock against the enable rule of the interface datasheet, section 11, built
+from the SRAM enables, the configuration strobes and the reset. The
+assertions are evaluated in every bench run, so a gate that passes or holds
+an edge against its rule fails the run. Synthesis and the sign-off mutant
+check read the RTL without them.
 
 3 Other checks
 ==============
@@ -70,13 +79,21 @@ Scan shift simulation            patterns through all eight chains of a stitched
                                  netlist, in the order the stitching wrote          swapped, a missing chain
 Four-state simulation            no control output unknown after reset, on RTL      a register without reset, an output
                                  and netlists                                       forced unknown
-Floorplan check                  outline, utilization, halos, pin sides, SRAM       a flipped SRAM, a cut and a reordered
-                                 orientation, grid layers, chains                   chain file
+Floorplan check                  fixed outline, utilization, halos, pin sides,      a flipped SRAM, a cut and a reordered
+                                 SRAM orientation, grid layers, chains              chain file, a die 9.60 um wider
+Clock-gate faults                three power-only faults planted in a copy of the   one of the three made harmless, which
+(``make gate-faults``)           RTL, each to be caught by a gate assertion         it reported missed
 Power ratios                     blanking and dark-scene power against full load   a missing parasitics file, a dump cut
                                                                                     to 7,886 of 19,240 cycles, a netlist
                                                                                     older than the cases
-Hand-off read-back               LEF and Liberty pins against the netlist, port     a pin dropped from the slow view, a
-                                 arcs, parent timing at the slow and fast corners   fast view cut short
+Hand-off read-back               LEF, Liberty and netlist ports, the L and the      a pin dropped from the slow view, a
+                                 empty notch in the LEF, the arcs of each mode,     fast view cut short, a shift view
+                                 parent timing in both modes at both corners, the   without the scan_in arcs, a LEF with
+                                 hand-off SDC of each mode in a plain session       an obstruction in the notch
+Cell power comparison            Liberty energy per clock cycle against both        a cut-short engine log, a pin missing
+(``make power-cells``)           power engines on fourteen clocked samples          from the dump, a missing dump
+Pin tables (``make pin-table``)  every signal pin on an edge of the L               a pin 5 um off the edge, a cut-short
+                                                                                    pin section
 ===============================  ================================================  ========================================
 
 The power ratios (``make power``) are taken from the routed netlist with
@@ -102,29 +119,47 @@ Glitches are not counted.
 ==================
 
 The sign-off mutant check catches its bars, 29 of 30 mutants over all
-modules and 19 of 20 in control logic. Two drawn mutants survive because no
-output can show them:
+modules and 19 of 20 in control logic, with the default draw and with
+``--seed 2``. It reads the RTL without its assertions, so the clock-gate
+assertions of section 2 cannot catch a mutant there. The mutants that
+cost power only are therefore caught by the bench's assertions and shown
+by ``make gate-faults``, which plants each in a copy of the RTL. The
+following table gives every mutant that the two draws did not catch.
 
-* The right-border mirror select of the window's saturation flag in row 0,
-  column 4 (``dms_window``). At the border step the lanes are fed the same
-  held inputs again, so the lane value equals the mirrored one, and with two
-  directions that position is not read at beat 959.
-* The clock-gate enable of line-buffer pair 0 held at 1 (``dms_clock_gate``).
-  The SRAM output holds between reads, so the registers behind the gate load
-  the values they already hold. It costs power only.
+=====  ======================================  ===================  ====================================================
+Draw   Mutant                                  Sign-off verdict     Outcome in the bench
+=====  ======================================  ===================  ====================================================
+1      line-buffer pair 0 gate enable held     survived             caught: the pair gate assertion fails in every run
+       at 1 (``dms_line_buffer``)                                   at the first edge in reset (``make gate-faults``)
+2      lane gate busy signal held at 1         set aside, not       caught: the lane gate assertion fails in every run
+       (``dms_row_timing``)                    proved               (``make gate-faults``)
+2      window enable without reset             survived             caught: the window gate assertion fails in
+       (``dms_top``)                                                ``resets``, where a reset cuts an output row
+                                                                    (``make gate-faults``)
+1      right-border mirror select of the       survived             not caught, not proved
+       window's saturation flag, row 0,
+       column 4 (``dms_window``)
+=====  ======================================  ===================  ====================================================
 
-A second draw (``--seed 2``) left two survivors of the same kind: the lane
-gate's busy signal held at 1 and the window enable never reset, each costing
-power only.
+The mirror select changes only a sample that, with two directions, is next
+read by the first step of an output run, whose slot never becomes a valid
+output. A hand-applied copy of the mutant passes every bench run. The
+equivalence checker was run on the unmutated RTL against a netlist of the
+mutated one at ``NUM_DIRECTIONS`` = 2, from three cycles of reset, on the
+whole block with the test pins free and held at 0, and on a smaller top of
+row timing, window and back end. Every run ended undecided after 8 to 19
+minutes without finding a relation between the registers, so the mutant
+stays a listed survivor. A small copy of the same pipeline without clock
+gate cells was proved in 7 to 11 seconds. The job files of these runs are
+not kept in the project.
+
+The gate assertions never see ``scan_en`` high, because the bench holds it
+at 0. The staging and active gate rules use the strobe that drives the
+gate, so a fault in that strobe is left to the functional checks.
 
 Coverage reaches every RTL line but two and 98.9% of branches. The two lines
 not reached are the diagonal decisions of ``dms_interpolate``, which cannot
 occur with two scored directions.
-
-In the ``resets`` run, the frame whose start of frame falls in cycle n+1
-of a release leaves out steps 1 to 39 of its row 0, because the case
-generator keeps every status pulse at least 40 cycles away from a reset.
-Rows 1 to 3 of that frame arrive in full.
 
 A row starting exactly 961 cycles after the previous one is accepted as the
 datasheet states, but no case tests it, because it is below the minimum row
