@@ -10,6 +10,10 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
+These notes describe release 1.0 of the block, commit ``0141d97``. Every
+figure names the run that gave it, which for the layout is
+make_signoff_release, the release sign-off in a clean clone of that commit.
+
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
 
@@ -67,7 +71,7 @@ LEF outline with the L and its notch, the mode's arcs are checked for
 every port that the mode needs, the parent is timed with the
 specification's port budgets at the block's clock pin, and the hand-off SDC
 of the mode is read on the block's netlist. Its run in
-make_signoff_saturation gave the following figures.
+make_signoff_release gave the following figures.
 
 ==========  ======  ==========  ==========
 Mode        Corner  Setup (ns)  Hold (ns)
@@ -120,10 +124,10 @@ and do not concern the parent.
 ----------
 
 The block leaves the notch free on every layer. The floorplan check of
-make_signoff_saturation found no cell, row or grid shape in it, and the
+make_signoff_release found no cell, row or grid shape in it, and the
 hand-off GDS of that run holds no shape inside it. Over the L,
 the layers are used as the following table gives. The wire lengths are the
-router's, from the sign-off report of make_signoff_saturation.
+router's, from the sign-off report of make_signoff_release.
 
 =========  ===================================================  =================
 Layer      Use in the block                                     Parent over the L
@@ -157,7 +161,7 @@ edge at the height of the channel between the SRAM rows, and the format
 error output sits below them. The stream outputs leave on the notch's
 west-facing edge, from north to south in the serializer's pin order
 (interface datasheet, section 4), which the floorplan check of
-make_signoff_saturation found in place for all 99 outputs. The clock, the
+make_signoff_release found in place for all 99 outputs. The clock, the
 reset, the configuration status and the scan and test pins are on the
 south edge, between south-row SRAMs 1 and 2.
 
@@ -200,8 +204,8 @@ following table.
 ======  ==========  =========  =======================================  ==================
 Rail    Drop (%)    Drop (mV)  Worst instance                           Run
 ======  ==========  =========  =======================================  ==================
-VDD     0.104       1.25       clkbuf_leaf_2_clk (1,418.36, 952.11)     signoff_saturation
-VSS     0.044       0.53       clkbuf_leaf_8_clk (1,668.92, 941.52)     signoff_saturation
+VDD     0.104       1.25       clkbuf_leaf_2_clk (1,418.36, 952.11)     make_signoff_release
+VSS     0.044       0.53       clkbuf_leaf_8_clk (1,668.92, 941.52)     make_signoff_release
 ======  ==========  =========  =======================================  ==================
 
 The drop of the chip grid and package up to the TopMetal1 pins adds to
@@ -215,7 +219,7 @@ The eight SRAMs take their supply from Metal5 straps inside the block,
 4.00 um wide at a 40.00 um pitch, which cross every Metal4 supply pin of
 each SRAM (VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps above.
 VDDARRAY! is tied to VDD, so the block has one supply domain. The
-floorplan check of make_signoff_saturation found all 896 SRAM supply pin
+floorplan check of make_signoff_release found all 896 SRAM supply pin
 shapes crossed by a strap of their net.
 
 5 Clock
@@ -230,18 +234,18 @@ are given in the following table.
 =====================================  ==================  ==================  =======================
 Figure                                 Slow, 1.08 V 125 C  Fast, 1.32 V -40 C  Run
 =====================================  ==================  ==================  =======================
-Register insertion delay               1.410 to 1.633 ns   0.585 to 0.676 ns   make_signoff_saturation
-Register insertion delay, mean         1.515 ns            0.631 ns            make_signoff_saturation
-Register skew                          0.224 ns            0.091 ns            make_signoff_saturation
-SRAM clock lead on the register mean   0.356 to 0.469 ns   0.146 to 0.200 ns   make_signoff_saturation
-Mean register clock arrival, sign-off  1.554 ns            0.674 ns            make_signoff_saturation
-Port register skew to that mean        0.118 ns            0.048 ns            make_signoff_saturation
+Register insertion delay               1.410 to 1.633 ns   0.585 to 0.676 ns   make_signoff_release
+Register insertion delay, mean         1.515 ns            0.631 ns            make_signoff_release
+Register skew                          0.224 ns            0.091 ns            make_signoff_release
+SRAM clock lead on the register mean   0.356 to 0.469 ns   0.146 to 0.200 ns   make_signoff_release
+Mean register clock arrival, sign-off  1.554 ns            0.674 ns            make_signoff_release
+Port register skew to that mean        0.118 ns            0.048 ns            make_signoff_release
 =====================================  ==================  ==================  =======================
 
 The first four rows come from the layout's final timing reports, and the
 last two from the sign-off clock check, whose timer places the mean about
 0.04 ns later. The clock slew at the register pins is at most 52.4 ps at
-the typical corner (run signoff_saturation), against the sign-off limit of
+the typical corner (run make_signoff_release), against the sign-off limit of
 150 ps.
 
 The specification's port budgets (4.8 ns input delay, 3.4 ns output delay,
@@ -290,7 +294,7 @@ falls in cycle n or n+1 of the release produces no output.
 ``rst_n`` is timed like the stream inputs, against the 4.8 ns input
 budget. In functional mode the recovery slack at the synchronizer is
 +3.646 ns at the slow corner, and the removal slack +0.453 ns at the slow
-corner and +0.173 ns at the fast one (run make_signoff_saturation). A
+corner and +0.173 ns at the fast one (run make_signoff_release). A
 release that misses the budget is still safe in functional mode, because it
 passes the synchronizer, but the first accepted beat can then move by one
 cycle. The sign-off crossing check lists ``rst_n`` with its reason and does
@@ -319,12 +323,12 @@ in the following table.
 ====================================  ==============================================  =======================
 Figure                                Value                                           Run
 ====================================  ==============================================  =======================
-Chains                                8                                               make_signoff_saturation
-Registers per chain                   636 in five chains, 635 in three, 5,085 in all  make_signoff_saturation
-Shift setup slack, slow corner        +25.88 ns, ``rst_n`` to a clock-gate enable     signoff_saturation
-Shift recovery slack, slow corner     +25.81 ns, ``rst_n`` to a register clear        signoff_saturation
-Shift hold slack, fast corner         +0.088 ns                                       signoff_saturation
-Shift simulation through every chain  6,996 shifts, 0 errors                          make_signoff_saturation
+Chains                                8                                               make_signoff_release
+Registers per chain                   636 in five chains, 635 in three, 5,085 in all  make_signoff_release
+Shift setup slack, slow corner        +25.88 ns, ``rst_n`` to a clock-gate enable     make_signoff_release
+Shift recovery slack, slow corner     +25.81 ns, ``rst_n`` to a register clear        make_signoff_release
+Shift hold slack, fast corner         +0.088 ns                                       make_signoff_release
+Shift simulation through every chain  6,996 shifts, 0 errors                          make_signoff_release
 ====================================  ==============================================  =======================
 
 The shift constraints take a 40 ns period and 10 ns input and output
@@ -345,9 +349,9 @@ block's ports.
 The block contains 15 latch-based clock gates (sg13g2_slgcp_1). Each
 gate's enable comes from a register beside it, and ``scan_en`` is the test
 enable of every gate. The gates and the registers behind them are listed in
-the following table, with the register counts of make_signoff_saturation.
-The rule of each enable is given in the interface datasheet, section on
-clock-gate enables.
+the following table, with the register counts of make_signoff_release.
+The rule of each enable is given in the interface datasheet, section 11,
+and every bench run asserts it.
 
 ======================================  ==========  ============================================================
 Gate                                    Registers   Clocks
@@ -379,14 +383,14 @@ are given in the following table.
 =========================  ==========  ==========  ======  =========================
 Window                     Power       Ratio       Limit   Run
 =========================  ==========  ==========  ======  =========================
-Full load, T = 962         33.91 mW                        make_signoff_saturation
-Vertical blanking          2.61 mW     7.69 %      15 %    make_signoff_saturation
-Mostly dark scene          18.41 mW    54.28 %     55 %    make_signoff_saturation
+Full load, T = 962         33.91 mW                        make_signoff_release
+Vertical blanking          2.61 mW     7.69 %      15 %    make_signoff_release
+Mostly dark scene          18.41 mW    54.28 %     55 %    make_signoff_release
 =========================  ==========  ==========  ======  =========================
 
 The ``workload`` run at T = 1,540 draws 40.05 mW in all at the typical
-corner, SRAMs included (run signoff_saturation), of which the SRAMs take
-14.69 mW (run make_signoff_saturation).
+corner, SRAMs included (run make_signoff_release), of which the SRAMs take
+14.69 mW (run make_signoff_release).
 
 10 Known limitations
 ====================

@@ -118,9 +118,10 @@ Glitches are not counted.
 4 Known weaknesses
 ==================
 
-The sign-off mutant check catches its bars, 29 of 30 mutants over all
-modules and 19 of 20 in control logic, with the default draw and with
-``--seed 2``. It reads the RTL without its assertions, so the clock-gate
+The sign-off mutant check meets its bars. With the default draw it catches
+29 of 30 mutants over all modules and 19 of 20 in control logic (run
+make_signoff_release), and with ``--seed 2`` 30 of 30 and 19 of 20 (run
+mutants_seed2_release). It reads the RTL without its assertions, so the clock-gate
 assertions of section 2 cannot catch a mutant there. The mutants that
 cost power only are therefore caught by the bench's assertions and shown
 by ``make gate-faults``, which plants each in a copy of the RTL. The

@@ -12,3 +12,5 @@ signoff_make_final,2026-12-23,50cda5b,sign-off,1.336,0.000,0.068,0,0,639636,make
 signoff_saturation_record,2026-12-23,bd1e0c9,sign-off,1.442,0.000,0.078,0,0,635360,lane flags saturation at L = 4095 only; flow rebuilt from synthesis; signoff run --record: SIGNOFF PASS 29 passed; synth_cells 31527 (33133 before)
 signoff_make_saturation,2026-12-23,a5d8770,sign-off,1.442,0.000,0.078,0,0,635360,clean clone make signoff from RTL to GDS: SIGNOFF PASS 30 passed (record compared) then own checks pass (scan shift 8 chains; four-state; floorplan; power ratios 7.69% and 54.28%; hand-off read-back both corners)
 power_accounting,2026-12-23,08100d9,power analysis,,,,,,,make power on the signed-off netlist 12a6d7b5370b41a1 repeated 7.69% and 54.28%; make power-cells: the place-and-route engine matched the Liberty tables within 0.1% on 14 clocked samples and sta gave registers 1.5 to 2 times; sta ratios 8.89% and 58.60%; propagated clock 7.65% and 54.19%
+make_signoff_release,2026-12-23,0141d97,sign-off,1.442,0.000,0.078,0,0,635360,release 1.0: clean clone make signoff from RTL to GDS in 43 min 15 s: SIGNOFF PASS 30 passed (goals 4 of 4 with die_area_um2 5940708; record compared) then own checks pass (scan shift 8 chains 6996 shifts; four-state 19507 cycles; floorplan on the fixed outline; power ratios 7.69% and 54.28%; hand-off read-back of both modes at both corners)
+mutants_seed2_release,2026-12-23,0141d97,mutants,,,,,,,signoff run --only mutants --seed 2 in the clean clone of the release: all 30 of 30 caught or proved; control 19 of 20 (90 set aside by rule; survivor 99 window enable never reset: caught by make gate-faults)
