@@ -126,7 +126,7 @@ handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Model, cases and bench
 # ----------------------------------------------------------------------------
-.PHONY: model-test cases bench gate-faults
+.PHONY: model-test cases bench gate-faults mutant-proof
 
 model-test:
 	python3 -m pytest -q model
@@ -147,11 +147,24 @@ bench:
 gate-faults:
 	python3 tests/gate_faults.py
 
+# Equivalence proof of the right-border mirror-select mutant, which no bench
+# run can reach, and of two mutants that change outputs, which the same
+# proof must find (verification plan, section 4)
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+MUTANT_PROOFS    := mirror-select format-error mirror-select-centre
+
+mutant-proof:
+	@status=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  python3 tests/formal/mutant_proof.py --mutant $$mutant --out $(MUTANT_PROOF_DIR)/$$mutant || status=1; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test bench gate-faults synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
 
 .PHONY: ci
 ci:

@@ -205,13 +205,15 @@ reading of the signed-off layout and its records.
        bench run.
      - every bench run; ``make gate-faults`` (the three faults planted)
    * - T2
-     - The right-border mirror select of the window's saturation flag
-       (row 0, column 4) survives the mutant check.
+     - The right-border mirror select of the window's row 0, column 4
+       register survives the mutant check.
      - minor
      - None possible in the tests: the changed sample is read only by a
-       step whose slot never becomes valid with two directions.
-     - a hand-applied copy of the mutant against the bench; the equivalence
-       checker on the mutated RTL
+       step whose slot never becomes valid with two directions. Proved
+       instead that no output can differ (verification plan, section 4.1);
+       the equivalence checker had ended undecided.
+     - a hand-applied copy of the mutant against the bench;
+       ``make mutant-proof`` (proved, run mutant_proof)
    * - T3
      - The ``resets`` run left steps 1 to 39 of one row unchecked, because
        the case generator kept status pulses 40 cycles from a reset. The

@@ -81,8 +81,9 @@ DRC, LVS                             0 markers, clean
 
 * The dark-scene ratio meets its 55% limit by 0.72 points. The engine used
   matches the Liberty tables (power record, section 3).
-* The right-border mirror select of the window's saturation flag survives
-  the mutant check unproved (verification plan, section 4).
+* The right-border mirror select of the window's row 0, column 4 register
+  survives the mutant check. It was proved to change no output after the
+  release (section 6).
 * The block's own shift constraints hold ``scan_en`` at 1, so its switch
   between shift and capture is timed only at the parent with the shift
   views.
@@ -91,3 +92,13 @@ DRC, LVS                             0 markers, clean
 * The block has no metal fill, so the density rules were not checked.
 * The SRAMs are outside the scan chains and have no test access from the
   block's ports.
+
+6 After release 1.0
+===================
+
+No design, constraint or layout input has changed since ``0141d97``.
+
+* ``make mutant-proof`` proves that the mirror-select mutant changes no
+  output of ``dms_top`` at two scored directions in the functional mode,
+  and finds two mutants that change outputs (run mutant_proof; verification
+  plan, section 4.1).

@@ -94,6 +94,10 @@ Cell power comparison            Liberty energy per clock cycle against both    
 (``make power-cells``)           power engines on fourteen clocked samples          from the dump, a missing dump
 Pin tables (``make pin-table``)  every signal pin on an edge of the L               a pin 5 um off the edge, a cut-short
                                                                                     pin section
+Mutant proof                     no output of ``dms_top`` differs between the RTL   the format-error pulse without the
+(``make mutant-proof``)          and the mirror-select mutant (section 4.1)         ignored beat, and the same mirror
+                                                                                    select at the centre row: both found
+                                                                                    differing, neither proved
 ===============================  ================================================  ========================================
 
 The power ratios (``make power``) are taken from the routed netlist with
@@ -137,22 +141,78 @@ Draw   Mutant                                  Sign-off verdict     Outcome in t
 2      window enable without reset             survived             caught: the window gate assertion fails in
        (``dms_top``)                                                ``resets``, where a reset cuts an output row
                                                                     (``make gate-faults``)
-1      right-border mirror select of the       survived             not caught, not proved
-       window's saturation flag, row 0,
-       column 4 (``dms_window``)
+1      right-border mirror select of the       survived             not caught; proved to change no output
+       window's row 0, column 4 register                            (section 4.1, ``make mutant-proof``)
+       (``dms_window``)
 =====  ======================================  ===================  ====================================================
 
-The mirror select changes only a sample that, with two directions, is next
-read by the first step of an output run, whose slot never becomes a valid
-output. A hand-applied copy of the mutant passes every bench run. The
-equivalence checker was run on the unmutated RTL against a netlist of the
-mutated one at ``NUM_DIRECTIONS`` = 2, from three cycles of reset, on the
-whole block with the test pins free and held at 0, and on a smaller top of
-row timing, window and back end. Every run ended undecided after 8 to 19
-minutes without finding a relation between the registers, so the mutant
-stays a listed survivor. A small copy of the same pipeline without clock
-gate cells was proved in 7 to 11 seconds. The job files of these runs are
-not kept in the project.
+The mirror select changes only the window's row 0, column 4 register
+(sample and saturation flag), which no score reads with two directions. Its
+value is next shifted to column 2 by the first step of the next output run,
+whose slot never becomes a valid output. A hand-applied copy of the mutant
+passes every bench run, so no directed case can catch it. The sign-off
+mutant check still lists it as survived, because it does not read the
+proof below.
+
+4.1 Mirror-select proof
+-----------------------
+
+The equivalence checker was run on the unmutated RTL against a netlist of
+the mutated one at ``NUM_DIRECTIONS`` = 2, from three cycles of reset, on
+the whole block with the test pins free and held at 0, and on a smaller top
+of row timing, window and back end. Every run ended undecided after 8 to 19
+minutes (their job files are not kept), so the open formal tools stand in
+for this proof: ``make mutant-proof`` runs ``tests/formal/mutant_proof.py``
+with Yosys and SymbiYosys (``smtbmc`` with Yices).
+
+The script applies the mutant to a copy of ``rtl/dms_window.sv`` (the
+right-border condition of row 0, column 4 held at 0, as the sign-off check
+drew it) and reads both copies at ``NUM_DIRECTIONS`` = 2. Each step below
+can only add behaviour, never remove any:
+
+* The line buffer and the fusion lanes are cut away. Their outputs to the
+  window (``fused_e9``, ``saturated_e9``) become free inputs, shared by the
+  two copies, since the mutant changes nothing upstream of the window. So do
+  ``dir_margin``, ``dir_limit``, the row timing's step register and its
+  flush comparison, so that runs may have any length and flushes come at
+  any time.
+* ``scan_en`` and ``test_mode`` are held at 0 (functional mode); every other
+  input, ``rst_n`` included, is free in every cycle.
+* Each clock gate is read as an enable of its registers, from the gate
+  cell's Liberty function (``tests/formal/gate_to_enable.py``, which stops on
+  any structure it does not know). The asynchronous resets are read at
+  clock edges.
+
+The property is that every output of ``dms_top`` is equal between the
+copies in every cycle, together with lemmas that make it inductive
+(``tests/formal/proof_wrapper.py``): row 0, column 4 may differ only while
+the next window edge is a first step's; row 0, column 2 only while the window
+holds a first step's slot; each back-end stage only while it holds such a
+slot, as tracked by monitor registers that follow the gate enables; every
+other register is equal; and rules of the row timing's pipes (the window
+enable is stage 9 of the output pipe, first and border steps are output
+steps, the next output step after a border step is a first step, and a valid
+slot is never a first step's and finds the back-end gate open). A wrong
+lemma can only make the proof fail. The results of run mutant_proof (commit
+given in the runs table) are:
+
+============================  =================================================  ======================
+Run                           Content                                            Result
+============================  =================================================  ======================
+prove_zero                    induction of depth 1, every register of both       proved
+                              copies at 0 at the start
+prove_common                  the same from any start in which both copies       proved
+                              agree, with ``rst_n`` low in the first cycle
+live                          cover: some register differs between the copies    reached in cycle 18
+format-error (check)          the format-error pulse without the ignored beat    proof fails; outputs
+                                                                                 differ in cycle 4
+mirror-select-centre (check)  the same mirror select at the window's centre      proof fails; outputs
+                              row, whose border pixel is a valid output          differ in cycle 23
+============================  =================================================  ======================
+
+The proof is limited to the functional mode, to two scored directions, and
+to the RTL read with the clock gates as enables and the resets at clock
+edges. It says nothing about a netlist.
 
 The gate assertions never see ``scan_en`` high, because the bench holds it
 at 0. The staging and active gate rules use the strobe that drives the

@@ -24,7 +24,8 @@ ratios and the read-back of the hand-off views of both modes at both
 corners. The run is make_signoff_release. Its verdict lines are kept in
 runs/excerpts/ under the run's name, and its record is "Release 1.0
 sign-off" in runs/. `signoff/pending` lists nothing, and the commits after `0141d97` change
-only records and documents. The release is
+no design, constraint or layout input: they add records, documents and the
+mirror-select proof (`make mutant-proof`). The release is
 described in "Dannevirke-DMS release notes" and the hand-off in
 "Dannevirke-DMS integration notes", both in doc/.
 
@@ -68,6 +69,12 @@ on every clocked cell kind (power record, section 3).
   corners, read back in their mode.
 - The clock-pin energy of every clocked cell kind was compared with the
   Liberty tables in both power engines.
+- After the release: the one drawn mutant that no bench run can reach, the
+  right-border mirror select of the window's row 0, column 4 register, is
+  proved to change no output at two directions in the functional mode
+  (`make mutant-proof`, run mutant_proof; verification plan, section 4.1).
+  The equivalence checker had left it undecided, so Yosys and SymbiYosys
+  make this proof.
 
 ## Open items and known weaknesses
 
@@ -75,9 +82,10 @@ on every clocked cell kind (power record, section 3).
   engine used matches the Liberty tables within 0.1%; sta reads 58.60%
   from the same activity because it adds the flip-flop's unconditioned
   clock-pin group to the conditioned ones (run power_accounting).
-- One drawn mutant survives: the right-border mirror select of the window's
-  saturation flag. No bench run shows it, and the equivalence checker left
-  its proof undecided (verification plan, section 4).
+- The sign-off mutant check still lists the mirror-select mutant as
+  survived, since it does not read the project's proof. The proof reads the
+  RTL with the clock gates as enables and the resets at clock edges, in the
+  functional mode only.
 - The sign-off mutant check reads the RTL without assertions, so two
   power-only mutants still stand there as survivors and one as set aside,
   with both bars met. `make gate-faults` shows the bench catching them.
@@ -95,8 +103,9 @@ The sign-off command `signoff` is a tool the project needs; only its
 SIGNOFF PASS counts. Synthesis, place and route, simulation and
 equivalence use the team's tools, whose commands, versions and steps are in
 the folder tools/ ("Dannevirke-DMS flow tools"). OpenROAD draws the
-pictures and sta reads the hand-off views back, KLayout merges the GDS, and
-Verilator builds the bench. Python 3 with numpy and pytest runs the
+pictures and sta reads the hand-off views back, KLayout merges the GDS,
+Verilator builds the bench, and Yosys with SymbiYosys and Yices makes the
+mirror-select proof. Python 3 with numpy and pytest runs the
 reference model and the case generator. The IHP SG13G2 kit is read from
 `$PDK_ROOT` and the flow platform's views from `$FLOW_HOME`.
 
@@ -104,7 +113,7 @@ reference model and the case generator. The IHP SG13G2 kit is read from
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model tests, the bench with coverage and mutants, the planted gate faults,
-synthesis, equivalence, the flow through placement, equivalence of the
+the mirror-select proof, synthesis, equivalence, the flow through placement, equivalence of the
 placed netlist, `signoff --early` and the floorplan check.
 
 | Command | Result |
@@ -115,6 +124,7 @@ placed netlist, `signoff --early` and the floorplan check.
 | `make handoff-readback` | reads the hand-off views back into a parent netlist, each mode at both corners |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gate-faults` | plants the power-only clock-gate faults and requires the bench to catch them |
+| `make mutant-proof` | proves the mirror-select mutant equivalent and two output-changing mutants different |
 | `make power` | the power ratios on the final netlist |
 | `make power-cells` | clocked cells' power in both engines against the Liberty tables |
 | `make pin-table` | regenerates the pin and strap tables of the integration notes |
@@ -127,7 +137,7 @@ not committed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | top-level testbench, unit testbenches, scan, four-state and power benches, generated cases, planted gate faults |
+| `tb/`, `tests/` | top-level testbench, unit testbenches, scan, four-state and power benches, generated cases, planted gate faults, mutant proof |
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finish and hand-off stages |
