@@ -194,7 +194,7 @@ enable is stage 9 of the output pipe, first and border steps are output
 steps, the next output step after a border step is a first step, and a valid
 slot is never a first step's and finds the back-end gate open). A wrong
 lemma can only make the proof fail. The results of run mutant_proof (commit
-given in the runs table) are:
+``3b6b477``, in a fresh clone) are:
 
 ============================  =================================================  ======================
 Run                           Content                                            Result

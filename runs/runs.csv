@@ -14,3 +14,5 @@ signoff_make_saturation,2026-12-23,a5d8770,sign-off,1.442,0.000,0.078,0,0,635360
 power_accounting,2026-12-23,08100d9,power analysis,,,,,,,make power on the signed-off netlist 12a6d7b5370b41a1 repeated 7.69% and 54.28%; make power-cells: the place-and-route engine matched the Liberty tables within 0.1% on 14 clocked samples and sta gave registers 1.5 to 2 times; sta ratios 8.89% and 58.60%; propagated clock 7.65% and 54.19%
 make_signoff_release,2026-12-23,0141d97,sign-off,1.442,0.000,0.078,0,0,635360,release 1.0: clean clone make signoff from RTL to GDS in 43 min 15 s: SIGNOFF PASS 30 passed (goals 4 of 4 with die_area_um2 5940708; record compared) then own checks pass (scan shift 8 chains 6996 shifts; four-state 19507 cycles; floorplan on the fixed outline; power ratios 7.69% and 54.28%; hand-off read-back of both modes at both corners)
 mutants_seed2_release,2026-12-23,0141d97,mutants,,,,,,,signoff run --only mutants --seed 2 in the clean clone of the release: all 30 of 30 caught or proved; control 19 of 20 (90 set aside by rule; survivor 99 window enable never reset: caught by make gate-faults)
+mutant_proof,2026-12-23,3b6b477,proof,,,,,,,make mutant-proof in a fresh clone (CI step): mirror-select mutant proved to change no output (induction depth 1 from zeros 87 s and from a common start with reset 93 s; cover reached in cycle 18); format-error and centre-row mirror-select mutants found differing in cycles 4 and 23
+ci_mutant_proof,2026-12-23,3b6b477,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 7 min 8 s (model tests; bench with coverage and mutants; gate faults; mutant proof; synthesis; equivalence; placement; placed equivalence; early sign-off; floorplan check)

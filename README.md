@@ -72,7 +72,8 @@ on every clocked cell kind (power record, section 3).
 - After the release: the one drawn mutant that no bench run can reach, the
   right-border mirror select of the window's row 0, column 4 register, is
   proved to change no output at two directions in the functional mode
-  (`make mutant-proof`, run mutant_proof; verification plan, section 4.1).
+  (`make mutant-proof`, run mutant_proof of commit `3b6b477`; verification
+  plan, section 4.1).
   The equivalence checker had left it undecided, so Yosys and SymbiYosys
   make this proof.
 
