@@ -269,7 +269,7 @@ S2    ``malformed`` passes on the design before and after the S1 change
 S3    the extended ``resets`` passes on the design before and after the S1 change (5,720 format errors counted, no output from the two dropped frames)
 S4    ``config`` passes on the design before and after the S1 change (set G applied at a start of frame one cycle after the packet's last beat)
 T1    all bench runs pass with the 15 gate assertions; each of the three faults fails a run on its assertion (``make gate-faults``: 3 of 3 caught). The sign-off mutant check reads the RTL without assertions and still lists two of them as survivors and one as set aside
-T2    open: the mutant passes every bench run, and every equivalence run ended undecided (verification plan, section 4)
+T2    proved: no output of ``dms_top`` can differ (``make mutant-proof``, run mutant_proof, commit ``3b6b477``), and the same proof finds two output-changing mutants differ in cycles 4 and 23; the mutant passes every bench run, and every run of the equivalence checker had ended undecided (verification plan, section 4.1)
 T3    ``resets`` passes with 3,840 beats of the n+1 frame checked (none before); a status register without reset fails it (5,766 format errors against 5,763)
 T4    the floorplan check passes on the fixed outline and fails outline:fixed and outline:core on a die 9.60 um wider; the floorplan DEF is unchanged
 T5    the place-and-route tool's engine matches the tables within 0.1% on all 14 samples and sta gives registers 1.5 to 2 times; the dark ratio stands at 54.28% (run power_accounting)

@@ -107,4 +107,6 @@ one.
 
 The DRC density rules were not run, since the block has no metal fill. The
 right-border mirror select of ``dms_window`` remains an unproved survivor
-of the mutant check (verification plan, section 4).
+of the mutant check (verification plan, section 4). After the release it
+was proved to change no output (run mutant_proof; verification plan,
+section 4.1); the sign-off mutant check still lists it as survived.
