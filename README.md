@@ -25,7 +25,9 @@ corners. The run is make_signoff_release. Its verdict lines are kept in
 runs/excerpts/ under the run's name, and its record is "Release 1.0
 sign-off" in runs/. `signoff/pending` lists nothing, and the commits after `0141d97` change
 no design, constraint or layout input: they add records, documents and the
-mirror-select proof (`make mutant-proof`). The release is
+mirror-select proof (`make mutant-proof`). `make signoff` in a clean clone of
+`a48004a`, which holds that proof, gave the same verdict lines and figures
+(run make_signoff_landing, runs/excerpts/). The release is
 described in "Dannevirke-DMS release notes" and the hand-off in
 "Dannevirke-DMS integration notes", both in doc/.
 
