@@ -17,3 +17,4 @@ mutants_seed2_release,2026-12-23,0141d97,mutants,,,,,,,signoff run --only mutant
 mutant_proof,2026-12-23,3b6b477,proof,,,,,,,make mutant-proof in a fresh clone (CI step): mirror-select mutant proved to change no output (induction depth 1 from zeros 87 s and from a common start with reset 93 s; cover reached in cycle 18); format-error and centre-row mirror-select mutants found differing in cycles 4 and 23
 ci_mutant_proof,2026-12-23,3b6b477,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 7 min 8 s (model tests; bench with coverage and mutants; gate faults; mutant proof; synthesis; equivalence; placement; placed equivalence; early sign-off; floorplan check)
 make_signoff_landing,2026-12-23,a48004a,sign-off,1.442,0.000,0.078,0,0,635360,clean clone make signoff from RTL to GDS in 42 min 17 s after the mirror-select proof landed: same verdict lines and figures as make_signoff_release (SIGNOFF PASS 30 passed; own checks pass); netlist 12a6d7b5370b41a1 as before; mutants 29 of 30 and 19 of 20
+ci_landing,2026-12-23,b2ce7b1,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 6 min 16 s (model tests; bench with coverage and mutants; gate faults; mutant proof; synthesis; equivalence; placement; placed equivalence; early sign-off; floorplan check)
