@@ -409,6 +409,7 @@ foreach name $window_names {
             set kind logic
         }
         add domain_power $name,$domain $milliwatts
+        add domain_kind_power $name,$domain,$kind $milliwatts
         add kind_power   $name,$kind   $milliwatts
         if {$kind eq "register"} {
             add unit_power $name,[dict get $register_unit $key] $milliwatts
@@ -471,6 +472,28 @@ foreach domain [concat $domains [list "(data path)"]] {
         append row " " [share $window [sum_of domain_power $window,$domain]]
     }
     line $row
+}
+line ""
+
+# Each domain split into registers, tree buffers, its gate and logic
+line [format "%-40s %-9s %19s %19s %19s" "Clock domain by cell kind" kind fullload blanking dark]
+foreach domain [concat $domains [list "(data path)"]] {
+    foreach kind {register clock gate logic} {
+        set present 0
+        foreach window {fullload blanking dark} {
+            if {[info exists domain_kind_power($window,$domain,$kind)]} {
+                set present 1
+            }
+        }
+        if {!$present} {
+            continue
+        }
+        set row [format "%-40s %-9s" $domain $kind]
+        foreach window {fullload blanking dark} {
+            append row " " [share $window [sum_of domain_kind_power $window,$domain,$kind]]
+        }
+        line $row
+    }
 }
 line ""
 
