@@ -20,7 +20,10 @@ while the plan was turned into the interface datasheet. Rows S1 to S4 came
 from a second reading of the plan against the specification, after the
 first layout was signed off, and were each run on the design as it then
 stood. Rows T1 to T5 are weaknesses of the checks and the flow found in a
-reading of the signed-off layout and its records.
+reading of the signed-off layout and its records. Rows P1 to P9 are the
+findings on the clock-gating change of release 1.1 (specification, section
+7.2, and interface datasheet, section 11), from a reading of the
+specification and the changed plan alone, made before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +243,90 @@ reading of the signed-off layout and its records.
      - None in the design. Every clocked cell kind compared with the
        Liberty tables in both engines.
      - ``make power-cells`` (power record, section 3)
+   * - P1
+     - Reset asserted during output beat 500: a gated output data register
+       without reset, whose gate is closed in reset, keeps that beat's data
+       on ``m_axis_tdata`` with ``m_axis_tvalid`` low for about 3,096
+       cycles. At power-up it shows X.
+     - serious
+     - The output data register keeps its asynchronous reset; the reset's
+       list in the interface datasheet, section 9, and the specification,
+       section 7.2, say so.
+     - bench run ``resets`` (the bench asserts zero data without valid in
+       every cycle); four-state simulation (``make xprop``)
+   * - P2
+     - The plan's count of 134 gated of 179 registers leaves too few for
+       H', the decision and the flag. If H' at E8 were gated, step 101
+       (H = 100) after a blended step 100 (H = 3500 at knee 3000) would
+       give 3500.
+     - moderate
+     - Registers listed by stage in the specification, section 7.2: 207 a
+       lane, 134 gated; H', the decision and the flag run on the lane
+       pair's clock at every stage.
+     - bench runs ``dark`` and ``workload`` (isolated highlights among
+       bypassed samples), ``lanes``
+   * - P3
+     - A saturation flag in a gated register: a dark sample after a
+       saturated highlight (H = 3500, L = 4095) would inherit flag 1 and
+       drop out of the gradients.
+     - moderate
+     - The flag is formed from L at E4 and runs on the lane pair's clock
+       to E9 (specification, section 7.2).
+     - bench run ``dark`` (saturated highlights in a dark field), ``lanes``
+   * - P4
+     - A weight-32 mask loaded with the active set from the active set is
+       one frame late: weight[0] changed from 32 to 16 gives 50 for a dark
+       sample where 125 is due.
+     - moderate
+     - The mask is combinational from the active set's table, so it
+       changes at the same edge as the table.
+     - bench runs ``config`` and ``lanes`` (tables changed between
+       frames); the blend gate assertion, which decides from the table at
+       the lane edge where the sample left E4
+   * - P5
+     - The full-load figure, the denominator of both ratios, now depends
+       on the scene and table: with all weights 32 every sample bypasses.
+     - moderate
+     - The full-load and dark scenes stay those of the verification plan,
+       section 3 (the bench's cases, not changed). The power record gives
+       the blend gates' open fraction in each window.
+     - ``make power`` (enable duty of every gate in each window)
+   * - P6
+     - One sample in four needing the blend keeps a lane's blend gate open
+       in every step; such a scene draws more than release 1.0.
+     - minor
+     - None in the design. The open-fraction relation and the scenes the
+       targets assume are stated in the specification, section 7.2.
+     - not run; stated as a limit of the change
+   * - P7
+     - The input data and write-path rules disagreed with the datasheet's
+       reset rule, and the sentence that rows 0 and 1 open no datapath
+       gate no longer held.
+     - minor
+     - Rules corrected in the interface datasheet, sections 11.1 and 11.2:
+       the input data gate follows ``s_axis_tvalid`` in reset too; the
+       write-path rule counts only beats not lost to a reset; rows 0 and 1
+       open none of the read-side gates.
+     - the write-path and input data gate assertions in every bench run,
+       ``resets`` among them
+   * - P8
+     - Two enables are combinational: ``s_axis_tvalid`` to the input data
+       gate (about 3.9 ns from the pin) and the blend decision (about
+       7.1 ns). The stream data registers move to other clock branches
+       than their sideband.
+     - minor
+     - Both paths budgeted in the specification, section 10; the input
+       data gate placed with the input registers.
+     - sign-off timing (gating checks at both corners) and port-register
+       skew
+   * - P9
+     - If flush rows wrote the SRAM, the write address would stay at 959
+       and overwrite row H-4, column 959 before its read.
+     - minor
+     - None needed: flush rows write no SRAM, now stated in the
+       specification, section 4.
+     - the SRAM wrapper's same-address assertion; bench runs ``borders``
+       and ``rowtiming``
 
 2 Results
 =========

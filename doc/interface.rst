@@ -351,7 +351,7 @@ presented while no run is active.
 
 ``rst_n`` is the only reset. Asserting it clears every control register at
 once: the row and frame state, the flush timer, the packet parser, the
-status outputs and the output stream sideband. The shadow and active sets
+status outputs and the output stream sideband and data. The shadow and active sets
 return to their reset values. The line buffer is not cleared, and its
 content is never read before it is written again, because the first output
 row of a frame mirrors rows 1 and 2 of that frame.
@@ -393,7 +393,7 @@ Two packets before one frame start          the later accepted packet wins
 11.1 Enable rules
 -----------------
 
-The block has 15 clock gates, each a latch-based ``sg13g2_slgcp_1`` behind
+The block has 28 clock gates, each a latch-based ``sg13g2_slgcp_1`` behind
 ``dms_clock_gate``, whose test enable is ``scan_en``. A gate passes the
 rising edge that ends cycle c when its enable or ``scan_en`` is high in
 cycle c. The registers behind it then load at edge c+1, and the gated clock
@@ -406,8 +406,9 @@ row, or T and 2T cycles after the last row start for the two flush rows.
 Step s of the run belongs to cycle n+s, and stage edge Ek of step s (E0 is
 the input register) is edge n+s+k+1. An output run is a run that produces
 an output row (section 4), which is every row from row 2 of its frame on and
-each flush row. Rows 0 and 1 of a frame read no SRAM and open no datapath
-gate. An output run reads all four SRAM pairs in each of its steps 0 to 959,
+each flush row. Rows 0 and 1 of a frame read no SRAM and open none of the
+read-side gates (line-buffer pairs, current row, lanes, window and back
+end), while the input data and write-path gates take their beats. An output run reads all four SRAM pairs in each of its steps 0 to 959,
 so the four pair gates open together whichever pair the row is written to.
 Steps 0 to 960 pass the window and the back end, because step 960 loads the
 right border.
@@ -433,7 +434,23 @@ Lane pair k               ``g_lane_pair[k].u_gate``           E5 to E9         n
 Lane pair 4               ``g_lane_pair[4].u_gate``           E5 to E9         n+5 to n+968 of each output run that is not a flush row
 Window                    ``u_window_gate``                   E10              n+10 to n+970 of each output run
 Back end                  ``u_backend_gate``                  E11 to E14       n+11 to n+974 of each output run
+Input data                ``u_stream_in.u_data_gate``         E0               every cycle in which ``s_axis_tvalid`` is high, in reset too
+Line-buffer write path    ``u_line_buffer.u_write_gate``      E1, E2           m+1 for each pixel beat presented in cycle m and not lost to a
+                                                                               reset, and n+2 to n+961 of each run that is not a flush row
+Output data               ``u_stream_out.u_data_gate``        E15              p-1 and p for each output beat presented in cycle p
+Blend, lane j of pair k   ``g_lane_pair[k].g_lane[j]``        E5 to E8         cycles in which the lane-pair gate is open and a sample at E4, E5,
+                          ``.u_lane.u_blend_gate``                             E6 or E7 of the lane needs the blend (below)
 ========================  ==================================  ===============  ==================================================================
+
+A sample needs the blend unless the weight of its table entry,
+weight[H' >> 7], is 32 and H' is below the knee (section 5.1). The sample at
+E4 of a lane is the code pair that the lane reads from its transport or
+current-row register in that cycle, and the sample at Ek (k = 5 to 7) is the
+one that the lane's stage-k registers hold. The blend gate is fed by the
+lane-pair gate, so it passes only edges that the lane-pair gate passes, and
+its registers hold their last values in every other cycle. For a sample
+that does not need the blend, the lane's E9 register takes H' from the
+high-gain path, which is the fused value of section 5.1 for every Ls.
 
 For the configuration gates, n is the cycle of the beat named in the table,
 and the stage edges count from that beat as for a run step. A packet whose
@@ -448,8 +465,10 @@ The internal reset is asserted from the cycle in which ``rst_n`` falls. If
 ``rst_n`` rises in cycle m, the internal reset is deasserted from cycle m+2
 on, or from cycle m in ``test_mode`` (section 9).
 
-The enables of the datapath gates are low in every cycle in which the
-internal reset is asserted. The reset clears the run and the registers that
+The enables of the datapath gates, except the input data gate, are low in
+every cycle in which the internal reset is asserted. The input data gate
+follows ``s_axis_tvalid`` in reset too. Its register has no reader until a
+beat is classified, which the reset prevents. The reset clears the run and the registers that
 carry its steps to the gates, so a window that a reset cuts is not resumed
 after the release. The next output run starts at row 2 of a new frame at the
 earliest. The staging enable is the beat class of the input register, which

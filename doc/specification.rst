@@ -98,7 +98,8 @@ the two 12-bit codes of one beat at one gain, in bits 23:0. Bits 31:24 are
 never written (bit mask 0). Port A writes and port B reads. A_DLY and B_DLY
 are tied to 1 as the datasheet requires, and the BIST inputs are tied off.
 
-Every SRAM is read in each run step 0 to 959 at the step's column. The pair
+Every SRAM is read in each step 0 to 959 of an output run at the step's
+column, and flush rows write no SRAM. The pair
 that holds row r-4 is written with row r at the same column one clock later,
 after the read of that address, because the macro has no conflict handling.
 Two runs start at least 962 clocks apart, so no read and write of one
@@ -176,14 +177,63 @@ requirement of the SRAM inputs (section 10.4).
 
 Datapath clock gates (sg13g2_slgcp_1) follow the valid pipeline: lane
 pairs, capture and transport registers, window and back end run only while a
-run's steps pass through them. Each gate's enable comes from a register
-beside it, loaded one stage ahead of the data. The input registers, the line
-buffer's address and write-data registers, the output sideband and the
-control state run ungated, because nothing announces the first beat of a row
-and a gated ``tvalid`` would stay high through blanking. The configuration
+run's steps pass through them. Each of these gates has its enable from a
+register beside it, loaded one stage ahead of the data. The configuration
 staging, shadow and active sets are gated by their own strobes, so they stay
 quiet in blanking while still taking packets. SRAM enables are active only
 in steps that read or write.
+
+Three data registers that ran free in release 1.0 are gated by the beats
+that they carry:
+
+- The input data register (48 bits) loads only when ``s_axis_tvalid`` is
+  high, in reset too. Its readers use it only with a pixel or configuration
+  beat in the input register, which the same edge loaded. Its enable is the
+  port itself, because nothing announces a beat, so the gate sits at the
+  input pins (section 10.2).
+- The line buffer's write path (row data at E1 and E2 and the write
+  address, 106 bits) loads in the cycle after each pixel beat that the
+  input register takes and while a write step is at E1. The row data are
+  read only by the SRAM write and the current-row registers, both in write
+  steps. Flush rows write no SRAM (section 4).
+- The output data register (96 bits) loads in the cycle before each output
+  beat and in the beat's own cycle, which clears it. It keeps its
+  asynchronous reset, so it is zero from the assertion of ``rst_n``, and it
+  holds zero at every other edge, where its load is skipped.
+
+The row timing, the beat class, the output sideband and the gate enable
+registers still run free, because they decide when a run starts, and
+nothing announces the first beat of a row.
+
+Each fusion lane gates its low-gain and blend registers by the data. When
+the weight that the table gives for H' is 32 and H' is below the knee, the
+fused value is H' whatever Ls is, because (32 x (H' - Ls) + 16) >>> 5 is
+exactly H' - Ls. Such a sample does not need the blend. The lane decides
+this at E4 from the high-gain code, with the black level, table and knee of
+the active set, and carries the decision with the sample. Its blend gate,
+below the lane pair's gate, passes an edge while a sample at E4 to E7 of
+that lane needs the blend, and the E9 register takes H' for a sample that
+does not. The decision at E4 is combinational, from the transport or
+current-row register through the black-level subtraction, the mask and the
+knee comparison to the gate (section 10.1).
+
+A lane has 207 registers in release 1.1. The blend gate holds 134 of them:
+the low-gain black-level flag and gain stage (E5, 30), the gain product and
+flag (E6, 28), Ls, H' - Ls and the weight (E7, 39) and the blend product
+(E8, 37). The other 73 run on the lane pair's clock: H' at E5 to E8, the
+saturation flag at E5 to E8, the decision at E5 to E8 and the E9 output with
+its flag. The saturation flag is formed from the low-gain code at E4 and
+never passes a blend-gated register. The mask of table entries that equal
+32 is combinational from the active set's weight table and is sent to every
+lane, so it changes at the same edge as the table.
+
+The gate is open for the fraction 1 - (1 - p)^4 of a lane's steps when
+samples that need the blend come at random with density p, and in every
+step when one sample in four needs it. A scene of that kind draws more power
+than release 1.0, by the decision logic and the 28 added registers of each
+lane. The power targets are measured with the scenes of the verification
+plan, section 3: in the full-load scene 79 % of the samples do not need
+the blend, and in the dark scene 99.8 %.
 
 7.3 Reset and scan
 ------------------
@@ -279,12 +329,21 @@ scan register's clock-to-output (about 0.5 ns) and setup (about 0.33 ns).
 That leaves about 7.9 ns of logic and wire. Units are synthesized to about
 7.0 ns, to keep margin for placement.
 
+A clock gate's latch closes at its own clock pin, which the tree reaches
+earlier than the registers behind the gate, by the gate and the tree below
+it (about 0.6 to 0.8 ns for a lane's blend gate). The blend decision, from
+the transport register through the black-level subtraction, the mask, the
+knee comparison and the four-input enable, therefore has about 7.1 ns.
+
 10.2 Ports
 ----------
 
 The input stream has 9.62 - 4.8 - 0.29 = 4.53 ns from the pin to its first
 register, and the output stream 9.62 - 3.4 - 0.29 = 5.93 ns from its last
-register, so both are registered at the pins with no logic between.
+register, so both are registered at the pins with no logic between. The
+input data gate takes ``s_axis_tvalid`` as its enable, and its clock pin is
+about 0.4 to 0.5 ns ahead of its registers, which leaves about 3.9 ns from
+the pin. It is placed with the input registers at the west pins.
 
 10.3 SRAM read
 --------------

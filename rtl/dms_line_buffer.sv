@@ -23,13 +23,27 @@ module dms_line_buffer (
   // Write path (E1, E2)
   // ==========================================================================
 
-  // A step without a pixel beat takes zeros.
+  // A step without a pixel beat takes zeros. The row data and address are
+  // read only by write steps, so they load only after a pixel beat or while
+  // a write step is at E1. A write step without its beat still loads its
+  // zeros, because the step before it is a write step at E1.
   logic [47:0] row_e1;
   logic [47:0] row_e2;
   logic [9:0]  write_address_e2;
   logic [3:0]  write_enable_e2;
+  logic        write_path_enable;
+  logic        write_path_clk;
 
-  always_ff @(posedge clk) begin
+  assign write_path_enable = pixel_e0 || |write_enable_e1;
+
+  dms_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_path_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_path_clk)
+  );
+
+  always_ff @(posedge write_path_clk) begin
     row_e1           <= pixel_e0 ? data_e0 : 48'd0;
     row_e2           <= row_e1;
     write_address_e2 <= read_address_e1;
@@ -131,6 +145,16 @@ module dms_line_buffer (
       else $error("dms_line_buffer: pair %0d clock gate %0s", pair,
                   $sampled(pair_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
   end
+
+  // Write path rule, from the beat class and the write enables at E1
+  property write_gate_rule;
+    @(negedge clk) !$isunknown($past(rst_n)) |->
+      write_path_clk == ($past(scan_en) || $past(pixel_e0) || $past(|write_enable_e1));
+  endproperty
+
+  assert property (write_gate_rule)
+    else $error("dms_line_buffer: write path clock gate %0s",
+                $sampled(write_path_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
 
   // ==========================================================================
   // Current row (E3, E4)

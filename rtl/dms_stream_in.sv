@@ -6,6 +6,7 @@
 module dms_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [47:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic [1:0]  s_axis_tuser,
@@ -17,8 +18,17 @@ module dms_stream_in (
   output logic        config_e0
 );
 
-  // Beat data
-  always_ff @(posedge clk) begin
+  // Beat data, loaded only with a beat
+  logic data_clk;
+
+  dms_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (s_axis_tvalid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_e0 <= s_axis_tdata;
   end
 
@@ -36,5 +46,20 @@ module dms_stream_in (
       config_e0 <= s_axis_tvalid && s_axis_tuser[1];
     end
   end
+
+  // ==========================================================================
+  // Data gate rule
+  // ==========================================================================
+
+  // The gated clock is sampled at the falling edge, so a pulse shows one
+  // cycle after the beat that let it through.
+  property data_gate_rule;
+    @(negedge clk) !$isunknown($past(s_axis_tvalid)) |->
+      data_clk == ($past(scan_en) || $past(s_axis_tvalid));
+  endproperty
+
+  assert property (data_gate_rule)
+    else $error("dms_stream_in: data clock gate %0s",
+                $sampled(data_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
 
 endmodule

@@ -57,6 +57,7 @@ module dms_top #(
   dms_stream_in u_stream_in (
     .clk           (clk),
     .rst_n         (sync_rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tuser  (s_axis_tuser),
@@ -183,6 +184,13 @@ module dms_top #(
   logic [159:0] fused_e9;
   logic [9:0]   saturated_e9;
 
+  // Table entries equal to 32, formed from the active set for every lane
+  logic [31:0] blend_free;
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_blend_free
+    assign blend_free[entry] = weight_table[6*entry +: 6] == 6'd32;
+  end
+
   for (genvar pair = 0; pair < 5; pair++) begin : g_lane_pair
     logic lane_enable;
     logic lane_clk;
@@ -244,6 +252,7 @@ module dms_top #(
 
       dms_fusion_lane u_lane (
         .clk          (lane_clk),
+        .scan_en      (scan_en),
         .high_code    (high_code),
         .low_code     (low_code),
         .black_high   (black_high[12*color +: 12]),
@@ -251,6 +260,7 @@ module dms_top #(
         .ratio        (ratio),
         .knee         (knee),
         .weight_table (weight_table),
+        .blend_free   (blend_free),
         .fused        (fused_e9[16*(2*pair+column) +: 16]),
         .saturated    (saturated_e9[2*pair+column])
       );
@@ -375,6 +385,7 @@ module dms_top #(
   dms_stream_out u_stream_out (
     .clk           (clk),
     .rst_n         (sync_rst_n),
+    .scan_en       (scan_en),
     .rgb_e14       (rgb_e14),
     .valid_e14     (valid_e14),
     .sof_e14       (sof_e14),

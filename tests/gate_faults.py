@@ -13,9 +13,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.environ.get("GATE_FAULTS_DIR", os.path.join(ROOT, "build", "dms", "gate_faults"))
 COPIED = ["rtl", "tb", "tests", "tools", "design.json"]
 
-# Each fault costs power only, so no output shows it. The sign-off mutant
-# check reads the RTL without its assertions, so these faults stand there as
-# survivors, and this run shows that the bench's gate assertions catch them.
+# Each fault but the last costs power only, so no output shows it. The
+# sign-off mutant check reads the RTL without its assertions, so such faults
+# stand there as survivors, and this run shows that the bench's gate
+# assertions catch them. The last fault takes the blend decision one stage
+# late, so the gate holds edges that a sample needs, and the assertion must
+# fire before the output check does.
 FAULTS = [
     {
         "name": "pair0_enable_high",
@@ -46,6 +49,46 @@ FAULTS = [
                 "    window_enable <= window_busy;\n"),
         "run": "resets",
         "message": "dms_top: window clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "input_data_enable_high",
+        "file": "rtl/dms_stream_in.sv",
+        "old": "    .enable      (s_axis_tvalid),\n",
+        "new": "    .enable      (1'b1),\n",
+        "run": "workload",
+        "message": "dms_stream_in: data clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "write_path_enable_high",
+        "file": "rtl/dms_line_buffer.sv",
+        "old": "  assign write_path_enable = pixel_e0 || |write_enable_e1;\n",
+        "new": "  assign write_path_enable = 1'b1;\n",
+        "run": "workload",
+        "message": "dms_line_buffer: write path clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "output_data_enable_high",
+        "file": "rtl/dms_stream_out.sv",
+        "old": "  assign data_enable = valid_e14 || m_axis_tvalid;\n",
+        "new": "  assign data_enable = 1'b1;\n",
+        "run": "workload",
+        "message": "dms_stream_out: data clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "blend_enable_high",
+        "file": "rtl/dms_fusion_lane.sv",
+        "old": "  assign blend_enable = !(bypass_e4 && bypass_e5 && bypass_e6 && bypass_e7);\n",
+        "new": "  assign blend_enable = 1'b1;\n",
+        "run": "dark",
+        "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
+    },
+    {
+        "name": "blend_decision_late",
+        "file": "rtl/dms_fusion_lane.sv",
+        "old": "  assign blend_enable = !(bypass_e4 && bypass_e5 && bypass_e6 && bypass_e7);\n",
+        "new": "  assign blend_enable = !(bypass_e5 && bypass_e6 && bypass_e7 && bypass_e8);\n",
+        "run": "dark",
+        "message": "dms_fusion_lane: blend clock gate",
     },
 ]
 
