@@ -48,6 +48,11 @@ fi
 mkdir -p "$output"
 cd "$root"
 
+# Clock gates are kit cells, whose models run without their timing checks.
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+kit_udp=$cells/sg13g2_udp.v
+kit_cells=$cells/sg13g2_stdcell.v
+
 # ============================================================================
 # Build and run
 # ============================================================================
@@ -56,7 +61,8 @@ status=0
 case $simulator in
   verilator)
     verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal \
-      --top-module "${unit}_tb" -y rtl +libext+.sv "$bench" \
+      -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL \
+      --top-module "${unit}_tb" -y rtl +libext+.sv -v "$kit_udp" -v "$kit_cells" "$bench" \
       --Mdir "$output/obj" -j "$threads" > "$output/build.log" 2>&1 || status=$?
     if [ $status -ne 0 ]; then
       tail -20 "$output/build.log" >&2
@@ -67,7 +73,7 @@ case $simulator in
     ;;
   poppy)
     poppy sim --timescale 1ns/1ps --threads "$threads" --top "${unit}_tb" \
-      -y rtl +libext+.sv "$bench" "$@" > "$log" 2>&1 || status=$?
+      -y rtl +libext+.sv -v "$kit_udp" -v "$kit_cells" "$bench" "$@" > "$log" 2>&1 || status=$?
     ;;
   *)
     echo "FAIL: unknown simulator $simulator" >&2
