@@ -206,9 +206,15 @@ module dms_fusion_lane_tb;
   logic [191:0] weight_table = '0;
   logic [15:0]  fused;
   logic         saturated;
+  logic [31:0]  blend_free;
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_blend_free
+    assign blend_free[entry] = weight_table[6*entry +: 6] == 6'd32;
+  end
 
   dms_fusion_lane u_lane (
     .clk          (clk),
+    .scan_en      (1'b0),
     .high_code    (high_code),
     .low_code     (low_code),
     .black_high   (black_high),
@@ -216,6 +222,7 @@ module dms_fusion_lane_tb;
     .ratio        (ratio),
     .knee         (knee),
     .weight_table (weight_table),
+    .blend_free   (blend_free),
     .fused        (fused),
     .saturated    (saturated)
   );
