@@ -144,9 +144,10 @@ set eco_hold_margin     0.03
 # ---------------------------------------------------------------------------
 
 # The die uses about a tenth of its tracks, so one even cut serves. Deeper
-# cuts on Metal2 and Metal3 push the gcells at the gap's west corner over
-# their capacity.
-set routing_adjustments {Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20}
+# cuts push the gcells at the gap's west corner over their capacity: at
+# 0.20 two of them were one track over with free tracks left (release 1.1
+# netlist), and at 0.15 none is.
+set routing_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
