@@ -28,9 +28,16 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Kit cells and the SRAM model run without their timing checks. Scan inputs
-# stay at 0, as the bench drives them.
+# stay at 0, as the bench drives them. With POWER_SDF the cells take the
+# delays of that file, and without it they switch at once.
+timing=(-nospecify)
+if [[ -n ${POWER_SDF:-} ]]; then
+  [[ -s $POWER_SDF ]] || { echo "run_power_sim: no delay file '$POWER_SDF'" >&2; exit 2; }
+  timing=(-sdf "typ:power_tb.bench.dut=$(realpath -e "$POWER_SDF")" +notimingchecks)
+fi
+
 exec "$simulator" sim --top power_tb --threads "$threads" --build-threads "$threads" \
-  --seed "$seed" --timescale 1ns/1ps -nospecify -DFUNCTIONAL \
+  --seed "$seed" --timescale 1ns/1ps "${timing[@]}" -DFUNCTIONAL \
   -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
   -v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
   -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
