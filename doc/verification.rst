@@ -52,10 +52,16 @@ The clock-gate enables change no output, so the bench cannot see them at
 the ports, and the sign-off rules keep the bench from reaching inside the
 design. Each module that holds a clock gate therefore asserts its gated
 clock against the enable rule of the interface datasheet, section 11, built
-from the SRAM enables, the configuration strobes and the reset. The
-assertions are evaluated in every bench run, so a gate that passes or holds
-an edge against its rule fails the run. Synthesis and the sign-off mutant
-check read the RTL without them.
+from the SRAM enables, the configuration strobes, the beat classes and the
+reset. A fusion lane has no free-running clock to sample its blend gate
+with, so its assertion checks the gate's enable at every edge of the lane
+clock. It decides from the high-gain code, the black level, the table and
+the knee of the lane edge at which each sample left E4, not from the mask
+or the decision registers, and skips the first three lane edges after
+start-up, whose stages hold power-up values. The assertions are evaluated
+in every bench run, so a gate that passes or holds an edge against its rule
+fails the run. Synthesis and the sign-off mutant check read the RTL without
+them.
 
 3 Other checks
 ==============
@@ -81,8 +87,10 @@ Four-state simulation            no control output unknown after reset, on RTL  
                                  and netlists                                       forced unknown
 Floorplan check                  fixed outline, utilization, halos, pin sides,      a flipped SRAM, a cut and a reordered
                                  SRAM orientation, grid layers, chains              chain file, a die 9.60 um wider
-Clock-gate faults                three power-only faults planted in a copy of the   one of the three made harmless, which
-(``make gate-faults``)           RTL, each to be caught by a gate assertion         it reported missed
+Clock-gate faults                eleven faults planted in a copy of the RTL, ten    one of the three first faults made
+(``make gate-faults``)           costing power only and one taking the blend        harmless, which it reported missed
+                                 decision a stage late, each to be caught by a
+                                 gate assertion
 Power ratios                     blanking and dark-scene power against full load   a missing parasitics file, a dump cut
                                                                                     to 7,886 of 19,240 cycles, a netlist
                                                                                     older than the cases
