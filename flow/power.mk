@@ -65,3 +65,18 @@ power-cells:
 	    POWER_CHECK_ENGINE="$(STA) -no_init -no_splash -exit" \
 	    scripts/power_cells.sh $(POWER_DIR)/inputs/$(notdir $(POWER_NETLIST)) \
 	    $(POWER_DIR)/inputs/$(notdir $(POWER_SPEF)) $(POWER_DIR)/dark.vcd
+
+# ---------------------------------------------------------------------------
+# Glitch share
+# ---------------------------------------------------------------------------
+
+# Two rows of the full-load and dark windows of the last make power,
+# simulated without and with the routed netlist's typical delays.
+GLITCH_DIR ?= build/dms/glitch
+
+.PHONY: glitch-share
+
+glitch-share: private PNR_THREADS := $(POWER_THREADS)
+glitch-share: $(POWER_NETLIST) $(POWER_SPEF)
+	GLITCH_DIR=$(GLITCH_DIR) SIM_THREADS=$(POWER_THREADS) POWER_ENGINE="$(PNR) $(PNR_FLAGS)" \
+	    scripts/glitch_share.sh $(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)/windows.txt

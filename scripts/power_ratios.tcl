@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/config.tcl
+source scripts/power_groups.tcl
 
 set blanking_limit_pct  15.0
 set dark_limit_pct      55.0
@@ -240,29 +241,6 @@ foreach cell [get_cells -hierarchical *] {
 # ============================================================================
 # Report parsing
 # ============================================================================
-
-proc read_groups {path} {
-    set groups [dict create]
-    set stream [open $path]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
-                 $line -> group internal switching leakage total]} {
-            foreach value [list $internal $switching $leakage $total] {
-                if {![string is double -strict $value]} {
-                    fail "$path: '$value' in the $group row is not a number"
-                }
-            }
-            dict set groups $group [list $internal $switching $leakage $total]
-        }
-    }
-    close $stream
-    foreach group {Sequential Combinational Clock Macro Total} {
-        if {![dict exists $groups $group]} {
-            fail "$path: no $group row"
-        }
-    }
-    return $groups
-}
 
 proc read_instances {path} {
     set powers [dict create]
