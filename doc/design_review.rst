@@ -360,4 +360,13 @@ T2    proved: no output of ``dms_top`` can differ (``make mutant-proof``, run mu
 T3    ``resets`` passes with 3,840 beats of the n+1 frame checked (none before); a status register without reset fails it (5,766 format errors against 5,763)
 T4    the floorplan check passes on the fixed outline and fails outline:fixed and outline:core on a die 9.60 um wider; the floorplan DEF is unchanged
 T5    the place-and-route tool's engine matches the tables within 0.1% on all 14 samples and sta gives registers 1.5 to 2 times; the dark ratio stands at 54.28% (run power_accounting)
+P1    ``resets`` passes with the gated output data register, reset kept; the bench's zero-data check holds in every cycle; the four-state simulation of the final netlist passes (run make_signoff_release_1_1)
+P2    ``dark``, ``workload`` and ``lanes`` pass with 207 registers a lane, 134 behind the blend gate; the lane's unit testbench passes 16.4 M lane checks over random tables, knees and black levels
+P3    ``dark`` passes, whose saturated highlights sit among samples that skip the blend
+P4    ``config``, ``lanes`` and ``random`` pass, and the blend gate assertion, which decides from the table of each sample's own lane edge, holds in every run
+P5    the blend gates' enables are high in 26 to 38 % of the full-load cycles and in under 1 % of the dark ones (run power_v1, power record of release 1.1, section 4)
+P6    not run
+P7    every bench run passes with the input data and write-path gate assertions, ``resets`` among them; ``make gate-faults`` catches both enables held high
+P8    setup slack of the blend decision to its gate +0.736 ns at the slow corner, worst setup +0.541 ns; port register skew 0.107 ns against 0.5 ns (run make_signoff_release_1_1)
+P9    the SRAM wrapper's same-address assertion never fired; ``borders`` and ``rowtiming`` pass
 ====  ==========================================================================================

@@ -198,19 +198,19 @@ supply, so every strap must be reached.
 The specification's limit is 3% of the supply per rail. The block's own
 drop was measured by the sign-off IR check, static and with ideal supplies
 at its TopMetal1 pins, from the power of the ``workload`` run at the
-typical corner (40.05 mW at 1.20 V). The results are given in the
+typical corner (36.53 mW at 1.20 V). The results are given in the
 following table.
 
 ======  ==========  =========  =======================================  ==================
 Rail    Drop (%)    Drop (mV)  Worst instance                           Run
 ======  ==========  =========  =======================================  ==================
-VDD     0.104       1.25       clkbuf_leaf_2_clk (1,418.36, 952.11)     make_signoff_release
-VSS     0.044       0.53       clkbuf_leaf_8_clk (1,668.92, 941.52)     make_signoff_release
+VDD     0.055       0.66       clkbuf_3_2__f_clk (892.28, 718.65)       make_signoff_release_1_1
+VSS     0.058       0.69       clkbuf_leaf_1_clk (1,669.68, 896.25)     make_signoff_release_1_1
 ======  ==========  =========  =======================================  ==================
 
 The drop of the chip grid and package up to the TopMetal1 pins adds to
-the block's own, so the two share the limit. The block leaves 2.896% of
-VDD (34.75 mV) and 2.956% of VSS (35.47 mV) to the chip.
+the block's own, so the two share the limit. The block leaves 2.945% of
+VDD (35.34 mV) and 2.942% of VSS (35.31 mV) to the chip.
 
 4.3 SRAM supply
 ---------------
@@ -323,12 +323,12 @@ in the following table.
 ====================================  ==============================================  =======================
 Figure                                Value                                           Run
 ====================================  ==============================================  =======================
-Chains                                8                                               make_signoff_release
-Registers per chain                   636 in five chains, 635 in three, 5,085 in all  make_signoff_release
-Shift setup slack, slow corner        +25.88 ns, ``rst_n`` to a clock-gate enable     make_signoff_release
-Shift recovery slack, slow corner     +25.81 ns, ``rst_n`` to a register clear        make_signoff_release
-Shift hold slack, fast corner         +0.088 ns                                       make_signoff_release
-Shift simulation through every chain  6,996 shifts, 0 errors                          make_signoff_release
+Chains                                8                                               make_signoff_release_1_1
+Registers per chain                   671 in five chains, 670 in three, 5,365 in all  make_signoff_release_1_1
+Shift setup slack, slow corner        +25.93 ns, ``rst_n`` to a clock-gate enable     make_signoff_release_1_1
+Shift recovery slack, slow corner     +25.98 ns, ``rst_n`` to a register clear        make_signoff_release_1_1
+Shift hold slack, fast corner         +0.069 ns                                       make_signoff_release_1_1
+Shift simulation through every chain  7,381 shifts, 0 errors                          make_signoff_release_1_1
 ====================================  ==============================================  =======================
 
 The shift constraints take a 40 ns period and 10 ns input and output
@@ -346,30 +346,39 @@ block's ports.
 8 Clock gating
 ==============
 
-The block contains 15 latch-based clock gates (sg13g2_slgcp_1). Each
-gate's enable comes from a register beside it, and ``scan_en`` is the test
-enable of every gate. The gates and the registers behind them are listed in
-the following table, with the register counts of make_signoff_release.
-The rule of each enable is given in the interface datasheet, section 11,
-and every bench run asserts it.
+The block contains 28 latch-based clock gates (sg13g2_slgcp_1), and
+``scan_en`` is the test enable of every gate. Each datapath and
+configuration gate has its enable from a register beside it. The input
+data gate takes ``s_axis_tvalid``, the write-path and output data gates
+take registered beat classes, and each lane's blend gate takes the lane's
+blend decision, which is combinational at E4. The gates and the registers
+behind them are listed in the following table, with the register counts of
+make_signoff_release_1_1. The rule of each enable is given in the
+interface datasheet, section 11, and every bench run asserts it.
 
-======================================  ==========  ============================================================
-Gate                                    Registers   Clocks
-======================================  ==========  ============================================================
-u_line_buffer.g_pair[k].u_gate, k 0-3   96 each     capture and transport registers of SRAM pair k
-u_line_buffer.u_current_gate            96          current-row delay registers
-g_lane_pair[k].u_gate, k 0-3            358 each    the two fusion lanes of SRAM pair k
-g_lane_pair[4].u_gate                   358         the two fusion lanes of the current row
-u_window_gate                           406         the 5 by 6 window
-u_backend_gate                          912         direction scoring and interpolation
-u_config.u_staging_gate                 344         configuration staging set, open on configuration beats
-u_config.u_shadow_gate                  344         shadow set, open on an accepted packet and during reset
-u_config.u_active_gate                  344         active set, open at a frame start and during reset
-======================================  ==========  ============================================================
+==================================================  ==========  ============================================================
+Gate                                                Registers   Clocks
+==================================================  ==========  ============================================================
+u_stream_in.u_data_gate                             48          input data, open with ``s_axis_tvalid``
+u_line_buffer.u_write_gate                          106         row data at E1 and E2 and the write address
+u_line_buffer.g_pair[k].u_gate, k 0-3               96 each     capture and transport registers of SRAM pair k
+u_line_buffer.u_current_gate                        96          current-row delay registers
+g_lane_pair[k].u_gate, k 0-3                        146 each    the high-gain path, flags and outputs of the two lanes of
+                                                                SRAM pair k, and their blend gates
+g_lane_pair[4].u_gate                               146         the same for the two lanes of the current row
+g_lane_pair[k].g_lane[j].u_lane.u_blend_gate        134 each    a lane's low-gain and blend stages (E5 to E8), below the
+                                                                lane pair's gate, ten in all
+u_window_gate                                       406         the 5 by 6 window
+u_backend_gate                                      912         direction scoring and interpolation
+u_stream_out.u_data_gate                            96          output data, open with an output beat and the cycle before
+u_config.u_staging_gate                             344         configuration staging set, open on configuration beats
+u_config.u_shadow_gate                              344         shadow set, open on an accepted packet and during reset
+u_config.u_active_gate                              344         active set, open at a frame start and during reset
+==================================================  ==========  ============================================================
 
-The other 465 registers run on the ungated clock. They hold the input and
-output registers, the row timing, the packet parser, the line buffer's
-addresses and write data, the reset synchronizer and the gate enables.
+The other 215 registers run on the ungated clock. They hold the beat class
+and the output sideband, the row timing, the packet parser, the SRAM write
+enables, the reset synchronizer and the gate enables.
 
 9 Power
 =======
@@ -380,17 +389,21 @@ tool's power engine, each from a window of 20 simulated rows. SRAM power is
 excluded from the ratios, as the specification defines them. The results
 are given in the following table.
 
-=========================  ==========  ==========  ======  =========================
+=========================  ==========  ==========  ======  ===========================
 Window                     Power       Ratio       Limit   Run
-=========================  ==========  ==========  ======  =========================
-Full load, T = 962         33.91 mW                        make_signoff_release
-Vertical blanking          2.61 mW     7.69 %      15 %    make_signoff_release
-Mostly dark scene          18.41 mW    54.28 %     55 %    make_signoff_release
-=========================  ==========  ==========  ======  =========================
+=========================  ==========  ==========  ======  ===========================
+Full load, T = 962         29.76 mW                        make_signoff_release_1_1
+Vertical blanking          1.79 mW     6.01 %      15 %    make_signoff_release_1_1
+Mostly dark scene          13.86 mW    46.56 %     55 %    make_signoff_release_1_1
+=========================  ==========  ==========  ======  ===========================
 
-The ``workload`` run at T = 1,540 draws 40.05 mW in all at the typical
-corner, SRAMs included (run make_signoff_release), of which the SRAMs take
-14.69 mW (run make_signoff_release).
+The full-load figure depends on the scene, because a lane's blend stages
+hold for samples at weight 32 below the knee: 79 % of the full-load
+samples and 99.8 % of the dark ones (specification, section 7.2). The
+``workload`` run at T = 1,540 draws 36.53 mW in all at the typical corner,
+SRAMs included, of which the SRAMs take 14.95 mW (run
+make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
+(7.69 % and 54.28 %, run make_signoff_release).
 
 10 Known limitations
 ====================

@@ -102,3 +102,90 @@ No design, constraint or layout input has changed since ``0141d97``.
   output of ``dms_top`` at two scored directions in the functional mode,
   and finds two mutants that change outputs (run mutant_proof; verification
   plan, section 4.1).
+
+7 Release 1.1
+=============
+
+Release 1.1 is commit ``1056f9b``. It recovers standard-cell power where
+the block drew it without work, and changes no port, function or cycle
+timing: the bench and its cases are those of release 1.0, and every run
+passes with latency 3,097 and spread 0.
+
+7.1 Changes
+-----------
+
+* The input data, the line buffer's write path and the output data are
+  gated by the beats they carry (specification, section 7.2). The output
+  data register keeps its reset.
+* Each fusion lane decides at E4 whether a sample needs the blend. At
+  weight 32 below the knee the fused value is H' whatever Ls is, so a blend
+  gate below the lane pair's gate holds the lane's 134 low-gain and blend
+  registers, and the E9 register takes H' from the high-gain path. Each
+  lane gained 28 registers, and the block has 28 clock gates.
+* The changed plan was reviewed before its RTL (design review rows P1 to
+  P9). Each new gate's rule is in the interface datasheet, section 11, and
+  asserted in every bench run; ``make gate-faults`` plants 11 faults and
+  catches each.
+* The global route cuts every signal layer by 0.15 of its tracks, from
+  0.20, which cleared two gcell edges at the gap's west corner.
+* ``make glitch-share`` was added, and fails, because the simulator applies
+  no SDF delays (section 7.4).
+
+7.2 Verdict
+-----------
+
+``make signoff`` in a clean clone of ``1056f9b``, with an empty build
+folder, gave **SIGNOFF PASS dms: 30 passed**, and every own check that
+followed passed: scan shift, four-state simulation, floorplan check,
+power ratios and hand-off read-back (run make_signoff_release_1_1, verdict
+lines in runs/excerpts/). CI passed on the same commit (run
+ci_release_1_1).
+
+7.3 Figures
+-----------
+
+The figures of run make_signoff_release_1_1 are given in the following
+table, beside those of release 1.0.
+
+===================================  ===========================  ===========================
+Figure                               Release 1.0                  Release 1.1
+===================================  ===========================  ===========================
+Setup slack, functional, slow        +1.442 ns, TNS 0             +0.541 ns, TNS 0
+Hold slack, functional, slow / fast  +0.245 / +0.078 ns           +0.268 / +0.069 ns
+Shift setup / hold slack             +25.81 / +0.088 ns           +25.93 / +0.069 ns
+Port register skew                   0.118 ns                     0.107 ns
+Synthesized cells                    31,527                       32,700
+Registers, clock gates               5,085, 15                    5,365, 28
+Cell area                            635,359 um\ :sup:`2`         667,618 um\ :sup:`2`
+Wire length                          2.272 m                      2.486 m
+Static IR drop, VDD / VSS            0.104% / 0.044%              0.055% / 0.058%
+Row clocks, latency, spread          960, 3,097, 0                960, 3,097, 0
+Full-load power                      33.91 mW                     29.76 mW
+Blanking power and ratio             2.61 mW, 7.69%               1.79 mW, 6.01%
+Dark-scene power and ratio           18.41 mW, 54.28%             13.86 mW, 46.56%
+Workload power, SRAMs included       40.05 mW                     36.53 mW
+Mutants, all / control               29 of 30 / 19 of 20          28 of 30 / 17 of 20
+DRC, LVS                             0 markers, clean             0 markers, clean
+===================================  ===========================  ===========================
+
+The targets of the release 1.1 job were a dark-scene ratio of at most
+50.0 %, full load no higher than 33.91 mW and a blanking ratio no higher
+than 7.69 %. All are met. The power record "Dark-scene and blanking power
+of release 1.1" in runs/ gives the tables by clock domain before and after.
+
+7.4 Open items
+--------------
+
+* The glitch share is not measured, because the simulator applies no SDF
+  delays (power record of release 1.1, section 7).
+* A scene in which about one sample in four needs the blend keeps the
+  blend gates open in every step and was not simulated (design review,
+  row P6).
+* The setup margin went from +1.442 to +0.541 ns, on a path of release
+  1.0 whose table now also feeds the blend mask.
+* The sign-off mutant check lists five power-only survivors in its
+  default draw, each caught by the bench's assertions in
+  ``make gate-faults``.
+* The open items of release 1.0 (section 5) stand, but for the
+  dark-scene margin, which is now 8.44 points against the specification's
+  55 % and 3.44 points against the job's 50 %.

@@ -18,3 +18,20 @@ mutant_proof,2026-12-23,3b6b477,proof,,,,,,,make mutant-proof in a fresh clone (
 ci_mutant_proof,2026-12-23,3b6b477,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 7 min 8 s (model tests; bench with coverage and mutants; gate faults; mutant proof; synthesis; equivalence; placement; placed equivalence; early sign-off; floorplan check)
 make_signoff_landing,2026-12-23,a48004a,sign-off,1.442,0.000,0.078,0,0,635360,clean clone make signoff from RTL to GDS in 42 min 17 s after the mirror-select proof landed: same verdict lines and figures as make_signoff_release (SIGNOFF PASS 30 passed; own checks pass); netlist 12a6d7b5370b41a1 as before; mutants 29 of 30 and 19 of 20
 ci_landing,2026-12-23,b2ce7b1,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 6 min 16 s (model tests; bench with coverage and mutants; gate faults; mutant proof; synthesis; equivalence; placement; placed equivalence; early sign-off; floorplan check)
+make_signoff_rerun_1_0,2026-12-23,a32cec4,sign-off,1.442,0.000,0.078,0,0,635360,make signoff in the working tree from an empty build folder at the start of the release 1.1 job: SIGNOFF PASS 30 passed and own checks pass; netlist 12a6d7b5370b41a1 and figures as make_signoff_release
+power_base,2026-12-23,a32cec4,power,,,,,,,make power on that layout with the table by domain and cell kind (power record of release 1.1 section 2): 33.905 / 2.606 / 18.405 mW; 7.69% and 54.28%
+power_base_placed,2026-12-23,a32cec4,power,,,,,,,POWER_STAGE=placed on the release 1.0 placement: 28.186 / 1.082 / 14.020 mW; 3.84% and 49.74% (no clock tree)
+power_v1_placed,2026-12-23,5847826,power,,,,,,,POWER_STAGE=placed on the gated design: 24.690 / 0.523 / 10.367 mW; 2.12% and 41.99%; blend enables high in 26 to 38% of full-load cycles and under 1% of dark ones
+layout_v1,2026-12-23,5847826,global route,0.317,0.000,0.100,2,,,gated design: CTS setup +0.317 slow and hold +0.100 fast; global route left two gcell edges one track over at the gap's west corner (GRT-9010: free tracks left); stopped
+layout_v1b,2026-12-23,5847826,global route,,,,2,,,global route with 100 rounds: the same two edges over; change dropped
+layout_v1c,2026-12-23,5847826,global route,,,,73,,,region cut of 0.10 on Metal3 and Metal5 at the gap's west corner: 23 edges and 73 tracks over; change dropped
+power_v1,2026-12-23,571e7b7,power,0.541,0.000,0.069,0,0,667618,even cut 0.15 on every layer: no overflow and no router violation; make power 29.761 / 1.788 / 13.857 mW; 6.01% and 46.56%; netlist fee21b57ae417b45
+make_signoff_rc1,2026-12-23,571e7b7,sign-off,0.541,0.000,0.069,0,0,667618,clean clone make signoff: SIGNOFF FAIL dms 29 passed failed record only (figures moved from runs/signoff.csv as expected); own checks pass (SCAN 8 chains 670 to 671; XPROP; floorplan; POWER 6.01% and 46.56%; read-back)
+ci_rc1,2026-12-23,571e7b7,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 11 min 14 s
+record_1_1,2026-12-23,1056f9b,sign-off,0.541,0.000,0.069,,,667618,signoff --record --only on the working tree's routed design of 571e7b7: runs/signoff.csv renewed (setup 0.5406; hold 0.069193; synth_cells 32700; cell area 667618; wire 2.486 m; power 36.53 mW)
+glitch_v1,2026-12-23,571e7b7,power,,,,,,,timed simulation of two rows of each scene with the routed typical SDF: dumps with the same time steps and power as untimed (28.378 and 16.330 mW): the simulator applied no delays
+glitch_v2,2026-12-23,459d042,power,,,,,,,make glitch-share with the time-step check: fails (5765 time steps with and without delays); glitch share not measured
+gate_faults_1_1,2026-12-23,ee6be4a,bench,,,,,,,make gate-faults: 11 of 11 caught (3 of release 1.0; input data and write path and output data and blend enables held high; knee comparison and enable terms and E6 decision held low; decision a stage late)
+make_signoff_release_1_1,2026-12-23,1056f9b,sign-off,0.541,0.000,0.069,0,0,667618,release 1.1: clean clone make signoff from RTL to GDS in 40 min 24 s; make exit 0: SIGNOFF PASS dms 30 passed (record compared); SCAN 8 chains 670 to 671 and 7381 shifts; XPROP 19507 cycles; floorplan check passed; POWER 29.761 / 1.788 / 13.857 mW 6.01% and 46.56%; read-back passes both modes at both corners; netlist fee21b57ae417b45; mutants 28 of 30 and 17 of 20
+ci_release_1_1,2026-12-23,1056f9b,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 9 min 22 s
+mutants_seed2_release_1_1,2026-12-23,1056f9b,mutants,,,,,,,signoff run --only mutants --seed 2 in the clean clone of the release: 29 of 30 and control 19 of 20 (90 set aside by rule; survivors 24 beat class held high in the write-path enable and 99 window enable never reset: both caught by make gate-faults)

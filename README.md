@@ -5,66 +5,116 @@ sensor's on-chip ISP, in IHP SG13G2 at 103.95 MHz. It takes two binned
 pixels per clock at high and low conversion gain on a 48-bit AXI4-Stream,
 subtracts black levels, scales and blends the two gains, scores edge
 directions and interpolates the missing colors, and returns two RGB pixels
-per clock on a 96-bit AXI4-Stream. It is about 31,500 cells and eight
+per clock on a 96-bit AXI4-Stream. It is about 32,700 cells and eight
 1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
 an L-shaped outline around the serializer.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `0141d97` (tag `v1.0` on the commit that records
-it). `make signoff` in a clean clone of `0141d97`, with an empty build
-folder, rebuilt the design from the RTL to GDS and the hand-off views, ran
-the sign-off command, which gave **SIGNOFF PASS dms: 30 passed**, and then the project's
-own checks of the targets that the command does not measure, which all
-passed on the same final netlist: scan shift through all eight chains, the
-four-state simulation, the floorplan check on the fixed outline, the power
-ratios and the read-back of the hand-off views of both modes at both
-corners. The run is make_signoff_release. Its verdict lines are kept in
-runs/excerpts/ under the run's name, and its record is "Release 1.0
-sign-off" in runs/. `signoff/pending` lists nothing, and the commits after `0141d97` change
-no design, constraint or layout input: they add records, documents and the
-mirror-select proof (`make mutant-proof`). `make signoff` in a clean clone of
-`a48004a`, which holds that proof, gave the same verdict lines and figures
-(run make_signoff_landing, runs/excerpts/). The release is
-described in "Dannevirke-DMS release notes" and the hand-off in
-"Dannevirke-DMS integration notes", both in doc/.
+Release 1.1 is commit `1056f9b`. It recovers standard-cell power where the
+block drew it without work: the input data, the line buffer's write path
+and the output data are gated by the beats they carry, and each fusion
+lane holds its low-gain and blend stages for a sample whose weight is 32
+below the knee, whose fused value is then H' whatever the low gain gives
+(specification, section 7.2; design review rows P1 to P9). `make signoff`
+in a clean clone of `1056f9b`, with an empty build folder, rebuilt the
+design from the RTL to GDS and the hand-off views, ran the sign-off
+command, which gave **SIGNOFF PASS dms: 30 passed**, and then the
+project's own checks, which all passed on the same final netlist: scan
+shift through all eight chains, the four-state simulation, the floorplan
+check, the power ratios and the read-back of the hand-off views of both
+modes at both corners. The run is make_signoff_release_1_1. Its verdict
+lines are in runs/excerpts/ under the run's name, and the power work is
+recorded in "Dark-scene and blanking power of release 1.1" in runs/.
+`signoff/pending` lists nothing. The release is described in
+"Dannevirke-DMS release notes" and the hand-off in "Dannevirke-DMS
+integration notes", both in doc/.
+
+Release 1.0 is commit `0141d97`, signed off in run make_signoff_release
+(SIGNOFF PASS dms: 30 passed), and stays buildable from that commit. A
+fresh clone holds no tag, so this file and the release notes are the
+release record.
+
+## Power of release 1.1
+
+The power targets of the release 1.1 job are compared with the measured
+figures in the following table. Each figure is standard-cell power at the
+typical corner from `make power` on the routed netlist, with the windows,
+engine and zero-delay activity of release 1.0.
+
+| Figure | Release 1.0 (make_signoff_release) | Release 1.1 (make_signoff_release_1_1) | Target of release 1.1 |
+|---|---|---|---|
+| Dark-scene ratio | 54.28% (18.41 of 33.91 mW) | 46.56% (13.86 of 29.76 mW) | at most 50.0% |
+| Dark-scene power | 18.41 mW | 13.86 mW (-4.55 mW) | falls with the ratio |
+| Full-load power | 33.91 mW | 29.76 mW | at most 33.91 mW |
+| Blanking ratio | 7.69% (2.61 mW) | 6.01% (1.79 mW) | at most 7.69% |
+
+The following table gives the power of each part of the design in the two
+releases (mW, full load / blanking / dark), from the power records' tables
+by clock domain.
+
+| Part | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Ungated clock domain, registers and tree | 3.15 / 2.58 / 2.78 | 1.81 / 1.75 / 1.79 |
+| Input data, write path, output data (gated in 1.1) | in the ungated domain | 1.52 / 0.01 / 0.79 |
+| Fusion lanes, registers and tree | 11.64 / 0.01 / 6.60 | 8.15 / 0.01 / 3.08 |
+| Line-buffer pairs, window, back end, configuration | 11.95 / 0.02 / 6.24 | 11.88 / 0.02 / 6.19 |
+| Data-path logic | 7.16 / 0.00 / 2.79 | 6.41 / 0.00 / 2.01 |
+| Standard cells in all | 33.91 / 2.61 / 18.41 | 29.76 / 1.79 / 13.86 |
+
+The worst setup slack went from +1.442 to +0.541 ns. The path is of
+release 1.0, from the active weight table to a lane's weight register,
+and the table now also feeds the mask of entries equal to 32. The glitch
+share that the zero-delay activity leaves out was not measured, because
+the simulator applies no delays from an SDF file (tools/).
 
 ## Targets and results
 
 The table gives each target of the block specification against the
-measured result of run make_signoff_release.
+measured result of run make_signoff_release_1_1.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +1.442 ns worst slack, TNS 0 |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.245 ns slow, +0.078 ns fast |
-| Scan shift mode | 25 MHz, eight chains | setup +25.81 ns, hold +0.088 ns; 8 chains of 635 or 636; shift simulation passes |
-| Port budgets | input 4.8 ns, output 3.4 ns | met; port register skew 0.118 ns |
+| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +0.541 ns worst slack, TNS 0 |
+| Hold, slow and fast corners | 0.05 ns uncertainty | +0.268 ns slow, +0.069 ns fast |
+| Scan shift mode | 25 MHz, eight chains | setup +25.93 ns, hold +0.069 ns; 8 chains of 670 or 671; shift simulation passes |
+| Port budgets | input 4.8 ns, output 3.4 ns | met; port register skew 0.107 ns |
 | Throughput | 960 clocks per row | 960 (bench workload run) |
 | Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 (bench workload run) |
 | Outline | fixed at RTL freeze, 3,081.60 x 1,927.80 um | die area 5,940,708 um2 against at most 5,940,709 |
-| Starting utilization | 53% | 52.59% of the L (floorplan stage) |
+| Starting utilization | 53% | 53.11% of the L (floorplan stage) |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified (routing check, floorplan check) |
-| Static IR drop | 3% per rail | 0.104% (1.25 mV) VDD, 0.044% (0.53 mV) VSS, ideal supplies at the TopMetal1 pins |
-| Power in vertical blanking | at most 15% of full load | 7.69% (2.61 of 33.91 mW) |
-| Power, mostly dark scene | at most 55% of full load | 54.28% (18.41 of 33.91 mW) |
-| Size | about 31,000 cells, 8 SRAMs | 31,527 synthesized cells, 2 scored directions |
+| Static IR drop | 3% per rail | 0.055% (0.66 mV) VDD, 0.058% (0.69 mV) VSS, ideal supplies at the TopMetal1 pins |
+| Power in vertical blanking | at most 15% of full load | 6.01% (1.79 of 29.76 mW) |
+| Power, mostly dark scene | at most 55% of full load | 46.56% (13.86 of 29.76 mW) |
+| Size | about 31,000 cells, 8 SRAMs | 32,700 synthesized cells, 2 scored directions |
 | DRC and LVS | no marker, no waiver | 0 markers; LVS clean |
 | Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both modes at both corners, read back by a parent netlist |
 
 The power ratios are standard-cell power at the typical corner, measured in
 the place-and-route tool's power engine, which matches the Liberty tables
-on every clocked cell kind (power record, section 3).
+on every clocked cell kind (power record of release 1.0, section 3).
 
-## Closed in this release
+## Closed in release 1.1
+
+- Dark-scene ratio at most 50%, full load no higher and blanking ratio no
+  higher than release 1.0: 46.56%, 29.76 mW and 6.01%.
+- The changed clock-gating plan was reviewed before its RTL, and each
+  finding has its fix and covering test (design review rows P1 to P9).
+- Every new gate's enable is specified in the interface datasheet,
+  section 11, asserted in the RTL in every bench run, and planted as a
+  fault in `make gate-faults` (11 of 11 caught). The scan shift
+  simulation, the four-state simulation and equivalence cover the new
+  gates, and the mutant check meets both bars.
+
+## Closed in release 1.0
 
 - The outline is fixed at its freeze numbers, and the floorplan check and
   the die-area goal hold it.
 - Every clock-gate enable is specified in the interface datasheet and
-  asserted against its rule in every bench run. The three drawn mutants
-  that cost power only are caught by those assertions (`make gate-faults`).
+  asserted against its rule in every bench run.
 - The `resets` run checks every output beat, and the model decides the
   status pulses near a reset.
 - The hand-off holds Liberty views and constraints of both modes at both
@@ -75,23 +125,29 @@ on every clocked cell kind (power record, section 3).
   right-border mirror select of the window's row 0, column 4 register, is
   proved to change no output at two directions in the functional mode
   (`make mutant-proof`, run mutant_proof of commit `3b6b477`; verification
-  plan, section 4.1).
-  The equivalence checker had left it undecided, so Yosys and SymbiYosys
-  make this proof.
+  plan, section 4.1). The equivalence checker had left it undecided, so
+  Yosys and SymbiYosys make this proof.
 
 ## Open items and known weaknesses
 
-- The dark-scene power ratio meets its limit by 0.72 points (0.24 mW). The
-  engine used matches the Liberty tables within 0.1%; sta reads 58.60%
-  from the same activity because it adds the flip-flop's unconditioned
-  clock-pin group to the conditioned ones (run power_accounting).
-- The sign-off mutant check still lists the mirror-select mutant as
-  survived, since it does not read the project's proof. The proof reads the
-  RTL with the clock gates as enables and the resets at clock edges, in the
-  functional mode only.
-- The sign-off mutant check reads the RTL without assertions, so two
-  power-only mutants still stand there as survivors and one as set aside,
-  with both bars met. `make gate-faults` shows the bench catching them.
+- The glitch power that the zero-delay activity leaves out is not
+  measured. `make glitch-share` simulates two rows of each scene with the
+  routed netlist's SDF, and fails because the simulator applies no delays
+  from the file (run glitch_v2; tools/).
+- A scene in which about one sample in four needs the blend keeps the
+  blend gates open in every step and draws more than release 1.0 did. It
+  was not simulated (specification, section 7.2; design review row P6).
+- The ungated tree still draws 1.26 mW in every cycle, 70% of blanking
+  power. Gating the SRAM clocks and smaller leaf buffers were examined and
+  not taken (power record of release 1.1, section 6).
+- The sign-off mutant check reads the RTL without assertions, so power-only
+  mutants stand there as survivors (five in the default draw of release
+  1.1), with both bars met. `make gate-faults` shows the bench catching
+  each. The mirror-select mutant of release 1.0 is proved by
+  `make mutant-proof`, which the sign-off check does not read.
+- The lane's blend gate assertion checks the gate's enable, since the lane
+  has no free-running clock, and skips the first three lane edges after
+  start-up.
 - The gate assertions never see `scan_en` high, and the block's shift
   constraints hold `scan_en` at 1, so its switch between shift and capture
   is timed only by a parent with the shift views.
@@ -99,6 +155,7 @@ on every clocked cell kind (power record, section 3).
   chip's TopMetal2 grid and package take the rest of the 3%.
 - The DRC density rules were not checked, since the block has no metal
   fill. Fill is left to chip assembly.
+- The SRAMs have no test access from the block's ports.
 
 ## Tools
 
@@ -126,9 +183,10 @@ placed netlist, `signoff --early` and the floorplan check.
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both modes, scan chain order, in `build/dms/handoff/` |
 | `make handoff-readback` | reads the hand-off views back into a parent netlist, each mode at both corners |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make gate-faults` | plants the power-only clock-gate faults and requires the bench to catch them |
+| `make gate-faults` | plants the clock-gate faults and requires the bench's gate assertions to catch them |
 | `make mutant-proof` | proves the mirror-select mutant equivalent and two output-changing mutants different |
-| `make power` | the power ratios on the final netlist |
+| `make power` | the power ratios on the final netlist; `POWER_STAGE=placed` gives an estimate from placement |
+| `make glitch-share` | two rows of each scene with and without the routed delays (fails: the simulator applies no SDF delays) |
 | `make power-cells` | clocked cells' power in both engines against the Liberty tables |
 | `make pin-table` | regenerates the pin and strap tables of the integration notes |
 
@@ -144,7 +202,7 @@ not committed.
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finish and hand-off stages |
-| `scripts/` | floorplan check, power ratios and cell power, hand-off read-back, pin tables |
+| `scripts/` | floorplan check, power ratios, cell power and glitch share, hand-off read-back, pin tables |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | tool commands, synthesis script, hooks and log excerpts |
 | `doc/` | specification, interface datasheet, design review, verification plan, integration notes, release notes |
