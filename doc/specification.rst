@@ -76,7 +76,7 @@ Input                    ``dms_stream_in``                 port registers and be
 Configuration            ``dms_config``                    packet parser, CRC-16, staging, shadow and active sets
 Row timing               ``dms_row_timing``                runs, period measurement, flush timer, format checks, stage controls, gate enables
 Line buffer              ``dms_line_buffer``               eight ``dms_sram_2p``, addressing, capture and transport registers
-Fusion lane (x10)        ``dms_fusion_lane``               black level, gain multiply, weight and knee, blend multiply, clamp
+Fusion lane (x10)        ``dms_fusion_lane``               black level, blend decision and gate, gain multiply, weight and knee, blend multiply, clamp
 Multipliers              ``dms_gain_multiplier``,          12 x 12 unsigned; 7 x 17 signed Baugh-Wooley
                          ``dms_blend_multiplier``
 Window                   ``dms_window``                    row rotation into age order, border mirroring, 5 x 6 registers
