@@ -35,3 +35,5 @@ gate_faults_1_1,2026-12-23,ee6be4a,bench,,,,,,,make gate-faults: 11 of 11 caught
 make_signoff_release_1_1,2026-12-23,1056f9b,sign-off,0.541,0.000,0.069,0,0,667618,release 1.1: clean clone make signoff from RTL to GDS in 40 min 24 s; make exit 0: SIGNOFF PASS dms 30 passed (record compared); SCAN 8 chains 670 to 671 and 7381 shifts; XPROP 19507 cycles; floorplan check passed; POWER 29.761 / 1.788 / 13.857 mW 6.01% and 46.56%; read-back passes both modes at both corners; netlist fee21b57ae417b45; mutants 28 of 30 and 17 of 20
 ci_release_1_1,2026-12-23,1056f9b,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 9 min 22 s
 mutants_seed2_release_1_1,2026-12-23,1056f9b,mutants,,,,,,,signoff run --only mutants --seed 2 in the clean clone of the release: 29 of 30 and control 19 of 20 (90 set aside by rule; survivors 24 beat class held high in the write-path enable and 99 window enable never reset: both caught by make gate-faults)
+ci_final_a,2026-12-23,5d3a9b6,ci,,,,,,,.ci/run in a fresh clone: 9 passed 1 failed; the bench step's sign-off refused build/signoff/bench because a stopped earlier CI run had written into the same folder; rerun in a new clone as ci_final
+ci_final,2026-12-23,5d3a9b6,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 8 min 12 s
