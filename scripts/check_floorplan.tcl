@@ -4,12 +4,16 @@
 # ===========================================================================
 
 # Run from the repository root by the place-and-route tool or by OpenROAD.
-# LAYOUT_DIR names the layout folder. Any target missed, and any file that
+# LAYOUT_DIR names the layout folder. FLOORPLAN_PLACED_DEF and
+# FLOORPLAN_START_DEF name other layouts, such as an ECO's final one and
+# the floorplan that it started from. Any target missed, and any file that
 # cannot be read, ends the run with exit code 1.
 source flow/config.tcl
 
-set placed_def   [file join $layout_dir 4_dpl.def]
-set start_def    [file join $layout_dir 1_scan.def]
+set placed_def   [expr {[info exists ::env(FLOORPLAN_PLACED_DEF)] ? $::env(FLOORPLAN_PLACED_DEF) \
+                            : [file join $layout_dir 4_dpl.def]}]
+set start_def    [expr {[info exists ::env(FLOORPLAN_START_DEF)] ? $::env(FLOORPLAN_START_DEF) \
+                            : [file join $layout_dir 1_scan.def]}]
 set chain_file   [file join $layout_dir scan_chains.txt]
 set failures     0
 
@@ -551,6 +555,11 @@ proc driver {net} {
 }
 
 # Follows a net back through buffers to the instance pin or port behind it.
+# Hold repair of a routed layout puts delay cells on some scan links, so
+# they count as buffers.
+set chain_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 proc source_of {net} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]] > 0 && [driver $net] eq ""} {
@@ -562,7 +571,7 @@ proc source_of {net} {
         }
         set inst   [$iterm getInst]
         set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-        if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+        if {[[$inst getMaster] getName] ni $::chain_buffers} {
             return "inst:[$inst getName]"
         }
         set net [[lindex $inputs 0] getNet]

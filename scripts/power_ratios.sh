@@ -9,6 +9,8 @@
 # Exit 0 when both ratios meet their limits, 1 when one misses, 2 when the
 # measurement cannot be made. POWER_DIR moves the results from
 # build/dms/power, and POWER_KEEP_DUMPS=1 keeps the activity dumps.
+# POWER_SCENES names more cases of 20 output rows, each measured from its
+# first to its last output beat and reported beside full load.
 
 set -euo pipefail
 
@@ -104,6 +106,22 @@ read -r full_first full_last full_beats full_period full_end <<< "$timing"
 timing=$(case_timing dark) || exit 2
 read -r dark_first dark_last dark_beats dark_period dark_end <<< "$timing"
 
+scenes=(${POWER_SCENES:-})
+declare -A scene_first scene_last scene_beats
+for scene in "${scenes[@]}"; do
+  case $scene in
+    fullload|blanking|dark) fail "scene $scene is already measured" ;;
+  esac
+  for file in "tests/cases/$scene.stim.hex" "tests/cases/$scene.exp.hex"; do
+    [[ -s $file ]] || fail "$file missing or empty"
+  done
+  timing=$(case_timing "$scene") || exit 2
+  read -r first last beats period end <<< "$timing"
+  scene_first[$scene]=$first
+  scene_last[$scene]=$last
+  scene_beats[$scene]=$beats
+done
+
 # Full load runs from the first to the last output beat, blanking for the
 # 20 row periods after that, and the dark scene over its 20 output rows.
 blank_first=$((full_last + 1))
@@ -116,6 +134,9 @@ windows=$work/windows.txt
   echo "fullload $work/fullload.vcd $full_first $((full_last + 1)) $full_beats"
   echo "blanking $work/blanking.vcd $blank_first $blank_end 0"
   echo "dark     $work/dark.vcd $dark_first $((dark_last + 1)) $dark_beats"
+  for scene in "${scenes[@]}"; do
+    echo "$scene $work/$scene.vcd ${scene_first[$scene]} $((scene_last[$scene] + 1)) ${scene_beats[$scene]}"
+  done
 } > "$windows"
 echo "Row periods: fullload $full_period, dark $dark_period clocks"
 grep -v '^#' "$windows"
@@ -175,6 +196,9 @@ simulate() {
 simulate fullload fullload "$full_first" "$((full_last + 1))"
 simulate fullload blanking "$blank_first" "$blank_end"
 simulate dark dark "$dark_first" "$((dark_last + 1))"
+for scene in "${scenes[@]}"; do
+  simulate "$scene" "$scene" "${scene_first[$scene]}" "$((scene_last[$scene] + 1))"
+done
 
 # ----------------------------------------------------------------------------
 # Power analysis
@@ -187,6 +211,9 @@ grep -E '^(FIGURE|PASS|FAIL|POWER)' "$work/power_ratios.log" || true
 
 if [[ ${POWER_KEEP_DUMPS:-0} != 1 ]]; then
   rm -f "$work"/fullload.vcd "$work"/blanking.vcd "$work"/dark.vcd
+  for scene in "${scenes[@]}"; do
+    rm -f "$work/$scene.vcd"
+  done
 fi
 
 verdict=$(grep -E '^POWER (PASS|FAIL)$' "$work/power_ratios.log" | tail -n 1 || true)

@@ -520,6 +520,14 @@ puts [format "FIGURE power_dark_mw %.3f" $standard(dark)]
 puts [format "FIGURE blanking_ratio_pct %.2f" $blanking_pct]
 puts [format "FIGURE dark_ratio_pct %.2f" $dark_pct]
 
+# Further scenes are reported against full load, with no limit
+foreach name $window_names {
+    if {$name ni {fullload blanking dark}} {
+        puts [format "FIGURE power_%s_mw %.3f" $name $standard($name)]
+        puts [format "FIGURE %s_ratio_pct %.2f" $name [expr {100.0 * $standard($name) / $standard(fullload)}]]
+    }
+}
+
 set failed 0
 foreach {label value limit} [list blanking $blanking_pct $blanking_limit_pct dark $dark_pct $dark_limit_pct] {
     if {$value <= $limit} {
