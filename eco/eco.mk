@@ -107,7 +107,7 @@ eco-compare: $(ECO_SRC)/patched
 # ---------------------------------------------------------------------------
 
 eco-lef: eco-handoff
-	python3 eco/compare_lef.py $(HANDOFF_DIR)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).lef
+	$(KLAYOUT_PYTHON) eco/compare_lef.py $(HANDOFF_DIR)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).lef
 
 eco-check-floorplan: eco-layout
 	FLOORPLAN_PLACED_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_START_DEF=$(LAYOUT_DIR)/1_scan.def \
