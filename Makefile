@@ -80,12 +80,26 @@ check-floorplan: $(PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check in scripts/"; exit 1; }
 	$(if $(filter %.py,$(FLOORPLAN_CHECK)),python3,$(PNR) $(PNR_FLAGS)) $(FLOORPLAN_CHECK)
 
-# The sign-off command first, then the project's own checks of the targets
-# that it does not measure. Both run to the end, and either failure fails.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	@status=0; \
+# Release 1.1 from the RTL, the sign-off command and the project's own
+# checks of the targets that it does not measure; then the release 1.2 ECO
+# on that layout, with the same checks. Everything runs to the end, and any
+# failure fails. Each build prints its time.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
+	echo "FLOW TIME $(DESIGN) $$(( $$(date +%s) - start )) s from the RTL to the hand-off views"; \
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory eco-synth eco-handoff; then \
+	  echo "FLOW TIME $(ECO_NAME) $$(( $$(date +%s) - start )) s from the patches to the hand-off views"; \
+	  grep -h "stage time" $(ECO_LAYOUT)/6_route.rpt; \
+	  signoff run $(ECO_CONFIG) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -165,7 +179,8 @@ mutant-proof:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan \
+            eco-copy eco-model-test eco-bench eco-gate-faults eco-compare eco-synth
 
 .PHONY: ci
 ci:

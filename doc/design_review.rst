@@ -24,6 +24,9 @@ reading of the signed-off layout and its records. Rows P1 to P9 are the
 findings on the clock-gating change of release 1.1 (specification, section
 7.2, and interface datasheet, section 11), from a reading of the
 specification and the changed plan alone, made before its RTL was written.
+Rows E1 to E5 are the findings on the plan of the release 1.2 ECO (the
+release 1.2 ECO document), from a reading of the specification and that plan
+alone, made before its patches were written.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +330,57 @@ specification and the changed plan alone, made before its RTL was written.
        specification, section 4.
      - the SRAM wrapper's same-address assertion; bench runs ``borders``
        and ``rowtiming``
+   * - E1
+     - A frame start at n+961 loads a new active set while steps 957 and
+       958 of the last row are between E4 and E6. With set A (black_high
+       200, knee 3800) and set B (black_high 0, knee 4000, weight[30] 16),
+       both inside the knee rule, a clipped sample gives 3324 in release
+       1.1 and 2752 in release 1.2, against the plan's claim of equal
+       output under the knee rule.
+     - moderate
+     - Claim limited to beats whose content the datasheet specifies;
+       section 8 of the datasheet leaves these beats unspecified. No RTL
+       change, because 1.1's value needs the unforced H' at E6.
+     - the release comparison over the locked cases, whose expected data
+       masks unspecified beats
+   * - E2
+     - Fill placed again before antenna repair and before a repair round
+       leaves no legal site for a diode or a new buffer.
+     - moderate
+     - The ECO stage repairs no antenna and fails on any router or
+       antenna violation. The release repair stage, which the ECO reuses,
+       removes fill before it repairs and places it again after.
+     - the ECO stage's router and antenna counts; sign-off antenna and
+       placement checks of ``dms_eco``
+   * - E3
+     - The plan named only the code registers as starts of the changed
+       gate paths and called the worst path untouched. The OR on the gate
+       also follows the active set through the knee, black level and mask
+       (release 1.1 slack at least +0.541 ns there); the new short path
+       runs between two gated clocks, not within one.
+     - minor
+     - Timing section of the ECO plan corrected; every path into the
+       blend gates is reported before and after.
+     - sign-off setup and hold of ``dms_eco`` in both modes at both
+       corners
+   * - E4
+     - The test list covered only a knee above the clip. Knee at exactly
+       4095 - black_high (equal) and one above (3324 against 2752), black
+       level 4095 with knee 1 and 0, H = L = 4095 under a broken knee, and
+       a clipped sample among bypassed ones in all ten lanes at run steps
+       0 and 959 were missing.
+     - minor
+     - All added to the directed case ``clip`` and to the model's tests.
+     - bench run ``clip`` of the patched copy; model tests
+   * - E5
+     - The plan said the E4 decision sees the forced H', while its gate
+       table forces only the E5 register; three statements of the
+       datasheet and specification become false.
+     - minor
+     - The plan states that the E4 decision keeps the unforced H' and is
+       cleared by the clip flag; the datasheet (sections 5.1 and 11.1) and
+       the specification (sections 7.2 and 10.1) are changed.
+     - reading of the changed documents against the patch
 
 2 Results
 =========

@@ -187,15 +187,20 @@ high-gain code H and low-gain code L, of color k:
 #. H' = max(H - black_high[k], 0) and L' = max(L - black_low[k], 0).
 #. Ls = (L' x ratio + 128) >> 8, a 16-bit value.
 #. w = weight[H' >> 7], a 6-bit value (0 to 63; 32 selects the high-gain
-   sample). When H' >= knee, w = 0, so the fused value is Ls.
+   sample). When H' >= knee, or when H is 4095, w = 0, so the fused value is
+   Ls.
 #. fused = clamp(Ls + ((w x (H' - Ls) + 16) >>> 5), 0, 65535), where >>> is
    an arithmetic shift of the signed product.
 
 A sample is saturated when its low-gain code L is 4095. The knee does not
 mark a sample saturated, because above the knee the fused value is Ls, which
-stays valid until the low-gain code itself clips. The knee should be set no
-higher than the high-gain clip level less its black level, so that a clipped
-high-gain code never enters the blend.
+stays valid until the low-gain code itself clips.
+
+A clipped high-gain code (H = 4095) takes weight 0 from release 1.2 on,
+whatever the knee and the table hold. In release 1.1 it did so only when the
+knee was no higher than 4095 - black_high[k], and a higher knee blended the
+clipped code with its table weight. Both releases give the same output for
+every configuration that keeps the knee at or below 4095 - black_high[k].
 
 5.2 Window and borders
 ----------------------
@@ -443,7 +448,8 @@ Blend, lane j of pair k   ``g_lane_pair[k].g_lane[j]``        E5 to E8         c
 ========================  ==================================  ===============  ==================================================================
 
 A sample needs the blend unless the weight of its table entry,
-weight[H' >> 7], is 32 and H' is below the knee (section 5.1). The sample at
+weight[H' >> 7], is 32, H' is below the knee and its high-gain code H is not
+4095 (section 5.1; release 1.1 has no clause on H). The sample at
 E4 of a lane is the code pair that the lane reads from its transport or
 current-row register in that cycle, and the sample at Ek (k = 5 to 7) is the
 one that the lane's stage-k registers hold. The blend gate is fed by the

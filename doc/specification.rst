@@ -206,9 +206,11 @@ registers still run free, because they decide when a run starts, and
 nothing announces the first beat of a row.
 
 Each fusion lane gates its low-gain and blend registers by the data. When
-the weight that the table gives for H' is 32 and H' is below the knee, the
-fused value is H' whatever Ls is, because (32 x (H' - Ls) + 16) >>> 5 is
-exactly H' - Ls. Such a sample does not need the blend. The lane decides
+the weight that the table gives for H' is 32, H' is below the knee and the
+high-gain code is not clipped, the fused value is H' whatever Ls is, because
+(32 x (H' - Ls) + 16) >>> 5 is exactly H' - Ls. Such a sample does not need
+the blend. The clause on the clipped code is new in release 1.2, in which a
+clipped code takes weight 0 (the release 1.2 ECO, section 2). The lane decides
 this at E4 from the high-gain code, with the black level, table and knee of
 the active set, and carries the decision with the sample. Its blend gate,
 below the lane pair's gate, passes an edge while a sample at E4 to E7 of
@@ -333,7 +335,8 @@ A clock gate's latch closes at its own clock pin, which the tree reaches
 earlier than the registers behind the gate, by the gate and the tree below
 it (about 0.6 to 0.8 ns for a lane's blend gate). The blend decision, from
 the transport register through the black-level subtraction, the mask, the
-knee comparison and the four-input enable, therefore has about 7.1 ns.
+knee comparison and the four-input enable, therefore has about 7.1 ns. In
+release 1.2 an OR of the clip flag follows the enable, one gate more.
 
 10.2 Ports
 ----------

@@ -329,6 +329,11 @@ detailed_route -output_drc [file join $layout_dir 6_route_drc.rpt] -bottom_routi
 
 save_stage 6_route
 
-note "route    router violations [detailed_route_num_drvs]"
-note "route    antenna violations [check_antennas -report_file [file join $layout_dir 6_route_antenna.rpt]]"
+set router_violations  [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file [file join $layout_dir 6_route_antenna.rpt]]
+note "route    router violations $router_violations"
+note "route    antenna violations $antenna_violations"
 close_report
+if {$router_violations > 0 || $antenna_violations > 0} {
+    stage_fail "the ECO left $router_violations router and $antenna_violations antenna violations"
+}

@@ -30,7 +30,7 @@ ECO_LAYOUT_MAKE := $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/6_route.odb LAY
                    HANDOFF_DIR=$(ECO_HANDOFF) POWER_DIR=$(ECO_DIR)/power
 
 .PHONY: eco-copy eco-synth eco-layout eco-handoff eco-bench eco-gate-faults eco-compare \
-        eco-lef eco-check-floorplan eco-own-checks eco-signoff
+        eco-lef eco-check-floorplan eco-own-checks eco-signoff eco-eq eco-model-test
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -115,9 +115,10 @@ eco-check-floorplan: eco-layout
 
 eco-own-checks: eco-handoff
 	@status=0; \
-	for check in scan-shift xprop power handoff-readback; do \
+	for check in scan-shift xprop handoff-readback; do \
 	  $(ECO_LAYOUT_MAKE) $$check || status=1; \
 	done; \
+	POWER_SCENES=blend $(ECO_LAYOUT_MAKE) power || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-lef || status=1; \
 	exit $$status
@@ -127,3 +128,11 @@ eco-signoff: eco-synth eco-handoff
 	signoff run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# The ECO's final netlist against the patched RTL, by the equivalence
+# checker, as for the placed netlist of the release
+eco-eq: eco-synth eco-layout
+	$(ECO_SYNTH_MAKE) PLACED_DB=$(ECO_LAYOUT)/6_final.odb eq-placed
+
+eco-model-test: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && python3 -m pytest -q model
