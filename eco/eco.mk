@@ -100,7 +100,8 @@ eco-gate-faults: $(ECO_SRC)/patched
 # Locked cases under both models: every beat that differs must come from a
 # clipped sample under a configuration that breaks the knee rule.
 eco-compare: $(ECO_SRC)/patched
-	python3 tests/compare_releases.py --patched-model $(ECO_SRC)/model/dms_model.py
+	python3 tests/compare_releases.py --patched-model $(ECO_SRC)/model/dms_model.py \
+	  --bench $(ECO_SRC) --work $(ECO_DIR)/compare
 
 # ---------------------------------------------------------------------------
 # Own checks on the ECO's final netlist

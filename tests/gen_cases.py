@@ -427,6 +427,23 @@ def case_fullload(rng):
     return case_workload(rng, row_period=model.MIN_PERIOD, tail=20 * model.MIN_PERIOD)
 
 
+# The workload table with 31 and 33 in place of its 32s, so that no sample
+# skips the blend
+BLEND_CONFIG = dataclasses.replace(
+    WORKLOAD_CONFIG,
+    weight=tuple(31 + 2 * (index % 2) if weight == 32 else weight
+                 for index, weight in enumerate(WORKLOAD_CONFIG.weight)))
+
+
+def case_blend(rng):
+    stimulus = Stimulus()
+    stimulus.packet(20, BLEND_CONFIG.packet())
+    high, low = busy_scene(np.random.default_rng(1540), 20, BLEND_CONFIG)
+    last = stimulus.frame(100, (np.minimum(high, 4094), low), BLEND_CONFIG, model.MIN_PERIOD)
+    stimulus.end(output_done(last, model.MIN_PERIOD) + 20 * model.MIN_PERIOD)
+    return stimulus
+
+
 def case_dark(rng):
     stimulus = Stimulus()
     stimulus.packet(20, WORKLOAD_CONFIG.packet())
@@ -882,6 +899,7 @@ CASES = {
     "resets": (case_resets, 8),
     "rowtiming": (case_rowtiming, 9),
     "random": (case_random, 10),
+    "blend": (case_blend, 11),
 }
 
 
@@ -933,6 +951,19 @@ def check_bright_edges(stimulus, num_directions):
         raise AssertionError("lanes has no clipped low-gain code")
 
 
+def check_blend(stimulus):
+    for (high, _), config in stimulus.frames:
+        color = model.color_map(*high.shape)
+        high_net = np.maximum(high - np.array(config.black_high)[color], 0)
+        bypassed = (np.array(config.weight)[high_net >> 7] == 32) & (high_net < config.knee) & (high != 4095)
+        if config.knee > 4095 - max(config.black_high):
+            raise AssertionError("blend breaks the knee rule")
+        if (high == 4095).any():
+            raise AssertionError("blend holds a clipped high-gain code")
+        if bypassed.any():
+            raise AssertionError(f"blend has {int(bypassed.sum())} samples that skip the blend")
+
+
 def check_dropped(name, stimulus, result):
     for first, last in stimulus.dropped:
         if any(first <= beat.cycle <= last for beat in result.beats):
@@ -978,6 +1009,8 @@ def build(name, num_directions):
     if name == "lanes":
         check_lanes(stimulus)
         check_bright_edges(stimulus, num_directions)
+    if name == "blend":
+        check_blend(stimulus)
     return stimulus, result
 
 
