@@ -85,6 +85,8 @@ proc add_cell {master name} {
     return $inst
 }
 
+# New names end in a plain number, not an index in brackets, which the
+# netlist and parasitics writers would take as a bus bit.
 proc add_net {name} {
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
@@ -178,8 +180,8 @@ foreach pair {0 1 2 3 4} {
         set nand_nets {}
         set nand_cells {}
         for {set group 0} {$group < 3} {incr group} {
-            set inst [add_cell sg13g2_nand4_1 "$lane.u_clip_nand\[$group\]"]
-            set net  [add_net "$lane.clip_nand\[$group\]"]
+            set inst [add_cell sg13g2_nand4_1 "$lane.u_clip_nand_$group"]
+            set net  [add_net "$lane.clip_nand_$group"]
             set bits [list [expr {4 * $group}] [expr {4 * $group + 3}]]
             lassign [lrange $code {*}$bits] a b c d
             join_pins $inst A $a B $b C $c D $d Y $net
@@ -203,15 +205,15 @@ foreach pair {0 1 2 3 4} {
         # E5 bypass register, with the pin that the new gate takes over
         set loads {}
         for {set bit 0} {$bit < 12} {incr bit} {
-            lappend loads [list [find_inst "$lane.high_sample_e5\[$bit\]\$_DFF_P_"] D "clip_high\[$bit\]"]
+            lappend loads [list [find_inst "$lane.high_sample_e5\[$bit\]\$_DFF_P_"] D "clip_high_$bit"]
         }
         lappend loads [list [find_inst "$lane.u_blend_gate.u_cell"] GATE clip_enable]
         lappend loads [list [find_inst "$lane.bypass_e5\$_DFF_P_"] D clip_bypass]
 
         set number 0
         foreach group [load_groups $loads] {
-            set buffer [add_cell sg13g2_buf_2 "$lane.u_clip_buffer\[$number\]"]
-            set local  [add_net "$lane.clip_buffer\[$number\]"]
+            set buffer [add_cell sg13g2_buf_2 "$lane.u_clip_buffer_$number"]
+            set local  [add_net "$lane.clip_buffer_$number"]
             join_pins $buffer A $clip X $local
             set_target $buffer [lmap load $group {lindex $load 0}]
             incr number
