@@ -26,7 +26,8 @@ number of scored directions that ``dms_top`` holds (``make cases``).
 2 Bench runs
 ============
 
-The bench has ten runs, one per case, listed in the following table.
+The bench of release 1.1 has ten runs, one per case, listed in the following
+table. Release 1.2 adds one (section 5).
 
 ==========  ======================================================================================
 Run         Content
@@ -252,3 +253,87 @@ occur with two scored directions.
 A row starting exactly 961 cycles after the previous one is accepted as the
 datasheet states, but no case tests it, because it is below the minimum row
 period.
+
+5 Release 1.2 ECO
+=================
+
+The release 1.2 change is verified on the patched copy of the tree
+(``build/dms_eco/src``, from the patches in ``eco/``), whose cases the
+patched model writes again. Its bench has eleven runs: the ten of section 2
+with the copy's cases, and ``clip``, listed in the following table. Each run
+names the copy's case folder with ``+cases=DIR``.
+
+==========  ======================================================================================
+Run         Content
+==========  ======================================================================================
+clip        16 frames: the knee above 4095 - black_high[k] in each color, with weight 32 and with
+            lower weights, H of 4094 and 4095; the knee at 4095 - black_high[k] and one above; black
+            level 4095 with knee 1 and 0; black level 0; H = L = 4095; one clipped sample among
+            bypassed dark samples in each of the ten lanes (rows of every residue modulo 4, both
+            columns) at run steps 0 and 959; frame starts at n+961, n+962 and n+963 after clipped
+            samples at steps 956 to 959, whose unspecified beats are masked
+==========  ======================================================================================
+
+The case ``blend`` in ``tests/cases`` is no bench run. It is the full-load
+scene with every sample needing the blend (no table entry of 32 below the
+knee, no clipped code, the knee rule kept), which the power script measures
+on the ECO layout. Its generator stops if a sample would skip the blend.
+
+The checks of the change are given in the following table, each with the
+fault that it was seen to fail on.
+
+===============================  ================================================  ========================================
+Check                            Content                                            Seen failing on
+===============================  ================================================  ========================================
+Model tests of the copy          13 cases of design review row E4 with their        the release 1.1 model (11 fail)
+(``make eco-model-test``)        numbers, and 200 random configurations that
+                                 keep the knee rule against the release 1.1 rule
+Clip run                         section 5 table                                    the release 1.1 RTL: 13,421 mismatches,
+                                                                                    the number of beats that the models
+                                                                                    disagree on
+Clock-gate faults of the copy    the eleven faults of section 3 and
+(``make eco-gate-faults``)       ``clip_term_wide``, which opens the blend gate
+                                 for codes 4094 and 4095                            caught by the blend gate assertion in
+                                                                                    ``clip``; without assertions the run
+                                                                                    passes, so it costs power only
+Release comparison               every beat of the locked cases that the patched    a model copy whose clip test reads
+(``make eco-compare``)           model changes must come from a clipped code in a   H >= 4094; with ``--bench``, the
+                                 color whose knee breaks the knee rule; the         release 1.1 tree
+                                 patched bench on the locked cases must fail
+                                 exactly those cases, by as many beats
+Abstract comparison              every LEF line outside the obstructions equal to   a copy of release 1.1's abstract with
+(``make eco-lef``)               release 1.1's; obstruction area added and          one pin edge moved by 0.01 um
+                                 removed on each layer
+===============================  ================================================  ========================================
+
+The release comparison over the locked cases gives the following counts
+(run eco_tests_1). The other seven cases and ``blend`` have no differing
+beat, and the patched bench passes them.
+
+==========  ========  =========  ==============================================================
+Case        Beats     Differing  Frames and colors that break the knee rule
+==========  ========  =========  ==============================================================
+config      26,880    2,105      frames 4 and 5 (knee 3,872; R and Gr), frame 6 (knee 4,095; all)
+lanes       23,040    51         frame 0 (knee 4,095; Gr, Gb and B)
+malformed   20,160    2,317      frames 2 to 4 (knee 4,095; all)
+random      25,920    1,861      frames 0 to 3 (random sets; one to four colors)
+==========  ========  =========  ==============================================================
+
+The comparison places each differing beat by the samples of its window
+that the change touches, not by their new values, which the model tests
+and ``clip`` pin. It cannot judge the beats that the datasheet leaves
+unspecified after an early frame start (design review row E1), because
+both models mask them.
+
+The sign-off mutant check of ``dms_eco`` reads the patched RTL and catches
+28 of 30 mutants over all modules and 18 of 20 in control logic (run
+eco_bench_1). The four survivors cost power only, and each is a fault that
+``make gate-faults`` plants and the bench catches: the line-buffer write-path
+enable and the pair 0 gate enable held at 1, the knee comparison of the
+blend decision held at 0, and the E6 blend decision held at 0.
+
+Equivalence covers the netlists. The synthesized patch is proved equal to
+the patched RTL by the equivalence checker in both modes of section 3
+(``make eco-synth``), and so is the ECO's final netlist (``make eco-eq``).
+Sign-off's equiv and rtl checks of ``dms_eco`` compare the final netlist
+with the synthesized patch and with the patched RTL.

@@ -169,6 +169,11 @@ foreach pair {0 1 2 3 4} {
     foreach column {0 1} {
         set lane "g_lane_pair\[$pair\].g_lane\[$column\].u_lane"
 
+        # New cells and nets take the lane's name as the database holds it,
+        # with its brackets escaped, so that the netlist, DEF and parasitics
+        # writers all keep them as one name.
+        set prefix [string range [[find_inst "$lane.u_blend_gate.u_cell"] getName] 0 end-[string length ".u_blend_gate.u_cell"]]
+
         # Clip flag, H = 4095, beside the code registers
         set code_cells {}
         set code {}
@@ -180,24 +185,24 @@ foreach pair {0 1 2 3 4} {
         set nand_nets {}
         set nand_cells {}
         for {set group 0} {$group < 3} {incr group} {
-            set inst [add_cell sg13g2_nand4_1 "$lane.u_clip_nand_$group"]
-            set net  [add_net "$lane.clip_nand_$group"]
+            set inst [add_cell sg13g2_nand4_1 "$prefix.u_clip_nand_$group"]
+            set net  [add_net "$prefix.clip_nand_$group"]
             set bits [list [expr {4 * $group}] [expr {4 * $group + 3}]]
             lassign [lrange $code {*}$bits] a b c d
             join_pins $inst A $a B $b C $c D $d Y $net
             set_target $inst [lrange $code_cells {*}$bits]
             lappend nand_nets $net
         }
-        set root [add_cell sg13g2_nor3_1 "$lane.u_clip_root"]
-        set flag [add_net "$lane.clip_root"]
+        set root [add_cell sg13g2_nor3_1 "$prefix.u_clip_root"]
+        set flag [add_net "$prefix.clip_root"]
         lassign $nand_nets a b c
         join_pins $root A $a B $b C $c Y $flag
         set_target $root $code_cells
 
         # The groups can lie up to a millimetre apart, so a strong buffer
         # drives the flag to them.
-        set driver [add_cell sg13g2_buf_8 "$lane.u_clip"]
-        set clip   [add_net "$lane.clip"]
+        set driver [add_cell sg13g2_buf_8 "$prefix.u_clip"]
+        set clip   [add_net "$prefix.clip"]
         join_pins $driver A $flag X $clip
         set_target $driver $code_cells
 
@@ -212,8 +217,8 @@ foreach pair {0 1 2 3 4} {
 
         set number 0
         foreach group [load_groups $loads] {
-            set buffer [add_cell sg13g2_buf_2 "$lane.u_clip_buffer_$number"]
-            set local  [add_net "$lane.clip_buffer_$number"]
+            set buffer [add_cell sg13g2_buf_2 "$prefix.u_clip_buffer_$number"]
+            set local  [add_net "$prefix.clip_buffer_$number"]
             join_pins $buffer A $clip X $local
             set_target $buffer [lmap load $group {lindex $load 0}]
             incr number
@@ -221,15 +226,15 @@ foreach pair {0 1 2 3 4} {
             foreach load $group {
                 lassign $load cell pin name
                 set old [pin_net $cell $pin]
-                set net [add_net "$lane.$name"]
+                set net [add_net "$prefix.$name"]
                 if {$name eq "clip_bypass"} {
                     # No bypass for a clipped sample
-                    set inst [add_cell sg13g2_nor2b_1 "$lane.u_$name"]
+                    set inst [add_cell sg13g2_nor2b_1 "$prefix.u_$name"]
                     join_pins $inst A $local B_N $old Y $net
                 } else {
                     # H' at full scale, and the blend gate open, for a
                     # clipped sample
-                    set inst [add_cell sg13g2_or2_1 "$lane.u_$name"]
+                    set inst [add_cell sg13g2_or2_1 "$prefix.u_$name"]
                     join_pins $inst A $old B $local X $net
                 }
                 move_pin $cell $pin $net
