@@ -80,13 +80,13 @@ Function                                    Cells       Placed beside
 NAND4 of code bits 3:0, 7:4, 11:8           3           their four code registers
 NOR3 of the three (clip flag)               1           the code registers
 Driver of the flag (BUF8)                   1           the code registers
-Group buffer (BUF2)                         1 to 3      the centre of the group's loads
+Group buffer (BUF2)                         2 to 4      the centre of the group's loads
 OR2 of H' bit i and c (i = 0 to 11)         12          the E5 register of bit i (D pin)
 OR2 of the old blend enable and c           1           the blend gate (GATE pin)
 NOR2B: old bypass and not c                 1           the E5 bypass register (D pin)
 ==========================================  ==========  ==============================================
 
-The ten lanes take 220 cells (20 group buffers), beside 32,700.
+The ten lanes take 220 cells (30 group buffers), beside 32,700.
 
 2.3 Timing
 ----------
