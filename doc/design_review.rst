@@ -423,4 +423,9 @@ P6    not run
 P7    every bench run passes with the input data and write-path gate assertions, ``resets`` among them; ``make gate-faults`` catches both enables held high
 P8    setup slack of the blend decision to its gate +0.736 ns at the slow corner, worst setup +0.541 ns; port register skew 0.107 ns against 0.5 ns (run make_signoff_release_1_1)
 P9    the SRAM wrapper's same-address assertion never fired; ``borders`` and ``rowtiming`` pass
+E1    the release comparison passes over the locked cases, 6,334 differing beats each from a clipped code under a broken knee rule (run eco_tests_1); ``clip`` passes with its frame starts at n+961 to n+963, whose unspecified beats both models mask
+E2    the ECO stage left 0 router and 0 antenna violations and the release repair stage found nothing to repair; sign-off antenna and placement pass on ``dms_eco`` (run make_signoff_release_1_2)
+E3    slack into the blend gates +0.736 ns before and +0.693 ns after at the slow corner, worst setup +0.541 ns before and +0.575 ns after, on the path of release 1.1 (run make_signoff_release_1_2; runs record "Release 1.2 ECO")
+E4    ``clip`` passes on the patched RTL and fails on release 1.1's with 13,421 mismatches; the 13 new model tests pass on the patched model and 11 fail on release 1.1's (run eco_tests_1)
+E5    the datasheet and specification state the release 1.2 rule in the four sections named
 ====  ==========================================================================================
