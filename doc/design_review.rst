@@ -300,7 +300,9 @@ alone, made before its patches were written.
      - minor
      - None in the design. The open-fraction relation and the scenes the
        targets assume are stated in the specification, section 7.2.
-     - not run; stated as a limit of the change
+     - the ``blend`` scene (every sample needs the blend, full-load
+       timing), measured on the release 1.2 layout; the one-in-four scene
+       itself is not simulated
    * - P7
      - The input data and write-path rules disagreed with the datasheet's
        reset rule, and the sentence that rows 0 and 1 open no datapath
@@ -419,13 +421,13 @@ P2    ``dark``, ``workload`` and ``lanes`` pass with 207 registers a lane, 134 b
 P3    ``dark`` passes, whose saturated highlights sit among samples that skip the blend
 P4    ``config``, ``lanes`` and ``random`` pass, and the blend gate assertion, which decides from the table of each sample's own lane edge, holds in every run
 P5    the blend gates' enables are high in 26 to 38 % of the full-load cycles and in under 1 % of the dark ones (run power_v1, power record of release 1.1, section 4)
-P6    not run
+P6    the ``blend`` scene draws 37.31 mW of standard-cell power, 10 % above release 1.0's full load (33.91 mW) and 25 % above full load of release 1.2 (29.87 mW), the block's highest figure (run make_signoff_release_1_2); a scene with one blend sample in four opens the gates in as many steps, but its data switch less, and was not simulated
 P7    every bench run passes with the input data and write-path gate assertions, ``resets`` among them; ``make gate-faults`` catches both enables held high
 P8    setup slack of the blend decision to its gate +0.736 ns at the slow corner, worst setup +0.541 ns; port register skew 0.107 ns against 0.5 ns (run make_signoff_release_1_1)
 P9    the SRAM wrapper's same-address assertion never fired; ``borders`` and ``rowtiming`` pass
 E1    the release comparison passes over the locked cases, 6,334 differing beats each from a clipped code under a broken knee rule (run eco_tests_1); ``clip`` passes with its frame starts at n+961 to n+963, whose unspecified beats both models mask
 E2    the ECO stage left 0 router and 0 antenna violations and the release repair stage found nothing to repair; sign-off antenna and placement pass on ``dms_eco`` (run make_signoff_release_1_2)
-E3    slack into the blend gates +0.736 ns before and +0.693 ns after at the slow corner, worst setup +0.541 ns before and +0.575 ns after, on the path of release 1.1 (run make_signoff_release_1_2; runs record "Release 1.2 ECO")
+E3    slack into the blend gates +0.736 ns before and +0.634 ns after at the slow corner, worst setup +0.541 ns before and +0.575 ns after, on the path of release 1.1 (run make_signoff_release_1_2; runs record "Release 1.2 ECO")
 E4    ``clip`` passes on the patched RTL and fails on release 1.1's with 13,421 mismatches; the 13 new model tests pass on the patched model and 11 fail on release 1.1's (run eco_tests_1)
 E5    the datasheet and specification state the release 1.2 rule in the four sections named
 ====  ==========================================================================================

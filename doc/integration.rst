@@ -10,9 +10,11 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 1.0 of the block, commit ``0141d97``. Every
-figure names the run that gave it, which for the layout is
-make_signoff_release, the release sign-off in a clean clone of that commit.
+These notes describe release 1.0 of the block, commit ``0141d97``, with the
+changes of release 1.1 (commit ``1056f9b``) and release 1.2 (commit
+``87d6e7e``, section 1.1). Every figure names the run that gave it, which
+for the layout of release 1.0 is make_signoff_release, the release sign-off
+in a clean clone of that commit.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
@@ -88,6 +90,44 @@ hold of ``s_axis_tdata``.
 These differ from the block's own port slack because the block counts its
 budgets from the mean register clock arrival, and the parent from the clock
 pin with the tree's insertion delay inside the model.
+
+1.1 Release 1.2 views
+---------------------
+
+Release 1.2 is an ECO on release 1.1's routed database: 220 cells added in
+the ten fusion lanes, none moved, removed or resized, and 552 nets
+rerouted. ``make eco-handoff`` writes its views, under the same names, into
+build/dms_eco/handoff/. Against release 1.1's views they change as given in
+the following table (run make_signoff_release_1_2).
+
+======================  ==============================================================================
+File                    Change against release 1.1
+======================  ==============================================================================
+dms_top.gds             the new cells, their wires and the fill around them
+dms_top.lef             class, size, site, pins and the overlap polygon unchanged (2,401 lines equal);
+                        obstructions grow on Metal2 to Metal5 where the new wires run, by 1,760 to
+                        12,291 um\ :sup:`2` a layer, and shrink by 332 to 8,010 um\ :sup:`2` where
+                        rerouted wires left
+dms_top.v               220 cells and their nets added; ports unchanged
+SPEF, both corners      the new and rerouted nets
+Liberty, four views     same pins and arcs, with new table values
+dms_top.sdc,            budgets and case analysis unchanged; the reference pin of the port budgets is
+dms_top_shift.sdc       another register clock pin, the one nearest the new mean arrival
+scan_chains.txt         unchanged
+======================  ==============================================================================
+
+A parent that routes over the block on Metal2 to Metal5 must take the new
+abstract. The read-back of the release 1.2 views gave the following
+figures.
+
+==========  ======  ==========  ==========
+Mode        Corner  Setup (ns)  Hold (ns)
+==========  ======  ==========  ==========
+functional  slow    +3.056      +0.418
+functional  fast    +3.983      +0.150
+scan shift  slow    +26.412     +0.418
+scan shift  fast    +28.351     +0.150
+==========  ======  ==========  ==========
 
 2 Outline and keep-outs
 =======================
@@ -396,6 +436,13 @@ Full load, T = 962         29.76 mW                        make_signoff_release_
 Vertical blanking          1.79 mW     6.01 %      15 %    make_signoff_release_1_1
 Mostly dark scene          13.86 mW    46.56 %     55 %    make_signoff_release_1_1
 =========================  ==========  ==========  ======  ===========================
+
+On the release 1.2 layout the same windows give 29.87 mW, 1.79 mW (6.00 %)
+and 13.89 mW (46.52 %), and the ``blend`` scene, at full-load timing with
+every sample needing the blend, gives 37.31 mW, 124.9 % of full load (run
+make_signoff_release_1_2). That scene is the block's highest standard-cell
+power: every blend gate is open in every step of a run. It is 10 % above
+release 1.0's full load (33.91 mW), as design review row P6 foresaw.
 
 The full-load figure depends on the scene, because a lane's blend stages
 hold for samples at weight 32 below the knee: 79 % of the full-load

@@ -189,3 +189,96 @@ of release 1.1" in runs/ gives the tables by clock domain before and after.
 * The open items of release 1.0 (section 5) stand, but for the
   dark-scene margin, which is now 8.44 points against the specification's
   55 % and 3.44 points against the job's 50 %.
+
+8 Release 1.2
+=============
+
+Release 1.2 is commit ``87d6e7e``. A sample whose high-gain code is 4095
+takes weight 0, so its fused value is Ls, whatever the knee and the weight
+table hold (interface datasheet, section 5.1). In release 1.1 this held only
+for a configuration that kept the knee at or below 4095 - black_high[k]. The
+change is an ECO on release 1.1's routed database (the release 1.2 ECO
+document): the RTL, model, constraints, flow and synthesis script of release
+1.1 stay as they are, and ``make`` still builds release 1.1 (level ``dms``)
+exactly. Ports, cycle timing, latency and the scan chains are unchanged.
+
+8.1 Changes
+-----------
+
+* ``eco/01_rtl.patch`` to ``03_bench.patch`` change the fusion lane, the
+  reference model and the bench in a copy of the tree under
+  ``build/dms_eco/src``. The lane forms the clip flag from the raw code at
+  E4, clears the bypass decision with it and carries H' at full scale, so
+  the E6 knee comparison gives weight 0.
+* ``eco/clip_weight.tcl`` adds 220 cells to the ten lanes of the routed
+  database (no cell moved, removed or resized), legalizes them with every
+  other cell locked and routes the 480 nets whose pins changed. The frozen
+  layout targets then write the final views into ``build/dms_eco``.
+* Level ``dms_eco`` has its own sign-off configuration with the locked
+  limits of ``dms``, a ``[frozen]`` table that keeps ports, pins, pin order,
+  outline, placement and clock tree of release 1.1, and goals of 0 cells
+  moved and removed.
+* The plan was reviewed before its patches (design review rows E1 to E5),
+  and the bench gained the run ``clip`` and the gate fault
+  ``clip_term_wide`` (verification plan, section 5).
+
+8.2 Verdict
+-----------
+
+``make signoff`` in a clean clone of ``87d6e7e``, with an empty build
+folder, rebuilt release 1.1 and gave **SIGNOFF PASS dms: 30 passed**, then
+built the ECO and gave **SIGNOFF PASS dms_eco: 31 passed**. Every own check
+passed on both final netlists (run make_signoff_release_1_2, verdict lines
+in runs/excerpts/). CI passed on the same commit (run ci_release_1_2).
+
+8.3 Figures
+-----------
+
+The figures of run make_signoff_release_1_2 are given in the following
+table, beside those of release 1.1.
+
+===================================  ===========================  ===========================
+Figure                               Release 1.1 (``dms``)        Release 1.2 (``dms_eco``)
+===================================  ===========================  ===========================
+Setup slack, functional, slow        +0.541 ns, TNS 0             +0.575 ns, TNS 0
+Slack into the blend gates, slow     +0.736 ns                    +0.634 ns
+Hold slack, functional, slow / fast  +0.268 / +0.069 ns           +0.267 / +0.070 ns
+Shift setup / hold slack             +25.93 / +0.069 ns           +25.93 / +0.070 ns
+Port register skew                   0.107 ns                     0.109 ns
+Cells (final layout, fill aside)     release 1.1's                220 added, 0 removed,
+                                                                  moved or resized
+Nets rerouted                        n/a                          552
+Cell area                            667,618 um\ :sup:`2`         669,813 um\ :sup:`2`
+Wire length                          2.486 m                      2.507 m
+Static IR drop, VDD / VSS            0.055% / 0.058%              0.055% / 0.058%
+Row clocks, latency, spread          960, 3,097, 0                960, 3,097, 0
+Full-load power                      29.76 mW                     29.87 mW
+Blanking power and ratio             1.79 mW, 6.01%               1.79 mW, 6.00%
+Dark-scene power and ratio           13.86 mW, 46.56%             13.89 mW, 46.52%
+Blend scene (every sample blends)    not measured                 37.31 mW, 124.9%
+Workload power, SRAMs included       36.53 mW                     36.58 mW
+Mutants, all / control               28 of 30 / 17 of 20          28 of 30 / 18 of 20
+DRC, LVS                             0 markers, clean             0 markers, clean
+Build time                           52 s, RTL to views           38 s, patches to views
+===================================  ===========================  ===========================
+
+The worst setup path of release 1.1, from the active weight table through
+the blend mask to a lane's weight register, does not pass the new cells. It
+keeps +0.575 ns after the ECO, 6.0 % of the period, because the router moved
+a neighbouring wire of it. The power targets of release 1.1 (dark-scene ratio
+at most 50.0 %, blanking ratio at most 7.69 %, full load at most 33.91 mW)
+hold on the ECO layout.
+
+8.4 Open items
+--------------
+
+* The ECO's abstract keeps the class, size, site, pins and outline of
+  release 1.1's, but its obstructions on Metal2 to Metal5 follow the new
+  wires (up to 12,291 um\ :sup:`2` added on Metal5). Two tries to keep the
+  new wires inside release 1.1's obstructions did not route (runs record
+  "Release 1.2 ECO").
+* The beats that the datasheet leaves unspecified after an early frame
+  start (section 8) can differ between the releases under a configuration
+  that keeps the knee rule (design review row E1).
+* The scene with one blend sample in four was not simulated; the scene in
+  which every sample blends is the block's highest standard-cell power.

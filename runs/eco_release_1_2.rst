@@ -42,7 +42,8 @@ eco_keepout_b      keepout_a with new cells kept off the Metal2 keep-outs      2
 eco_r4_names       r4, new nets named without a bracketed index                220    +0.625    0       hand-off read-back failed before (3 SPEF nets
                                                                                                         not in the netlist) and passes
 eco_r4_escaped     r4, new names with the lane's escaped brackets              220    +0.625    0       sign-off power and IR stopped before on 1,690
-                                                                                                        SPEF lines; the layout is unchanged
+                                                                                                        SPEF lines; placement unchanged, wires
+                                                                                                        partly rerouted (section 5)
 =================  ==========================================================  =====  ========  ======  =================================================
 
 2 Causes and fixes
@@ -132,3 +133,37 @@ Metal5      1,605,086   1,609,367   12,291  8,010
 
 Metal1, TopMetal1 and the overlap polygon are unchanged. A parent that
 routes over the block on Metal2 to Metal5 must take the ECO's abstract.
+
+5 Sign-off
+==========
+
+The final round's names changed the order in which the router takes the
+nets, so some wires of the lanes differ from the round before. Sign-off of
+the round with plain brackets (run so_eco_slack1, before the escape) gave
++0.693 ns into the blend gates. The final layout gives +0.634 ns, on lane
+(4,1) from the current row's parity register through the black-level
+select. The figures of the release run, make_signoff_release_1_2, are given
+in the following table against release 1.1 in the same run.
+
+=================================  ===============================  ===============================
+Figure                             ``dms`` (release 1.1)            ``dms_eco`` (release 1.2)
+=================================  ===============================  ===============================
+Verdict                            SIGNOFF PASS, 30 passed          SIGNOFF PASS, 31 passed
+Setup, functional, slow            +0.541 ns (weight path)          +0.575 ns (the same path)
+Into the blend gates, slow         +0.736 ns, lane (0,1)            +0.634 ns, lane (4,1)
+Hold, functional, slow / fast      +0.268 / +0.069 ns               +0.267 / +0.070 ns
+Shift setup / hold                 +25.93 / +0.069 ns               +25.93 / +0.070 ns
+Cell area                          667,618 um2                      669,813 um2
+Wire length                        2.486 m                          2.507 m
+Workload power, SRAMs included     36.53 mW                         36.58 mW
+Frozen                             n/a                              6 of 6 kept; 220 added, 0 moved,
+                                                                    removed or resized, 552 rerouted
+Equivalence                        n/a                              5,365 registers proved against the
+                                                                    synthesized patch and the RTL
+=================================  ===============================  ===============================
+
+The weight path of release 1.1 gained 34 ps, because the router moved a
+neighbouring wire of it. The build of release 1.1 from the RTL to its
+hand-off views took 52 s, and the ECO from the patches to its views
+38 s, of which the ECO stage itself took 3 s (4 s in earlier runs).
+

@@ -37,3 +37,20 @@ ci_release_1_1,2026-12-23,1056f9b,ci,,,,,,,.ci/run with an empty HOME in a fresh
 mutants_seed2_release_1_1,2026-12-23,1056f9b,mutants,,,,,,,signoff run --only mutants --seed 2 in the clean clone of the release: 29 of 30 and control 19 of 20 (90 set aside by rule; survivors 24 beat class held high in the write-path enable and 99 window enable never reset: both caught by make gate-faults)
 ci_final_a,2026-12-23,5d3a9b6,ci,,,,,,,.ci/run in a fresh clone: 9 passed 1 failed; the bench step's sign-off refused build/signoff/bench because a stopped earlier CI run had written into the same folder; rerun in a new clone as ci_final
 ci_final,2026-12-23,5d3a9b6,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 10 passed 0 failed in 8 min 12 s
+eco_netlist_r0,2026-12-24,383b992,eco,,,,,,,the router's netlist update with the synthesized patch on release 1.1's routed database (script not committed): 311 cells added and 1291 removed; every register resized back to a plain one; rejected
+eco_r1,2026-12-24,383b992,eco,-1.896,-8.254,0.262,0,0,,190 cells at the centre of every connected cell (script not committed); 5 cells legalized over 12 rows away; 4 slew violations; blend gate of lane (2 1) behind 0.23 pF wires
+eco_r2,2026-12-24,383b992,eco,,,,,,,190 cells at the centre of their loads (script not committed); 13 cells over 20 um from their loads and up to 352.8 um: the centre fell on an SRAM row; not timed
+eco_r3,2026-12-24,383b992,eco,0.641,0.000,0.263,0,0,,210 cells: load groups with a buffer each and a NOR3_2 flag (script not committed); 8 slew violations at 2.81 ns; the release repair stage resized 2 cells and added 2 buffers
+eco_r4,2026-12-24,498488e,eco,0.625,0.000,0.263,0,0,,220 cells: NOR3_1 flag and BUF8 driver; every new cell within 20 um of its target; nothing to repair; frozen check 220 added 0 removed 0 moved 0 resized 552 nets rerouted
+eco_keepout_a,2026-12-24,498488e,eco,,,,,,,r4 with 13519 routing keep-outs where release 1.1's abstract is free (script not committed); stage failed: 5 NAND4 pins without access (DRT-0073)
+eco_keepout_b,2026-12-24,498488e,eco,,,,,9556,,keepout_a with new cells kept off the Metal2 keep-outs (script not committed); 9556 router and 91 antenna violations after 7 rounds; rejected
+eco_r4_names,2026-12-24,dc8fed2,eco,0.625,0.000,0.263,0,0,,r4 with new nets named without a bracketed index; own checks all pass: scan shift; four-state; read-back; floorplan; LEF interface equal; power 29.867 / 1.791 / 13.893 mW and blend scene 37.313 mW
+eco_tests_1,2026-12-24,947539e,bench,,,,,,,copy's model tests 62 passed; gate faults 12 of 12 caught; release comparison 6334 differing beats in 4 of 11 cases all from clipped codes under a broken knee rule; patched bench on the locked cases fails exactly those 4
+eco_bench_1,2026-12-24,947539e,bench,,,,,,,signoff run signoff/dms_eco.toml --only lock design bench coverage mutants: 5 passed; mutants 28 of 30 and 18 of 20; survivors cost power only
+eco_r4_escaped,2026-12-24,168e307,eco,0.625,0.000,0.263,0,0,,new names with the lane's escaped brackets after sign-off power and IR stopped on 1690 SPEF lines of the bracket-named layout; placement unchanged but the router took the nets in another order: blend gates +0.634 ns in sign-off against +0.693
+signoff_eco_record,2026-12-24,954134f,sign-off,0.575,0.000,0.070,0,0,669813,signoff run signoff/dms_eco.toml --record: SIGNOFF PASS dms_eco 30 passed in 28 min 41 s; blend gates +0.634 ns (release 1.1 +0.736; +0.693 on the layout before the names were escaped); worst setup +0.575 ns on the weight path of release 1.1 (+0.541)
+ci_eco1,2026-12-24,954134f,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 16 passed 0 failed in 9 min 38 s (beside a sign-off run)
+make_signoff_release_1_2a,2026-12-24,87d6e7e,sign-off,0.575,0.000,0.070,0,0,669813,clean clone in a folder away from the project's lock: make exit 0 in 94 min 48 s; SIGNOFF PASS dms 29 passed and dms_eco 30 passed with lock not applicable there; every own check passed; layouts identical to make_signoff_release_1_2
+make_signoff_release_1_2,2026-12-24,87d6e7e,sign-off,0.575,0.000,0.070,0,0,669813,release 1.2: clean clone beside the lock with an empty build folder; make exit 0 in 96 min 36 s; SIGNOFF PASS dms 30 passed; SIGNOFF PASS dms_eco 31 passed (record compared; frozen 6 of 6; 220 added 0 removed 0 moved 0 resized 552 rerouted); own checks passed on both; ECO power 29.867 / 1.791 / 13.893 mW 6.00% and 46.52%; blend scene 37.313 mW; builds 52 s (dms) and 38 s (ECO; stage 3 s)
+ci_release_1_2a,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone away from the lock: 16 passed 0 failed in 10 min 49 s (lock not applicable there)
+ci_release_1_2,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 16 passed 0 failed in 12 min 26 s (beside a sign-off run); lock passed

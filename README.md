@@ -11,6 +11,63 @@ an L-shaped outline around the serializer.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
+## Release 1.2
+
+Release 1.2 is commit `87d6e7e`. A sample whose high-gain code is 4095 now
+takes weight 0, so its fused value is Ls whatever the knee and the weight
+table hold (interface datasheet, section 5.1). Release 1.1 did so only for
+a configuration that kept the knee at or below 4095 - black_high[k], and
+gives the same output as release 1.2 for every such frame. The change is an
+ECO on release 1.1's routed database ("Dannevirke-DMS release 1.2 ECO" in
+doc/): the RTL, model, constraints, flow and synthesis script of release
+1.1 are frozen, the RTL, model and test changes are patches in `eco/` that
+make applies to a copy under `build/dms_eco/src`, and `eco/clip_weight.tcl`
+adds the new cells to the routed layout. No layout, floorplan or clock tree
+is synthesized again.
+
+`make signoff` in a clean clone of `87d6e7e`, with an empty build folder
+(run make_signoff_release_1_2), rebuilt release 1.1 and gave
+**SIGNOFF PASS dms: 30 passed**, then applied the patches, ran the ECO and
+gave **SIGNOFF PASS dms_eco: 31 passed**. The own checks passed on both
+final netlists: scan shift through all eight chains, the four-state
+simulation, the floorplan check, the power ratios and the read-back of the
+hand-off views of both modes at both corners, and on the ECO the comparison
+of its abstract with release 1.1's. Verdict lines are in runs/excerpts/
+under the run's name. CI passed on the same commit (run ci_release_1_2).
+`signoff/pending` lists nothing. The rounds of the ECO, failed ones too,
+are in "Release 1.2 ECO" in runs/.
+
+The ECO figures, from sign-off's frozen check and the ECO stage, are given
+in the following table.
+
+| Figure | Release 1.2 (make_signoff_release_1_2) |
+|---|---|
+| Kept from release 1.1 | ports, pins, pin order, outline, placement, clock tree (6 of 6) |
+| Cells added | 220 (30 NAND4, 10 NOR3, 10 BUF8, 30 BUF2, 130 OR2, 10 NOR2B) |
+| Cells moved, removed, resized | 0, 0, 0 |
+| Nets rerouted | 552 (480 with new pins) |
+| Scan chains and their order | unchanged |
+| Abstract | class, size, site, pins and outline equal; obstructions on Metal2 to Metal5 follow the new wires |
+| Build time | ECO 38 s from the patches to the hand-off views (ECO stage 3 s); release 1.1 52 s from the RTL |
+| Equivalence | ECO netlist proved against the synthesized patch and the patched RTL (sign-off), and by the equivalence checker |
+
+The targets of the release 1.2 job are compared with the measured figures
+in the following table.
+
+| Target | Release 1.1 (make_signoff_release_1_1) | Release 1.2 (make_signoff_release_1_2) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS dms: 30 passed | SIGNOFF PASS dms: 30 passed; SIGNOFF PASS dms_eco: 31 passed (record compared) |
+| Dark-scene ratio, at most 50.0% | 46.56% (13.86 of 29.76 mW) | 46.52% (13.89 of 29.87 mW) |
+| Blanking ratio, at most 7.69% | 6.01% (1.79 mW) | 6.00% (1.79 mW) |
+| Full load, at most 33.91 mW | 29.76 mW | 29.87 mW |
+| Every sample blending (highest standard-cell power) | not measured | 37.31 mW, 124.9% of full load |
+| Throughput, latency, spread | 960, 3,097, 0 | 960, 3,097, 0 (patched bench, 11 runs) |
+| Setup, worst path (weight table to a lane's weight register) | +0.541 ns | +0.575 ns |
+| Setup into the blend gates | +0.736 ns | +0.634 ns |
+| Hold, functional, slow / fast | +0.268 / +0.069 ns | +0.267 / +0.070 ns |
+| Shift setup / hold | +25.93 / +0.069 ns | +25.93 / +0.070 ns |
+| Mutants, all / control | 28 of 30 / 17 of 20 | 28 of 30 / 18 of 20 (patched RTL) |
+
 ## Release 1.1
 
 Release 1.1 is commit `1056f9b`. It recovers standard-cell power where the
@@ -73,7 +130,8 @@ the simulator applies no delays from an SDF file (tools/).
 ## Targets and results
 
 The table gives each target of the block specification against the
-measured result of run make_signoff_release_1_1.
+measured result of run make_signoff_release_1_1 (release 1.1). The release
+1.2 figures are in the tables above and in the release notes, section 8.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -130,13 +188,24 @@ on every clocked cell kind (power record of release 1.0, section 3).
 
 ## Open items and known weaknesses
 
+- The abstract of release 1.2 does not equal release 1.1's: its class,
+  size, site, pins and outline do, but the obstructions on Metal2 to Metal5
+  follow the new wires (up to 12,291 um2 more on Metal5), because the
+  finish stage writes them from the routed shapes. Two tries to keep the
+  new wires inside release 1.1's obstructions did not route (runs record
+  "Release 1.2 ECO"). A parent that routes over the block on those layers
+  must take the new abstract.
+- After an early frame start that loads a different active set, the beats
+  still in the pipeline are unspecified and can differ between release 1.1
+  and 1.2 even where both sets keep the knee rule (design review row E1).
 - The glitch power that the zero-delay activity leaves out is not
   measured. `make glitch-share` simulates two rows of each scene with the
   routed netlist's SDF, and fails because the simulator applies no delays
   from the file (run glitch_v2; tools/).
-- A scene in which about one sample in four needs the blend keeps the
-  blend gates open in every step and draws more than release 1.0 did. It
-  was not simulated (specification, section 7.2; design review row P6).
+- The scene in which every sample needs the blend draws 37.31 mW, 10%
+  above release 1.0's full load (run make_signoff_release_1_2). A scene in
+  which about one sample in four needs the blend opens the gates in as many
+  steps, and was not simulated (design review row P6).
 - The ungated tree still draws 1.26 mW in every cycle, 70% of blanking
   power. Gating the SRAM clocks and smaller leaf buffers were examined and
   not taken (power record of release 1.1, section 6).
@@ -174,12 +243,17 @@ reference model and the case generator. The IHP SG13G2 kit is read from
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model tests, the bench with coverage and mutants, the planted gate faults,
 the mirror-select proof, synthesis, equivalence, the flow through placement, equivalence of the
-placed netlist, `signoff --early` and the floorplan check.
+placed netlist, `signoff --early` and the floorplan check, and on the patched copy of release
+1.2 the model tests, the bench with coverage and mutants, the gate faults, the comparison of the
+two releases and the synthesis proof.
 
 | Command | Result |
 |---|---|
 | `make` | every stage from the RTL to GDS and the hand-off views, then sign-off |
-| `make signoff` | the sign-off command, then the own checks (`make own-checks`) |
+| `make signoff` | release 1.1: the sign-off command and the own checks (`make own-checks`); then the release 1.2 ECO with the same (`make eco-signoff`) |
+| `make eco-handoff` | the patched copy, the ECO stage on release 1.1's routed database, and the ECO's hand-off views in `build/dms_eco/handoff/` |
+| `make eco-bench` | sign-off's bench, coverage and mutant checks of the patched copy (level `dms_eco`) |
+| `make eco-compare` | the locked cases under both releases' models and the patched bench |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both modes, scan chain order, in `build/dms/handoff/` |
 | `make handoff-readback` | reads the hand-off views back into a parent netlist, each mode at both corners |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -202,8 +276,9 @@ not committed.
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finish and hand-off stages |
+| `eco/` | release 1.2: RTL, model and test patches, the ECO stage on the routed database, its make include and abstract comparison |
 | `scripts/` | floorplan check, power ratios, cell power and glitch share, hand-off read-back, pin tables |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of `dms` and `dms_eco` and the locked limits |
 | `tools/` | tool commands, synthesis script, hooks and log excerpts |
 | `doc/` | specification, interface datasheet, design review, verification plan, integration notes, release notes |
 | `runs/` | runs table, records of the runs that decided something, recorded sign-off figures |
