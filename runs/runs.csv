@@ -54,3 +54,4 @@ make_signoff_release_1_2a,2026-12-24,87d6e7e,sign-off,0.575,0.000,0.070,0,0,6698
 make_signoff_release_1_2,2026-12-24,87d6e7e,sign-off,0.575,0.000,0.070,0,0,669813,release 1.2: clean clone beside the lock with an empty build folder; make exit 0 in 96 min 36 s; SIGNOFF PASS dms 30 passed; SIGNOFF PASS dms_eco 31 passed (record compared; frozen 6 of 6; 220 added 0 removed 0 moved 0 resized 552 rerouted); own checks passed on both; ECO power 29.867 / 1.791 / 13.893 mW 6.00% and 46.52%; blend scene 37.313 mW; builds 52 s (dms) and 38 s (ECO; stage 3 s)
 ci_release_1_2a,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone away from the lock: 16 passed 0 failed in 10 min 49 s (lock not applicable there)
 ci_release_1_2,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 16 passed 0 failed in 12 min 26 s (beside a sign-off run); lock passed
+eco_eq_release_1_2,2026-12-24,87d6e7e,equivalence,,,,,,,make eco-eq in the clone of make_signoff_release_1_2: the ECO's final netlist EQUIVALENT to the patched RTL in both jobs (functional mode with test_mode 0; test_mode free) by the equivalence checker; not part of make signoff

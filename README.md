@@ -49,7 +49,7 @@ in the following table.
 | Scan chains and their order | unchanged |
 | Abstract | class, size, site, pins and outline equal; obstructions on Metal2 to Metal5 follow the new wires |
 | Build time | ECO 38 s from the patches to the hand-off views (ECO stage 3 s); release 1.1 52 s from the RTL |
-| Equivalence | ECO netlist proved against the synthesized patch and the patched RTL (sign-off), and by the equivalence checker |
+| Equivalence | ECO netlist proved against the synthesized patch and the patched RTL by sign-off, and against the patched RTL by the equivalence checker (`make eco-eq`, run eco_eq_release_1_2), which also proves the synthesized patch |
 
 The targets of the release 1.2 job are compared with the measured figures
 in the following table.
