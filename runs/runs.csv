@@ -55,3 +55,4 @@ make_signoff_release_1_2,2026-12-24,87d6e7e,sign-off,0.575,0.000,0.070,0,0,66981
 ci_release_1_2a,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone away from the lock: 16 passed 0 failed in 10 min 49 s (lock not applicable there)
 ci_release_1_2,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 16 passed 0 failed in 12 min 26 s (beside a sign-off run); lock passed
 eco_eq_release_1_2,2026-12-24,87d6e7e,equivalence,,,,,,,make eco-eq in the clone of make_signoff_release_1_2: the ECO's final netlist EQUIVALENT to the patched RTL in both jobs (functional mode with test_mode 0; test_mode free) by the equivalence checker; not part of make signoff
+ci_release_1_2_records,2026-12-24,485841a,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock of the commit that names release 1.2: 16 passed 0 failed in 11 min 39 s
