@@ -17,9 +17,15 @@ DESIGN_JSON     := design.json
 RTL_FILES       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 NUM_DIRECTIONS  ?=
 
+# One layout serves both grades. Synthesis and layout take the fast grade's
+# functional constraints, which differ from the others in the period alone.
 SDC_FUNC        := constraints/dms_func.sdc
+SDC_FAST_FUNC   := constraints/dms_fast_func.sdc
 SDC_SHIFT       := constraints/dms_shift.sdc
+SDC_BUILD       := $(SDC_FAST_FUNC)
 SIGNOFF_CONFIG  := signoff/dms.toml
+DESIGN_FAST     := dms_fast
+SIGNOFF_FAST    := signoff/dms_fast.toml
 SIGNOFF_TCL_DIR ?= /opt/signoff
 
 # ----------------------------------------------------------------------------
@@ -54,7 +60,6 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/power.mk
--include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Main targets
@@ -73,6 +78,7 @@ place: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_FAST) --early $(PLACED_DEF)
 
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.tcl scripts/check_floorplan.py))
 
@@ -80,26 +86,21 @@ check-floorplan: $(PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check in scripts/"; exit 1; }
 	$(if $(filter %.py,$(FLOORPLAN_CHECK)),python3,$(PNR) $(PNR_FLAGS)) $(FLOORPLAN_CHECK)
 
-# Release 1.1 from the RTL, the sign-off command and the project's own
-# checks of the targets that it does not measure; then the release 1.2 ECO
-# on that layout, with the same checks. Everything runs to the end, and any
-# failure fails. Each build prints its time.
+# One layout from the RTL, then the sign-off command at both grades side by
+# side, and the project's own checks of the targets that it does not
+# measure. Everything runs to the end, and any failure fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
 	echo "FLOW TIME $(DESIGN) $$(( $$(date +%s) - start )) s from the RTL to the hand-off views"; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(DESIGN).log 2>&1 & dms_pid=$$!; \
+	signoff run $(SIGNOFF_FAST) > build/signoff/$(DESIGN_FAST).log 2>&1 & fast_pid=$$!; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	wait $$dms_pid || status=1; \
+	wait $$fast_pid || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory eco-synth eco-handoff; then \
-	  echo "FLOW TIME $(ECO_NAME) $$(( $$(date +%s) - start )) s from the patches to the hand-off views"; \
-	  grep -h "stage time" $(ECO_LAYOUT)/6_route.rpt; \
-	  signoff run $(ECO_CONFIG) || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	else \
-	  status=1; \
-	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -179,8 +180,7 @@ mutant-proof:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan \
-            eco-copy eco-model-test eco-bench eco-gate-faults eco-compare eco-synth
+CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
 
 .PHONY: ci
 ci:

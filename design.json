@@ -37,7 +37,8 @@
       "+test=malformed",
       "+test=resets",
       "+test=rowtiming",
-      "+test=random"
+      "+test=random",
+      "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@
 # the constraints from the top Makefile.
 LAYOUT_DIR       ?= build/dms/layout
 LAYOUT_NETLIST   ?= $(SYNTH_NETLIST)
-LAYOUT_SDC       ?= $(SDC_FUNC)
+LAYOUT_SDC       ?= $(SDC_BUILD)
 LAYOUT_SHIFT_SDC ?= $(SDC_SHIFT)
 OPENROAD         ?= openroad
 

@@ -119,6 +119,9 @@ def fuse(high, low, config):
     weight = np.array(config.weight, dtype=np.int64)[high_net >> 7]
     weight = np.where(high_net >= config.knee, 0, weight)
 
+    # Clipped high-gain code, weight 0 whatever the knee
+    weight = np.where(high == 4095, 0, weight)
+
     # numpy's >> on int64 is arithmetic, as the blend needs
     blend = (weight * (high_net - low_scaled) + 16) >> 5
     fused = np.clip(low_scaled + blend, 0, 65535)

@@ -103,6 +103,7 @@ module dms_tb;
   // Lines are timed here once, so the watchdog knows the end cycle and every
   // expected beat can be traced to the cycle of its input beat.
   task automatic read_case();
+    string        folder;
     string        prefix;
     logic [7:0]   command;
     longint       cycle;
@@ -114,7 +115,12 @@ module dms_tb;
       file_error("no +test=NAME given");
       return;
     end
-    prefix = {"tests/cases/", test_name};
+    folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", folder));
+    if (folder.len() > 0 && folder[folder.len() - 1] != "/") begin
+      folder = {folder, "/"};
+    end
+    prefix = {folder, test_name};
 
     for (int line = 0; line < MAX_LINES; line++) begin
       stimulus[line] = '1;

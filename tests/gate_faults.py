@@ -85,8 +85,8 @@ FAULTS = [
     {
         "name": "knee_compare_low",
         "file": "rtl/dms_fusion_lane.sv",
-        "old": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee);\n",
-        "new": "  assign bypass_e4       = blend_free[high_net[11:7]] && 1'b0;\n",
+        "old": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !high_clipped;\n",
+        "new": "  assign bypass_e4       = blend_free[high_net[11:7]] && 1'b0 && !high_clipped;\n",
         "run": "dark",
         "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
     },
@@ -104,6 +104,14 @@ FAULTS = [
         "old": "    bypass_e6      <= bypass_e5;\n",
         "new": "    bypass_e6      <= 1'b0;\n",
         "run": "dark",
+        "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
+    },
+    {
+        "name": "clip_term_wide",
+        "file": "rtl/dms_fusion_lane.sv",
+        "old": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !high_clipped;\n",
+        "new": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !(&high_code[11:1]);\n",
+        "run": "clip",
         "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
     },
     {

@@ -1,56 +1,25 @@
 # ============================================================================
-# dms_eco.toml
-# Sign-off configuration of the release 1.2 ECO of level dms
+# dms_fast.toml
+# Sign-off configuration of the fast grade, level dms_fast
 # ============================================================================
 
-include = "signoff/dms_eco.limits.toml"
-design  = "build/dms_eco/design.json"
+include = "signoff/dms_fast.limits.toml"
+design  = "design.json"
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The netlist of the patched RTL, synthesized with the release script, and
-# the ECO's final layout
 [files]
-synth = "build/dms_eco/synth/dms_synth.v"
-def   = "build/dms_eco/layout/6_final.def"
-gds   = "build/dms_eco/layout/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Start of the ECO
-# ----------------------------------------------------------------------------
-# No register is added, so the clock tree is kept whole. Fill is not a
-# start cell of the placement comparison.
-[frozen]
-start = "build/dms/layout/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# ----------------------------------------------------------------------------
-# ECO targets
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/dms/synth/dms_synth.v"
+def   = "build/dms/layout/6_final.def"
+gds   = "build/dms/layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/dms_func.sdc"]
+sdc  = ["constraints/dms_fast_func.sdc"]
 
 [[mode]]
 name = "shift"

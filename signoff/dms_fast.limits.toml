@@ -1,5 +1,4 @@
-# Dannevirke-DMS limits of a functional ECO on level dms, from the block
-# specification: the same limits as the level itself
+# Dannevirke-DMS limits of the fast speed grade, from the block specification
 
 kind = "block"
 kit  = "ihp-sg13g2"
@@ -15,11 +14,11 @@ ir_drop_pct = 3
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Core clock, 103.95 MHz
+# Core clock of the fast grade, 124.75 MHz: 1,540 clocks by 1,125 rows at 72 frames/s
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 9.62
+period_ns      = 8.016
 uncertainty_ns = [0.05, 0.29]
 
 # Scan shift, 25 MHz
@@ -28,6 +27,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.29]
+
+# The port budgets keep their values in nanoseconds from the 103.95 MHz
+# grade, because the wiring to the neighbouring blocks sets them.
 
 # Stream from the binning block
 [[timing.port]]
