@@ -33,11 +33,11 @@ SLOW_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_THREADS=$(SYNTH_THREADS) \
-            DMS_TOP=$(TOP) DMS_RTL_FILES="$(RTL_FILES)" DMS_SDC=$(SDC_FUNC) \
+            DMS_TOP=$(TOP) DMS_RTL_FILES="$(RTL_FILES)" DMS_SDC=$(SDC_BUILD) \
             NUM_DIRECTIONS=$(NUM_DIRECTIONS) SIGNOFF_TCL_DIR=$(SIGNOFF_TCL_DIR)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SLOW_LIBS),\
+	$(call content_stamp,$(RTL_FILES) $(SDC_BUILD) tools/synth.tcl $(SLOW_LIBS),\
 	  $(TOP) $(NUM_DIRECTIONS) $(SYNTH_FLAGS) $(shell $(SYNTH) --version))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
