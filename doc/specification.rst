@@ -382,3 +382,139 @@ NUM_DIRECTIONS    Cells     Registers
 The block scores 2 directions (horizontal and vertical), the value nearest
 the planned 31,000 cells. The ten fusion lanes alone take about 19,200
 cells, which is why the count stays above the plan at every value.
+
+12 Fast speed grade
+===================
+
+12.1 Grade and targets
+----------------------
+
+A sensor mode reads the same 1,125 rows of 1,540 clocks at 72 frames/s,
+which needs 124.74 MHz. Release 2.0 is one layout, with one netlist, DEF and
+GDS, signed off at two grades. Level ``dms`` holds every target of section 2
+at 103.95 MHz. Level ``dms_fast`` holds the same targets with the
+functional clock at 8.016 ns (124.75 MHz), as the following table gives.
+
+====================================  ======================  ======================
+Figure                                ``dms``                 ``dms_fast``
+====================================  ======================  ======================
+Functional period                     9.62 ns                 8.016 ns
+Scan shift period                     40.0 ns                 40.0 ns
+Uncertainty, setup and hold           0.29 and 0.05 ns        0.29 and 0.05 ns
+Derate, early and late                0.95 and 1.05           0.95 and 1.05
+Input delay (``s_axis_*``, others)    4.8 ns                  4.8 ns
+Output delay (``m_axis_*``, others)   3.4 ns                  3.4 ns
+Latency bound                         3,100 clocks            3,100 clocks
+Functional constraints                ``dms_func.sdc``        ``dms_fast_func.sdc``
+====================================  ======================  ======================
+
+The port delays keep their nanoseconds, because the wiring to the
+neighbouring blocks sets them. The latency bound stays at 3,100 clocks,
+because a row is 1,540 clocks at both grades. Synthesis and layout take the
+constraints of the fast grade, which differ from those of ``dms`` in the
+period alone, so every path that meets 8.016 ns also meets 9.62 ns. Hold and
+shift do not depend on the functional period.
+
+12.2 Register to register
+-------------------------
+
+At 8.016 ns a stage has 8.016 - 0.29 = 7.73 ns before derate, the scan
+register's clock-to-output and setup, which leaves about 6.3 ns of logic
+and wire. The budgets of the units at 9.62 ns were about 7.0 ns, so every
+stage is repaired to the faster clock. Synthesis and layout of release 1.2's
+RTL with the fast constraints left two classes of path short of 8.016 ns
+(section 12.3 and 12.4). The weight table path and the gain stage, which
+miss when release 1.1's layout is timed at 8.016 ns, meet once the layout is
+built for that clock.
+
+12.3 SRAM read and the early SRAM clock
+---------------------------------------
+
+The SRAM's clock to DOUT in its Liberty is 7.41 to 7.55 ns at the slow
+corner and 2.68 to 2.79 ns at the fast corner. With the late derate the
+slow arc is up to 7.93 ns. No pipeline stage can split it, because DOUT
+goes straight to the capture register. The read therefore needs the SRAM
+clock to arrive early on its own capture registers by
+
+  lead >= 7.93 + 0.33 (setup) + 0.29 (uncertainty) - 8.016 = 0.53 ns
+
+at the slow corner. The plan sets the lead to 0.60 ns at the slow corner,
+against the mean clock arrival of the registers that each SRAM's DOUT
+drives, and the tree script tunes every SRAM's branch to it (section 7.1).
+The branch is built from tree buffers, so at the fast corner the lead scales
+with the tree's delay to about 0.27 ns.
+
+The lead moves the other SRAM checks as follows.
+
+- Hold at the capture registers, fast corner. DOUT changes no sooner than
+  0.95 x 2.68 = 2.55 ns after the SRAM clock, so the capture registers hold
+  while the fast lead stays below 2.55 - 0.05 - 0.05 = 2.45 ns.
+- Setup of the SRAM inputs (address, enables, data and mask of both ports).
+  Their setup is at most 0.97 ns at the slow corner, and the lead takes
+  0.60 ns from their budget, which leaves 8.016 - 0.60 - 0.97 - 0.29 =
+  6.2 ns from the launching register. Their registers sit beside the SRAM
+  pins.
+- Hold of the SRAM inputs. The inputs need up to 1.03 ns of hold at the slow
+  corner and 0.49 ns at the fast one. The early clock adds the lead to their
+  hold slack at both grades, so the delay cells at the pins get fewer.
+- The write port is clocked by the same branch and takes the same lead.
+
+The macro's Liberty gives a minimum pulse width of 0.40 ns on each clock
+and no minimum cycle time. The fast grade therefore rests on the access arc
+and the input checks alone. No cycle-time limit of the macro is checked at
+either grade, which is a known weakness of the fast grade.
+
+12.4 Blend decision
+-------------------
+
+The blend gate of each lane takes its enable from the E4 decision
+(section 7.2). The gate's clock pin is 0.6 to 0.8 ns ahead of the
+registers behind it, and its enable setup is 0.37 ns, so the decision has
+about 5.5 ns at 8.016 ns. Release 1.2's decision subtracts the black level
+from the high-gain code, indexes the mask of table entries equal to 32 by
+the result's top five bits, compares the result with the knee, adds the
+clip flag and ends in the four-input enable, about 6.2 ns in series.
+
+Two values of the decision depend on the active set alone, so the
+configuration unit loads them from the shadow set at frame start, at the
+edge that loads the active set.
+
+=======================  ==========  ==================================================
+Register                 Bits        Value
+=======================  ==========  ==================================================
+``blend_free``           32          table entry i equals 32
+``knee_black``           4 x 13      black level of the high gain plus the knee, per color
+``knee_zero``            1           knee equals 0
+=======================  ==========  ==================================================
+
+The lane then forms the decision from parallel terms. The knee term is the
+13-bit comparison of the high-gain code with ``knee_black`` of its color,
+held off when ``knee_zero`` is set. The mask term takes two entries,
+indexed by the top five bits of the code less those of the black level and
+by that index less one, and selects one by the borrow of the low seven
+bits. Below the black level it takes entry 0. The clip flag is unchanged.
+No register is added in the datapath, so the latency and the stage plan of
+section 5 are unchanged, and the decision equals release 1.2's at every
+sample of every frame. The gate assertion of the lane keeps the rule in
+terms of the code, table and knee.
+
+12.5 Placement by lane pair
+---------------------------
+
+Each lane pair is held to a region of the channel in front of the SRAM pair
+that it reads, between the two capture strips. Lane pair 4 takes the
+current row and stands at the channel centre below the gap, beside the
+configuration sets. The transport registers of each pair go with their lane
+pair. The fused samples rise into the arm through the gap. The
+configuration sets stay at the channel centre, so the active set reaches
+lane pairs 0 and 3 over about 1.2 mm. It is loaded at frame start only,
+but its paths to the lanes are timed in every cycle, and the repair buffers
+them like any other net.
+
+12.6 Hand-off
+-------------
+
+The layout views (GDS, LEF, netlist, SPEF) serve both grades. The timing
+views and constraints are written for each grade, mode and corner, in a
+session of their own. The integration notes give which view serves which
+grade.
