@@ -26,7 +26,11 @@ findings on the clock-gating change of release 1.1 (specification, section
 specification and the changed plan alone, made before its RTL was written.
 Rows E1 to E5 are the findings on the plan of the release 1.2 ECO (the
 release 1.2 ECO document), from a reading of the specification and that plan
-alone, made before its patches were written.
+alone, made before its patches were written. Rows G1 to G7 are the findings
+on the plan of the 124.75 MHz grade (specification, section 12), from a
+reading of the specification, the plan and the routed layout of release
+1.2's RTL at the fast constraints, made before the RTL of the grade was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +387,75 @@ alone, made before its patches were written.
        cleared by the clip flag; the datasheet (sections 5.1 and 11.1) and
        the specification (sections 7.2 and 10.1) are changed.
      - reading of the changed documents against the patch
+   * - G1
+     - The lead formula derated DOUT but not the two clock paths. Pair 3's
+       high-gain SRAM at 1.743 ns late against its capture register at
+       2.022 ns early, with 0.035 ns of pessimism credit, missed the read
+       by 0.130 ns at a lead of 0.477 ns, and the planned 0.60 ns left
+       that SRAM at 0.607 ns of need.
+     - high
+     - The formula adds 5% of both clock latencies less the credit and
+       the capture registers' spread; the lead is 0.90 ns on each SRAM's
+       own capture registers (specification, section 12.3).
+     - read slack of every SRAM in the global-route report; sign-off
+       setup of ``dms_fast``
+   * - G2
+     - One target for all eight SRAMs, tuned after the tree, drifted by
+       routing: the final leads spread from 0.477 to 0.732 ns, and pair 3's
+       tap moved from a 1.316 ns to a 1.660 ns net without a failure.
+     - high
+     - Each branch is retuned after global routing when it is 0.05 ns or
+       more off its target, and the global-route stage stops on any
+       negative read slack.
+     - the global-route stage's read slack lines; sign-off setup of
+       ``dms_fast``
+   * - G3
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its
+       change from shift to capture is timed only in the layout's free
+       mode. There its worst path, to a low-gain SRAM's ``A_MEN``, had
+       +0.103 ns at a lead of 0.706 ns, and the lead takes from it one for
+       one.
+     - moderate
+     - None in the block. The flow keeps ``scan_en`` free in every repair,
+       so the path is repaired at the functional period with the 4.8 ns
+       input budget. Its switching is timed at a parent, an open item of
+       the README since release 1.0.
+     - none; listed as open
+   * - G4
+     - Worded as a borrow of the top five bits, "below the black level"
+       takes entry 31 for code 0 and black level 1, where the rule takes
+       entry 0.
+     - minor
+     - The plan names the 12-bit comparison; the RTL uses it.
+     - exhaustive comparison of the two decisions; bench runs with the
+       lane's gate assertion
+   * - G5
+     - The plan gave no reset values of the three decision registers; a
+       clear to 0 leaves them apart from the active set until the first
+       frame start.
+     - minor
+     - Reset values from the active set's (all ones, 4095, 0), on the
+       active set's gated clock, and an assertion that holds them equal to
+       the values of the active set in every cycle.
+     - every bench run with the configuration unit's assertion; the
+       four-state simulation of the final netlist
+   * - G6
+     - Sections 10.3, 10.4 and 12.3 gave clock to DOUT as 7.41 to 7.55 ns
+       (the table spans 7.30 to 7.71), input hold as 1.03 and 0.49 ns
+       (the address needs 1.38 and 0.64), and the read address as coming
+       from beside the SRAM pins (it comes from the row timing at the west
+       end).
+     - minor
+     - Figures corrected.
+     - SRAM input setup and hold in sign-off at both grades and corners
+   * - G7
+     - The plan promised timing views per grade, which the flow did not
+       write: one SDC at the fast period, none at 9.62 ns.
+     - minor
+     - The hand-off holds functional Liberty views and constraints of
+       each grade at both corners, and the read-back reads each in its
+       own session.
+     - ``make handoff-readback``
 
 2 Results
 =========
@@ -430,4 +503,11 @@ E2    the ECO stage left 0 router and 0 antenna violations and the release repai
 E3    slack into the blend gates +0.736 ns before and +0.634 ns after at the slow corner, worst setup +0.541 ns before and +0.575 ns after, on the path of release 1.1 (run make_signoff_release_1_2; runs record "Release 1.2 ECO")
 E4    ``clip`` passes on the patched RTL and fails on release 1.1's with 13,421 mismatches; the 13 new model tests pass on the patched model and 11 fail on release 1.1's (run eco_tests_1)
 E5    the datasheet and specification state the release 1.2 rule in the four sections named
+G1    final read slack +0.120 ns at the slow corner at 8.016 ns, leads 0.692 to 0.958 ns on the capture registers (run fast_r9); sign-off in the release run
+G2    global-route read slacks +0.163 to +0.451 ns (run fast_r9); the stage stops on a negative one
+G3    not covered in the block; open item
+G4    no difference over every 12-bit code and black level with six knees and random masks; ``lanes``, ``clip`` and ``dark`` pass with the gate assertion (run bench_rtl2)
+G5    every bench run passes with the decision-value assertion (run bench_rtl2)
+G6    the specification's figures read against the Liberty tables
+G7    ``make handoff-readback`` passes six sessions: two grades and shift at two corners (run handoff_grades_1)
 ====  ==========================================================================================

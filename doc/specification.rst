@@ -168,9 +168,11 @@ its last stage, so that no stage holds a 16-bit carry chain.
 
 One tree from ``clk`` serves about 5,000 registers and the eight SRAMs, with
 IHP's fanout limit of 8 on every level. The SRAM clock pins hang on an early
-branch, about 0.4 ns ahead of the register mean. This helps the DOUT capture
-(clock to DOUT is 7.41 to 7.55 ns at the slow corner) and the hold
-requirement of the SRAM inputs (section 10.4).
+branch of each SRAM, 0.90 ns at the slow corner ahead of the mean arrival of
+the registers that capture its DOUT. The lead is derived for the fast grade
+in section 12.3. It closes the DOUT capture at 8.016 ns and helps the hold
+requirement of the SRAM inputs (section 10.4). Releases 1.0 to 1.2 used 0.4
+ns ahead of the mean of all registers.
 
 7.2 Clock gating
 ----------------
@@ -351,15 +353,16 @@ the pin. It is placed with the input registers at the west pins.
 10.3 SRAM read
 --------------
 
-The SRAM's clock to DOUT is 7.41 to 7.55 ns at the slow corner. With the
-capture registers at the pins, the path has about 1.3 ns of margin after
-uncertainty and setup, and 0.4 ns more from the early SRAM clock.
+The SRAM's clock to DOUT is 7.30 to 7.71 ns at the slow corner. With the
+capture registers at the pins, the path at 9.62 ns has about 1.2 ns of
+margin after uncertainty, derate and setup, before the early SRAM clock
+(section 12.3) adds its lead.
 
 10.4 Hold at the SRAM inputs
 ----------------------------
 
-The SRAM's data and mask inputs need up to 1.03 ns of hold at the slow
-corner and 0.40 ns at the fast one, the address 0.85 ns. The early SRAM
+The SRAM's inputs need up to 1.38 ns of hold at the slow corner and 0.64 ns
+at the fast one, the most at the address. The early SRAM
 clock covers part of it, and the rest is repaired by delay cells at the
 pins.
 
@@ -422,27 +425,37 @@ At 8.016 ns a stage has 8.016 - 0.29 = 7.73 ns before derate, the scan
 register's clock-to-output and setup, which leaves about 6.3 ns of logic
 and wire. The budgets of the units at 9.62 ns were about 7.0 ns, so every
 stage is repaired to the faster clock. Synthesis and layout of release 1.2's
-RTL with the fast constraints left two classes of path short of 8.016 ns
-(section 12.3 and 12.4). The weight table path and the gain stage, which
-miss when release 1.1's layout is timed at 8.016 ns, meet once the layout is
-built for that clock.
+RTL with the fast constraints left two classes of path short of 8.016 ns,
+the SRAM read (-0.253 ns) and one blend gate enable (-0.117 ns), in run
+fast_r1 (sections 12.3 and 12.4). The weight table path and the gain stage,
+which miss when release 1.1's layout is timed at 8.016 ns, meet once the
+layout is built for that clock.
 
 12.3 SRAM read and the early SRAM clock
 ---------------------------------------
 
-The SRAM's clock to DOUT in its Liberty is 7.41 to 7.55 ns at the slow
-corner and 2.68 to 2.79 ns at the fast corner. With the late derate the
-slow arc is up to 7.93 ns. No pipeline stage can split it, because DOUT
-goes straight to the capture register. The read therefore needs the SRAM
-clock to arrive early on its own capture registers by
+The SRAM's clock to DOUT in its Liberty is 7.30 to 7.71 ns at the slow
+corner over the whole table, and 2.68 to 2.79 ns at the fast corner. With
+the late derate the slow arc is up to 7.93 ns at the loads of the layout.
+No pipeline stage can split it, because DOUT goes straight to the capture
+register. The read therefore needs the SRAM clock to arrive early on its own
+capture registers. Each clock path also takes 5% of derate, late on the
+SRAM's and early on the register's, less the pessimism credit of their
+common trunk (about 0.035 ns, because the branch leaves the tree near its
+root). With SRAM and register latencies of about 1.7 and 2.1 ns at the slow
+corner the lead, measured between the mean arrivals, must be
 
-  lead >= 7.93 + 0.33 (setup) + 0.29 (uncertainty) - 8.016 = 0.53 ns
+  lead >= 7.93 + 0.33 (setup) + 0.29 (uncertainty) - 8.016
+          + 0.05 x (1.7 + 2.1) - 0.035 = 0.68 ns
 
-at the slow corner. The plan sets the lead to 0.60 ns at the slow corner,
-against the mean clock arrival of the registers that each SRAM's DOUT
-drives, and the tree script tunes every SRAM's branch to it (section 7.1).
-The branch is built from tree buffers, so at the fast corner the lead scales
-with the tree's delay to about 0.27 ns.
+and the capture registers of one SRAM spread by about 0.1 ns around their
+mean. The tree script sets the lead to 0.90 ns at the slow corner, against
+the mean clock arrival of the registers that each SRAM's DOUT drives, and
+tunes every branch to it after the tree and again after global routing
+(section 7.1). The global-route stage reports the read slack of every SRAM
+and stops when one is negative, because no later repair can mend it. The
+branch is built from tree buffers, so at the fast corner the lead scales
+with the tree's delay to about 0.3 to 0.45 ns.
 
 The lead moves the other SRAM checks as follows.
 
@@ -451,12 +464,13 @@ The lead moves the other SRAM checks as follows.
   while the fast lead stays below 2.55 - 0.05 - 0.05 = 2.45 ns.
 - Setup of the SRAM inputs (address, enables, data and mask of both ports).
   Their setup is at most 0.97 ns at the slow corner, and the lead takes
-  0.60 ns from their budget, which leaves 8.016 - 0.60 - 0.97 - 0.29 =
-  6.2 ns from the launching register. Their registers sit beside the SRAM
-  pins.
-- Hold of the SRAM inputs. The inputs need up to 1.03 ns of hold at the slow
-  corner and 0.49 ns at the fast one. The early clock adds the lead to their
-  hold slack at both grades, so the delay cells at the pins get fewer.
+  0.90 ns from their budget, which leaves 8.016 - 0.90 - 0.97 - 0.29 =
+  5.9 ns from the launching register. The read address comes from the row
+  timing at the west end of the channel, across up to 2.5 mm of wire.
+- Hold of the SRAM inputs. The inputs need up to 1.38 ns of hold at the
+  slow corner and 0.64 ns at the fast one (the address). The early clock
+  adds the lead to their hold slack at both grades, so the delay cells at
+  the pins get fewer.
 - The write port is clocked by the same branch and takes the same lead.
 
 The macro's Liberty gives a minimum pulse width of 0.40 ns on each clock
@@ -487,12 +501,20 @@ Register                 Bits        Value
 ``knee_zero``            1           knee equals 0
 =======================  ==========  ==================================================
 
+Each register takes its value from the shadow set at frame start and its
+reset value from the active set's reset value: ``blend_free`` all ones,
+``knee_black`` 4095 for every color and ``knee_zero`` 0. An assertion of
+the configuration unit holds the three registers equal to the values of
+the active set in every cycle.
+
 The lane then forms the decision from parallel terms. The knee term is the
 13-bit comparison of the high-gain code with ``knee_black`` of its color,
 held off when ``knee_zero`` is set. The mask term takes two entries,
 indexed by the top five bits of the code less those of the black level and
 by that index less one, and selects one by the borrow of the low seven
-bits. Below the black level it takes entry 0. The clip flag is unchanged.
+bits. Where the whole 12-bit code is below the black level it takes entry
+0. A borrow of the top five bits alone is not the same condition: with code
+0, black level 1 and only entry 31 equal to 32 it would take entry 31. The clip flag is unchanged.
 No register is added in the datapath, so the latency and the stage plan of
 section 5 are unchanged, and the decision equals release 1.2's at every
 sample of every frame. The gate assertion of the lane keeps the rule in
@@ -502,14 +524,31 @@ terms of the code, table and knee.
 ---------------------------
 
 Each lane pair is held to a region of the channel in front of the SRAM pair
-that it reads, between the two capture strips. Lane pair 4 takes the
-current row and stands at the channel centre below the gap, beside the
-configuration sets. The transport registers of each pair go with their lane
-pair. The fused samples rise into the arm through the gap. The
-configuration sets stay at the channel centre, so the active set reaches
-lane pairs 0 and 3 over about 1.2 mm. It is loaded at frame start only,
-but its paths to the lanes are timed in every cycle, and the repair buffers
-them like any other net.
+that it reads, between the two capture strips, as the following table
+gives. Lane pair 4 takes the current row and stands at the channel centre
+below the gap. The transport registers of each pair go with their lane
+pair, and so does every logic cell whose fan-out reaches that pair's
+registers alone. The fused samples rise into the arm through the gap.
+
+================  ==================================  ========================
+Lane pair         Region, x                           Region, y
+================  ==================================  ========================
+0                 pair 0's SRAM span                  channel, south part
+1                 pair 1's SRAM span to the centre    channel, south part
+4                 660 um about the gap's centre       channel, south part
+2                 the centre to pair 2's span         channel, south part
+3                 pair 3's SRAM span                  channel, south part
+================  ==================================  ========================
+
+The south part of the channel runs from 5 um beyond the south capture strip
+to 85 um short of the north one. The band of 80 um along the north side of
+the channel holds no region. The configuration sets, whose active set
+reaches every pair, and the write path to the SRAMs are placed there. With
+the configuration sets in the gap instead, about 340 bits of the active set
+turned at the gap's corners towards both ends of the channel, and global
+routing overflowed there (runs record "Release 2.0 fast grade"). The active
+set is loaded at frame start only, but its paths to the lanes are timed in
+every cycle, and the repair buffers them like any other net.
 
 12.6 Hand-off
 -------------
