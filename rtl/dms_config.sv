@@ -19,6 +19,9 @@ module dms_config (
   output logic [15:0]  dir_margin,
   output logic [15:0]  dir_limit,
   output logic [191:0] weight_table,
+  output logic [31:0]  blend_free,
+  output logic [51:0]  knee_black,
+  output logic         knee_zero,
   output logic         sts_cfg_rejected,
   output logic         sts_cfg_applied
 );
@@ -47,6 +50,19 @@ module dms_config (
     48'd0,
     48'd0
   };
+
+  // Blend decision values of a set
+  function automatic logic [31:0] blend_free_of(input logic [SET_BITS-1:0] set);
+    for (int entry = 0; entry < 32; entry++) begin
+      blend_free_of[entry] = set[152 + 6 * entry +: 6] == 6'd32;
+    end
+  endfunction
+
+  function automatic logic [51:0] knee_black_of(input logic [SET_BITS-1:0] set);
+    for (int color = 0; color < 4; color++) begin
+      knee_black_of[13 * color +: 13] = {1'b0, set[12 * color +: 12]} + {1'b0, set[119:108]};
+    end
+  endfunction
 
   // CRC-16/CCITT-FALSE over one beat, sent from bit 47 down
   function automatic logic [15:0] crc_update(input logic [15:0] crc_in, input logic [47:0] beat);
@@ -237,6 +253,22 @@ module dms_config (
     end
   end
 
+  // Blend decision values, loaded from the shadow set at the edge that
+  // loads the active set. The lanes' blend gates take their enables from
+  // these registers, so that no adder or table compare lies ahead of the
+  // gate latch.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blend_free <= blend_free_of(SET_RESET);
+      knee_black <= knee_black_of(SET_RESET);
+      knee_zero  <= SET_RESET[119:108] == 12'd0;
+    end else begin
+      blend_free <= blend_free_of(shadow);
+      knee_black <= knee_black_of(shadow);
+      knee_zero  <= shadow[119:108] == 12'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sts_cfg_applied <= 1'b0;
@@ -274,6 +306,16 @@ module dms_config (
   assert property (shadow_gate_rule)
     else $error("dms_config: shadow clock gate %0s",
                 $sampled(shadow_clk) ? "passed an edge that its rule holds" : "held an edge that its rule passes");
+
+  // The decision values always match the active set
+  property decision_values_rule;
+    @(negedge clk) !$isunknown(active) |->
+      blend_free == blend_free_of(active) && knee_black == knee_black_of(active)
+      && knee_zero == (active[119:108] == 12'd0);
+  endproperty
+
+  assert property (decision_values_rule)
+    else $error("dms_config: blend decision values differ from the active set");
 
   assert property (active_gate_rule)
     else $error("dms_config: active clock gate %0s",

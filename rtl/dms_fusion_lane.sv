@@ -14,6 +14,8 @@ module dms_fusion_lane (
   input  logic [11:0]  knee,
   input  logic [191:0] weight_table,
   input  logic [31:0]  blend_free,      // table entries equal to 32
+  input  logic [12:0]  knee_black,      // black level plus knee
+  input  logic         knee_zero,
   output logic [15:0]  fused,
   output logic         saturated
 );
@@ -37,7 +39,25 @@ module dms_fusion_lane (
   assign low_difference  = {1'b0, low_code} - {1'b0, black_low};
   assign high_net        = high_difference[12] ? 12'd0 : high_difference[11:0];
   assign high_clipped    = &high_code;
-  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !high_clipped;
+
+  // The decision is formed from terms that each start at the code, so that
+  // the black-level subtraction does not lie ahead of the table index and
+  // the knee comparison. The index of H' is the code's top five bits less
+  // the black level's, less the borrow of the low seven bits, or 0 below
+  // the black level. H' < knee is the code below black level plus knee,
+  // except with a knee of 0.
+  logic       below_black;
+  logic       low_borrow;
+  logic [4:0] entry_index;
+  logic       free_entry;
+  logic       under_knee;
+
+  assign below_black = high_code < black_high;
+  assign low_borrow  = high_code[6:0] < black_high[6:0];
+  assign entry_index = high_code[11:7] - black_high[11:7];
+  assign free_entry  = below_black ? blend_free[0] : low_borrow ? blend_free[entry_index - 5'd1] : blend_free[entry_index];
+  assign under_knee  = {1'b0, high_code} < knee_black && !knee_zero;
+  assign bypass_e4   = free_entry && under_knee && !high_clipped;
 
   // Blend clock, open while a sample at E4 to E7 needs the blend
   logic bypass_e5;

@@ -80,6 +80,9 @@ module dms_top #(
   logic [15:0]  dir_margin;
   logic [15:0]  dir_limit;
   logic [191:0] weight_table;
+  logic [31:0]  blend_free;
+  logic [51:0]  knee_black;
+  logic         knee_zero;
   logic         frame_start_e1;
 
   dms_config u_config (
@@ -98,6 +101,9 @@ module dms_top #(
     .dir_margin       (dir_margin),
     .dir_limit        (dir_limit),
     .weight_table     (weight_table),
+    .blend_free       (blend_free),
+    .knee_black       (knee_black),
+    .knee_zero        (knee_zero),
     .sts_cfg_rejected (sts_cfg_rejected),
     .sts_cfg_applied  (sts_cfg_applied)
   );
@@ -184,13 +190,6 @@ module dms_top #(
   logic [159:0] fused_e9;
   logic [9:0]   saturated_e9;
 
-  // Table entries equal to 32, formed from the active set for every lane
-  logic [31:0] blend_free;
-
-  for (genvar entry = 0; entry < 32; entry++) begin : g_blend_free
-    assign blend_free[entry] = weight_table[6*entry +: 6] == 6'd32;
-  end
-
   for (genvar pair = 0; pair < 5; pair++) begin : g_lane_pair
     logic lane_enable;
     logic lane_clk;
@@ -261,6 +260,8 @@ module dms_top #(
         .knee         (knee),
         .weight_table (weight_table),
         .blend_free   (blend_free),
+        .knee_black   (knee_black[13*color +: 13]),
+        .knee_zero    (knee_zero),
         .fused        (fused_e9[16*(2*pair+column) +: 16]),
         .saturated    (saturated_e9[2*pair+column])
       );

@@ -85,8 +85,8 @@ FAULTS = [
     {
         "name": "knee_compare_low",
         "file": "rtl/dms_fusion_lane.sv",
-        "old": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !high_clipped;\n",
-        "new": "  assign bypass_e4       = blend_free[high_net[11:7]] && 1'b0 && !high_clipped;\n",
+        "old": "  assign under_knee  = {1'b0, high_code} < knee_black && !knee_zero;\n",
+        "new": "  assign under_knee  = 1'b0;\n",
         "run": "dark",
         "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
     },
@@ -109,8 +109,8 @@ FAULTS = [
     {
         "name": "clip_term_wide",
         "file": "rtl/dms_fusion_lane.sv",
-        "old": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !high_clipped;\n",
-        "new": "  assign bypass_e4       = blend_free[high_net[11:7]] && (high_net < knee) && !(&high_code[11:1]);\n",
+        "old": "  assign bypass_e4   = free_entry && under_knee && !high_clipped;\n",
+        "new": "  assign bypass_e4   = free_entry && under_knee && !(&high_code[11:1]);\n",
         "run": "clip",
         "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
     },
