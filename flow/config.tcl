@@ -110,6 +110,9 @@ set sram_strap_halo     2.00
 
 set place_density       0.60
 set capture_strip_depth 30.0
+set lane_strip_gap      5.0
+set lane_centre_width   660.0
+set shared_band         80.0
 set repair_slew_margin  10
 set repair_cap_margin   10
 set place_seed          1
@@ -123,12 +126,12 @@ set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
 set cts_cluster_size    8
 set cts_max_skew        0.10
-set sram_clock_lead     0.40
+set sram_clock_lead     0.90
 set sram_clock_tap      sg13g2_buf_8
 set sram_clock_buffer   sg13g2_buf_4
 set sram_clock_tries    8
 set sram_lead_tolerance 0.03
-set sram_lead_retune    0.10
+set sram_lead_retune    0.05
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -144,10 +147,10 @@ set eco_hold_margin     0.03
 # ---------------------------------------------------------------------------
 
 # The die uses about a tenth of its tracks, so one even cut serves. Deeper
-# cuts push the gcells at the gap's west corner over their capacity: at
-# 0.20 two of them were one track over with free tracks left (release 1.1
-# netlist), and at 0.15 none is.
-set routing_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# cuts push single gcells over their capacity with free tracks left: at
+# 0.20 two at the gap's west corner (release 1.1 netlist), and at 0.15 one
+# inside a lane-pair region once the lanes stand by their SRAM pairs.
+set routing_adjustments {Metal2 0.10 Metal3 0.10 Metal4 0.10 Metal5 0.10}
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

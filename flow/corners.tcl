@@ -33,6 +33,71 @@ proc read_tree_constraints {{mode free}} {
 }
 
 # ---------------------------------------------------------------------------
+# Netlist helpers
+# ---------------------------------------------------------------------------
+
+proc sta_pin {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_repeater {inst} {
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# ---------------------------------------------------------------------------
+# Capture registers
+# ---------------------------------------------------------------------------
+
+# Mean clock arrival of the registers that an SRAM's read data reach,
+# through buffers alone. The branch's target is measured from it, because
+# these registers close the read path.
+proc capture_mean {sram corner} {
+    set pins    {}
+    set pending {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend pending [output_net $inst]
+            } elseif {[set clock [$inst findITerm CLK]] ne "NULL"} {
+                lappend pins [sta_pin $clock]
+            }
+        }
+    }
+    set values {}
+    foreach pin [lsort -unique $pins] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {[llength $values] == 0} {
+        stage_fail "no capture register found behind [$sram getName]"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
@@ -105,16 +170,18 @@ proc note_clock {stage} {
     }
 }
 
-# SRAM clock lead on the register mean, and the worst hold slack into the
-# SRAM data, address and control inputs. The BIST clocks are tied off and
-# have no arrival. The scene is left empty in a session with one corner.
+# SRAM clock lead on the mean of each SRAM's capture registers, and the
+# worst hold slack into the SRAM data, address and control inputs. The BIST
+# clocks are tied off and have no arrival. The scene is left empty in a
+# session with one corner.
 proc note_srams {stage corner {scene ""}} {
-    set clocks {}
+    set leads  {}
     set inputs {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
+        set clocks {}
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
                 continue
@@ -126,18 +193,43 @@ proc note_srams {stage corner {scene ""}} {
                 lappend inputs [get_pins $name]
             }
         }
-    }
-    set mean  [lindex [register_arrivals $scene] 1]
-    set leads {}
-    foreach pin $clocks {
-        set arrival [clock_arrival $pin $scene]
-        if {$arrival ne ""} {
-            lappend leads [expr {$mean - $arrival}]
+        set capture [capture_mean $inst $scene]
+        foreach pin $clocks {
+            set arrival [clock_arrival $pin $scene]
+            if {$arrival ne ""} {
+                lappend leads [expr {$capture - $arrival}]
+            }
         }
     }
     set only  [expr {$scene eq "" ? {} : [list -scene $scene]}]
     set paths [find_timing_paths -path_delay min -to $inputs {*}$only -group_path_count 1]
-    note [format "%-8s %-5s SRAM clock lead on the register mean %.3f to %.3f ns, hold slack at SRAM inputs %.3f ns" \
+    note [format "%-8s %-5s SRAM clock lead on the capture registers %.3f to %.3f ns, hold slack at SRAM inputs %.3f ns" \
         $stage $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
         [get_property [lindex $paths 0] slack]]
+}
+
+# Worst setup slack of each SRAM's read, from its clock pin to the
+# capture registers
+proc sram_read_slacks {{scene ""}} {
+    set only   [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    set slacks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -from [get_cells [$inst getName]] {*}$only -group_path_count 1]
+        if {[llength $paths] == 0} {
+            stage_fail "no read path from [$inst getName]"
+        }
+        dict set slacks [$inst getName] [get_property [lindex $paths 0] slack]
+    }
+    return $slacks
+}
+
+proc note_sram_reads {stage {scene ""}} {
+    set slacks [sram_read_slacks $scene]
+    dict for {name slack} $slacks {
+        note [format "%-8s slow  %-44s read slack %.3f ns" $stage $name $slack]
+    }
+    return [tcl::mathfunc::min {*}[dict values $slacks]]
 }

@@ -65,10 +65,7 @@ note_clock tree
 # Early SRAM branch
 # ===========================================================================
 
-set register_mean [lindex [register_arrivals slow] 1]
-set sram_target   [expr {$register_mean - $sram_clock_lead}]
-note [format "branch   slow  SRAM clock target %.3f ns, %.2f ns ahead of the register mean" \
-    $sram_target $sram_clock_lead]
+note [format "branch   slow  SRAM clock %.2f ns ahead of the mean of its capture registers" $sram_clock_lead]
 
 set tap_master    [$db findMaster $sram_clock_tap]
 set buffer_master [$db findMaster $sram_clock_buffer]
@@ -113,12 +110,13 @@ foreach entry $sram_order {
         $object setDoNotTouch 1
     }
 
+    set target [expr {[capture_mean $sram slow] - $sram_clock_lead}]
     set result [tune_branch $tap [sta_pin [lindex $iterms 0]] [list [expr {round($pin_x)}] $place_y] \
-        $sram_target {} {estimate_parasitics -placement}]
+        $target {} {estimate_parasitics -placement}]
     if {$result eq ""} {
         stage_fail "no tree net can take the clock branch of [$sram getName]"
     }
-    note [format "branch   slow  %-44s from %-24s at %.3f ns" [$sram getName] {*}$result]
+    note [format "branch   slow  %-44s from %-24s at %.3f ns, target %.3f ns" [$sram getName] {*}$result $target]
 }
 global_connect
 detailed_placement

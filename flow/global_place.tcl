@@ -73,6 +73,139 @@ foreach sram [$block getInsts] {
 }
 
 # ===========================================================================
+# Lane pairs
+# ===========================================================================
+
+# Lane pairs 0 to 3 stand in the channel in front of the SRAM pair that they
+# read, between its two capture strips, with their transport registers.
+# Lane pair 4 takes the current row and stands at the channel centre, below
+# the gap into the arm. A band along the north side of the channel stays
+# free of regions, for the configuration sets, whose active set reaches
+# every pair, and for the write path to the SRAMs. Only registers and gates
+# carry a lane's name, so
+# each pair also takes the logic whose fan-out reaches its registers alone.
+proc lane_pair_registers {pair} {
+    set prefixes [list "g_lane_pair\[$pair\]."]
+    if {$pair < 4} {
+        lappend prefixes "u_line_buffer.g_pair\[$pair\].high_transport" "u_line_buffer.g_pair\[$pair\].low_transport"
+    } else {
+        lappend prefixes "u_line_buffer.current_e4"
+    }
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    return $members
+}
+
+# Logic cells in the fan-in of the given registers' data and enable pins,
+# up to the first register, SRAM or port
+proc fan_in_logic {registers} {
+    set found   [dict create]
+    set pending {}
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D GATE}} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $found $inst] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+                continue
+            }
+            dict set found $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# A logic cell that more than one pair needs stays free.
+set lane_owner [dict create]
+foreach pair {0 1 2 3 4} {
+    set registers [lane_pair_registers $pair]
+    if {[llength $registers] == 0} {
+        stage_fail "no register of lane pair $pair found"
+    }
+    set lane_members($pair) $registers
+    foreach inst [fan_in_logic $registers] {
+        if {[dict exists $lane_owner $inst] && [dict get $lane_owner $inst] != $pair} {
+            dict set lane_owner $inst shared
+        } else {
+            dict set lane_owner $inst $pair
+        }
+    }
+}
+dict for {inst pair} $lane_owner {
+    if {$pair ne "shared"} {
+        lappend lane_members($pair) $inst
+    }
+}
+
+set srams [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {g_pair\[(\d)\]\.u_(high|low)} [string map {\\ {}} [$inst getName]] -> pair side]} {
+        dict set srams $pair $side [$inst getBBox]
+    }
+}
+
+set halo         [expr {round($halo_long_edge * $dbu)}]
+set depth        [expr {round(($capture_strip_depth + $lane_strip_gap) * $dbu)}]
+set centre_half  [expr {round($lane_centre_width * $dbu / 2)}]
+set gap_west     [[dict get $srams 1 high] xMax]
+set gap_east     [[dict get $srams 2 high] xMin]
+set centre_x     [expr {($gap_west + $gap_east) / 2}]
+set channel_low  [expr {[[dict get $srams 0 high] yMax] + $halo + $depth}]
+set channel_high [expr {[[dict get $srams 0 low] yMin] - $halo - $depth - round($shared_band * $dbu)}]
+
+set lane_boxes [dict create 4 [list [expr {$centre_x - $centre_half}] [expr {$centre_x + $centre_half}]]]
+foreach pair {0 1 2 3} {
+    set west [[dict get $srams $pair high] xMin]
+    set east [[dict get $srams $pair high] xMax]
+    if {$pair == 1} {
+        set east [expr {min($east, $centre_x - $centre_half)}]
+    } elseif {$pair == 2} {
+        set west [expr {max($west, $centre_x + $centre_half)}]
+    }
+    dict set lane_boxes $pair [list $west $east]
+}
+
+dict for {pair span} $lane_boxes {
+    lassign $span west east
+    set members $lane_members($pair)
+    set region [odb::dbRegion_create $block "lane_pair_$pair"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west $channel_low $east $channel_high
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "Lane pair %d: %d cells in x %.1f to %.1f, y %.1f to %.1f um" $pair [llength $members] \
+        [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] \
+        [expr {$channel_low / double($dbu)}] [expr {$channel_high / double($dbu)}]]
+}
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 

@@ -70,21 +70,20 @@ proc move_on_routes {} {
     estimate_parasitics -global_routing
 }
 
-set register_mean [lindex [register_arrivals slow] 1]
-set sram_target   [expr {$register_mean - $sram_clock_lead}]
 set branch_trials {}
 foreach entry [sram_branches] {
     lassign $entry name sram pins tap
     set pin     [sta_pin [lindex $pins 0]]
     set reached [clock_arrival $pin slow]
-    if {abs($reached - $sram_target) <= $sram_lead_retune} {
+    set target  [expr {[capture_mean $sram slow] - $sram_clock_lead}]
+    if {abs($reached - $target) <= $sram_lead_retune} {
         continue
     }
     set buffer [[[lindex $pins 0] getNet] getFirstOutput]
     set place  [[$buffer getInst] getLocation]
-    set result [tune_branch $tap $pin $place $sram_target {global_route -start_incremental} move_on_routes]
+    set result [tune_branch $tap $pin $place $target {global_route -start_incremental} move_on_routes]
     note [format "branch   slow  %-44s from %.3f ns to %.3f ns, target %.3f ns" \
-        $name $reached [lindex $result 1] $sram_target]
+        $name $reached [lindex $result 1] $target]
 }
 check_overflow branches
 
@@ -125,6 +124,12 @@ note_timing grt
 note_clock grt
 foreach corner [dict keys $corner_libs] {
     note_srams grt $corner $corner
+}
+
+# The read has no later repair, so a branch that left its target far
+# enough to miss the read stops the flow here.
+if {[note_sram_reads grt slow] < 0} {
+    stage_fail "an SRAM read misses setup after global routing"
 }
 
 close_report

@@ -12,24 +12,6 @@ proc micron {value} {
     return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
 
-proc sta_pin {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc is_repeater {inst} {
-    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-    return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 proc input_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
