@@ -20,52 +20,134 @@ write_verilog -remove_cells $fill_cells [file join $layout_dir 6_final.v]
 # Abstract
 # ===========================================================================
 
-# The abstract's obstructions follow the block's own shapes, so TopMetal2
-# stays free for the chip's grid. The writer also blocks the notch, where
-# the serializer sits, and merges that block into shapes beside it. Every
-# obstruction is therefore cut back to the L, and the L is given on the
-# overlap layer.
-set block   [ord::get_db_block]
-set dbu     [$block getDefUnits]
-set outline [join [[$block getDieAreaPolygon] getPoints]]
-set outline [lmap value $outline {expr {$value / double($dbu)}}]
+# The abstract blocks every signal layer, Metal1 to Metal5 and the cuts
+# between them, over the whole L, with a hole around each signal pin of its
+# own layer's minimum spacing. A parent therefore sees the same abstract
+# after any wiring change. The writer's own obstructions follow the routed
+# shapes and are replaced on those layers. Its bloat option was not used,
+# because it covers the bounding box with the notch, covers TopMetal2 and
+# the pins, and leaves the cut layers out.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+set grid  [$tech getManufacturingGrid]
+set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set cut_layers   {Via1 Via2 Via3 Via4}
 
-# The notch spans the L's inner corner and the one corner of the bounding
-# box that is not a corner of the L.
+# Outline and notch
+set outline [join [[$block getDieAreaPolygon] getPoints]]
 set xs [lmap {x y} $outline {set x}]
 set ys [lmap {x y} $outline {set y}]
-set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-              [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-lassign $box west south east north
+set west  [tcl::mathfunc::min {*}$xs]
+set south [tcl::mathfunc::min {*}$ys]
+set east  [tcl::mathfunc::max {*}$xs]
+set north [tcl::mathfunc::max {*}$ys]
 set inner {}
 foreach {x y} $outline {
     if {$x != $west && $x != $east && $y != $south && $y != $north} {
-        set inner [list $x $y]
+        lappend inner $x $y
     }
 }
-set missing {}
-foreach corner [list [list $west $south] [list $east $south] [list $east $north] [list $west $north]] {
-    set found 0
-    foreach {x y} $outline {
-        if {[list $x $y] eq $corner} {
-            set found 1
+set corners [lmap {x y} $outline {list $x $y}]
+if {[llength $corners] != 6 || [llength $inner] != 2 || [list $east $north] in $corners} {
+    stage_fail "the die outline is not an L with its notch in the north-east: $outline"
+}
+lassign $inner notch_west notch_south
+
+proc microns {values} {
+    lmap value $values {format %.3f [expr {$value / double($::dbu)}]}
+}
+
+# Pin holes
+set holes [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $metal_layers} {
+                continue
+            }
+            set gap [$layer getSpacing]
+            set hole [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                           [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+            lassign $hole x1 y1 x2 y2
+            if {!($x1 <= $west || $y1 <= $south || $x2 >= $east || $y2 >= $north ||
+                  ($x2 >= $notch_west && $y2 >= $notch_south))} {
+                stage_fail "pin [$bterm getName] on [$layer getName] cannot be reached from outside the outline"
+            }
+            dict lappend holes [$layer getName] $hole
         }
     }
-    if {!$found} {
-        set missing $corner
+}
+
+# Rectangles that tile the L less the holes. The L is cut into slabs at
+# every x where a hole or the notch begins or ends, and neighbouring slabs
+# with the same free spans merge into one rectangle each.
+proc tile_outline {holes} {
+    set xs [list $::west $::notch_west $::east]
+    foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        lappend xs [expr {max($x1, $::west)}] [expr {min($x2, $::east)}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set tiles {}
+    set run_start $::west
+    set run_spans {}
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        set top [expr {$xa >= $::notch_west ? $::notch_south : $::north}]
+        set cuts {}
+        foreach hole $holes {
+            lassign $hole x1 y1 x2 y2
+            if {$x1 <= $xa && $x2 >= $xb} {
+                lappend cuts [list $y1 $y2]
+            }
+        }
+        set spans {}
+        set y $::south
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut y1 y2
+            if {$y1 > $y && $y < $top} {
+                lappend spans [list $y [expr {min($y1, $top)}]]
+            }
+            set y [expr {max($y, $y2)}]
+        }
+        if {$y < $top} {
+            lappend spans [list $y $top]
+        }
+        if {$spans ne $run_spans} {
+            foreach span $run_spans {
+                lappend tiles [list $run_start [lindex $span 0] $xa [lindex $span 1]]
+            }
+            set run_start $xa
+            set run_spans $spans
+        }
+    }
+    foreach span $run_spans {
+        lappend tiles [list $run_start [lindex $span 0] $::east [lindex $span 1]]
+    }
+    return $tiles
+}
+
+set obstructions {}
+foreach layer [list Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5] {
+    set layer_holes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
+    lappend obstructions "    LAYER $layer ;"
+    foreach tile [tile_outline $layer_holes] {
+        foreach value $tile {
+            if {$value % $grid} {
+                stage_fail "obstruction $tile on $layer is off the manufacturing grid"
+            }
+        }
+        lappend obstructions [format "     RECT  %s %s %s %s ;" {*}[microns $tile]]
     }
 }
-if {[llength $inner] != 2 || [llength $missing] != 2} {
-    stage_fail "the die outline is not an L: $outline"
-}
-lassign $inner inner_x inner_y
-lassign $missing corner_x corner_y
-set notch [list [expr {min($inner_x, $corner_x)}] [expr {min($inner_y, $corner_y)}] \
-                [expr {max($inner_x, $corner_x)}] [expr {max($inner_y, $corner_y)}]]
 
 # Parts of a rectangle outside the notch
 proc outside_notch {x1 y1 x2 y2} {
-    lassign $::notch nx1 ny1 nx2 ny2
+    lassign [list $::notch_west $::notch_south $::east $::north] nx1 ny1 nx2 ny2
     if {$x2 <= $nx1 || $x1 >= $nx2 || $y2 <= $ny1 || $y1 >= $ny2} {
         return [list [list $x1 $y1 $x2 $y2]]
     }
@@ -73,20 +155,16 @@ proc outside_notch {x1 y1 x2 y2} {
     if {$x1 < $nx1} {
         lappend parts [list $x1 $y1 $nx1 $y2]
     }
-    if {$x2 > $nx2} {
-        lappend parts [list $nx2 $y1 $x2 $y2]
-    }
-    set left  [expr {max($x1, $nx1)}]
-    set right [expr {min($x2, $nx2)}]
     if {$y1 < $ny1} {
-        lappend parts [list $left $y1 $right $ny1]
-    }
-    if {$y2 > $ny2} {
-        lappend parts [list $left $ny2 $right $y2]
+        lappend parts [list [expr {max($x1, $nx1)}] $y1 $x2 $ny1]
     }
     return $parts
 }
 
+# The writer blocks the notch on TopMetal1, where the serializer sits, and
+# merges that block into shapes beside it, so its TopMetal1 obstructions
+# are cut back to the L. On TopMetal2 it blocks the notch alone, which
+# leaves nothing.
 set written [file join $layout_dir 6_final_abstract.lef]
 write_abstract_lef $written
 
@@ -95,32 +173,45 @@ set lines [split [read $input] \n]
 close $input
 
 set output {}
-set held   {}
-set in_obs 0
+set section macro
+set kept_layer ""
 foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obs 1
-        lappend output $line "    LAYER OVERLAP ;" "     POLYGON $outline ;"
-        continue
-    }
-    if {!$in_obs} {
-        lappend output $line
-        continue
-    }
-    if {[regexp {^\s*LAYER\s} $line]} {
-        set held [list $line]
-    } elseif {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2]} {
-        foreach part [outside_notch $x1 $y1 $x2 $y2] {
-            lappend output {*}$held [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$part]
-            set held {}
+    switch $section {
+        macro {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set section obs
+                lappend output $line "    LAYER OVERLAP ;" "     POLYGON [join [microns $outline]] ;" {*}$obstructions
+            } else {
+                lappend output $line
+            }
         }
-    } else {
-        if {[regexp {^\s*END\s*$} $line]} {
-            set in_obs 0
+        obs {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+                set kept_layer [expr {$layer in [concat $metal_layers $cut_layers] ? "" : $layer}]
+                set held [expr {$kept_layer eq "" ? {} : [list $line]}]
+            } elseif {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
+                if {$kept_layer eq ""} {
+                    continue
+                }
+                set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+                foreach part [outside_notch {*}$rect] {
+                    if {$kept_layer eq "TopMetal2"} {
+                        stage_fail "the writer blocks TopMetal2 over the L, which is left to the chip"
+                    }
+                    lappend output {*}$held [format "     RECT  %s %s %s %s ;" {*}[microns $part]]
+                    set held {}
+                }
+            } elseif {[regexp {^\s*END\s*$} $line]} {
+                set section macro
+                lappend output $line
+            } else {
+                stage_fail "unexpected line in the writer's obstructions: $line"
+            }
         }
-        set held {}
-        lappend output $line
     }
+}
+if {$section ne "macro" || ![llength [lsearch -all -regexp $output {^\s*LAYER OVERLAP}]]} {
+    stage_fail "the writer's abstract has no complete obstruction section"
 }
 
 file mkdir $handoff_dir
