@@ -189,16 +189,19 @@ set size      {}
 set unparsed  {}
 set section   macro
 set layer     ""
+set drawn_values {}
 foreach line [split [read_text $lef_file] \n] {
     switch $section {
         macro {
-            if {[regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
+            if {[regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;\s*$} $line -> width height]} {
                 set size [to_dbu [list $width $height]]
-            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
                 dict set lef_pins $pin {}
                 set section pin
             } elseif {[regexp {^\s*OBS\s*$} $line]} {
                 set section obs
+            } elseif {![regexp {^\s*(#.*|(VERSION|BUSBITCHARS|DIVIDERCHAR|UNITS|DATABASE|MACRO|FOREIGN|CLASS|ORIGIN|SYMMETRY|SITE|END)(\s.*)?)?\s*$} $line]} {
+                lappend unparsed $line
             }
         }
         pin {
@@ -206,14 +209,17 @@ foreach line [split [read_text $lef_file] \n] {
                 set section port
             } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin} {
                 set section macro
+            } elseif {![regexp {^\s*((DIRECTION|USE|SHAPE|ANTENNA[A-Z]+)\s.*;)?\s*$} $line]} {
+                lappend unparsed $line
             }
         }
         port {
             if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
                 continue
             }
-            if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> x1 y1 x2 y2]} {
+            if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
                 dict lappend lef_pins $pin [list $layer {*}[to_dbu [list $x1 $y1 $x2 $y2]]]
+                lappend drawn_values $x1 $y1 $x2 $y2
             } elseif {[regexp {^\s*END\s*$} $line]} {
                 set section pin
             } else {
@@ -224,19 +230,11 @@ foreach line [split [read_text $lef_file] \n] {
             if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
                 continue
             }
-            if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> x1 y1 x2 y2]} {
+            if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
                 lappend obstacles [list $layer {*}[to_dbu [list $x1 $y1 $x2 $y2]]]
-            } elseif {[regexp {^\s*POLYGON\s+(.*);} $line -> points]} {
-                set points [to_dbu [regexp -all -inline -- {-?[\d.]+} $points]]
-                if {$layer eq "OVERLAP"} {
-                    lappend outline $points
-                } else {
-                    # A polygon counts with its bounding box
-                    set xs [lmap {x y} $points {set x}]
-                    set ys [lmap {x y} $points {set y}]
-                    lappend obstacles [list $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                                                   [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-                }
+                lappend drawn_values $x1 $y1 $x2 $y2
+            } elseif {[regexp {^\s*POLYGON\s+([-\d.\s]+);\s*$} $line -> points] && $layer eq "OVERLAP"} {
+                lappend outline [to_dbu [regexp -all -inline -- {-?[\d.]+} $points]]
             } elseif {[regexp {^\s*END\s*$} $line]} {
                 set section macro
             } elseif {[string trim $line] ne ""} {
@@ -311,6 +309,179 @@ foreach shape $obstacles {
 }
 check lef_notch_free [expr {![llength $intruders]}] \
     "[llength $intruders] of [llength $obstacles] obstructions in the notch, first: [listed [lrange $intruders 0 0]]"
+
+# ---------------------------------------------------------------------------
+# Obstructions of the signal layers
+# ---------------------------------------------------------------------------
+
+# Every layer that carries the block's signals, Metal1 to Metal5 and the
+# cuts between them, must be blocked over the whole L. Only a hole around
+# each signal pin, of its layer's minimum spacing from the kit, may stay
+# free, and it must reach the outside of the L.
+set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set cut_layers   {Via1 Via2 Via3 Via4}
+
+set kit_spacing [dict create]
+set kit_grid    ""
+set kit_layer   ""
+set in_table    0
+foreach line [split [read_text $tech_lef] \n] {
+    if {[regexp {^\s*MANUFACTURINGGRID\s+([\d.]+)\s*;} $line -> value]} {
+        set kit_grid [to_dbu $value]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> kit_layer]} {
+        set in_table 0
+    } elseif {$kit_layer in $metal_layers && ![dict exists $kit_spacing $kit_layer]} {
+        if {[regexp {^\s*SPACINGTABLE} $line]} {
+            set in_table 1
+        } elseif {$in_table && [regexp {^\s*WIDTH\s+0(?:\.0*)?\s+([\d.]+)} $line -> value]} {
+            dict set kit_spacing $kit_layer [to_dbu $value]
+        } elseif {!$in_table && [regexp {^\s*SPACING\s+([\d.]+)\s*;} $line -> value]} {
+            dict set kit_spacing $kit_layer [to_dbu $value]
+        }
+    }
+}
+set kit_read [expr {$kit_grid ne "" && [dict size $kit_spacing] == [llength $metal_layers]}]
+check kit_spacing $kit_read "grid $kit_grid, minimum spacing $kit_spacing (database units) from [file tail $tech_lef]"
+if {!$kit_read} {
+    finish
+}
+
+# Signal pins with their holes, by layer
+set holes [dict create]
+set enclosed {}
+lassign $notch notch_west notch_south
+dict for {pin shapes} $lef_pins {
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer ni $metal_layers} {
+            continue
+        }
+        set gap [dict get $kit_spacing $layer]
+        set hole [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
+        dict lappend holes $layer $hole
+        lassign $hole x1 y1 x2 y2
+        if {!($x1 <= $west || $y1 <= $south || $x2 >= $east || $y2 >= $north ||
+              ($x2 >= $notch_west && $y2 >= $notch_south))} {
+            lappend enclosed "$pin on $layer"
+        }
+    }
+}
+set hole_count [tcl::mathop::+ 0 {*}[lmap layer [dict keys $holes] {llength [dict get $holes $layer]}]]
+check lef_pin_reach [expr {$hole_count > 0 && ![llength $enclosed]}] \
+    "$hole_count signal pin shapes on [lsort [dict keys $holes]], enclosed by the L: [listed $enclosed]"
+
+# On the manufacturing grid and not empty
+set off_grid {}
+foreach value $drawn_values {
+    if {[to_dbu $value] % $kit_grid} {
+        lappend off_grid $value
+    }
+}
+set empty {}
+foreach shape $obstacles {
+    lassign $shape layer x1 y1 x2 y2
+    if {$x1 >= $x2 || $y1 >= $y2} {
+        lappend empty $shape
+    }
+}
+check lef_grid [expr {![llength $off_grid] && ![llength $empty]}] \
+    "[llength $drawn_values] coordinates of pins and obstructions, off the grid: [listed $off_grid], empty rectangles: [listed $empty]"
+
+set outside {}
+set top_layer {}
+foreach shape $obstacles {
+    lassign $shape layer x1 y1 x2 y2
+    if {$x1 < $west || $y1 < $south || $x2 > $east || $y2 > $north} {
+        lappend outside $shape
+    }
+    if {$layer eq "TopMetal2"} {
+        lappend top_layer $shape
+    }
+}
+check lef_inside [expr {![llength $outside]}] "obstructions beyond the bounding box: [listed $outside]"
+check lef_topmetal2_free [expr {![llength $top_layer]}] "TopMetal2 obstructions: [listed $top_layer]"
+
+# Obstructions must leave every hole free
+set blocking {}
+foreach shape $obstacles {
+    set layer [lindex $shape 0]
+    if {![dict exists $holes $layer]} {
+        continue
+    }
+    foreach hole [dict get $holes $layer] {
+        if {[overlaps [lrange $shape 1 4] $hole]} {
+            lappend blocking "$layer [lmap value $hole {expr {$value / double($dbu)}}]"
+            break
+        }
+    }
+}
+check lef_pin_holes [expr {![llength $blocking]}] \
+    "[llength $blocking] obstructions over a pin or its spacing, first: [listed [lrange $blocking 0 0]]"
+
+# First part of the L that the rectangles leave uncovered, or none. The L
+# is cut into slabs at every x where a rectangle or the notch begins or
+# ends, and each slab's rectangles must cover it from the south edge to the
+# north edge or the notch.
+proc first_gap {rects} {
+    set xs [list $::west $::notch_west $::east]
+    foreach rect $rects {
+        foreach x [list [lindex $rect 0] [lindex $rect 2]] {
+            if {$x > $::west && $x < $::east} {
+                lappend xs $x
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set rects [lsort -integer -index 0 $rects]
+    set next 0
+    set active {}
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        while {$next < [llength $rects] && [lindex $rects $next 0] <= $xa} {
+            lappend active [lindex $rects $next]
+            incr next
+        }
+        set still {}
+        foreach rect $active {
+            if {[lindex $rect 2] >= $xb} {
+                lappend still $rect
+            }
+        }
+        set active $still
+        set top [expr {$xa >= $::notch_west ? $::notch_south : $::north}]
+        set y $::south
+        foreach rect [lsort -integer -index 1 $active] {
+            if {[lindex $rect 1] > $y} {
+                return [list $xa $y $xb [expr {min([lindex $rect 1], $top)}]]
+            }
+            set y [expr {max($y, [lindex $rect 3])}]
+            if {$y >= $top} {
+                break
+            }
+        }
+        if {$y < $top} {
+            return [list $xa $y $xb $top]
+        }
+    }
+    return {}
+}
+
+foreach layer [concat $metal_layers $cut_layers] {
+    set rects {}
+    foreach shape $obstacles {
+        if {[lindex $shape 0] eq $layer} {
+            lappend rects [lrange $shape 1 4]
+        }
+    }
+    set blocked [llength $rects]
+    set freed [expr {[dict exists $holes $layer] ? [llength [dict get $holes $layer]] : 0}]
+    if {$freed} {
+        lappend rects {*}[dict get $holes $layer]
+    }
+    set gap [first_gap $rects]
+    check lef_cover_$layer [expr {$blocked > 0 && ![llength $gap]}] \
+        [format "%d obstructions and %d pin holes, first part of the L left open: %s" $blocked $freed \
+             [expr {[llength $gap] ? "[lmap value $gap {expr {$value / double($dbu)}}] um" : "none"}]]
+}
 
 # ---------------------------------------------------------------------------
 # GDS
