@@ -136,22 +136,36 @@ $(LAYOUT_DIR)/6_final.gds: flow/gds_merge.py $(LAYOUT_DIR)/6_final.def
 
 # Each Liberty view is written in a session that loads one corner and one
 # mode alone. The slow session of each mode also writes that mode's
-# hand-off constraints.
-MODEL_INPUTS   := flow/timing_model.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
-FUNC_MODELS    := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
-SHIFT_MODELS   := $(HANDOFF_DIR)/$(TOP)_shift_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_fast.lib
+# hand-off constraints. The functional views of release 1.2's names serve
+# the 103.95 MHz grade, those with 125mhz in their names the 124.75 MHz
+# grade.
+HANDOFF_FUNC_SDC      ?= $(SDC_FUNC)
+HANDOFF_FAST_FUNC_SDC ?= $(SDC_FAST_FUNC)
+MODEL_INPUTS          := flow/timing_model.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
+FUNC_MODELS           := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+FAST_FUNC_MODELS      := $(HANDOFF_DIR)/$(TOP)_125mhz_slow.lib $(HANDOFF_DIR)/$(TOP)_125mhz_fast.lib
+SHIFT_MODELS          := $(HANDOFF_DIR)/$(TOP)_shift_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_fast.lib
 
 $(FUNC_MODELS): export LAYOUT_MODE = func
+$(FUNC_MODELS): export LAYOUT_MODEL_SDC = $(HANDOFF_FUNC_SDC)
 $(FUNC_MODELS): export LAYOUT_CORNER = $*
-$(FUNC_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_INPUTS) $(LAYOUT_SDC) $(LAYOUT_DIR)/6_final_%.spef
+$(FUNC_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_INPUTS) $(HANDOFF_FUNC_SDC) $(LAYOUT_DIR)/6_final_%.spef
 	$(call layout_stage,flow/timing_model.tcl,6_final_model_$*)
 
+$(FAST_FUNC_MODELS): export LAYOUT_MODE = func_125mhz
+$(FAST_FUNC_MODELS): export LAYOUT_MODEL_SDC = $(HANDOFF_FAST_FUNC_SDC)
+$(FAST_FUNC_MODELS): export LAYOUT_CORNER = $*
+$(FAST_FUNC_MODELS): $(HANDOFF_DIR)/$(TOP)_125mhz_%.lib: $(MODEL_INPUTS) $(HANDOFF_FAST_FUNC_SDC) $(LAYOUT_DIR)/6_final_%.spef
+	$(call layout_stage,flow/timing_model.tcl,6_final_model_125mhz_$*)
+
 $(SHIFT_MODELS): export LAYOUT_MODE = shift
+$(SHIFT_MODELS): export LAYOUT_MODEL_SDC = $(LAYOUT_SHIFT_SDC)
 $(SHIFT_MODELS): export LAYOUT_CORNER = $*
 $(SHIFT_MODELS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(MODEL_INPUTS) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/6_final_%.spef
 	$(call layout_stage,flow/timing_model.tcl,6_final_model_shift_$*)
 
 $(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_slow.lib ;
+$(HANDOFF_DIR)/$(TOP)_125mhz.sdc: $(HANDOFF_DIR)/$(TOP)_125mhz_slow.lib ;
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_shift_slow.lib ;
 
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
@@ -166,8 +180,9 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/6_final.def
 	cp $(LAYOUT_DIR)/scan_chains.txt $@
 
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _shift.sdc _slow.lib _fast.lib \
-                    _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _125mhz.sdc _shift.sdc \
+                    _slow.lib _fast.lib _125mhz_slow.lib _125mhz_fast.lib _shift_slow.lib _shift_fast.lib \
+                    _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt
 
 .PHONY: route finish handoff
 

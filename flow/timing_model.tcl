@@ -10,22 +10,26 @@ if {![dict exists $corner_libs $corner]} {
     stage_fail "unknown corner $corner"
 }
 set mode [expr {[info exists ::env(LAYOUT_MODE)] ? $::env(LAYOUT_MODE) : "func"}]
-switch $mode {
-    func {
-        set view ${design_top}_$corner
-        set tag  $corner
-        set sdc_name $design_top.sdc
-    }
-    shift {
-        set view ${design_top}_shift_$corner
-        set tag  shift_$corner
-        set sdc_name ${design_top}_shift.sdc
-        set sdc_file $::env(LAYOUT_SHIFT_SDC)
-    }
-    default {
-        stage_fail "unknown mode $mode"
-    }
+
+# Views of each mode and grade, with the constraints that a run by hand
+# takes. The 103.95 MHz functional views keep the names of release 1.2.
+#               infix      constraints
+set model_modes {
+    func        {""        constraints/dms_func.sdc}
+    func_125mhz {_125mhz   constraints/dms_fast_func.sdc}
+    shift       {_shift    constraints/dms_shift.sdc}
 }
+if {![dict exists $model_modes $mode]} {
+    stage_fail "unknown mode $mode"
+}
+lassign [dict get $model_modes $mode] infix sdc_file
+if {[info exists ::env(LAYOUT_MODEL_SDC)]} {
+    set sdc_file $::env(LAYOUT_MODEL_SDC)
+}
+set functional [expr {$mode ne "shift"}]
+set view     ${design_top}${infix}_$corner
+set tag      [string trimleft ${infix}_$corner _]
+set sdc_name ${design_top}$infix.sdc
 
 # One corner a session: with several loaded, the view of the fast corner
 # takes the slow corner's clock-to-output delays.
@@ -57,7 +61,7 @@ set_propagated_clock [all_clocks]
 # both pins held, because a free test_mode would give rst_n the bypass
 # arcs to every clear, which a parent's case analysis cannot take out of
 # the model.
-if {$mode eq "shift"} {
+if {!$functional} {
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
@@ -82,7 +86,7 @@ note [format "final    %-5s registers: insertion delay %.3f to %.3f ns, mean %.3
     $tag $first $last $mean [expr {$last - $first}]]
 # Every SRAM access is held off while scan_en is high, so the SRAM inputs
 # have no timed path in shift.
-if {$mode eq "func"} {
+if {$functional} {
     note_srams final $tag
 }
 close_report
