@@ -122,13 +122,15 @@ xprop: $(FINAL_NETLIST)
 xprop-rtl:
 	tools/run_xprop.sh
 
-# Each mode and corner in a session of its own, as a parent would read the
-# views. Every session runs, and any failure fails the target.
-STA ?= sta
+# Each mode, grade and corner in a session of its own, as a parent would
+# read the views. Mode func_125mhz is the functional mode of the 124.75 MHz
+# grade. Every session runs, and any failure fails the target.
+STA            ?= sta
+READBACK_MODES := func func_125mhz shift
 
 handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 	@status=0; \
-	for mode in func shift; do \
+	for mode in $(READBACK_MODES); do \
 	  for corner in slow fast; do \
 	    log=$(HANDOFF_DIR)/readback_$${mode}_$$corner.log; \
 	    echo "=== hand-off views, $$mode mode, $$corner corner"; \

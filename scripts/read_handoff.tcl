@@ -3,8 +3,9 @@
 # Hand-off views read back in one mode and corner
 # ===========================================================================
 
-# Run by OpenSTA from the repository root with MODE (func or shift) and
-# CORNER (slow or fast) set. Every failed or unparsed check exits with 1.
+# Run by OpenSTA from the repository root with MODE (func, func_125mhz or
+# shift) and CORNER (slow or fast) set. Mode func_125mhz is the functional
+# mode of the 124.75 MHz grade. Every failed or unparsed check exits with 1.
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 
@@ -14,7 +15,7 @@ set top      $design_top
 set failures 0
 
 # ---------------------------------------------------------------------------
-# Port budgets and held pins of each mode
+# Port budgets, held pins and views of each mode
 # ---------------------------------------------------------------------------
 
 # The parent times the block from its clock pin with the budgets of the
@@ -23,11 +24,18 @@ set failures 0
 #                period  setup   hold    input   output
 set budgets {
     func        {9.62    0.29    0.05    4.80    3.40}
+    func_125mhz {8.016   0.29    0.05    4.80    3.40}
     shift       {40.0    0.29    0.05    10.0    10.0}
 }
 set held_pins {
     func        {scan_en 0 test_mode 0}
+    func_125mhz {scan_en 0 test_mode 0}
     shift       {}
+}
+set infixes {
+    func        ""
+    func_125mhz _125mhz
+    shift       _shift
 }
 if {![dict exists $budgets $mode] || ![dict exists $corner_libs $corner]} {
     puts "FAIL  unknown mode $mode or corner $corner"
@@ -35,7 +43,7 @@ if {![dict exists $budgets $mode] || ![dict exists $corner_libs $corner]} {
 }
 lassign [dict get $budgets $mode] period setup_uncertainty hold_uncertainty input_budget output_budget
 set held [dict get $held_pins $mode]
-set infix [expr {$mode eq "shift" ? "_shift" : ""}]
+set infix [dict get $infixes $mode]
 
 set work_dir     [file join $handoff_dir readback_${mode}_$corner]
 set netlist_file [file join $handoff_dir $top.v]
@@ -633,7 +641,7 @@ foreach name {scan_en test_mode} {
         }
     }
 }
-set cases_expected [expr {$mode eq "func" ? {scan_en 0 test_mode 0} : {scan_en 1 test_mode 1}}]
+set cases_expected [expr {$mode eq "shift" ? {scan_en 1 test_mode 1} : {scan_en 0 test_mode 0}}]
 check sdc_mode [expr {$cases_found eq $cases_expected}] "case analysis $cases_found"
 
 # Every port budget counts from one register's clock pin
