@@ -10,33 +10,49 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 1.0 of the block, commit ``0141d97``, with the
-changes of release 1.1 (commit ``1056f9b``) and release 1.2 (commit
-``87d6e7e``, section 1.1). Every figure names the run that gave it, which
-for the layout of release 1.0 is make_signoff_release, the release sign-off
-in a clean clone of that commit.
+These notes describe release 2.0 of the block. Release 2.0 signs off one
+layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
+(8.016 ns), whose functional constraints differ in the clock period alone.
+Scan shift at 25 MHz serves both grades. Synthesis and layout take the
+124.75 MHz grade's constraints.
+
+Every figure names the run that gave it. Run handoff_grades_1 wrote the
+views of release 2.0 with ``make handoff`` from the routed database of the
+release 2.0 flow and read them back with ``make handoff-readback``.
+Figures that name a run of releases 1.0 to 1.2 (make_signoff_release,
+make_signoff_release_1_1 and make_signoff_release_1_2) describe the layout
+of that release and were not measured again on the layout of release 2.0.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
 
-======================  ==========  ==========  ==============================================================
-File                    Mode        Corner      Content
-======================  ==========  ==========  ==============================================================
-dms_top.gds             both        n/a         layout, standard cells and SRAMs merged, top cell dms_top
-dms_top.lef             both        n/a         abstract: the L on the overlap layer, pins as placed,
-                                                obstructions clipped to the L
-dms_top.v               both        n/a         final netlist, without fill cells
-dms_top_slow.spef       both        slow        parasitics for flat timing (maximum RC)
-dms_top_fast.spef       both        fast        parasitics for flat timing (minimum RC)
-dms_top_slow.lib        functional  slow        timing model, slow_1p08V_125C
-dms_top_fast.lib        functional  fast        timing model, fast_1p32V_m40C
-dms_top_shift_slow.lib  scan shift  slow        timing model, slow_1p08V_125C, scan ports with their arcs
-dms_top_shift_fast.lib  scan shift  fast        timing model, fast_1p32V_m40C, scan ports with their arcs
-dms_top.sdc             functional  both        block constraints, budgets counted from the mean register
-                                                clock arrival
-dms_top_shift.sdc       scan shift  both        block constraints of scan shift at 25 MHz
-scan_chains.txt         scan shift  n/a         register order of each chain, from scan_in to scan_out
-======================  ==========  ==========  ==============================================================
+=======================  ==========  ==========  ======  ===========================================================
+File                     Mode        Grade       Corner  Content
+=======================  ==========  ==========  ======  ===========================================================
+dms_top.gds              all         both        n/a     layout, standard cells and SRAMs merged, top cell dms_top
+dms_top.lef              all         both        n/a     abstract: the L on the overlap layer, pins as placed,
+                                                         Metal1 to Metal5 and Via1 to Via4 blocked over the L
+                                                         apart from the pin holes (section 2.2)
+dms_top.v                all         both        n/a     final netlist, without fill cells
+dms_top_slow.spef        all         both        slow    parasitics for flat timing (maximum RC)
+dms_top_fast.spef        all         both        fast    parasitics for flat timing (minimum RC)
+dms_top_slow.lib         functional  103.95 MHz  slow    timing model, slow_1p08V_125C
+dms_top_fast.lib         functional  103.95 MHz  fast    timing model, fast_1p32V_m40C
+dms_top_125mhz_slow.lib  functional  124.75 MHz  slow    timing model, slow_1p08V_125C
+dms_top_125mhz_fast.lib  functional  124.75 MHz  fast    timing model, fast_1p32V_m40C
+dms_top_shift_slow.lib   scan shift  both        slow    timing model, slow_1p08V_125C, scan ports with their arcs
+dms_top_shift_fast.lib   scan shift  both        fast    timing model, fast_1p32V_m40C, scan ports with their arcs
+dms_top.sdc              functional  103.95 MHz  both    block constraints, 9.62 ns, budgets counted from the mean
+                                                         register clock arrival
+dms_top_125mhz.sdc       functional  124.75 MHz  both    block constraints, 8.016 ns, budgets as in dms_top.sdc
+dms_top_shift.sdc        scan shift  both        both    block constraints of scan shift at 25 MHz
+scan_chains.txt          scan shift  both        n/a     register order of each chain, from scan_in to scan_out
+=======================  ==========  ==========  ======  ===========================================================
+
+The 103.95 MHz views keep the names of release 1.2, so an integration that
+used them needs no change of names. In run handoff_grades_1 the Liberty
+views of the two grades differed in the library name alone, and the two
+functional SDC files in the clock period alone.
 
 Each timing model is written in a session that loads one corner and one
 mode alone, because with several corners loaded the fast view takes the
@@ -50,84 +66,102 @@ session with the kit's Liberty and the block's netlist and parasitics.
 The parent uses the views of each mode as follows.
 
 * Functional mode. The parent times the block with ``dms_top_slow.lib``
-  and ``dms_top_fast.lib`` and holds ``scan_en`` and ``test_mode`` at 0 by
-  case analysis. These two pins carry no arc in the functional views.
+  and ``dms_top_fast.lib`` at 103.95 MHz, or with
+  ``dms_top_125mhz_slow.lib`` and ``dms_top_125mhz_fast.lib`` at
+  124.75 MHz, and holds ``scan_en`` and ``test_mode`` at 0 by case
+  analysis. These two pins carry no arc in the functional views.
 * Scan shift. The parent uses ``dms_top_shift_slow.lib`` and
-  ``dms_top_shift_fast.lib``. They carry the arcs of ``scan_in``,
-  ``scan_out``, ``scan_en``, ``test_mode`` and ``rst_n``. A parent that
-  leaves ``scan_en`` free also times its switch between shift and capture,
-  which the block's own shift constraints do not, since they hold it at 1.
-* The block's own netlist is timed with ``dms_top.sdc`` (functional) or
-  ``dms_top_shift.sdc`` (shift) at either corner, with the kit's Liberty of
-  that corner and the SPEF of that corner.
+  ``dms_top_shift_fast.lib`` at either grade. They carry the arcs of
+  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and ``rst_n``. A
+  parent that leaves ``scan_en`` free also times its switch between shift
+  and capture, which the block's own shift constraints do not, since they
+  hold it at 1.
+* The block's own netlist is timed with ``dms_top.sdc`` or
+  ``dms_top_125mhz.sdc`` (functional, by grade) or ``dms_top_shift.sdc``
+  (shift) at either corner, with the kit's Liberty of that corner and the
+  SPEF of that corner.
 
 A single view without case analysis was not delivered, because a free
 ``test_mode`` gives ``rst_n`` the reset bypass arcs to every register
 clear, which the parent's case analysis cannot remove from a model.
 
-``make handoff-readback`` reads the views back as a parent would, one mode
-and one corner a session. A parent netlist with one instance of the block
-and every port brought out is linked against the block's Liberty view
-alone. The LEF and Liberty pins are compared with the netlist's ports, the
-LEF outline with the L and its notch, the mode's arcs are checked for
-every port that the mode needs, the parent is timed with the
-specification's port budgets at the block's clock pin, and the hand-off SDC
-of the mode is read on the block's netlist. Its run in
-make_signoff_release gave the following figures.
+``make handoff-readback`` reads the views back as a parent would, in six
+sessions, one for each mode, grade and corner. A parent netlist with one
+instance of the block and every port brought out is linked against the
+block's Liberty view alone. The LEF and Liberty pins are compared with the
+netlist's ports, the LEF outline with the L and its notch, and the
+abstract's obstructions with the target of section 2.2. The mode's arcs are
+checked for every port that the mode needs, the parent is timed with the
+specification's port budgets at the block's clock pin (4.8 ns in and
+3.4 ns out at both grades, 10 ns in shift), and the hand-off SDC of the
+mode and grade is read on the block's netlist. Run handoff_grades_1 gave
+the following figures.
 
-==========  ======  ==========  ==========
-Mode        Corner  Setup (ns)  Hold (ns)
-==========  ======  ==========  ==========
-functional  slow    +2.287      +0.448
-functional  fast    +3.792      +0.166
-scan shift  slow    +26.370     +0.448
-scan shift  fast    +28.362     +0.166
-==========  ======  ==========  ==========
+==========  ==========  ======  ==========  ==========
+Mode        Grade       Corner  Setup (ns)  Hold (ns)
+==========  ==========  ======  ==========  ==========
+functional  103.95 MHz  slow    +3.320      +0.646
+functional  103.95 MHz  fast    +4.112      +0.216
+functional  124.75 MHz  slow    +1.716      +0.646
+functional  124.75 MHz  fast    +2.508      +0.216
+scan shift  both        slow    +27.287     +0.646
+scan shift  both        fast    +28.790     +0.216
+==========  ==========  ======  ==========  ==========
 
-The worst functional paths are the setup of ``s_axis_tuser[1]`` and the
-hold of ``s_axis_tdata``.
+The worst functional paths are the setup of ``scan_in[4]`` and the hold of
+``scan_in[5]`` (slow) and ``scan_in[2]`` (fast). These differ from the
+block's own port slack because the block counts its budgets from the mean
+register clock arrival, and the parent from the clock pin with the tree's
+insertion delay inside the model.
 
-These differ from the block's own port slack because the block counts its
-budgets from the mean register clock arrival, and the parent from the clock
-pin with the tree's insertion delay inside the model.
+The same sessions that write the Liberty views also time the block's own
+netlist with its parasitics and the view's constraints. Their final
+reports gave the figures in the following table (run handoff_grades_1).
+They come from the layout flow's timer and are not sign-off figures.
 
-1.1 Release 1.2 views
----------------------
+==========  ==========  ======  ===============  ============  ==============
+Mode        Grade       Corner  Setup WNS (ns)   TNS (ns)      Hold WNS (ns)
+==========  ==========  ======  ===============  ============  ==============
+functional  103.95 MHz  slow    +1.349           0.000         +0.227
+functional  103.95 MHz  fast    +3.864           0.000         +0.080
+functional  124.75 MHz  slow    -0.255           -17.926       +0.227
+functional  124.75 MHz  fast    +2.260           0.000         +0.080
+scan shift  both        slow    +26.723          0.000         +0.296
+scan shift  both        fast    +28.579          0.000         +0.093
+==========  ==========  ======  ===============  ============  ==============
 
-Release 1.2 is an ECO on release 1.1's routed database: 220 cells added in
-the ten fusion lanes, none moved, removed or resized, and 552 nets
-rerouted. ``make eco-handoff`` writes its views, under the same names, into
-build/dms_eco/handoff/. Against release 1.1's views they change as given in
-the following table (run make_signoff_release_1_2).
+The Liberty views model the paths through the ports alone, so the
+internal setup miss of the 124.75 MHz grade at the slow corner does not
+show at the parent (section 10).
 
-======================  ==============================================================================
-File                    Change against release 1.1
-======================  ==============================================================================
-dms_top.gds             the new cells, their wires and the fill around them
-dms_top.lef             class, size, site, pins and the overlap polygon unchanged (2,401 lines equal);
-                        obstructions grow on Metal2 to Metal5 where the new wires run, by 1,760 to
-                        12,291 um\ :sup:`2` a layer, and shrink by 332 to 8,010 um\ :sup:`2` where
-                        rerouted wires left
-dms_top.v               220 cells and their nets added; ports unchanged
-SPEF, both corners      the new and rerouted nets
-Liberty, four views     same pins and arcs, with new table values
-dms_top.sdc,            budgets and case analysis unchanged; the reference pin of the port budgets is
-dms_top_shift.sdc       another register clock pin, the one nearest the new mean arrival
-scan_chains.txt         unchanged
-======================  ==============================================================================
+1.1 Changes from release 1.2
+----------------------------
 
-A parent that routes over the block on Metal2 to Metal5 must take the new
-abstract. The read-back of the release 1.2 views gave the following
-figures.
+Release 1.2 was an ECO on release 1.1's routed database, with views of its
+own in build/dms_eco/handoff/. Release 2.0 folds that change into the RTL
+and builds a new layout, so every view that comes from the layout changes.
+The views change against release 1.2 as given in the following table.
 
-==========  ======  ==========  ==========
-Mode        Corner  Setup (ns)  Hold (ns)
-==========  ======  ==========  ==========
-functional  slow    +3.056      +0.418
-functional  fast    +3.983      +0.150
-scan shift  slow    +26.412     +0.418
-scan shift  fast    +28.351     +0.150
-==========  ======  ==========  ==========
+=======================  ==============================================================================
+File                     Change against release 1.2
+=======================  ==============================================================================
+dms_top.gds              new layout
+dms_top.lef              obstructions no longer follow the routed shapes. Metal1 to Metal5 and Via1 to
+                         Via4 are blocked over the whole L, apart from a hole around each signal pin.
+                         TopMetal1 is blocked as before, and TopMetal2 stays free. Pins as placed in
+                         the new layout
+dms_top.v                netlist of the new layout
+SPEF, both corners       parasitics of the new layout
+103.95 MHz Liberty       same names (dms_top_slow.lib, dms_top_fast.lib), values of the new layout
+dms_top_125mhz_*.lib     new, the 124.75 MHz grade at the slow and fast corners
+dms_top.sdc              same name and budgets at 9.62 ns, reference pin of the new layout
+dms_top_125mhz.sdc       new, the 124.75 MHz grade at 8.016 ns
+shift views and SDC      same names, values of the new layout
+scan_chains.txt          chain order of the new layout
+=======================  ==============================================================================
+
+A parent must take the new abstract, because its gaps between the
+block's wires on Metal2 to Metal5 are now closed.
 
 2 Outline and keep-outs
 =======================
@@ -165,33 +199,52 @@ and do not concern the parent.
 
 The block leaves the notch free on every layer. The floorplan check of
 make_signoff_release found no cell, row or grid shape in it, and the
-hand-off GDS of that run holds no shape inside it. Over the L,
-the layers are used as the following table gives. The wire lengths are the
-router's, from the sign-off report of make_signoff_release.
+abstract of release 2.0 has no obstruction in it (run handoff_grades_1).
+Over the L, the layers are used and blocked as the following table gives.
 
-=========  ===================================================  =================
-Layer      Use in the block                                     Parent over the L
-=========  ===================================================  =================
-Metal1     cells, rails and SRAMs                               no
-Metal2     signals (500.8 mm of wire), SRAMs, south-edge pins   no
-Metal3     signals (678.2 mm), SRAMs, west and notch-edge pins  no
-Metal4     signals (552.5 mm), SRAMs with their supply pins     no
-Metal5     signals (540.1 mm), supply straps over the SRAMs     no
-TopMetal1  VDD and VSS straps, the block's supply pins          no
-TopMetal2  none                                                 yes
-=========  ===================================================  =================
+==============  ============================================  ============================  =================
+Layer           Use in the block                              Abstract over the L           Parent over the L
+==============  ============================================  ============================  =================
+Metal1          cells, rails and SRAMs                        blocked                       no
+Metal2          signals, SRAMs, south-edge pins               blocked, 22 pin holes         no
+Metal3          signals, SRAMs, west and notch-edge pins      blocked, 152 pin holes        no
+Metal4          signals, SRAMs with their supply pins         blocked                       no
+Metal5          signals, supply straps over the SRAMs         blocked                       no
+Via1 to Via4    connections between Metal1 and Metal5         blocked                       no
+TopMetal1       VDD and VSS straps, the block's supply pins   blocked from x = 23.30 to     no
+                                                              3,041.30 um, straps included
+TopMetal2       none                                          free                          yes
+==============  ============================================  ============================  =================
 
 Signals are routed on Metal2 to Metal5, within the specification's Metal1
-to Metal5. The router left no wire on Metal1, TopMetal1 or TopMetal2.
+to Metal5. The abstract blocks every layer that can carry the block's
+signals, Metal1 to Metal5 and the cuts between them, over the whole L.
+It therefore stays the same after any change of the block's wiring, and a
+parent router finds no gap between the block's wires.
 
-TopMetal2 is free over the whole block, with no exception. The abstract has
-no TopMetal2 obstruction, the hand-off GDS holds no TopMetal2 shape, and
-the block has no routing tracks on it. The parent may route signals and its own grid
+Each signal pin is left free on its own layer, with a hole of that
+layer's minimum spacing (0.21 um on Metal2 and Metal3) around it. Every
+hole reaches the outline, so a parent wire can enter it from outside the
+L. A wire that ends on a pin runs at most 0.93 um beside the obstruction,
+less than the 1 um parallel run at which the kit's wider spacing begins,
+so the minimum spacing holds at the hole.
+
+TopMetal1 holds the block's VDD and VSS straps, which are its supply pins,
+and keeps the obstruction that the abstract writer gives it, cut back to
+the L. The chip grid joins the straps from TopMetal2 (section 4.1), and a
+parent routes no signal on TopMetal1 over the L.
+
+TopMetal2 is free over the whole block. The abstract has no TopMetal2
+obstruction, and the final layout of run handoff_grades_1 holds no
+TopMetal2 shape or track. The parent may route signals and the chip grid
 on TopMetal2 anywhere over the L, and on every layer in the notch. The
-abstract blocks TopMetal1 over the whole L apart from the strap pins. Its
-obstructions on Metal1 to Metal5 follow the block's own shapes, and the
-gaps between them must not be used by the parent, because the block's
-timing views include no coupling to wires of the parent.
+block's timing views include no coupling to the parent's wires.
+
+``make handoff-readback`` holds the abstract to this target in every
+session. For each of Metal1 to Metal5 and Via1 to Via4, the obstructions
+and the pin holes must together cover the L. No obstruction may enter the
+notch, lie beyond the bounding box, cover a pin hole or sit on TopMetal2,
+and every rectangle must lie on the 0.005 um manufacturing grid.
 
 3 Pins
 ======
@@ -207,6 +260,8 @@ south edge, between south-row SRAMs 1 and 2.
 
 The output pins stop 0.21 um, one Metal3 spacing, inside the notch edge,
 so the serializer's wires must reach 0.21 um into the block to meet them.
+The abstract leaves each pin free with a hole of one spacing around it,
+which reaches the edge (section 2.2).
 The tables are generated from the final DEF by ``make pin-table``.
 
 .. include:: pins.rst
@@ -307,7 +362,7 @@ Output changes, at the earliest                 1.554 ns  0.674 ns
 The Liberty views hold the insertion delay, so the parent times the ports
 from the ``clk`` pin with them directly. With the specification's budgets
 taken at the pin itself, the read-back of section 1 still met setup and
-hold at both corners.
+hold at both corners and both grades (run handoff_grades_1).
 
 6 Reset
 =======
@@ -456,6 +511,14 @@ make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
 ====================
 
 The following limitations concern integration.
+
+* The 124.75 MHz grade is not closed. In run handoff_grades_1 the layout
+  flow's own final timing at the slow corner missed setup by 0.255 ns
+  (TNS -17.926 ns) with the 8.016 ns constraints (section 1). The
+  ``dms_top_125mhz`` views describe that layout.
+* The clock, supply, scan, clock-gating and power figures of sections 4
+  to 9 name runs of releases 1.0 to 1.2 and were not measured again on the
+  layout of release 2.0.
 
 * The block's own shift constraints hold ``scan_en`` at 1, so its switch
   between shift and capture is timed only by a parent that leaves it free
