@@ -30,6 +30,11 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Kit cells and the SRAM model run without their timing checks. Scan inputs
 # stay at 0, as the bench drives them. With POWER_SDF the cells take the
 # delays of that file, and without it they switch at once.
+period=()
+if [[ -n ${POWER_PERIOD_NS:-} ]]; then
+  period=("+period_ns=$POWER_PERIOD_NS")
+fi
+
 timing=(-nospecify)
 if [[ -n ${POWER_SDF:-} ]]; then
   [[ -s $POWER_SDF ]] || { echo "run_power_sim: no delay file '$POWER_SDF'" >&2; exit 2; }
@@ -42,4 +47,4 @@ exec "$simulator" sim --top power_tb --threads "$threads" --build-threads "$thre
   -v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
   -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$netlist" tb/dms_tb.sv tests/power_tb.sv \
-  "+test=$case_name" "+power_first=$first_cycle" "+power_end=$end_cycle" "+power_dump=$dump"
+  "+test=$case_name" "+power_first=$first_cycle" "+power_end=$end_cycle" "+power_dump=$dump" "${period[@]}"
