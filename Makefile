@@ -111,7 +111,7 @@ SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback
 
-own-checks: scan-shift xprop check-floorplan power handoff-readback
+own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback
 
 scan-shift: $(FINAL_NETLIST)
 	tools/run_scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)

@@ -58,9 +58,11 @@ $(LAYOUT_DIR)/density.png: flow/picture.tcl $(LAYOUT_DIR)/4_dpl.odb
 	LAYOUT_STAGE=4_dpl LAYOUT_PICTURE=$@ LAYOUT_HEAT_MAP=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/density_picture.log 2>&1
 
-doc/layout_placed.png: flow/picture.tcl $(LAYOUT_DIR)/4_dpl.odb
-	LAYOUT_STAGE=4_dpl LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/placed_picture.log 2>&1
+# The placed picture shows each lane pair's region in a colour of its own.
+doc/layout_placed.png: flow/lane_picture.py $(LAYOUT_DIR)/4_dpl.odb
+	LAYOUT_DEF=$(LAYOUT_DIR)/4_dpl.def LAYOUT_PICTURE=$@ LAYOUT_LEFS="$(GDS_LEFS)" \
+	    $(KLAYOUT_PYTHON) flow/lane_picture.py > $(LAYOUT_DIR)/placed_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/placed_picture.log; rm -f $@; exit 1; }
 
 doc/layout_routed.png: flow/picture.tcl $(LAYOUT_DIR)/6_final.def
 	LAYOUT_STAGE=6_final LAYOUT_PICTURE=$@ LAYOUT_NETS=1 QT_QPA_PLATFORM=offscreen \

@@ -49,6 +49,14 @@ power: $(POWER_NETLIST) $(POWER_SPEF)
 	POWER_DIR=$(POWER_DIR) SIM_THREADS=$(POWER_THREADS) POWER_ENGINE="$(PNR) $(PNR_FLAGS)" \
 	    scripts/power_ratios.sh $(POWER_NETLIST) $(POWER_SPEF)
 
+# The same scenes at the 124.75 MHz grade: the simulation's clock and the
+# power analysis' constraints take the fast grade's period.
+.PHONY: power-fast
+
+power-fast:
+	$(MAKE) --no-print-directory power POWER_DIR=build/dms/power_125mhz POWER_PERIOD_NS=8.016 \
+	    POWER_SDC=$(SDC_FAST_FUNC)
+
 # ---------------------------------------------------------------------------
 # Cell power against the Liberty tables
 # ---------------------------------------------------------------------------

@@ -278,6 +278,62 @@ foreach a $sram_boxes {
 check sram:overlap [expr {$overlapping == 0}] "$overlapping overlapping pairs"
 
 # ---------------------------------------------------------------------------
+# Lane pairs
+# ---------------------------------------------------------------------------
+
+# Each lane pair's region lies in the channel, pairs 0 to 3 in front of
+# their SRAM pair and pair 4 across the gap's centre, and holds every
+# register of its pair.
+set lane_regions [dict create]
+foreach region [$block getRegions] {
+    if {[regexp {^lane_pair_(\d)$} [$region getName] -> pair]} {
+        dict set lane_regions $pair [box_of [lindex [$region getBoundaries] 0]]
+    }
+}
+check lanes:regions [expr {[lsort [dict keys $lane_regions]] eq {0 1 2 3 4}}] \
+    "regions of lane pairs [lsort [dict keys $lane_regions]]"
+
+set lane_outside [dict create 0 0 1 0 2 0 3 0 4 0]
+set lane_count   [dict create 0 0 1 0 2 0 3 0 4 0]
+foreach inst [$block getInsts] {
+    if {![regexp {^g_lane_pair\\?\[(\d)\\?\]\.} [$inst getName] -> pair] || ![dict exists $lane_regions $pair]} {
+        continue
+    }
+    dict incr lane_count $pair
+    lassign [dict get $lane_regions $pair] rx0 ry0 rx1 ry1
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $rx0 || $y0 < $ry0 || $x1 > $rx1 || $y1 > $ry1} {
+        dict incr lane_outside $pair
+    }
+}
+
+if {[info exists sram_at(high,0)] && [info exists sram_at(low,0)]} {
+    set channel_low  [lindex $sram_at(high,0) 3]
+    set channel_high [lindex $sram_at(low,0) 1]
+    dict for {pair box} $lane_regions {
+        lassign $box rx0 ry0 rx1 ry1
+        set in_channel [expr {$ry0 >= $channel_low && $ry1 <= $channel_high}]
+        if {$pair < 4 && [info exists sram_at(high,$pair)]} {
+            lassign $sram_at(high,$pair) sx0 sy0 sx1 sy1
+            set shared [expr {min($rx1, $sx1) - max($rx0, $sx0)}]
+            set placed [expr {$shared >= 0.5 * ($rx1 - $rx0)}]
+            set where  "in front of SRAM pair $pair"
+        } elseif {$pair == 4 && [info exists sram_at(low,1)] && [info exists sram_at(low,2)]} {
+            set gap_centre [expr {([lindex $sram_at(low,1) 2] + [lindex $sram_at(low,2) 0]) / 2.0}]
+            set placed [expr {$rx0 < $gap_centre && $rx1 > $gap_centre}]
+            set where  "across the gap's centre"
+        } else {
+            set placed 0
+            set where  "without its SRAMs"
+        }
+        check lanes:pair$pair [expr {$in_channel && $placed && [dict get $lane_count $pair] > 0 \
+                                     && [dict get $lane_outside $pair] == 0}] \
+            [format "x %.1f to %.1f, y %.1f to %.1f um, %s, %d of %d registers and gates outside" \
+                 $rx0 $rx1 $ry0 $ry1 $where [dict get $lane_outside $pair] [dict get $lane_count $pair]]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Halos and the notch
 # ---------------------------------------------------------------------------
 
