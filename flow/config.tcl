@@ -152,7 +152,11 @@ set eco_hold_margin     0.03
 # inside a lane-pair region once the lanes stand by their SRAM pairs.
 set routing_adjustments {Metal2 0.10 Metal3 0.10 Metal4 0.10 Metal5 0.10}
 set antenna_diode       sg13g2_antennanp
-set antenna_margin      10
+
+# Sign-off read a ratio of 203 on an SRAM address net that the router's
+# check had passed at a margin of 10 (run rec_r9), so the repair aims 20%
+# below the limit.
+set antenna_margin      20
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ---------------------------------------------------------------------------

@@ -26,6 +26,14 @@ name = "shift"
 sdc  = ["constraints/dms_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the grade's own clock. The bench takes the first
+# period given.
+[power]
+workload = "test=workload +period_ns=8.016"
+
+# ----------------------------------------------------------------------------
 # Line buffer SRAMs
 # ----------------------------------------------------------------------------
 [[macro]]
