@@ -503,11 +503,11 @@ E2    the ECO stage left 0 router and 0 antenna violations and the release repai
 E3    slack into the blend gates +0.736 ns before and +0.634 ns after at the slow corner, worst setup +0.541 ns before and +0.575 ns after, on the path of release 1.1 (run make_signoff_release_1_2; runs record "Release 1.2 ECO")
 E4    ``clip`` passes on the patched RTL and fails on release 1.1's with 13,421 mismatches; the 13 new model tests pass on the patched model and 11 fail on release 1.1's (run eco_tests_1)
 E5    the datasheet and specification state the release 1.2 rule in the four sections named
-G1    final read slack +0.120 ns at the slow corner at 8.016 ns, leads 0.692 to 0.958 ns on the capture registers (run fast_r9); sign-off in the release run
+G1    final read slack +0.120 ns at the slow corner at 8.016 ns, leads 0.692 to 0.958 ns on the capture registers (run fast_r9); sign-off setup of ``dms_fast`` +0.110 ns, SIGNOFF PASS (run make_signoff_release_2_0)
 G2    global-route read slacks +0.163 to +0.451 ns (run fast_r9); the stage stops on a negative one
 G3    not covered in the block; open item
 G4    no difference over every 12-bit code and black level with six knees and random masks; ``lanes``, ``clip`` and ``dark`` pass with the gate assertion (run bench_rtl2)
 G5    every bench run passes with the decision-value assertion (run bench_rtl2)
 G6    the specification's figures read against the Liberty tables
-G7    ``make handoff-readback`` passes six sessions: two grades and shift at two corners (run handoff_grades_1)
+G7    ``make handoff-readback`` passes six sessions: two grades and shift at two corners (runs handoff_grades_1 and make_signoff_release_2_0)
 ====  ==========================================================================================

@@ -10,6 +10,10 @@ Dannevirke-DMS release 1.2 ECO
 1 Change
 ========
 
+This document describes release 1.2, commit ``87d6e7e``, whose ECO files
+stand in ``eco/`` at that commit. Release 2.0 takes the same change from
+the RTL and holds no ECO level.
+
 Release 1.2 keeps a clipped high-gain code out of the blend. A sample whose
 high-gain code H is 4095 takes weight 0, so its fused value is Ls, whatever
 the knee and the weight table hold. In release 1.1 this held only when the

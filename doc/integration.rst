@@ -16,9 +16,11 @@ layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
 Scan shift at 25 MHz serves both grades. Synthesis and layout take the
 124.75 MHz grade's constraints.
 
-Every figure names the run that gave it. Run handoff_grades_1 wrote the
-views of release 2.0 with ``make handoff`` from the routed database of the
-release 2.0 flow and read them back with ``make handoff-readback``.
+Every figure names the run that gave it. Run make_signoff_release_2_0
+wrote the views of release 2.0 with ``make handoff`` from the routed
+database of the release 2.0 flow, in a clean clone of the release commit,
+and read them back with ``make handoff-readback``. Run handoff_grades_1
+tried the views and their read-back on an earlier layout.
 Figures that name a run of releases 1.0 to 1.2 (make_signoff_release,
 make_signoff_release_1_1 and make_signoff_release_1_2) describe the layout
 of that release and were not measured again on the layout of release 2.0.
@@ -50,7 +52,7 @@ scan_chains.txt          scan shift  both        n/a     register order of each 
 =======================  ==========  ==========  ======  ===========================================================
 
 The 103.95 MHz views keep the names of release 1.2, so an integration that
-used them needs no change of names. In run handoff_grades_1 the Liberty
+used them needs no change of names. In run make_signoff_release_2_0 the Liberty
 views of the two grades differed in the library name alone, and the two
 functional SDC files in the clock period alone.
 
@@ -94,18 +96,18 @@ abstract's obstructions with the target of section 2.2. The mode's arcs are
 checked for every port that the mode needs, the parent is timed with the
 specification's port budgets at the block's clock pin (4.8 ns in and
 3.4 ns out at both grades, 10 ns in shift), and the hand-off SDC of the
-mode and grade is read on the block's netlist. Run handoff_grades_1 gave
-the following figures.
+mode and grade is read on the block's netlist. Run
+make_signoff_release_2_0 gave the following figures.
 
 ==========  ==========  ======  ==========  ==========
 Mode        Grade       Corner  Setup (ns)  Hold (ns)
 ==========  ==========  ======  ==========  ==========
-functional  103.95 MHz  slow    +3.320      +0.646
-functional  103.95 MHz  fast    +4.112      +0.216
-functional  124.75 MHz  slow    +1.716      +0.646
-functional  124.75 MHz  fast    +2.508      +0.216
-scan shift  both        slow    +27.287     +0.646
-scan shift  both        fast    +28.790     +0.216
+functional  103.95 MHz  slow    +3.943      +0.669
+functional  103.95 MHz  fast    +4.386      +0.239
+functional  124.75 MHz  slow    +2.339      +0.669
+functional  124.75 MHz  fast    +2.782      +0.239
+scan shift  both        slow    +27.723     +0.669
+scan shift  both        fast    +29.046     +0.239
 ==========  ==========  ======  ==========  ==========
 
 The worst functional paths are the setup of ``scan_in[4]`` and the hold of
@@ -116,23 +118,23 @@ insertion delay inside the model.
 
 The same sessions that write the Liberty views also time the block's own
 netlist with its parasitics and the view's constraints. Their final
-reports gave the figures in the following table (run handoff_grades_1).
-They come from the layout flow's timer and are not sign-off figures.
+reports gave the figures in the following table (run
+make_signoff_release_2_0). They come from the layout flow's timer and are
+not sign-off figures.
 
 ==========  ==========  ======  ===============  ============  ==============
 Mode        Grade       Corner  Setup WNS (ns)   TNS (ns)      Hold WNS (ns)
 ==========  ==========  ======  ===============  ============  ==============
-functional  103.95 MHz  slow    +1.349           0.000         +0.227
-functional  103.95 MHz  fast    +3.864           0.000         +0.080
-functional  124.75 MHz  slow    -0.255           -17.926       +0.227
-functional  124.75 MHz  fast    +2.260           0.000         +0.080
-scan shift  both        slow    +26.723          0.000         +0.296
-scan shift  both        fast    +28.579          0.000         +0.093
+functional  103.95 MHz  slow    +1.724           0.000         +0.243
+functional  103.95 MHz  fast    +3.895           0.000         +0.071
+functional  124.75 MHz  slow    +0.120           0.000         +0.243
+functional  124.75 MHz  fast    +2.291           0.000         +0.071
+scan shift  both        slow    +27.088          0.000         +0.244
+scan shift  both        fast    +28.694          0.000         +0.071
 ==========  ==========  ======  ===============  ============  ==============
 
 The Liberty views model the paths through the ports alone, so the
-internal setup miss of the 124.75 MHz grade at the slow corner does not
-show at the parent (section 10).
+block's internal paths do not show at the parent.
 
 1.1 Changes from release 1.2
 ----------------------------
@@ -199,7 +201,7 @@ and do not concern the parent.
 
 The block leaves the notch free on every layer. The floorplan check of
 make_signoff_release found no cell, row or grid shape in it, and the
-abstract of release 2.0 has no obstruction in it (run handoff_grades_1).
+abstract of release 2.0 has no obstruction in it (run make_signoff_release_2_0).
 Over the L, the layers are used and blocked as the following table gives.
 
 ==============  ============================================  ============================  =================
@@ -235,7 +237,7 @@ the L. The chip grid joins the straps from TopMetal2 (section 4.1), and a
 parent routes no signal on TopMetal1 over the L.
 
 TopMetal2 is free over the whole block. The abstract has no TopMetal2
-obstruction, and the final layout of run handoff_grades_1 holds no
+obstruction, and the final layout of run make_signoff_release_2_0 holds no
 TopMetal2 shape or track. The parent may route signals and the chip grid
 on TopMetal2 anywhere over the L, and on every layer in the notch. The
 block's timing views include no coupling to the parent's wires.
@@ -362,7 +364,7 @@ Output changes, at the earliest                 1.554 ns  0.674 ns
 The Liberty views hold the insertion delay, so the parent times the ports
 from the ``clk`` pin with them directly. With the specification's budgets
 taken at the pin itself, the read-back of section 1 still met setup and
-hold at both corners and both grades (run handoff_grades_1).
+hold at both corners and both grades (run make_signoff_release_2_0).
 
 6 Reset
 =======
@@ -512,10 +514,9 @@ make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
 
 The following limitations concern integration.
 
-* The 124.75 MHz grade is not closed. In run handoff_grades_1 the layout
-  flow's own final timing at the slow corner missed setup by 0.255 ns
-  (TNS -17.926 ns) with the 8.016 ns constraints (section 1). The
-  ``dms_top_125mhz`` views describe that layout.
+* The SRAM macro's Liberty gives no minimum cycle time, so the 124.75 MHz
+  grade rests on the macro's access arc and input checks alone
+  (specification, section 12.3).
 * The clock, supply, scan, clock-gating and power figures of sections 4
   to 9 name runs of releases 1.0 to 1.2 and were not measured again on the
   layout of release 2.0.

@@ -282,3 +282,86 @@ hold on the ECO layout.
   that keeps the knee rule (design review row E1).
 * The scene with one blend sample in four was not simulated; the scene in
   which every sample blends is the block's highest standard-cell power.
+
+9 Release 2.0
+=============
+
+Release 2.0 is commit ``2ad3158``. One layout, with one netlist, DEF and
+GDS, is signed off at two grades: level ``dms`` at 103.95 MHz and level
+``dms_fast`` at 124.75 MHz (8.016 ns), whose functional constraints differ
+in the period alone (specification, section 12). Ports, stream formats,
+cycle timing, latency and the function are those of release 1.2. The
+release 1.2 change is folded into the RTL, model, bench and cases, and the
+ECO level is retired. Release 1.2 stays buildable from ``87d6e7e``.
+
+9.1 Changes
+-----------
+
+* Synthesis and layout take the 124.75 MHz constraints.
+* The early clock branch of each SRAM is tuned to 0.90 ns ahead of the
+  mean arrival of the SRAM's own capture registers, and the global-route
+  stage stops on a negative read slack (specification, section 12.3).
+* The configuration unit loads the blend decision values (table entries
+  equal to 32, black level plus knee per color, zero knee) with the active
+  set at frame start, and each lane forms its blend decision from the code
+  alone. No stage is added (specification, section 12.4).
+* Each lane pair is placed in a region in front of the SRAM pair that it
+  reads (specification, section 12.5).
+* The abstract obstructs Metal1 to Metal5 and Via1 to Via4 over the whole
+  L with the pins cut out, and the read-back holds it to that target
+  (integration notes, section 2.2).
+* The hand-off holds the functional Liberty views and constraints of both
+  grades (``dms_top_*`` and ``dms_top_125mhz_*``).
+* The antenna repair margin is 20%, and the even routing cut 0.10.
+* The plan was reviewed before the RTL (design review rows G1 to G7).
+
+9.2 Verdict
+-----------
+
+``make signoff`` in a clean clone of ``2ad3158`` beside the lock, with an
+empty build folder, built the layout from the RTL and gave
+**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**. Every own check passed on the final netlist: scan shift through all eight chains (681 or 682 registers, 7,502 shifts), the four-state simulation (19,507 cycles), the floorplan check with the lane regions, the power ratios at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 59 min 11 s (run
+make_signoff_release_2_0, verdict lines in runs/excerpts/). CI passed on
+the same commit (run ci_release_2_0).
+
+9.3 Figures
+-----------
+
+The figures of run make_signoff_release_2_0 are given in the following
+table, beside those of release 1.2 (run make_signoff_release_1_2).
+
+===================================  ===========================  ===========================  ===========================
+Figure                               Release 1.2 (``dms_eco``)    Release 2.0, 103.95 MHz      Release 2.0, 124.75 MHz
+===================================  ===========================  ===========================  ===========================
+Setup slack, functional, slow        +0.575 ns                    +1.714 ns                    +0.110 ns
+Hold slack, functional               +0.070 ns                    +0.084 ns                    +0.084 ns
+Row clocks, latency, spread          960, 3,097, 0                960, 3,097, 0                960, 3,097, 0
+Full-load power                      29.87 mW                     29.76 mW                     35.72 mW
+Blanking power and ratio             1.79 mW, 6.00%               1.85 mW, 6.21%               2.21 mW, 6.20%
+Dark-scene power and ratio           13.89 mW, 46.52%             13.84 mW, 46.50%             16.61 mW, 46.50%
+Blend scene (every sample blends)    37.31 mW                     37.53 mW                     45.03 mW
+Workload power, SRAMs included       36.58 mW                     36.53 mW                     43.83 mW
+Static IR drop                       0.055% / 0.058%              0.101%, worst rail           0.122%, worst rail
+Cells (final DEF, fill aside)        40,256                       41,339                       same layout
+Cell area                            669,813 um\ :sup:`2`         685,197 um\ :sup:`2`         same layout
+Registers                            5,365                        5,450                        same layout
+Clock-tree buffers                   990                          1,152                        same layout
+Hold buffers                         422                          165                          same layout
+===================================  ===========================  ===========================  ===========================
+
+The blend scene comes from run power_blend_release_2_0 (``make power`` with
+``POWER_SCENES=blend`` on the release build). The cell counts come from the
+final DEFs with fill cells aside (run count_release_2_0, release 1.2 rebuilt
+from ``87d6e7e``). The hold buffers
+fell because the early SRAM clock adds its lead to the hold slack of the
+SRAM inputs, and the tree gained the buffers of the spread lane pairs.
+
+9.4 Open items
+--------------
+
+* The SRAM macro's Liberty gives no minimum cycle time, so the 124.75 MHz
+  grade rests on the macro's access arc and input checks alone.
+* The scan enable's switch between shift and capture is timed in neither
+  sign-off mode (design review row G3).
+* The scene with one blend sample in four was not simulated, and the glitch
+  share is still not measured.

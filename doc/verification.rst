@@ -337,3 +337,38 @@ the patched RTL by the equivalence checker in both modes of section 3
 (``make eco-synth``), and so is the ECO's final netlist (``make eco-eq``).
 Sign-off's equiv and rtl checks of ``dms_eco`` compare the final netlist
 with the synthesized patch and with the patched RTL.
+
+Section 5 describes release 1.2 at commit ``87d6e7e``. From release 2.0
+the patches are part of the RTL, model, bench and cases, and the checks of
+the patched copy run on the tree itself (section 6).
+
+6 Release 2.0
+=============
+
+Release 2.0 is built from the RTL, with the release 1.2 change folded in.
+The testbench and every case are the ones of the patched copy of release
+1.2, taken unchanged. The bench has the eleven runs of sections 2 and 5,
+and the design meets it as it stands.
+
+The changes of the 124.75 MHz grade are covered as the following table
+gives.
+
+===================================  ============================================================
+Change                               Check
+===================================  ============================================================
+Blend decision values loaded at      assertion of the configuration unit, in every bench run,
+frame start (``blend_free``,         that the three registers equal the values of the active set;
+``knee_black``, ``knee_zero``)       the four-state simulation of the final netlist
+Blend decision from the code alone   the lane's blend gate assertion, which keeps the rule in
+                                     terms of code, table and knee; ``make gate-faults`` with the
+                                     knee term held at 0 and the clip term widened on the new
+                                     lines (12 of 12 caught); an exhaustive comparison of the two
+                                     decision forms over every 12-bit code and black level
+Early SRAM clock of 0.90 ns          sign-off setup and hold of both grades at both corners; the
+                                     global-route stage's read slack of every SRAM
+Lane-pair regions                    the floorplan check's ``lanes`` items, seen failing on a DEF
+                                     with one lane register moved out of its region
+Abstract obstructing Metal1 to       the hand-off read-back's cover check of every signal and cut
+Metal5 over the L                    layer, seen failing on an abstract with one Metal3
+                                     rectangle removed
+===================================  ============================================================

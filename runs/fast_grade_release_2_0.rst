@@ -17,23 +17,19 @@ tree (``5_cts.rpt``), after global routing (``6_grt.rpt``) and on the final
 database with its extraction (``6_final_125mhz_slow.rpt``, before run
 fast_r9 ``6_final_slow.rpt`` with the same constraints).
 
-===========  ===================================================  ========  ========  ==============  ========
-Run          Change                                               Tree      Global    Overflow        Final
-===========  ===================================================  ========  ========  ==============  ========
-fast_r1      release 1.2 RTL, lanes free, SRAM lead 0.40 ns on    -0.155    -0.293    0               -0.255
-             the mean of all registers
-fast_r2      lane-pair regions holding registers and gates only   -0.689    failed    21% of the     not run
-                                                                                      die over
-fast_r3      regions also take each pair's own fan-in logic       -0.218    failed    1% of the die  not run
-                                                                                      over, 159%
-fast_r4      80 um band on the channel's north side left free     -0.004    failed    1 track        not run
-fast_r5      lane pair 4's region 660 um wide                     -0.005    failed    1 track        not run
-fast_r6      routing cut 0.10, lead 0.60 ns on each SRAM's        -          -0.051   0              -0.130
-             capture registers
-fast_r7      lead 0.70 ns, retune beyond 0.05 ns                  -          -        0              +0.020
-fast_r8      lead 0.90 ns                                         -          +0.146   0              -0.064
-fast_r9      blend decision values loaded at frame start          -          +0.163   0              +0.120
-===========  ===================================================  ========  ========  ==============  ========
+===========  ==================================================================  ========  ========  ==============  ========
+Run          Change                                                              Tree      Global    Overflow        Final
+===========  ==================================================================  ========  ========  ==============  ========
+fast_r1      release 1.2 RTL, lanes free, SRAM lead 0.40 ns on the mean of all registers  -0.155    -0.293    0               -0.255
+fast_r2      lane-pair regions holding registers and gates only                  -0.689    failed    21% of the die  not run
+fast_r3      regions also take each pair's own fan-in logic                      -0.218    failed    1% of the die   not run
+fast_r4      80 um band on the channel's north side left free                    -0.004    failed    1 track         not run
+fast_r5      lane pair 4's region 660 um wide                                    -0.005    failed    1 track         not run
+fast_r6      routing cut 0.10, lead 0.60 ns on each SRAM's capture registers     -         -0.051    0               -0.130
+fast_r7      lead 0.70 ns, retune beyond 0.05 ns                                 -         -         0               +0.020
+fast_r8      lead 0.90 ns                                                        -         +0.146    0               -0.064
+fast_r9      blend decision values loaded at frame start                         -         +0.163    0               +0.120
+===========  ==================================================================  ========  ========  ==============  ========
 
 2 Causes and fixes
 ==================
@@ -106,7 +102,24 @@ SRAM lead on capture registers        0.126 ns worst   0.692 to 0.958 ns
 Starting utilization                  53.13 %          53.33 %
 ====================================  ===============  ===============
 
-4 Not checked
+4 Release run
+=============
+
+``make signoff`` in a clean clone of ``2ad3158`` beside the lock, with an
+empty build folder (run make_signoff_release_2_0), rebuilt the layout of
+run fast_r9 with the antenna margin of 20, and both sign-off runs passed::
+
+    SIGNOFF PASS dms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dms_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off gave setup +1.714 ns at 103.95 MHz and +0.110 ns at 124.75 MHz,
+and hold +0.084 ns, at the slow and fast corners with extracted
+parasitics. Run rec_r9 before it had failed the antenna check on one SRAM
+address net (ratio 203.35 against 200) and the fast grade's power check,
+whose workload ran at 9.62 ns. The antenna margin went from 10 to 20 and
+the fast grade's workload runs at 8.016 ns.
+
+5 Not checked
 =============
 
 The runs judged placement and routing by the flow's own timing and

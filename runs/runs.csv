@@ -56,3 +56,20 @@ ci_release_1_2a,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fres
 ci_release_1_2,2026-12-24,87d6e7e,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 16 passed 0 failed in 12 min 26 s (beside a sign-off run); lock passed
 eco_eq_release_1_2,2026-12-24,87d6e7e,equivalence,,,,,,,make eco-eq in the clone of make_signoff_release_1_2: the ECO's final netlist EQUIVALENT to the patched RTL in both jobs (functional mode with test_mode 0; test_mode free) by the equivalence checker; not part of make signoff
 ci_release_1_2_records,2026-12-24,485841a,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock of the commit that names release 1.2: 16 passed 0 failed in 11 min 39 s
+fast_r1,2026-12-24,b86ae0c,final,-0.255,-17.926,0.227,0,0,,release 1.2 RTL folded in; fast constraints; lanes free; SRAM lead 0.40 ns on the mean of all registers: SRAM read 171 endpoints (-0.255) and one blend gate (-0.117)
+fast_r2,2026-12-24,b86ae0c,global route,,,,21% of the die,,,lane-pair regions with registers and gates only: placed WNS -5.742 ns; tree skew 1.47 ns; lane logic in the arm; global route failed
+fast_r3,2026-12-24,b86ae0c,global route,,,,1% of the die,,,regions take each pair's fan-in logic: placed -1.238 ns; overflow at the gap's corners from the active set in the gap
+fast_r4,2026-12-24,b86ae0c,global route,,,,1 track,,,80 um band on the channel's north side free of regions: tree -0.004 ns; one gcell edge one track over
+fast_r5,2026-12-24,b86ae0c,global route,,,,1 track,,,lane pair 4 region 660 um wide: one gcell edge one track over elsewhere
+fast_r6,2026-12-24,b86ae0c,final,-0.130,-2.887,0.192,0,0,,routing cut 0.10; lead 0.60 ns on each SRAM's capture registers: leads 0.477 to 0.732 ns after routing; pair 3 high read -0.130
+fast_r7,2026-12-24,b86ae0c,final,0.020,0.000,0.169,0,0,,lead 0.70 ns and retune beyond 0.05 ns: SRAM read +0.025; blend gate +0.020
+fast_r8,2026-12-24,b86ae0c,final,-0.064,-0.137,0.182,0,0,,lead 0.90 ns: every read above +0.15 ns; blend gate -0.064
+fast_r9,2026-12-24,3ec73fb,final,0.120,0.000,0.243,0,0,685197,blend decision values loaded at frame start: worst path an SRAM read at +0.120 ns; 33610 cells 5450 registers
+fast_slack_r9,2026-12-24,70b0f0e,sign-off (slack),0.110,0.000,0.084,0,,,signoff --only slack clocks electrical corners on dms_fast: pass
+bench_rtl2,2026-12-24,3ec73fb,bench,,,,,,,signoff --only lock design bench coverage mutants on the new RTL: 5 passed; gate faults 12 of 12 caught
+handoff_grades_1,2026-12-24,d4717b3,hand-off,,,,,,,views of both grades written and read back on the fast_r1 layout; abstract cover check seen failing on six bad abstracts
+rec_r9,2026-12-24,f70098b,sign-off,0.110,0.000,0.084,0,0,685197,full sign-off with --record on both grades: antenna failed on one SRAM address net (ratio 203.35 of 200); dms_fast power and IR failed (workload at 9.62 ns); every other check passed
+count_release_2_0,2026-12-24,2ad3158,count,,,,,,685197,final DEF with fill aside: 41339 cells 5450 registers 1152 tree buffers 165 hold buffers; release 1.2 rebuilt from 87d6e7e: 40256 669813 um2 5365 990 422
+ci_release_2_0,2026-12-24,2ad3158,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 10 passed 0 failed in 13 min 42 s (beside a sign-off run)
+power_blend_release_2_0,2026-12-24,2ad3158,power,,,,,,,make power with POWER_SCENES=blend on the release build at 103.95 and 124.75 MHz: blend scene 37.526 and 45.033 mW (126.09% of full load); full load 29.762 and 35.715 mW
+make_signoff_release_2_0,2026-12-24,2ad3158,sign-off,0.110,0.000,0.084,0,0,685197,release 2.0: clean clone beside the lock with an empty build folder; make exit 0 in 59 min 11 s; SIGNOFF PASS dms 30 passed (setup +1.714); SIGNOFF PASS dms_fast 30 passed (setup +0.110); record compared; own checks passed; power 103.95 MHz 29.762 / 1.847 / 13.841 mW 6.21% and 46.50%; 124.75 MHz 35.715 mW; flow 95 s

@@ -1,19 +1,96 @@
 # Dannevirke-DMS
 
 Dannevirke-DMS is the HDR fusion and demosaic block of an automotive image
-sensor's on-chip ISP, in IHP SG13G2 at 103.95 MHz. It takes two binned
+sensor's on-chip ISP, in IHP SG13G2 at 103.95 MHz, with a fast speed grade
+at 124.75 MHz signed off on the same layout. It takes two binned
 pixels per clock at high and low conversion gain on a 48-bit AXI4-Stream,
 subtracts black levels, scales and blends the two gains, scores edge
 directions and interpolates the missing colors, and returns two RGB pixels
-per clock on a 96-bit AXI4-Stream. It is about 32,700 cells and eight
+per clock on a 96-bit AXI4-Stream. It is about 33,600 cells and eight
 1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
-an L-shaped outline around the serializer.
+an L-shaped outline around the serializer, and signed off at 124.75 MHz as
+level `dms_fast`.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
+## Release 2.0
+
+Release 2.0 is commit `2ad3158`. It is one layout, one netlist, DEF and
+GDS, signed off at two speed grades: level `dms` at 103.95 MHz with every
+target of the block specification, and level `dms_fast` at 124.75 MHz
+(8.016 ns), for a sensor mode of 1,125 rows of 1,540 clocks at 72
+frames/s (specification, section 12). Ports, stream formats, cycle timing,
+latency and the function are those of release 1.2, whose clip change is now
+part of the RTL, model, bench and cases; the ECO level `dms_eco` is
+retired, and release 1.2 stays buildable from `87d6e7e`.
+
+`make signoff` in a clean clone of `2ad3158` beside the lock, with an
+empty build folder (run make_signoff_release_2_0), built the layout from the
+RTL in 95 s and gave **SIGNOFF PASS dms: 30 passed** and
+**SIGNOFF PASS dms_fast: 30 passed**, the two sign-off runs side by side. Every own check passed on the final netlist: scan shift through all eight chains (681 or 682 registers, 7,502 shifts), the four-state simulation (19,507 cycles), the floorplan check with the lane regions, the power ratios at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 59 min 11 s.
+Verdict lines are in runs/excerpts/ under the run's name. CI passed on the
+same commit (run ci_release_2_0). `signoff/pending` lists nothing.
+
+What changed from release 1.2, each with its reason:
+
+- The fast grade's constraints drive synthesis and layout; the two grades'
+  functional constraints differ in the period alone.
+- Each SRAM's clock branch arrives 0.90 ns (slow corner) ahead of the mean
+  of its own capture registers, derived from the macro's Liberty and the
+  clock-path derate (specification, section 12.3); the read had missed by
+  0.255 ns at 8.016 ns.
+- The blend gate enables take the table mask, black level plus knee and a
+  zero-knee flag from registers loaded at frame start with the active set,
+  so no adder or table compare precedes the gate latch; no stage is added
+  and the decision is unchanged (section 12.4).
+- Each lane pair is placed by region in front of the SRAM pair that it
+  reads, lane pair 4 below the gap, with a band left for the configuration
+  sets (section 12.5; the placed picture doc/layout_placed.png colours the
+  pairs).
+- The abstract obstructs Metal1 to Metal5 and their vias over the whole L
+  with the pins cut out, so it no longer follows the wiring; a parent
+  routes over the block on TopMetal2 only (integration notes, section 2.2).
+- The hand-off holds Liberty views and constraints of both grades.
+- The plan was reviewed before the RTL (design review rows G1 to G7); the
+  layout runs, failed ones too, are in "Release 2.0 fast grade" in runs/.
+
+The targets are compared with the measured figures in the following table.
+
+| Target | Release 1.2 (make_signoff_release_1_2) | Release 2.0, dms at 103.95 MHz | Release 2.0, dms_fast at 124.75 MHz |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS dms_eco: 31 passed | SIGNOFF PASS dms: 30 passed | SIGNOFF PASS dms_fast: 30 passed |
+| Setup, worst path, slow | +0.575 ns | +1.714 ns | +0.110 ns |
+| Hold, functional, worst of both corners | +0.070 ns | +0.084 ns | +0.084 ns |
+| Throughput, latency, spread (at most 960, 3,100, 0) | 960, 3,097, 0 | 960, 3,097, 0 | 960, 3,097, 0 (same clocks) |
+| Full-load standard-cell power (at most 33.91 mW at 103.95 MHz) | 29.87 mW | 29.76 mW | 35.72 mW |
+| Blanking ratio (at most 7.69%) | 6.00% | 6.21% (1.85 mW) | 6.20% (2.21 mW) |
+| Dark-scene ratio (at most 50.0%) | 46.52% | 46.50% (13.84 mW) | 46.50% (16.61 mW) |
+| Every sample blending (`blend` scene) | 37.31 mW | 37.53 mW (run power_blend_release_2_0) | 45.03 mW (run power_blend_release_2_0) |
+| Workload power, SRAMs included (sign-off) | 36.58 mW | 36.53 mW | 43.83 mW |
+| Die area (at most 5,940,709 um2) | 5,940,708 um2 | 5,940,708 um2 | same layout |
+| Starting utilization (53%, floorplan check) | 53.11% (release 1.1 netlist) | 53.33% | same layout |
+| Cells (ceiling 62,000, sign-off count) | 32,748 | 33,602 | same layout |
+| Static IR drop, VDD / VSS (at most 3%) | 0.055% / 0.058% | 0.101% worst rail | 0.122% worst rail |
+
+The layout's size against release 1.2, counted on the final DEF with fill
+aside (run count_release_2_0; release 1.2 rebuilt from `87d6e7e`), is given
+in the following table.
+
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Cells | 40,256 | 41,339 |
+| Cell area | 669,813 um2 | 685,197 um2 |
+| Registers | 5,365 | 5,450 |
+| Clock-tree buffers, SRAM branches included | 990 | 1,152 |
+| Hold buffers | 422 | 165 |
+
+The hold buffers fell because the early SRAM clock adds its lead to the
+hold slack of every SRAM input.
+
 ## Release 1.2
 
-Release 1.2 is commit `87d6e7e`. A sample whose high-gain code is 4095 now
+Release 1.2 is commit `87d6e7e`, whose `eco/` folder holds the ECO
+described here; release 2.0 folds the change into the RTL. A sample whose high-gain code is 4095 now
 takes weight 0, so its fused value is Ls whatever the knee and the weight
 table hold (interface datasheet, section 5.1). Release 1.1 did so only for
 a configuration that kept the knee at or below 4095 - black_high[k], and
@@ -130,26 +207,27 @@ the simulator applies no delays from an SDF file (tools/).
 ## Targets and results
 
 The table gives each target of the block specification against the
-measured result of run make_signoff_release_1_1 (release 1.1). The release
-1.2 figures are in the tables above and in the release notes, section 8.
+measured result of run make_signoff_release_2_0 (release 2.0), at each
+grade. Earlier releases' figures are in the release notes.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, setup at slow corner | 103.95 MHz (9.62 ns), 0.29 ns uncertainty | +0.541 ns worst slack, TNS 0 |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.268 ns slow, +0.069 ns fast |
-| Scan shift mode | 25 MHz, eight chains | setup +25.93 ns, hold +0.069 ns; 8 chains of 670 or 671; shift simulation passes |
-| Port budgets | input 4.8 ns, output 3.4 ns | met; port register skew 0.107 ns |
-| Throughput | 960 clocks per row | 960 (bench workload run) |
-| Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 (bench workload run) |
-| Outline | fixed at RTL freeze, 3,081.60 x 1,927.80 um | die area 5,940,708 um2 against at most 5,940,709 |
-| Starting utilization | 53% | 53.11% of the L (floorplan stage) |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified (routing check, floorplan check) |
-| Static IR drop | 3% per rail | 0.055% (0.66 mV) VDD, 0.058% (0.69 mV) VSS, ideal supplies at the TopMetal1 pins |
-| Power in vertical blanking | at most 15% of full load | 6.01% (1.79 of 29.76 mW) |
-| Power, mostly dark scene | at most 55% of full load | 46.56% (13.86 of 29.76 mW) |
-| Size | about 31,000 cells, 8 SRAMs | 32,700 synthesized cells, 2 scored directions |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean |
-| Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both modes at both corners, read back by a parent netlist |
+| Target | Specification | dms, 103.95 MHz | dms_fast, 124.75 MHz |
+|---|---|---|---|
+| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns | +1.714 ns worst slack, TNS 0 | +0.110 ns worst slack, TNS 0 |
+| Hold, slow and fast corners | 0.05 ns uncertainty | +0.084 ns worst | +0.084 ns worst |
+| Scan shift mode | 25 MHz, eight chains | passes sign-off; 8 chains of 681 or 682, shift simulation passes | same |
+| Port budgets | input 4.8 ns, output 3.4 ns | met (sign-off) | met (sign-off) |
+| Throughput | 960 clocks per row | 960 (bench workload run) | 960 |
+| Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | 3,097, spread 0 |
+| Outline | fixed at RTL freeze, 3,081.60 x 1,927.80 um | die area 5,940,708 um2 against at most 5,940,709 | same layout |
+| Starting utilization | 53% | 53.33% of the L (floorplan check) | same layout |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified (routing check, floorplan check) | same layout |
+| Static IR drop | 3% per rail | 0.101% worst rail | 0.122% worst rail |
+| Power in vertical blanking | at most 15% of full load (7.69% since release 1.1) | 6.21% (1.85 mW) | 6.20% (2.21 mW) |
+| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.50% (13.84 mW) | 46.50% (16.61 mW) |
+| Full load | at most 33.91 mW at 103.95 MHz (release 1.1) | 29.76 mW | 35.72 mW |
+| Size | about 31,000 cells, 8 SRAMs | 33,602 synthesized cells, 2 scored directions | same layout |
+| DRC and LVS | no marker, no waiver | passes sign-off | same layout |
+| Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both grades and both modes at both corners, read back by a parent netlist | same |
 
 The power ratios are standard-cell power at the typical corner, measured in
 the place-and-route tool's power engine, which matches the Liberty tables
@@ -188,13 +266,12 @@ on every clocked cell kind (power record of release 1.0, section 3).
 
 ## Open items and known weaknesses
 
-- The abstract of release 1.2 does not equal release 1.1's: its class,
-  size, site, pins and outline do, but the obstructions on Metal2 to Metal5
-  follow the new wires (up to 12,291 um2 more on Metal5), because the
-  finish stage writes them from the routed shapes. Two tries to keep the
-  new wires inside release 1.1's obstructions did not route (runs record
-  "Release 1.2 ECO"). A parent that routes over the block on those layers
-  must take the new abstract.
+- The SRAM macro's Liberty gives no minimum cycle time, so the 124.75 MHz
+  grade rests on the macro's access arc and input checks alone
+  (specification, section 12.3).
+- The scan enable's switch between shift and capture is timed in neither
+  sign-off mode; the flow repairs its paths in a mode that leaves it free,
+  and the early SRAM clock takes its lead from them (design review row G3).
 - After an early frame start that loads a different active set, the beats
   still in the pipeline are unspecified and can differ between release 1.1
   and 1.2 even where both sets keep the knee rule (design review row E1).
@@ -202,10 +279,11 @@ on every clocked cell kind (power record of release 1.0, section 3).
   measured. `make glitch-share` simulates two rows of each scene with the
   routed netlist's SDF, and fails because the simulator applies no delays
   from the file (run glitch_v2; tools/).
-- The scene in which every sample needs the blend draws 37.31 mW, 10%
-  above release 1.0's full load (run make_signoff_release_1_2). A scene in
-  which about one sample in four needs the blend opens the gates in as many
-  steps, and was not simulated (design review row P6).
+- The scene in which every sample needs the blend is the block's highest
+  standard-cell power (release 2.0 figures above). A scene in which about
+  one sample in four needs the blend opens the gates in as many steps, and
+  was not simulated (design review row P6). `make power` measures it only
+  with `POWER_SCENES=blend`, which `make signoff` does not set.
 - The ungated tree still draws 1.26 mW in every cycle, 70% of blanking
   power. Gating the SRAM clocks and smaller leaf buffers were examined and
   not taken (power record of release 1.1, section 6).
@@ -242,24 +320,21 @@ reference model and the case generator. The IHP SG13G2 kit is read from
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model tests, the bench with coverage and mutants, the planted gate faults,
-the mirror-select proof, synthesis, equivalence, the flow through placement, equivalence of the
-placed netlist, `signoff --early` and the floorplan check, and on the patched copy of release
-1.2 the model tests, the bench with coverage and mutants, the gate faults, the comparison of the
-two releases and the synthesis proof.
+the mirror-select proof, synthesis, equivalence, the flow through placement,
+equivalence of the placed netlist, `signoff --early` on both grades
+(`dms` and `dms_fast`) and the floorplan check.
 
 | Command | Result |
 |---|---|
 | `make` | every stage from the RTL to GDS and the hand-off views, then sign-off |
-| `make signoff` | release 1.1: the sign-off command and the own checks (`make own-checks`); then the release 1.2 ECO with the same (`make eco-signoff`) |
-| `make eco-handoff` | the patched copy, the ECO stage on release 1.1's routed database, and the ECO's hand-off views in `build/dms_eco/handoff/` |
-| `make eco-bench` | sign-off's bench, coverage and mutant checks of the patched copy (level `dms_eco`) |
-| `make eco-compare` | the locked cases under both releases' models and the patched bench |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both modes, scan chain order, in `build/dms/handoff/` |
-| `make handoff-readback` | reads the hand-off views back into a parent netlist, each mode at both corners |
+| `make signoff` | the layout from the RTL, the sign-off command at both grades side by side, and the own checks (`make own-checks`) |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both grades and both modes, scan chain order, in `build/dms/handoff/` |
+| `make handoff-readback` | reads the hand-off views back into a parent netlist, each grade and mode at both corners |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gate-faults` | plants the clock-gate faults and requires the bench's gate assertions to catch them |
 | `make mutant-proof` | proves the mirror-select mutant equivalent and two output-changing mutants different |
-| `make power` | the power ratios on the final netlist; `POWER_STAGE=placed` gives an estimate from placement |
+| `make power` | the power ratios on the final netlist at 103.95 MHz; `POWER_STAGE=placed` gives an estimate from placement |
+| `make power-fast` | the same scenes at 124.75 MHz |
 | `make glitch-share` | two rows of each scene with and without the routed delays (fails: the simulator applies no SDF delays) |
 | `make power-cells` | clocked cells' power in both engines against the Liberty tables |
 | `make pin-table` | regenerates the pin and strap tables of the integration notes |
@@ -274,11 +349,10 @@ not committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit testbenches, scan, four-state and power benches, generated cases, planted gate faults, mutant proof |
 | `model/` | bit-exact and cycle-exact reference model and its tests |
-| `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finish and hand-off stages |
-| `eco/` | release 1.2: RTL, model and test patches, the ECO stage on the routed database, its make include and abstract comparison |
+| `constraints/` | SDC of the functional mode of each grade and of the scan shift mode |
+| `flow/` | floorplan, grid, scan, placement by lane pair, clock tree with the early SRAM branches, routing, repair, finish and hand-off stages |
 | `scripts/` | floorplan check, power ratios, cell power and glitch share, hand-off read-back, pin tables |
-| `signoff/` | sign-off configurations of `dms` and `dms_eco` and the locked limits |
+| `signoff/` | sign-off configurations of `dms` and `dms_fast` and the locked limits |
 | `tools/` | tool commands, synthesis script, hooks and log excerpts |
 | `doc/` | specification, interface datasheet, design review, verification plan, integration notes, release notes |
 | `runs/` | runs table, records of the runs that decided something, recorded sign-off figures |
