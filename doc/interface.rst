@@ -46,9 +46,13 @@ scan_en               in     1       scan shift enable; 0 in functional mode
 test_mode             in     1       scan test mode; 0 in functional mode
 scan_in               in     8       scan chain inputs
 scan_out              out    8       scan chain outputs
+mbist_run             in     1       memory self-test: high runs it, low ends it (section 12)
+mbist_done            out    1       memory self-test finished, until ``mbist_run`` falls
+mbist_fail            out    8       sticky fail bit of each SRAM (section 12)
 ====================  =====  ======  ================================================
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0. The RTL ties
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, and
+``mbist_run`` is held at 0 outside the memory self-test. The RTL ties
 ``scan_out`` low. Scan stitching after synthesis connects the chains.
 
 3 Input stream
@@ -387,6 +391,8 @@ Where two requests meet on one resource, the outcome is fixed as follows.
 Requests                                    Outcome
 ==========================================  ==================================================================
 Line buffer write and read of one address   never in the same cycle: the write of step s lags its read by one cycle, and runs are at least 962 cycles apart
+Functional and self-test access of an SRAM  never in the same cycle: the function is held in reset from before a BIST enable rises until after it falls (section 12.3)
+Self-test read and write of one address     never in the same cycle: one operation a clock, port B reads and port A writes
 Packet commit and frame start               a packet whose last beat is presented before the start-of-frame beat is applied at that frame start
 Shadow write and active copy                cannot meet, since one beat is either configuration or pixel
 Two packets before one frame start          the later accepted packet wins
@@ -487,3 +493,105 @@ In ``test_mode`` with ``scan_en`` low the rules of section 11.1 hold, with
 the internal reset taken from ``rst_n``. They assume a state that
 functional operation reaches, so after a scan load they hold again from the
 next reset.
+
+12 Memory self-test
+===================
+
+12.1 Ports and results
+----------------------
+
+The memory self-test (specification, section 13) is run from three ports,
+all synchronous to ``clk``. ``mbist_run`` is held high for the whole test and
+low at all other times. The result bits map to the SRAMs as in the following
+table.
+
+================  ===========================================  ====================================
+Bit               SRAM                                         Instance
+================  ===========================================  ====================================
+mbist_fail[2k]    high-gain SRAM of pair k (rows r mod 4 = k)  ``u_line_buffer.g_pair[k].u_high``
+mbist_fail[2k+1]  low-gain SRAM of pair k                      ``u_line_buffer.g_pair[k].u_low``
+================  ===========================================  ====================================
+
+A fail bit is set by the first read under test whose bits 23:0 differ from
+the expected word, and stays set until the next test starts or ``rst_n`` is
+asserted. ``mbist_done`` high with ``mbist_fail`` at 0 is a pass. After a test
+that ``mbist_run`` ended early, ``mbist_done`` stays low and ``mbist_fail``
+gives the reads that were compared until then.
+
+12.2 Sequence
+-------------
+
+A test starts in the first cycle n in which ``mbist_run`` is presented high
+while the controller is idle. The cycles that follow are given in the
+following table. Operation i (i = 0 to 19,199) is the i-th operation of
+the order in the specification, section 13.1.
+
+=======================  ====================================================================
+Cycle or edge            Event
+=======================  ====================================================================
+edge n+1                 ``mbist_run`` registered
+cycle n+3 on             internal reset of the function asserted (the hold)
+cycle n+4 on             A_BIST_EN and B_BIST_EN of every SRAM high
+cycle n+5 on             ``mbist_fail`` at 0
+edge n+7+i               SRAM edge of operation i, on every SRAM
+cycle n+19,209 on        ``mbist_done`` high and the final ``mbist_fail``
+=======================  ====================================================================
+
+The test ends in the first cycle m, after n, in which ``mbist_run`` is
+presented low, whether ``mbist_done`` is high or not. The controller then
+goes through the steps in the following table.
+
+=======================  ====================================================================
+Cycle or edge            Event
+=======================  ====================================================================
+cycle m+2 on             ``mbist_done`` low; no further operation is issued
+edge m+3                 last SRAM edge of an operation, at the latest
+cycle m+4 on             A_BIST_EN and B_BIST_EN low
+cycle m+5 on             internal reset of the function released
+cycle m+6 on             final ``mbist_fail`` of an ended test
+cycle m+7                controller idle
+=======================  ====================================================================
+
+The internal reset released from cycle m+5 is the reset of section 9, so
+the first beat that the block can accept is the one presented in cycle m+5,
+and the first frame after the test starts with a start-of-frame beat
+presented from cycle m+5 on. When ``mbist_run`` is presented high again
+before cycle m+6, the next test starts as if it had been presented high in
+cycle m+6.
+
+12.3 During the test
+--------------------
+
+From cycle n+3 to cycle m+4 every functional register is held in its reset,
+with the effects that section 9 gives for ``rst_n``. The hold clears the whole
+functional state, so the effect of every earlier beat is lost with it:
+
+- Stream beats presented in cycles n+2 to m+4 are not accepted and give no
+  status pulse. A frame that the test cuts produces no more output. Its
+  pixel beats after the test give ``sts_format_error`` as for a frame cut
+  by a reset.
+- The output stream and the three status outputs are low from cycle n+3 to
+  cycle m+4. Output beats and status pulses due from cycle n+3 on are lost.
+- The configuration registers return to their reset values (section 6).
+  A packet accepted before the test is lost, including one that waits for a
+  frame start, so the host sends its configuration again after the test.
+- The functional SRAM enables are low, so no functional access meets a
+  change of a BIST enable. The SRAM content is not kept.
+
+The first frame after the test is bit-exact against the reference model
+started from reset, whatever the SRAMs hold.
+
+12.4 Reset and scan
+-------------------
+
+``rst_n`` asserted during the test clears the controller, the BIST enables
+and the fail bits with every other register, in the cycle in which it falls.
+When it rises in cycle r with ``mbist_run`` still high, the internal reset
+is released from cycle r+2 as in section 9, and a new test starts as if
+``mbist_run`` had been presented high in cycle r+2, so the function is held
+again from cycle r+5. Beats presented in cycles r+2 to r+4 are accepted and
+then lost to the hold.
+
+While ``scan_en`` is high no SRAM is written or read, by the self-test or by
+the function. In ``test_mode`` the internal reset comes from ``rst_n`` alone
+and the hold has no effect.

@@ -96,7 +96,9 @@ RM_IHPSG13_2P_1024x32_c2_bm_bist. Row r of a frame is written to pair
 r mod 4, so while row r arrives the pairs hold rows r-1 to r-4. A word holds
 the two 12-bit codes of one beat at one gain, in bits 23:0. Bits 31:24 are
 never written (bit mask 0). Port A writes and port B reads. A_DLY and B_DLY
-are tied to 1 as the datasheet requires, and the BIST inputs are tied off.
+are tied to 1 as the datasheet requires. The macro's own BIST inputs serve
+the memory self-test of section 13, so the functional inputs carry no
+multiplexer.
 
 Every SRAM is read in each step 0 to 959 of an output run at the step's
 column, and flush rows write no SRAM. The pair
@@ -174,6 +176,15 @@ in section 12.3. It closes the DOUT capture at 8.016 ns and helps the hold
 requirement of the SRAM inputs (section 10.4). Releases 1.0 to 1.2 used 0.4
 ns ahead of the mean of all registers.
 
+Each SRAM's BIST clock pins take the clock net of their own port: A_BIST_CLK
+the net of A_CLK and B_BIST_CLK the net of B_CLK, which is one early branch
+for both ports. The macro's Liberty times DOUT from B_CLK alone and the BIST
+inputs from A_BIST_CLK and B_BIST_CLK. With one net on both pins of a port,
+reads under test are timed by the functional arc, the BIST inputs are timed
+against the clock edge that they meet, and the macro's clock multiplexer,
+which follows A_BIST_EN and B_BIST_EN, switches between two copies of one
+clock and cannot make a pulse.
+
 7.2 Clock gating
 ----------------
 
@@ -246,7 +257,16 @@ the blend, and in the dark scene 99.8 %.
 synchronizer. In ``test_mode`` the reset comes straight from ``rst_n``.
 Every register is a scan register in one of eight balanced chains, stitched
 by location after global placement. ``scan_en`` is the test enable of every
-clock gate, and holds the SRAM enables off while it is high.
+clock gate, and holds the SRAM enables off while it is high, the memory
+self-test's enables included.
+
+The shift constraints time ``scan_en`` as an input with the shift budget of
+10 ns, like every other input in shift, and hold only ``test_mode`` by case
+analysis. Its switch between shift and capture is therefore timed at the
+shift clock, setup and hold at both corners, to the scan input of every scan
+register, the test enable of every clock gate and every SRAM enable. This is
+capture at the shift clock. Capture at the functional clock is not a mode of
+this specification. The shift timing views carry the ``scan_en`` arcs.
 
 8 Floorplan
 ===========
@@ -557,3 +577,153 @@ The layout views (GDS, LEF, netlist, SPEF) serve both grades. The timing
 views and constraints are written for each grade, mode and corner, in a
 session of their own. The integration notes give which view serves which
 grade.
+
+13 Memory self-test
+===================
+
+13.1 Function
+-------------
+
+A self-test controller runs a March C- test on all eight SRAMs in parallel,
+once with a solid data background and once with a checkerboard, and reports
+one sticky fail bit for each SRAM. The chip's test controller starts it with
+``mbist_run`` at production test and at power-up, and reads ``mbist_done``
+and ``mbist_fail``. The ports, the cycle timing and every change of mode are
+given in the interface datasheet, section 12.
+
+The test covers words 0 to 959 and bits 23:0 of every SRAM, which are
+exactly the words and bits that the function writes and reads (section 4).
+Bits 31:24 and words 960 to 1023 are never read by the function, so a defect
+there cannot change an output pixel, and testing them would reject parts
+that work. Testing bits 31:24 would also need eight more capture registers
+on each SRAM's DOUT, on the path with the least margin at the fast grade.
+
+The test has the six elements of March C-, with 10 operations a word, in the
+following table. In the table a run up the addresses goes from word 0 to
+word 959, and a run down from 959 to 0. Every element is run with the solid
+background and then, in full, with the checkerboard.
+
+=======  =========  ================  ==========
+Element  Order      Operations        Clocks
+=======  =========  ================  ==========
+M0       up         write 0           960
+M1       up         read 0, write 1   1,920
+M2       up         read 1, write 0   1,920
+M3       down       read 0, write 1   1,920
+M4       down       read 1, write 0   1,920
+M5       up         read 0            960
+=======  =========  ================  ==========
+
+A value of 0 or 1 stands for a 24-bit word. With the solid background 0 is
+0x000000 and 1 is 0xFFFFFF. With the checkerboard, in which neighbouring
+bits of a word hold opposite values, 0 is 0xAAAAAA and 1 is 0x555555.
+
+The controller issues one operation a clock, in the order of the table, so a
+read and the write of the same word are one clock apart, writes go to port A
+and reads to port B, as in the function. A port never reads and writes one
+address in one clock. The two backgrounds take 2 x 9,600 = 19,200
+operations. With the pipeline of section 13.3, ``mbist_done`` rises 19,209
+cycles after ``mbist_run`` is first presented high, 184.8 us at 103.95 MHz
+and 154.0 us at 124.75 MHz.
+
+13.2 Mode changes
+-----------------
+
+While the test runs, the function is held in its reset. The controller holds
+the internal reset of every functional register asserted from two cycles
+after ``mbist_run`` is registered until the BIST enables are low again, so a
+test started in mid-frame, in blanking or right after a reset always begins
+from the same state, and no functional SRAM enable is high while a BIST
+enable changes. Stream beats presented in that time are not accepted, the
+output stream and the status outputs are low, and the configuration
+registers return to their reset values. When the hold is released the block
+is in the state that a release of ``rst_n`` gives, so the first frame after
+the test is bit-exact whatever the SRAMs hold, because the first output row
+of a frame mirrors rows 1 and 2 of that frame and never reads an earlier
+frame (interface datasheet, section 9). A configuration packet must be sent
+again before the first frame, if the reset values do not serve.
+
+``mbist_run`` falling ends the test at any point, finished or not: the
+controller stops issuing operations, drops the BIST enables once the last
+operation has reached the SRAMs, then releases the hold. A reset during the
+test clears the controller, the BIST enables and the fail bits at once with
+every other register. When ``mbist_run`` is still high after the reset is
+released, a new test starts from its first element.
+
+13.3 Structure
+--------------
+
+The controller ``dms_mbist`` stands at the south edge beside its ports. It
+holds the port registers, the sequencer (background, element, operation and
+address), the hold of the functional reset and the result registers. It
+broadcasts one command a clock to the four SRAM pairs: the BIST enable, a
+write strobe, a read strobe, a 10-bit address and two data bits, one for the
+even and one for the odd bit positions of the word. The same address serves
+both ports, because only one port is used in each clock.
+
+Each SRAM pair holds a ``dms_mbist_pair`` beside its capture registers in the
+channel. It registers the command, then drives the BIST inputs of both SRAMs
+of the pair. The data background is built beside each macro from the two
+data bits, the masks (bits 23:0 written, bits 31:24 not) and the unused port
+inputs (A_BIST_REN, B_BIST_WEN, B_BIST_DIN, B_BIST_BM) are tied locally, so
+only the 15 command bits cross the channel. The SRAM wrapper ANDs both BIST
+memory enables with the inverse of ``scan_en``, as it does the functional
+enables.
+
+A read under test is captured by the existing capture register of its SRAM,
+one clock after the SRAM edge, as in the function, and compared a clock
+later. The pair logic opens the capture gate of the pair for the read,
+carries the expected data bits and a compare strobe along, and sets the fail
+bit of an SRAM on the first word whose bits 23:0 differ from the expected
+value. No register is added on DOUT, so the SRAM read path of section 12.3
+keeps its load. The fail bits return to the controller, which registers them
+at the ports.
+
+The pipeline of one operation is given in the following table, for a command
+registered by the controller at edge e.
+
+==========  ===============================================================
+Edge        Step
+==========  ===============================================================
+e           controller command register
+e+1         pair command register, which drives the BIST inputs
+e+2         SRAM edge of the operation
+e+3         capture register (reads)
+e+4         compare into the sticky fail bit of the SRAM
+e+5         ``mbist_fail`` port register
+==========  ===============================================================
+
+13.4 Clocks and power
+---------------------
+
+The controller's registers run on a clock gate whose enable is high while
+``mbist_run`` is registered high or the controller is not idle. Each pair's
+registers run on a gate of their own, enabled from a register beside it that
+follows the controller's busy state. While ``mbist_run`` is low only the port
+register of ``mbist_run`` and the four pair gate enable registers are clocked, so
+the power targets of section 2 hold. The BIST clock pins are described in
+section 7.1.
+
+13.5 Timing
+-----------
+
+The pair command registers drive the BIST inputs across a short distance,
+against the same early branch that clocks the functional inputs. The BIST
+inputs need the same hold as the functional ones (section 10.4), which the
+early clock and delay cells at the pins cover, and sign-off times their setup
+and hold at both corners at both grades. A_BIST_EN and B_BIST_EN have setup
+and hold checks of their own against the BIST clocks. The command crosses
+the channel from the controller to the farthest pair, about 2 mm, in a full
+clock. The compare is a 24-bit XOR and an OR of its bits into the fail bit
+in one clock, from the capture register, which launches at the registers'
+mean arrival and not at the SRAM's early clock.
+
+13.6 Test and scan
+------------------
+
+Every register of the controller and the pair logic is a scan register in
+the chains. The controller's and pairs' clock gates take ``scan_en`` as their
+test enable like every other gate. Assertions check the order of the mode
+changes: a BIST enable changes only in a cycle in which no functional and no
+BIST memory enable of that SRAM is high, no port reads and writes one address
+in one clock, and the hold covers every cycle in which a BIST enable is high.
