@@ -28,8 +28,12 @@ sdc  = ["constraints/dms_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Line buffer SRAMs
 # ----------------------------------------------------------------------------
+# The project's model takes the bench's planted faults and records the
+# self-test's accesses. Without a fault it reads and writes as the kit's
+# model does.
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = "tb/sram_2p_model.sv"
 
 # ----------------------------------------------------------------------------
 # Scan

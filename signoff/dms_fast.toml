@@ -36,8 +36,12 @@ workload = "test=workload +period_ns=8.016"
 # ----------------------------------------------------------------------------
 # Line buffer SRAMs
 # ----------------------------------------------------------------------------
+# The project's model takes the bench's planted faults and records the
+# self-test's accesses. Without a fault it reads and writes as the kit's
+# model does.
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = "tb/sram_2p_model.sv"
 
 # ----------------------------------------------------------------------------
 # Scan
