@@ -7,7 +7,8 @@
 # Usage: tools/run_bench.sh [-s verilator|poppy] [TEST ...]
 # Without a test name every run of design.json is made. A run passes only
 # when the simulator exits 0 and its last line is BENCH PASS. BENCH_DIR
-# moves the build and logs from build/dms/bench.
+# moves the build and logs from build/dms/bench, and SRAM_MODEL=kit runs the
+# kit's SRAM model in place of the project's.
 
 set -euo pipefail
 
@@ -24,7 +25,7 @@ done
 shift $((OPTIND - 1))
 
 cd "$root"
-work=${BENCH_DIR:-build/dms/bench}/$simulator
+work=${BENCH_DIR:-build/dms/bench}/$simulator${SRAM_MODEL:+_$SRAM_MODEL}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
@@ -33,17 +34,23 @@ mkdir -p "$work"
 # Sources and runs
 # ----------------------------------------------------------------------------
 
-mapfile -t design < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
+# The bench's files come first, since its package feeds the SRAM model.
+mapfile -t design < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"][:-1] + d["files"] + d["bench"]["files"][-1:]))')
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 else
   mapfile -t tests < <(python3 -c 'import json; print("\n".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
-# Kit cells and the SRAM model run without their timing checks.
-kit=(-v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v"
-     -v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
-     -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+# Kit cells run without their timing checks. The SRAMs take the project's
+# model, which the bench's faults reach, or with SRAM_MODEL=kit the kit's.
+kit=(-v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v")
+if [[ ${SRAM_MODEL:-own} == kit ]]; then
+  sram_model=(-v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+              -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+else
+  sram_model=(tb/sram_2p_model.sv)
+fi
 
 # ----------------------------------------------------------------------------
 # Build
@@ -53,7 +60,7 @@ case $simulator in
   verilator)
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
          -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL --top-module dms_tb \
-         --Mdir "$work/obj" -j "$threads" -o dms_tb "${kit[@]}" "${design[@]}" \
+         --Mdir "$work/obj" -j "$threads" -o dms_tb "${kit[@]}" "${design[@]}" "${sram_model[@]}" \
          > "$work/build.log" 2>&1; then
       tail -n 20 "$work/build.log" >&2
       echo "run_bench: build failed, see $work/build.log" >&2
@@ -82,7 +89,7 @@ for test in "${tests[@]}"; do
       ;;
     poppy)
       poppy sim --top dms_tb --threads "$threads" --build-threads "$threads" \
-        --timescale 1ns/1ps -nospecify -DFUNCTIONAL "${kit[@]}" "${design[@]}" \
+        --timescale 1ns/1ps -nospecify -DFUNCTIONAL "${kit[@]}" "${design[@]}" "${sram_model[@]}" \
         "+test=$test" > "$log" 2>&1 || status=$?
       ;;
   esac

@@ -25,11 +25,11 @@ simulator=${SIM:-poppy}
 threads=${SIM_THREADS:-2}
 seed=${POWER_SEED:-1}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Kit cells and the SRAM model run without their timing checks. Scan inputs
-# stay at 0, as the bench drives them. With POWER_SDF the cells take the
-# delays of that file, and without it they switch at once.
+# Kit cells run without their timing checks, and the SRAMs take the
+# project's model. Scan inputs stay at 0, as the bench drives them. With
+# POWER_SDF the cells take the delays of that file, and without it they
+# switch at once.
 period=()
 if [[ -n ${POWER_PERIOD_NS:-} ]]; then
   period=("+period_ns=$POWER_PERIOD_NS")
@@ -44,7 +44,6 @@ fi
 exec "$simulator" sim --top power_tb --threads "$threads" --build-threads "$threads" \
   --seed "$seed" --timescale 1ns/1ps "${timing[@]}" -DFUNCTIONAL \
   -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
-  -v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  tb/sram_2p_model_pkg.sv tb/sram_2p_model.sv \
   "$netlist" tb/dms_tb.sv tests/power_tb.sv \
   "+test=$case_name" "+power_first=$first_cycle" "+power_end=$end_cycle" "+power_dump=$dump" "${period[@]}"

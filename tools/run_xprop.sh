@@ -18,7 +18,6 @@ simulator=${SIM:-poppy}
 threads=${SIM_THREADS:-2}
 work=build/dms/xprop
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
@@ -37,14 +36,14 @@ fi
 # Simulation
 # ----------------------------------------------------------------------------
 
-# Kit cells and the SRAM model run without their timing checks.
+# Kit cells run without their timing checks, and the SRAMs take the
+# project's model.
 status=0
 "$simulator" sim --top xprop_tb --threads "$threads" --build-threads "$threads" \
   -nospecify -DFUNCTIONAL \
   tests/xprop_tb.sv "${design[@]}" \
   -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
-  -v "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  tb/sram_2p_model_pkg.sv tb/sram_2p_model.sv \
   > "$log" 2>&1 || status=$?
 
 grep -E "^XPROP" "$log" || true
