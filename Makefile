@@ -144,7 +144,7 @@ handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Model, cases and bench
 # ----------------------------------------------------------------------------
-.PHONY: model-test cases bench gate-faults mutant-proof
+.PHONY: model-test cases bench gate-faults mutant-proof sram-model
 
 model-test:
 	python3 -m pytest -q model
@@ -159,6 +159,11 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# The project's SRAM model against the kit's, pin for pin in two and four
+# states
+sram-model:
+	tools/run_sram_model.sh
 
 # Power-only faults in the clock-gate enables, which the bench's assertions
 # must catch
@@ -182,7 +187,7 @@ mutant-proof:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
 
 .PHONY: ci
 ci:
