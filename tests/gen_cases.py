@@ -1013,6 +1013,25 @@ def case_clip(rng):
     return stimulus
 
 
+# Replayed by the memory self-test run after each test. The first frame has
+# no packet, so it shows that the test returned the configuration to its
+# reset values. Both frames have random codes at every border.
+def case_mbist(rng):
+    stimulus = Stimulus()
+    start = 100
+    for config in (Config(), WORKLOAD_CONFIG):
+        high, low = busy_scene(rng, 4, config)
+        for edge in (slice(0, 8), slice(WIDTH - 8, WIDTH)):
+            high[:, edge] = rng.integers(0, 4096, (4, 8))
+            low[:, edge] = rng.integers(0, 4096, (4, 8))
+        if config != Config():
+            stimulus.packet(start - 80, config.packet())
+        last = stimulus.frame(start, (high, low), config, model.MIN_PERIOD)
+        start = next_frame(last, model.MIN_PERIOD)
+    stimulus.end(output_done(last, model.MIN_PERIOD) + 64)
+    return stimulus
+
+
 CASES = {
     "workload": (case_workload, 1),
     "lanes": (case_lanes, 2),
@@ -1026,6 +1045,7 @@ CASES = {
     "random": (case_random, 10),
     "blend": (case_blend, 11),
     "clip": (case_clip, 12),
+    "mbist": (case_mbist, 13),
 }
 
 
