@@ -49,3 +49,12 @@ set_input_delay {*}$outside -min 0.00 $inputs
 # ----------------------------------------------------------------------------
 set_output_delay {*}$outside -max 3.40 [all_outputs]
 set_output_delay {*}$outside -min 0.00 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# SRAM BIST enables
+# ----------------------------------------------------------------------------
+# The SRAM's Liberty gives A_BIST_EN and B_BIST_EN no timing check. Their
+# changes keep a quiet cycle from every access, so one period bounds the
+# path from each pair's enable register, to show a bad route in timing.
+set_max_delay 9.62 -to [get_pins -hierarchical */A_BIST_EN]
+set_max_delay 9.62 -to [get_pins -hierarchical */B_BIST_EN]

@@ -30,7 +30,10 @@ alone, made before its patches were written. Rows G1 to G7 are the findings
 on the plan of the 124.75 MHz grade (specification, section 12), from a
 reading of the specification, the plan and the routed layout of release
 1.2's RTL at the fast constraints, made before the RTL of the grade was
-written.
+written. Rows B1 to B9 are the findings on the plan of release 2.1 (memory
+self-test, ``scan_en`` timed in shift, spare cells), from a reading of the
+specification, the plan and the SRAM's views alone, made before the RTL of
+the self-test was written.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +459,94 @@ written.
        each grade at both corners, and the read-back reads each in its
        own session.
      - ``make handoff-readback``
+   * - B1
+     - The plan gave A_BIST_EN and B_BIST_EN setup and hold checks. The
+       macro's Liberty gives both pins a capacitance and no arc, so a
+       register into A_BIST_EN had no path at either corner. The macro's
+       datasheet instead allows no access in the cycle before, of, or after
+       a change.
+     - moderate
+     - The specification states the pins untimed and keeps a quiet cycle on
+       both sides of every change. The wrapper's assertion checks the
+       datasheet's three cycles. The functional constraints bound the path
+       to the 16 pins by one period.
+     - every bench run with the wrapper's assertion; the 16 BIST enable
+       endpoints in the functional timing of both grades
+   * - B2
+     - A reset falling just after an SRAM edge of the test cleared the
+       BIST enables in the same cycle as the read enable of the next
+       operation, one cycle after a write, against the datasheet's rule,
+       and asynchronously to the SRAM clock.
+     - moderate
+     - The BIST enable has no clear and passes two registers on the free
+       clock, so it falls at the second edge of the reset, after every
+       memory enable was cleared. The controller raises it one edge ahead.
+     - the memory-test run's resets in read and write cycles with the
+       wrapper's assertion active through reset
+   * - B3
+     - A scan load can set a BIST enable at the last shift edge, and the
+       capture edge then accesses the SRAM in the cycle after the change.
+       With ``test_mode`` high the hold has no effect, so a test started
+       then meets functional reads.
+     - moderate
+     - The wrapper holds the BIST enables low while ``test_mode`` is high,
+       and the controller ignores ``mbist_run`` then. Section 7.3 names
+       the scan enable pin of the scan registers, not their scan input.
+     - the memory-test run with ``test_mode`` high; the scan shift
+       simulation through every chain
+   * - B4
+     - The clock-gate rules of the interface datasheet forbid the
+       line-buffer pair gate to open while the internal reset is
+       asserted, so the self-test's capture edges break them, and the
+       five new gates had no rule.
+     - moderate
+     - The pair gate rule gains the self-test read term; rows for the
+       controller gate and the four pair gates; 33 gates.
+     - every bench run with the gate assertions; ``make gate-faults`` with
+       the new gates
+   * - B5
+     - The start rule gave two answers for a restart in the cycles after
+       an ended test.
+     - minor
+     - A test starts in the first cycle n with ``mbist_run`` high and the
+       controller idle in cycle n+1.
+     - the memory-test run's restarts after an ended test
+   * - B6
+     - The reason given for a bit-exact first frame, that the line buffer
+       is never read before it is written, is wrong: the first output row
+       reads pairs 2 and 3, whose words the window drops. The hold, a
+       second reset of the function, had no stated length.
+     - minor
+     - Reason reworded in the interface datasheet sections 9 and 12.3 and
+       the specification section 13.2; the shortest hold (6 cycles) is
+       given.
+     - the bit-exact frames after the test in the memory-test run
+   * - B7
+     - The capture registers lie in strips along each SRAM's pin edge,
+       288 um apart, and the lanes between them, so about 41 groups are
+       needed for a 100 um cover, not 30, and the regions had no entry for
+       the strips.
+     - moderate
+     - The cover of the placed registers decides the count; the capture
+       strips are a region; the distance is measured on the routed layout.
+     - the floorplan check's spare items on the placed and routed layout
+   * - B8
+     - Spare flops that are on no chain fail the floorplan check's scan
+       items on every landing.
+     - moderate
+     - The check exempts exactly the flops of the spare list, and an
+       unlisted flop off the chains still fails it.
+     - the floorplan check on the placed layout, and once with a spare
+       missing from the list
+   * - B9
+     - Spare flops on the free clock, with their leaf buffers, can add
+       0.3 to 0.5 mW in blanking, where release 2.0 has 0.48 mW of margin
+       to 7.69 %.
+     - moderate
+     - The flops stay on the free clock, so that a change can use them
+       without a new branch, and the blanking ratio is measured with the
+       spares in. Fewer flops a group is the fallback.
+     - power ratios at both grades on the routed netlist with the spares
 
 2 Results
 =========

@@ -361,9 +361,10 @@ presented while no run is active.
 ``rst_n`` is the only reset. Asserting it clears every control register at
 once: the row and frame state, the flush timer, the packet parser, the
 status outputs and the output stream sideband and data. The shadow and active sets
-return to their reset values. The line buffer is not cleared, and its
-content is never read before it is written again, because the first output
-row of a frame mirrors rows 1 and 2 of that frame.
+return to their reset values. The line buffer is not cleared. The first
+output rows of a frame read SRAM pairs that still hold older rows, but the
+window never selects those words, because the first output row of a frame
+mirrors rows 1 and 2 of that frame.
 
 The minimum reset pulse is 2 cycles. The deassertion passes a two-stage
 synchronizer, so if ``rst_n`` rises in cycle n, beats presented in cycles n
@@ -373,6 +374,9 @@ cycle n itself is accepted. ``test_mode`` must not change within two cycles
 of a reset release. Output beats not yet presented when ``rst_n`` falls are lost,
 the beat of the cycle in which it falls included, and the outputs are low
 while ``rst_n`` is low and until a new frame produces output.
+
+The memory self-test holds the same internal reset while it runs, with the
+same effects (section 12.3). That hold lasts at least 6 cycles.
 
 After a reset the block holds no frame, so every pixel beat is ignored as
 "no frame" (section 8) until a start-of-frame beat is accepted. A frame cut
@@ -404,7 +408,7 @@ Two packets before one frame start          the later accepted packet wins
 11.1 Enable rules
 -----------------
 
-The block has 28 clock gates, each a latch-based ``sg13g2_slgcp_1`` behind
+The block has 33 clock gates, each a latch-based ``sg13g2_slgcp_1`` behind
 ``dms_clock_gate``, whose test enable is ``scan_en``. A gate passes the
 rising edge that ends cycle c when its enable or ``scan_en`` is high in
 cycle c. The registers behind it then load at edge c+1, and the gated clock
@@ -439,7 +443,9 @@ Shadow set                ``u_config.u_shadow_gate``          E2               n
 Active set                ``u_config.u_active_gate``          E2               n+2 for each start-of-frame beat presented in cycle n that starts a
                                                                                frame (section 8), and every cycle in which the internal reset is
                                                                                asserted
-Line-buffer pair k        ``u_line_buffer.g_pair[k].u_gate``  E3, E4           n+3 to n+963 of each output run (k = 0 to 3, all alike)
+Line-buffer pair k        ``u_line_buffer.g_pair[k].u_gate``  E3, E4           n+3 to n+963 of each output run (k = 0 to 3, all alike), and
+                                                                               cycle t+7+i for each read operation i of a memory self-test that
+                                                                               starts in cycle t (section 12.2)
 Current row               ``u_line_buffer.u_current_gate``    E3, E4           n+3 to n+963 of each output run that is not a flush row
 Lane pair k               ``g_lane_pair[k].u_gate``           E5 to E9         n+5 to n+968 of each output run (k = 0 to 3, all alike)
 Lane pair 4               ``g_lane_pair[4].u_gate``           E5 to E9         n+5 to n+968 of each output run that is not a flush row
@@ -451,6 +457,10 @@ Line-buffer write path    ``u_line_buffer.u_write_gate``      E1, E2           m
 Output data               ``u_stream_out.u_data_gate``        E15              p-1 and p for each output beat presented in cycle p
 Blend, lane j of pair k   ``g_lane_pair[k].g_lane[j]``        E5 to E8         cycles in which the lane-pair gate is open and a sample at E4, E5,
                           ``.u_lane.u_blend_gate``                             E6 or E7 of the lane needs the blend (below)
+Self-test controller      ``u_mbist.u_gate``                  controller       t+1 to m+6 of each memory self-test that starts in cycle t and
+                                                                               ends in cycle m (section 12.2)
+Self-test pair k          ``u_line_buffer.g_pair[k]``         pair commands    t+3 to m+7 of each memory self-test (k = 0 to 3, all alike)
+                          ``.u_test.u_gate``                  and compare
 ========================  ==================================  ===============  ==================================================================
 
 A sample needs the blend unless the weight of its table entry,
@@ -475,7 +485,10 @@ cycle of that pulse when the packet is accepted instead.
 
 The internal reset is asserted from the cycle in which ``rst_n`` falls. If
 ``rst_n`` rises in cycle m, the internal reset is deasserted from cycle m+2
-on, or from cycle m in ``test_mode`` (section 9).
+on, or from cycle m in ``test_mode`` (section 9). The memory self-test also
+asserts it from cycle t+2 to cycle m+6 of a test that starts in cycle t and
+ends in cycle m (section 12). The self-test's own registers and gates take
+the reset of ``rst_n`` alone.
 
 The enables of the datapath gates, except the input data gate, are low in
 every cycle in which the internal reset is asserted. The input data gate
@@ -522,7 +535,7 @@ gives the reads that were compared until then.
 -------------
 
 A test starts in the first cycle n in which ``mbist_run`` is presented high
-while the controller is idle. The cycles that follow are given in the
+and the controller is idle in cycle n+1. The cycles that follow are given in the
 following table. Operation i (i = 0 to 19,199) is the i-th operation of
 the order in the specification, section 13.1.
 
@@ -530,7 +543,7 @@ the order in the specification, section 13.1.
 Cycle or edge            Event
 =======================  ====================================================================
 edge n+1                 ``mbist_run`` registered
-cycle n+3 on             internal reset of the function asserted (the hold)
+cycle n+2 on             internal reset of the function asserted (the hold)
 cycle n+4 on             A_BIST_EN and B_BIST_EN of every SRAM high
 cycle n+5 on             ``mbist_fail`` at 0
 edge n+7+i               SRAM edge of operation i, on every SRAM
@@ -546,32 +559,38 @@ Cycle or edge            Event
 =======================  ====================================================================
 cycle m+2 on             ``mbist_done`` low; no further operation is issued
 edge m+3                 last SRAM edge of an operation, at the latest
-cycle m+4 on             A_BIST_EN and B_BIST_EN low
-cycle m+5 on             internal reset of the function released
+cycle m+5 on             A_BIST_EN and B_BIST_EN low
 cycle m+6 on             final ``mbist_fail`` of an ended test
-cycle m+7                controller idle
+cycle m+7 on             internal reset of the function released, controller idle
 =======================  ====================================================================
 
-The internal reset released from cycle m+5 is the reset of section 9, so
-the first beat that the block can accept is the one presented in cycle m+5,
+The internal reset released from cycle m+7 is the reset of section 9, so
+the first beat that the block can accept is the one presented in cycle m+7,
 and the first frame after the test starts with a start-of-frame beat
-presented from cycle m+5 on. When ``mbist_run`` is presented high again
+presented from cycle m+7 on. When ``mbist_run`` is presented high again
 before cycle m+6, the next test starts as if it had been presented high in
-cycle m+6.
+cycle m+6. The shortest hold, for ``mbist_run`` high in cycle n alone, lasts
+from cycle n+2 to cycle n+7, with the BIST enables high in cycles n+4 and
+n+5 and no operation.
+
+Every change of a BIST enable has a cycle with no functional and no BIST
+memory enable of that SRAM before it and after it, as the SRAM's datasheet
+requires: at the start no memory enable is high in cycles n+3 to n+5, and at
+the end none in cycles m+4 to m+6.
 
 12.3 During the test
 --------------------
 
-From cycle n+3 to cycle m+4 every functional register is held in its reset,
+From cycle n+2 to cycle m+6 every functional register is held in its reset,
 with the effects that section 9 gives for ``rst_n``. The hold clears the whole
 functional state, so the effect of every earlier beat is lost with it:
 
-- Stream beats presented in cycles n+2 to m+4 are not accepted and give no
+- Stream beats presented in cycles n+1 to m+6 are not accepted and give no
   status pulse. A frame that the test cuts produces no more output. Its
   pixel beats after the test give ``sts_format_error`` as for a frame cut
   by a reset.
-- The output stream and the three status outputs are low from cycle n+3 to
-  cycle m+4. Output beats and status pulses due from cycle n+3 on are lost.
+- The output stream and the three status outputs are low from cycle n+2 to
+  cycle m+6. Output beats and status pulses due from cycle n+2 on are lost.
 - The configuration registers return to their reset values (section 6).
   A packet accepted before the test is lost, including one that waits for a
   frame start, so the host sends its configuration again after the test.
@@ -579,19 +598,25 @@ functional state, so the effect of every earlier beat is lost with it:
   change of a BIST enable. The SRAM content is not kept.
 
 The first frame after the test is bit-exact against the reference model
-started from reset, whatever the SRAMs hold.
+started from reset, whatever the SRAMs hold. Its first output rows read the
+SRAM pairs that hold the test's words, but the window never selects them,
+because the first output row of a frame mirrors rows 1 and 2 of that frame
+(section 5.2).
 
 12.4 Reset and scan
 -------------------
 
-``rst_n`` asserted during the test clears the controller, the BIST enables
-and the fail bits with every other register, in the cycle in which it falls.
+``rst_n`` asserted during the test clears the controller, the memory
+enables under test and the fail bits with every other register, in the cycle
+in which it falls. The BIST enables fall at the second clock edge after it,
+so that no change of them meets an access. The minimum reset length of
+section 9 gives both edges.
 When it rises in cycle r with ``mbist_run`` still high, the internal reset
 is released from cycle r+2 as in section 9, and a new test starts as if
 ``mbist_run`` had been presented high in cycle r+2, so the function is held
-again from cycle r+5. Beats presented in cycles r+2 to r+4 are accepted and
-then lost to the hold.
+again from cycle r+4. Beats presented in cycles r+2 and r+3 are accepted
+and then lost to the hold.
 
 While ``scan_en`` is high no SRAM is written or read, by the self-test or by
-the function. In ``test_mode`` the internal reset comes from ``rst_n`` alone
-and the hold has no effect.
+the function. In ``test_mode`` ``mbist_run`` is ignored, the BIST enables are
+held low at every SRAM, and the internal reset comes from ``rst_n`` alone.

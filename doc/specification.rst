@@ -263,8 +263,9 @@ self-test's enables included.
 The shift constraints time ``scan_en`` as an input with the shift budget of
 10 ns, like every other input in shift, and hold only ``test_mode`` by case
 analysis. Its switch between shift and capture is therefore timed at the
-shift clock, setup and hold at both corners, to the scan input of every scan
-register, the test enable of every clock gate and every SRAM enable. This is
+shift clock, setup and hold at both corners, to the scan enable pin of every
+scan register, the test enable of every clock gate and every SRAM memory
+enable. This is
 capture at the shift clock. Capture at the functional clock is not a mode of
 this specification. The shift timing views carry the ``scan_en`` arcs.
 
@@ -630,25 +631,35 @@ and 154.0 us at 124.75 MHz.
 -----------------
 
 While the test runs, the function is held in its reset. The controller holds
-the internal reset of every functional register asserted from two cycles
-after ``mbist_run`` is registered until the BIST enables are low again, so a
+the internal reset of every functional register asserted from the cycle
+after ``mbist_run`` is registered until the BIST enables have been low for
+two cycles. The hold is a register of the controller that gates the output
+of the reset synchronizer, which keeps the synchronizer's two stages as they
+are. The SRAM's datasheet allows no read or write in the cycle before, the
+cycle of, or the cycle after a change of A_BIST_EN or B_BIST_EN, and the
+hold leaves such a quiet cycle on both sides of every change. So a
 test started in mid-frame, in blanking or right after a reset always begins
 from the same state, and no functional SRAM enable is high while a BIST
 enable changes. Stream beats presented in that time are not accepted, the
 output stream and the status outputs are low, and the configuration
 registers return to their reset values. When the hold is released the block
 is in the state that a release of ``rst_n`` gives, so the first frame after
-the test is bit-exact whatever the SRAMs hold, because the first output row
-of a frame mirrors rows 1 and 2 of that frame and never reads an earlier
-frame (interface datasheet, section 9). A configuration packet must be sent
+the test is bit-exact whatever the SRAMs hold. Its first output rows read
+the pairs that hold the test's words, but the window never selects them,
+because the first output row of a frame mirrors rows 1 and 2 of that frame
+(interface datasheet, section 9). A configuration packet must be sent
 again before the first frame, if the reset values do not serve.
 
-``mbist_run`` falling ends the test at any point, finished or not: the
+``mbist_run`` falling ends the test at any point, finished or not. The
 controller stops issuing operations, drops the BIST enables once the last
 operation has reached the SRAMs, then releases the hold. A reset during the
-test clears the controller, the BIST enables and the fail bits at once with
-every other register. When ``mbist_run`` is still high after the reset is
-released, a new test starts from its first element.
+test clears the controller, the memory enables under test and the fail bits
+at once with every other register. The BIST enables have no clear of their
+own and fall through two registers on the free clock at the second edge of
+the reset, a cycle after the last access. When ``mbist_run`` is still high
+after the reset is released, a new test starts from its first element. In
+scan test mode the test does not run and the BIST enables are held low at
+every SRAM, so a scan load never switches an SRAM to its BIST inputs.
 
 13.3 Structure
 --------------
@@ -663,7 +674,8 @@ both ports, because only one port is used in each clock.
 
 Each SRAM pair holds a ``dms_mbist_pair`` beside its capture registers in the
 channel. It registers the command, then drives the BIST inputs of both SRAMs
-of the pair. The data background is built beside each macro from the two
+of the pair. The BIST enable passes two registers in the pair, so the
+controller raises it one edge ahead of the rest of the command. The data background is built beside each macro from the two
 data bits, the masks (bits 23:0 written, bits 31:24 not) and the unused port
 inputs (A_BIST_REN, B_BIST_WEN, B_BIST_DIN, B_BIST_BM) are tied locally, so
 only the 15 command bits cross the channel. The SRAM wrapper ANDs both BIST
@@ -700,7 +712,8 @@ The controller's registers run on a clock gate whose enable is high while
 ``mbist_run`` is registered high or the controller is not idle. Each pair's
 registers run on a gate of their own, enabled from a register beside it that
 follows the controller's busy state. While ``mbist_run`` is low only the port
-register of ``mbist_run`` and the four pair gate enable registers are clocked, so
+register of ``mbist_run``, the four pair gate enable registers and the two BIST
+enable registers of each pair are clocked, so
 the power targets of section 2 hold. The BIST clock pins are described in
 section 7.1.
 
@@ -711,8 +724,11 @@ The pair command registers drive the BIST inputs across a short distance,
 against the same early branch that clocks the functional inputs. The BIST
 inputs need the same hold as the functional ones (section 10.4), which the
 early clock and delay cells at the pins cover, and sign-off times their setup
-and hold at both corners at both grades. A_BIST_EN and B_BIST_EN have setup
-and hold checks of their own against the BIST clocks. The command crosses
+and hold at both corners at both grades. The macro's Liberty gives A_BIST_EN
+and B_BIST_EN a capacitance and no timing check. Their changes are kept a
+quiet cycle away from every access (section 13.2), so the functional
+constraints bound the path from the pair's enable register to these pins by
+one period, which shows a bad route in timing. The command crosses
 the channel from the controller to the farthest pair, about 2 mm, in a full
 clock. The compare is a 24-bit XOR and an OR of its bits into the fail bit
 in one clock, from the capture register, which launches at the registers'
@@ -724,6 +740,8 @@ mean arrival and not at the SRAM's early clock.
 Every register of the controller and the pair logic is a scan register in
 the chains. The controller's and pairs' clock gates take ``scan_en`` as their
 test enable like every other gate. Assertions check the order of the mode
-changes: a BIST enable changes only in a cycle in which no functional and no
-BIST memory enable of that SRAM is high, no port reads and writes one address
-in one clock, and the hold covers every cycle in which a BIST enable is high.
+changes: no functional and no BIST memory enable of an SRAM is high in the
+cycle before, the cycle of, or the cycle after a change of its BIST enable,
+no functional enable is high while the BIST enable is, one operation is
+issued a clock, and the controller raises the BIST enables only under the
+hold.
