@@ -7,6 +7,7 @@
     "rtl/dms_stream_in.sv",
     "rtl/dms_config.sv",
     "rtl/dms_row_timing.sv",
+    "rtl/dms_mbist_pair.sv",
     "rtl/dms_line_buffer.sv",
     "rtl/dms_gain_multiplier.sv",
     "rtl/dms_blend_multiplier.sv",
@@ -15,6 +16,7 @@
     "rtl/dms_direction.sv",
     "rtl/dms_interpolate.sv",
     "rtl/dms_stream_out.sv",
+    "rtl/dms_mbist.sv",
     "rtl/dms_top.sv"
   ],
   "inc": [],

@@ -207,13 +207,13 @@ set output_span  [expr {([llength $output_ports] - 1) * $output_step}]
 set output_top   [snap [expr {($height + $notch_y + $output_span) / 2.0}] $track_pitch_y]
 place_column $output_ports $pin_layer_edge_we [expr {$notch_x - $notch_pin_inset}] -1 $output_top [expr {-$output_step}]
 
-# Test pins, the clock, the reset and the configuration status share the
-# south edge between south-row SRAMs 1 and 2. The clock and the reset enter
-# in the middle of the channel, from which their trees reach both ends and
-# the arm through the gap. The status outputs come from the configuration
-# sets, which sit in the channel centre.
-set south_ports [concat [bus_ports $scan_in_port] test_mode $scan_enable_port rst_n clk \
-    sts_cfg_applied sts_cfg_rejected [bus_ports $scan_out_port]]
+# Test pins, the clock, the reset, the configuration status and the memory
+# self-test share the south edge between south-row SRAMs 1 and 2. The clock
+# and the reset enter in the middle of the channel, from which their trees
+# reach both ends and the arm through the gap. The status outputs come from
+# the configuration sets, which sit in the channel centre.
+set south_ports [concat [bus_ports $scan_in_port] test_mode $scan_enable_port mbist_run rst_n clk \
+    sts_cfg_applied sts_cfg_rejected mbist_done [bus_ports mbist_fail] [bus_ports $scan_out_port]]
 set south_span  [expr {([llength $south_ports] - 1) * $test_pin_pitch}]
 set south_start [snap [expr {($gap_west + $gap_east - $south_span) / 2.0}] $track_pitch_x]
 place_line $south_ports $pin_layer_edge_ns 0 1 $south_start $test_pin_pitch

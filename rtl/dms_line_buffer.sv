@@ -7,6 +7,7 @@ module dms_line_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [47:0] data_e0,
   input  logic        pixel_e0,
   input  logic [9:0]  read_address_e1,
@@ -16,7 +17,16 @@ module dms_line_buffer (
   input  logic        current_busy,
   output logic [95:0] high_e4,
   output logic [95:0] low_e4,
-  output logic [47:0] current_e4
+  output logic [47:0] current_e4,
+  input  logic        test_rst_n,
+  input  logic        test_busy,
+  input  logic        command_enable,
+  input  logic        command_start,
+  input  logic        command_write,
+  input  logic        command_read,
+  input  logic [9:0]  command_address,
+  input  logic [1:0]  command_data,
+  output logic [7:0]  pair_fail
 );
 
   // ==========================================================================
@@ -79,31 +89,75 @@ module dms_line_buffer (
     logic [23:0] low_e3;
     logic [23:0] high_transport;
     logic [23:0] low_transport;
+    logic        bist_enable;
+    logic        bist_write;
+    logic        bist_read;
+    logic [9:0]  bist_address;
+    logic [1:0]  bist_data;
+    logic        test_capture;
 
     dms_sram_2p u_high (
       .clk           (clk),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .write_enable  (write_enable_e2[pair]),
       .write_address (write_address_e2),
       .write_data    (high_word_e2),
       .read_enable   (read_enable_e1),
       .read_address  (read_address_e1),
-      .read_data     (high_dout)
+      .read_data     (high_dout),
+      .bist_enable   (bist_enable),
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_address  (bist_address),
+      .bist_data     (bist_data)
     );
 
     dms_sram_2p u_low (
       .clk           (clk),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .write_enable  (write_enable_e2[pair]),
       .write_address (write_address_e2),
       .write_data    (low_word_e2),
       .read_enable   (read_enable_e1),
       .read_address  (read_address_e1),
-      .read_data     (low_dout)
+      .read_data     (low_dout),
+      .bist_enable   (bist_enable),
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_address  (bist_address),
+      .bist_data     (bist_data)
+    );
+
+    // Self-test commands and compare of the pair, beside its capture
+    // registers
+    dms_mbist_pair u_test (
+      .clk             (clk),
+      .rst_n           (test_rst_n),
+      .scan_en         (scan_en),
+      .busy            (test_busy),
+      .command_enable  (command_enable),
+      .command_start   (command_start),
+      .command_write   (command_write),
+      .command_read    (command_read),
+      .command_address (command_address),
+      .command_data    (command_data),
+      .high_capture    (high_e3),
+      .low_capture     (low_e3),
+      .bist_enable     (bist_enable),
+      .bist_write      (bist_write),
+      .bist_read       (bist_read),
+      .bist_address    (bist_address),
+      .bist_data       (bist_data),
+      .capture_enable  (test_capture),
+      .fail_high       (pair_fail[2*pair]),
+      .fail_low        (pair_fail[2*pair+1])
     );
 
     // Capture and transport clock. Each pair keeps its own copy of the
-    // enable, so that the register can sit beside its gate.
+    // enable, so that the register can sit beside its gate. A read under
+    // self-test opens the gate for its own capture edge.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_enable <= 1'b0;
@@ -114,7 +168,7 @@ module dms_line_buffer (
 
     dms_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pair_enable),
+      .enable      (pair_enable || test_capture),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -133,12 +187,14 @@ module dms_line_buffer (
     // Each gated clock is sampled at the falling edge, so a pulse shows one
     // cycle after the enable that let it through. The rules are built from
     // the SRAM enables and the reset, not from the busy inputs, so that a
-    // fault in the enable path shows.
+    // fault in the enable path shows. The self-test term comes from the
+    // read strobe at the SRAM pins, two cycles before the capture edge.
     property pair_gate_rule;
-      @(negedge clk) !$isunknown($past(rst_n, 2)) |->
+      @(negedge clk) !$isunknown($past(rst_n, 2)) && !$isunknown($past(test_rst_n, 2)) |->
         pair_clk == ($past(scan_en)
                      || ($past(rst_n) && $past(rst_n, 2)
-                         && ($past(read_enable_e1, 2) || $past(read_enable_e1, 3))));
+                         && ($past(read_enable_e1, 2) || $past(read_enable_e1, 3)))
+                     || ($past(test_rst_n) && $past(test_rst_n, 2) && $past(bist_read, 2)));
     endproperty
 
     assert property (pair_gate_rule)

@@ -22,20 +22,29 @@ module dms_top #(
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+  input  logic        mbist_run,
+  output logic        mbist_done,
+  output logic [7:0]  mbist_fail
 );
 
   // ==========================================================================
   // Reset and scan
   // ==========================================================================
 
+  // The memory self-test holds every functional register in reset while it
+  // runs. Its own registers take the plain synchronized reset.
   logic sync_rst_n;
+  logic function_rst_n;
+  logic test_hold;
 
   dms_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (sync_rst_n)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .hold           (test_hold),
+    .sync_rst_n     (sync_rst_n),
+    .function_rst_n (function_rst_n)
   );
 
   // Scan chains are stitched after synthesis.
@@ -43,6 +52,38 @@ module dms_top #(
 
   assign scan_out       = 8'd0;
   assign unused_scan_in = scan_in;
+
+  // ==========================================================================
+  // Memory self-test
+  // ==========================================================================
+
+  logic       test_busy;
+  logic       command_enable;
+  logic       command_start;
+  logic       command_write;
+  logic       command_read;
+  logic [9:0] command_address;
+  logic [1:0] command_data;
+  logic [7:0] pair_fail;
+
+  dms_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (sync_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .mbist_run       (mbist_run),
+    .pair_fail       (pair_fail),
+    .hold            (test_hold),
+    .busy            (test_busy),
+    .command_enable  (command_enable),
+    .command_start   (command_start),
+    .command_write   (command_write),
+    .command_read    (command_read),
+    .command_address (command_address),
+    .command_data    (command_data),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail)
+  );
 
   // ==========================================================================
   // Input stream (E0)
@@ -56,7 +97,7 @@ module dms_top #(
 
   dms_stream_in u_stream_in (
     .clk           (clk),
-    .rst_n         (sync_rst_n),
+    .rst_n         (function_rst_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -87,7 +128,7 @@ module dms_top #(
 
   dms_config u_config (
     .clk              (clk),
-    .rst_n            (sync_rst_n),
+    .rst_n            (function_rst_n),
     .scan_en          (scan_en),
     .data_e0          (data_e0),
     .config_e0        (config_e0),
@@ -132,7 +173,7 @@ module dms_top #(
 
   dms_row_timing u_row_timing (
     .clk                (clk),
-    .rst_n              (sync_rst_n),
+    .rst_n              (function_rst_n),
     .pixel_e0           (pixel_e0),
     .sof_e0             (sof_e0),
     .last_e0            (last_e0),
@@ -167,8 +208,9 @@ module dms_top #(
 
   dms_line_buffer u_line_buffer (
     .clk             (clk),
-    .rst_n           (sync_rst_n),
+    .rst_n           (function_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .data_e0         (data_e0),
     .pixel_e0        (pixel_e0),
     .read_address_e1 (read_address_e1),
@@ -178,7 +220,16 @@ module dms_top #(
     .current_busy    (current_busy),
     .high_e4         (high_e4),
     .low_e4          (low_e4),
-    .current_e4      (current_e4)
+    .current_e4      (current_e4),
+    .test_rst_n      (sync_rst_n),
+    .test_busy       (test_busy),
+    .command_enable  (command_enable),
+    .command_start   (command_start),
+    .command_write   (command_write),
+    .command_read    (command_read),
+    .command_address (command_address),
+    .command_data    (command_data),
+    .pair_fail       (pair_fail)
   );
 
   // ==========================================================================
@@ -196,8 +247,8 @@ module dms_top #(
     logic row_odd;
 
     // Lane-pair clock, with the enable register beside the gate
-    always_ff @(posedge clk or negedge sync_rst_n) begin
-      if (!sync_rst_n) begin
+    always_ff @(posedge clk or negedge function_rst_n) begin
+      if (!function_rst_n) begin
         lane_enable <= 1'b0;
       end else begin
         lane_enable <= (pair == 4) ? current_lanes_busy : lanes_busy;
@@ -216,10 +267,10 @@ module dms_top #(
     // pipes, so the reset must also have been released in every cycle since
     // the read step. Pair 4 takes only the read steps that also write.
     property lane_gate_rule;
-      @(negedge clk) !$isunknown($past(sync_rst_n, 7)) |->
+      @(negedge clk) !$isunknown($past(function_rst_n, 7)) |->
         lane_clk == ($past(scan_en)
-                     || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
-                         && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
+                     || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
+                         && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
                          && ($past(read_enable_e1 && (pair != 4 || |write_enable_e1), 4)
                              || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 5)
                              || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 6)
@@ -277,8 +328,8 @@ module dms_top #(
   logic [479:0] window_e10;
   logic [29:0]  saturated_e10;
 
-  always_ff @(posedge clk or negedge sync_rst_n) begin
-    if (!sync_rst_n) begin
+  always_ff @(posedge clk or negedge function_rst_n) begin
+    if (!function_rst_n) begin
       window_enable <= 1'b0;
     end else begin
       window_enable <= window_busy;
@@ -295,11 +346,11 @@ module dms_top #(
   // Output steps run one cycle past the read steps, so each read step opens
   // the window for two cycles.
   property window_gate_rule;
-    @(negedge clk) !$isunknown($past(sync_rst_n, 9)) |->
+    @(negedge clk) !$isunknown($past(function_rst_n, 9)) |->
       window_clk == ($past(scan_en)
-                     || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
-                         && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
-                         && $past(sync_rst_n, 8) && $past(sync_rst_n, 9)
+                     || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
+                         && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
+                         && $past(function_rst_n, 8) && $past(function_rst_n, 9)
                          && ($past(read_enable_e1, 9) || $past(read_enable_e1, 10))));
   endproperty
 
@@ -329,8 +380,8 @@ module dms_top #(
   logic [2:0]  decision_e13;
   logic [95:0] rgb_e14;
 
-  always_ff @(posedge clk or negedge sync_rst_n) begin
-    if (!sync_rst_n) begin
+  always_ff @(posedge clk or negedge function_rst_n) begin
+    if (!function_rst_n) begin
       backend_enable <= 1'b0;
     end else begin
       backend_enable <= backend_busy;
@@ -346,12 +397,12 @@ module dms_top #(
 
   // Back-end gate rule, from the read steps as for the window
   property backend_gate_rule;
-    @(negedge clk) !$isunknown($past(sync_rst_n, 13)) |->
+    @(negedge clk) !$isunknown($past(function_rst_n, 13)) |->
       backend_clk == ($past(scan_en)
-                      || ($past(sync_rst_n) && $past(sync_rst_n, 2) && $past(sync_rst_n, 3) && $past(sync_rst_n, 4)
-                          && $past(sync_rst_n, 5) && $past(sync_rst_n, 6) && $past(sync_rst_n, 7)
-                          && $past(sync_rst_n, 8) && $past(sync_rst_n, 9) && $past(sync_rst_n, 10)
-                          && $past(sync_rst_n, 11) && $past(sync_rst_n, 12) && $past(sync_rst_n, 13)
+                      || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
+                          && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
+                          && $past(function_rst_n, 8) && $past(function_rst_n, 9) && $past(function_rst_n, 10)
+                          && $past(function_rst_n, 11) && $past(function_rst_n, 12) && $past(function_rst_n, 13)
                           && ($past(read_enable_e1, 10) || $past(read_enable_e1, 11) || $past(read_enable_e1, 12)
                               || $past(read_enable_e1, 13) || $past(read_enable_e1, 14))));
   endproperty
@@ -385,7 +436,7 @@ module dms_top #(
 
   dms_stream_out u_stream_out (
     .clk           (clk),
-    .rst_n         (sync_rst_n),
+    .rst_n         (function_rst_n),
     .scan_en       (scan_en),
     .rgb_e14       (rgb_e14),
     .valid_e14     (valid_e14),
