@@ -24,7 +24,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "dms_tb",
-    "files": ["tb/dms_tb.sv"],
+    "files": ["tb/sram_2p_model_pkg.sv", "tb/dms_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -40,7 +40,8 @@
       "+test=resets",
       "+test=rowtiming",
       "+test=random",
-      "+test=clip"
+      "+test=clip",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

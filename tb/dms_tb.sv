@@ -48,6 +48,9 @@ module dms_tb;
   logic        test_mode;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
+  logic        mbist_run;
+  logic        mbist_done;
+  logic [7:0]  mbist_fail;
 
   dms_top dut (
     .clk              (clk),
@@ -66,7 +69,10 @@ module dms_tb;
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .mbist_run        (mbist_run),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   // ==========================================================================
@@ -381,6 +387,7 @@ module dms_tb;
     scan_en            = 1'b0;
     test_mode          = 1'b0;
     scan_in            = '0;
+    mbist_run          = 1'b0;
     drive_idle();
     checking           = 1'b0;
     cycle              = 0;
@@ -400,7 +407,12 @@ module dms_tb;
     if (file_errors == 0) begin
       $display("CASE %s: %0d stimulus lines, %0d expected beats, end at cycle %0d",
                test_name, stimulus_count, expected_count, end_cycle);
-      play_case();
+      if (test_name == "mbist") begin
+        play_memory_test();
+      end
+      else begin
+        play_case();
+      end
       $display("CASE %s: %0d cycles, %0d mismatches, %0d unknown, %0d assertion failures",
                test_name, cycle, mismatches, unknown_cycles, assertion_failures);
     end
@@ -479,5 +491,595 @@ module dms_tb;
   idle_zero : assert property (@(posedge clk) disable iff (!checking)
                                !m_axis_tvalid |-> m_axis_tdata == '0 && !m_axis_tuser && !m_axis_tlast)
     else assertion_failed("m_axis_tdata, tuser or tlast not zero without tvalid");
+
+  // ==========================================================================
+  // Memory self-test run
+  // ==========================================================================
+
+  // Timing of the interface datasheet, section 12.2, from the cycle n in
+  // which a test starts, the cycle m in which mbist_run is first presented
+  // low and the cycle r in which rst_n rises. A read of operation i meets its
+  // SRAM at edge n+7+i and reaches mbist_fail in cycle n+10+i (specification,
+  // section 13.3). The hold ends as a release of rst_n in cycle m+5 would.
+  localparam int     TEST_CLOCKS       = 19_209;
+  localparam int     TEST_OPERATIONS   = 19_200;
+  localparam int     TESTED_WORDS      = 960;
+  localparam int     MACROS            = 8;
+  localparam int     HOLD_START        = 2;
+  localparam int     FAIL_CLEAR        = 5;
+  localparam int     FIRST_EDGE        = 7;
+  localparam int     FAIL_SEEN         = 10;
+  localparam int     DONE_FALL         = 2;
+  localparam int     LAST_EDGE         = 3;
+  localparam int     HOLD_END          = 6;
+  localparam int     RELEASE           = 7;
+  localparam int     RESTART           = 6;
+  localparam int     RESET_START       = 2;
+  localparam int     REPLAY_ORIGIN     = RELEASE - RESET_START;
+  localparam longint MEMORY_TEST_LIMIT = 800_000;
+
+  localparam int     FAULT_NONE        = sram_2p_model_pkg::FAULT_NONE;
+  localparam int     FAULT_STUCK_0     = sram_2p_model_pkg::FAULT_STUCK_0;
+  localparam int     FAULT_STUCK_1     = sram_2p_model_pkg::FAULT_STUCK_1;
+  localparam int     FAULT_ADDRESS     = sram_2p_model_pkg::FAULT_ADDRESS;
+
+  // --------------------------------------------------------------------------
+  // March C- reference
+  // --------------------------------------------------------------------------
+
+  // Word of the value 0 or 1 in background g
+  function automatic logic [23:0] background_word(input int background, input logic one);
+    logic [23:0] zero = background == 0 ? 24'h00_0000 : 24'hAA_AAAA;
+    return one ? ~zero : zero;
+  endfunction
+
+  function automatic logic element_reads_one(input int element);
+    return element == 2 || element == 4;
+  endfunction
+
+  function automatic logic element_writes_one(input int element);
+    return element == 1 || element == 3;
+  endfunction
+
+  function automatic logic element_down(input int element);
+    return element == 3 || element == 4;
+  endfunction
+
+  // Index of the first read under test that a planted fault makes differ,
+  // or -1. The fault acts as the SRAM model applies it.
+  function automatic int first_failing_operation(input int kind, input int address, input int bit_index);
+    logic [23:0] words [1024];
+    int          operation = 0;
+    int          word;
+    int          reached;
+    logic [23:0] value;
+
+    if (kind == FAULT_NONE) return -1;
+    for (int background = 0; background < 2; background++) begin
+      for (int element = 0; element < 6; element++) begin
+        for (int step = 0; step < TESTED_WORDS; step++) begin
+          word = element_down(element) ? TESTED_WORDS - 1 - step : step;
+          reached = (kind == FAULT_ADDRESS && word == address) ? word ^ (1 << bit_index) : word;
+          if (element != 0) begin
+            value = words[reached];
+            if (reached == address && kind == FAULT_STUCK_0) value[bit_index] = 1'b0;
+            if (reached == address && kind == FAULT_STUCK_1) value[bit_index] = 1'b1;
+            if (value !== background_word(background, element_reads_one(element))) return operation;
+            operation++;
+          end
+          if (element != 5) begin
+            words[reached] = background_word(background, element_writes_one(element));
+            operation++;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Port reference
+  // --------------------------------------------------------------------------
+
+  logic       memory_checking = 1'b0;
+  logic       reference_reset = 1'b1;
+  logic       test_running    = 1'b0;
+  longint     test_start      = -1;
+  longint     test_end        = -1;
+  longint     ready_cycle     = 0;
+  int         failing_operation [MACROS];
+  logic [7:0] fail_before     = '0;
+  logic       expected_done   = 1'b0;
+  logic [7:0] expected_fail   = '0;
+  logic       expected_hold   = 1'b0;
+  longint     done_rise       = -1;
+  longint     format_errors [$];
+
+  // Fail bits of the last test in cycle, counting only the reads that it
+  // issued: every read whose SRAM edge is at most m+3.
+  function automatic logic [7:0] fail_in(input longint at);
+    logic [7:0] bits = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (failing_operation[macro] >= 0 && at >= test_start + FAIL_SEEN + failing_operation[macro] &&
+          (test_end < 0 || test_start + FIRST_EDGE + failing_operation[macro] <= test_end + LAST_EDGE)) begin
+        bits[macro] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  // Expected ports of the current cycle, from the inputs driven in it
+  function automatic void predict();
+    if (rst_n !== 1'b1) begin
+      reference_reset = 1'b1;
+      test_running    = 1'b0;
+      test_start      = -1;
+      test_end        = -1;
+      fail_before     = '0;
+      expected_done   = 1'b0;
+      expected_fail   = '0;
+      expected_hold   = 1'b0;
+      return;
+    end
+    if (reference_reset) begin
+      reference_reset = 1'b0;
+      ready_cycle     = cycle + RESET_START;
+    end
+
+    if (test_running && mbist_run === 1'b0) begin
+      test_running = 1'b0;
+      test_end     = cycle;
+      ready_cycle  = cycle + RESTART;
+    end
+    else if (!test_running && mbist_run === 1'b1 && cycle >= ready_cycle) begin
+      fail_before  = test_start < 0 ? fail_before : fail_in(HARD_LIMIT);
+      test_running = 1'b1;
+      test_start   = cycle;
+      test_end     = -1;
+      done_rise    = -1;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        failing_operation[macro] = macro != sram_2p_model_pkg::fault_macro ? -1 :
+          first_failing_operation(sram_2p_model_pkg::fault_kind, sram_2p_model_pkg::fault_address,
+                                  sram_2p_model_pkg::fault_bit);
+      end
+    end
+
+    expected_done = test_start >= 0 && cycle >= test_start + TEST_CLOCKS &&
+                    (test_end < 0 || cycle < test_end + DONE_FALL);
+    expected_fail = test_start >= 0 && cycle >= test_start + FAIL_CLEAR ? fail_in(cycle) : fail_before;
+    expected_hold = test_start >= 0 && cycle >= test_start + HOLD_START &&
+                    (test_end < 0 || cycle <= test_end + HOLD_END);
+  endfunction
+
+  // Port checks at the falling edge
+  always @(negedge clk) begin
+    if (memory_checking) begin
+      predict();
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        report_mismatch($sformatf("mbist_done %b mbist_fail %b unknown", mbist_done, mbist_fail));
+      end
+      else if (mbist_done !== expected_done || mbist_fail !== expected_fail) begin
+        report_mismatch($sformatf("mbist_done %b mbist_fail %b, expected %b %b (test from cycle %0d, ended %0d)",
+                                  mbist_done, mbist_fail, expected_done, expected_fail, test_start, test_end));
+      end
+      if (expected_hold && {sts_cfg_rejected, sts_cfg_applied, sts_format_error} !== 3'b000) begin
+        report_mismatch($sformatf("status pulse while the function is held: rejected %b applied %b format %b",
+                                  sts_cfg_rejected, sts_cfg_applied, sts_format_error));
+      end
+      if (mbist_done === 1'b1 && done_rise < 0) done_rise = cycle;
+      if (sts_format_error === 1'b1) format_errors.push_back(cycle);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+
+  // One process steps the cycles and runs the checks, and the scenario
+  // waits for the cycles that it needs. Every task call is built inline, so
+  // stepping from each place of the scenario took minutes to build.
+  logic   memory_stepping = 1'b0;
+  longint run_rise        = -1;
+
+  initial begin
+    wait (memory_stepping);
+    forever begin
+      finish_cycle();
+      sram_2p_model_pkg::bench_cycle = cycle;
+      if (cycle == run_rise) mbist_run = 1'b1;
+    end
+  end
+
+  task automatic next_cycle();
+    longint now = cycle;
+    wait (cycle > now);
+  endtask
+
+  task automatic memory_wait(input longint target);
+    drive_idle();
+    wait (cycle >= target);
+  endtask
+
+  // A pixel beat outside a frame, which the block ignores with one
+  // sts_format_error pulse two cycles later, if it is accepted
+  task automatic lone_beat();
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser  = 2'b00;
+    s_axis_tlast  = 1'b0;
+    s_axis_tdata  = 48'h5A5_A5A_5A5_A5A;
+    next_cycle();
+    drive_idle();
+  endtask
+
+  task automatic check_format_errors(input longint pulse, input string where);
+    if (format_errors.size() != 1 || format_errors[0] != pulse) begin
+      report_mismatch($sformatf("%s: sts_format_error expected in cycle %0d alone, seen in %p",
+                                where, pulse, format_errors));
+    end
+    format_errors.delete();
+  endtask
+
+  task automatic start_test();
+    mbist_run = 1'b1;
+    next_cycle();
+    if (test_start != cycle - 1) begin
+      report_mismatch($sformatf("bench: test did not start in cycle %0d", cycle - 1));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Replay of the case
+  // --------------------------------------------------------------------------
+
+  longint case_cycles [];
+
+  // The case plays with its cycle 0 at origin, the cycle in which rst_n would
+  // rise before it. With cut set, mbist_run rises in that cycle and every
+  // beat due from the start of the hold on is dropped from the expected ones.
+  task automatic replay_case(input longint origin, input longint cut);
+    int     count = expected_count;
+    longint target;
+
+    for (int index = 0; index < count; index++) begin
+      expected[index][159:128] = 32'(case_cycles[index] + origin);
+    end
+    if (cut >= 0) begin
+      while (expected_count > 0 && expected[expected_count - 1][159:128] >= cut + HOLD_START) begin
+        expected_count--;
+      end
+    end
+    expected_index = 0;
+    observed_index = 0;
+    status_seen    = '{0, 0, 0};
+    run_rise       = cut;
+
+    for (int line = 0; line < stimulus_count; line++) begin
+      target = origin + line_cycle[line];
+      if (target < cycle) begin
+        report_mismatch($sformatf("bench: replay line %0d due in cycle %0d", line, target));
+      end
+      memory_wait(target);
+      case (stimulus[line][63:56])
+        COMMAND_BEAT: begin
+          drive_beat(stimulus[line]);
+          next_cycle();
+        end
+        COMMAND_RESET: begin
+          rst_n = 1'b0;
+          memory_wait(cycle + stimulus[line][15:0]);
+          rst_n = 1'b1;
+        end
+        COMMAND_TEST_MODE: begin
+          test_mode = stimulus[line][0];
+        end
+        default: ;
+      endcase
+    end
+    drive_idle();
+
+    // The case's status events all come before its second frame's output
+    // rows, so a cut there leaves the counts whole.
+    for (int index = 0; index < 3; index++) begin
+      if (status_seen[index] != status_expected[index]) begin
+        report_mismatch($sformatf("replay from cycle %0d: %s pulses: expected %0d, got %0d", origin,
+                                  index == 0 ? "sts_cfg_rejected" :
+                                  index == 1 ? "sts_cfg_applied" : "sts_format_error",
+                                  status_expected[index], status_seen[index]));
+      end
+    end
+    if (expected_index != expected_count) begin
+      report_mismatch($sformatf("replay from cycle %0d: %0d of %0d beats seen", origin,
+                                expected_index, expected_count));
+    end
+    expected_count = count;
+    expected_index = count;
+    run_rise       = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access record
+  // --------------------------------------------------------------------------
+
+  // Every SRAM must see the elements of the specification, section 13.1, at
+  // one operation a clock from edge n+7.
+  task automatic check_record(input longint start);
+    int index;
+    int backgrounds = 0;
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (sram_2p_model_pkg::operations[macro] != TEST_OPERATIONS ||
+          sram_2p_model_pkg::first_edge[macro] != start + FIRST_EDGE ||
+          sram_2p_model_pkg::last_edge[macro] != start + FIRST_EDGE + TEST_OPERATIONS - 1 ||
+          sram_2p_model_pkg::shared_edges[macro] != 0) begin
+        report_mismatch($sformatf("SRAM %0d: %0d operations at edges %0d to %0d, %0d edges with two, expected %0d from edge %0d",
+                                  macro, sram_2p_model_pkg::operations[macro], sram_2p_model_pkg::first_edge[macro],
+                                  sram_2p_model_pkg::last_edge[macro], sram_2p_model_pkg::shared_edges[macro],
+                                  TEST_OPERATIONS, start + FIRST_EDGE));
+      end
+      if (sram_2p_model_pkg::wrong_masks[macro] != 0) begin
+        report_mismatch($sformatf("SRAM %0d: %0d writes with a mask other than bits 23:0",
+                                  macro, sram_2p_model_pkg::wrong_masks[macro]));
+      end
+      if (sram_2p_model_pkg::element_count[macro] != 12) begin
+        report_mismatch($sformatf("SRAM %0d: %0d elements, expected 12", macro, sram_2p_model_pkg::element_count[macro]));
+        continue;
+      end
+      for (int background = 0; background < 2; background++) begin
+        for (int element = 0; element < 6; element++) begin
+          index = 6 * background + element;
+          if (sram_2p_model_pkg::element_pattern[macro][index] !=
+                (element == 0 ? sram_2p_model_pkg::PATTERN_WRITE :
+                 element == 5 ? sram_2p_model_pkg::PATTERN_READ : sram_2p_model_pkg::PATTERN_READ_WRITE) ||
+              (element != 5 && sram_2p_model_pkg::element_value[macro][index] !==
+                                 background_word(background, element_writes_one(element))) ||
+              sram_2p_model_pkg::element_first[macro][index] != (element_down(element) ? TESTED_WORDS - 1 : 0) ||
+              sram_2p_model_pkg::element_last[macro][index] != (element_down(element) ? 0 : TESTED_WORDS - 1) ||
+              sram_2p_model_pkg::element_words[macro][index] != TESTED_WORDS) begin
+            report_mismatch($sformatf("SRAM %0d, background %0d, element M%0d: pattern %0d, writes %h, words %0d to %0d (%0d)",
+                                      macro, background, element, sram_2p_model_pkg::element_pattern[macro][index],
+                                      sram_2p_model_pkg::element_value[macro][index],
+                                      sram_2p_model_pkg::element_first[macro][index],
+                                      sram_2p_model_pkg::element_last[macro][index],
+                                      sram_2p_model_pkg::element_words[macro][index]));
+          end
+        end
+      end
+    end
+
+    // Figures as the SRAM of bit 0 saw them
+    for (int element = 0; element < sram_2p_model_pkg::element_count[0]; element++) begin
+      backgrounds += sram_2p_model_pkg::element_pattern[0][element] == sram_2p_model_pkg::PATTERN_WRITE;
+    end
+    $display("FIGURE mbist_clocks %0d", done_rise - start);
+    $display("FIGURE mbist_operations %0d", sram_2p_model_pkg::operations[0]);
+    $display("FIGURE mbist_backgrounds %0d", backgrounds);
+    $display("FIGURE mbist_elements %0d", backgrounds > 0 ? sram_2p_model_pkg::element_count[0] / backgrounds : 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Planted faults
+  // --------------------------------------------------------------------------
+
+  // Three faults in each SRAM: a stuck-at-0 and a stuck-at-1 bit and an
+  // address whose accesses go to another tested word. Words and bits are
+  // spread over both ends of the ranges.
+  localparam int FAULT_WORD  [3][MACROS] = '{'{0, 138, 269, 400, 531, 662, 793, 959},
+                                             '{959, 1, 733, 620, 507, 394, 281, 168},
+                                             '{5, 300, 700, 17, 512, 900, 123, 958}};
+  localparam int FAULT_BIT   [3][MACROS] = '{'{0, 7, 14, 21, 4, 11, 18, 23},
+                                             '{23, 20, 17, 14, 11, 8, 5, 2},
+                                             '{0, 9, 8, 4, 9, 2, 6, 1}};
+  localparam int FAULT_KINDS [3]         = '{FAULT_STUCK_0, FAULT_STUCK_1, FAULT_ADDRESS};
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic play_memory_test();
+    longint start;
+    longint stop;
+    longint released;
+    int     operation;
+    int     kind;
+    int     macro;
+
+    end_cycle = MEMORY_TEST_LIMIT;
+    case_cycles = new[expected_count];
+    for (int index = 0; index < expected_count; index++) begin
+      case_cycles[index] = expected[index][159:128];
+    end
+    expected_index = expected_count;
+    sram_2p_model_pkg::clear();
+
+    // Initial reset from the simulator's own start state
+    reset_hold = 4 + $urandom_range(4);
+    repeat (2) @(posedge clk);
+    checking = 1'b1;
+    repeat (reset_hold - 2) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    memory_checking = 1'b1;
+    memory_stepping = 1'b1;
+    sram_2p_model_pkg::watching = 1'b1;
+
+    // One fault model at each result bit
+    for (int index = 0; index < MACROS; index++) begin
+      if (sram_2p_model_pkg::instances[index] != 1) begin
+        report_mismatch($sformatf("SRAM %0d: %0d instances of the fault model", index,
+                                  sram_2p_model_pkg::instances[index]));
+      end
+    end
+    if (sram_2p_model_pkg::unplaced != 0) begin
+      report_mismatch($sformatf("%0d SRAM models outside g_pair[k].u_high and u_low",
+                                sram_2p_model_pkg::unplaced));
+    end
+
+    // Good memories from idle, every access recorded. A stuck bit in a word
+    // that the test leaves out changes nothing.
+    memory_wait(30);
+    sram_2p_model_pkg::plant(6, FAULT_STUCK_0, 1000, 3);
+    sram_2p_model_pkg::start_record();
+    start_test();
+    start = test_start;
+    memory_wait(start + TEST_CLOCKS + 20);
+    mbist_run = 1'b0;
+    stop = cycle;
+    memory_wait(stop + RELEASE - 1);
+    format_errors.delete();
+    lone_beat();
+    lone_beat();
+    memory_wait(stop + RELEASE + 3);
+    check_format_errors(stop + RELEASE + 2, "beats in cycles m+6 and m+7");
+    sram_2p_model_pkg::stop_record();
+    check_record(start);
+    replay_case(stop + REPLAY_ORIGIN, -1);
+
+    // Good memories from mid-frame, with the first output beat of a row as
+    // the first one lost. A stuck bit above bit 23 changes nothing, in the
+    // test or in the frame after it.
+    rst_n = 1'b0;
+    memory_wait(cycle + 4);
+    rst_n = 1'b1;
+    sram_2p_model_pkg::plant(3, FAULT_STUCK_1, 100, 31);
+    start = cycle + 9_732;
+    replay_case(cycle, start);
+    if (test_start != start) begin
+      report_mismatch($sformatf("bench: mid-frame test started in cycle %0d, not %0d", test_start, start));
+    end
+    memory_wait(start + TEST_CLOCKS + 5);
+    mbist_run = 1'b0;
+    stop = cycle;
+    replay_case(stop + REPLAY_ORIGIN, -1);
+    sram_2p_model_pkg::clear();
+
+    // Each planted fault in turn, every test at full length, ended three
+    // cycles after mbist_done rises, with the next test requested at once or
+    // after idle cycles. Then the stuck-at-1 bit of the last SRAM twice more,
+    // with mbist_run falling so that its failing read would meet the SRAM
+    // one edge after the last one that an end allows, and then at that edge.
+    // Last its address fault, with rst_n asserted after the fail bit rises.
+    memory_wait(cycle + 10);
+    for (int number = 0; number < 3 * MACROS + 3; number++) begin
+      macro = number < 3 * MACROS ? number / 3 : MACROS - 1;
+      kind  = number < 3 * MACROS ? number % 3 : number < 3 * MACROS + 2 ? 1 : 2;
+      sram_2p_model_pkg::plant(macro, FAULT_KINDS[kind], FAULT_WORD[kind][macro], FAULT_BIT[kind][macro]);
+      if (mbist_run !== 1'b1) begin
+        start_test();
+      end
+      else begin
+        memory_wait(ready_cycle + 1);
+      end
+      start = test_start;
+      operation = failing_operation[macro];
+      if (operation < 0) begin
+        report_mismatch($sformatf("bench: fault %0d is not found by the reference", number));
+        break;
+      end
+
+      if (number < 3 * MACROS) begin
+        memory_wait(start + TEST_CLOCKS + 3);
+      end
+      else if (number == 3 * MACROS) begin
+        memory_wait(start + FIRST_EDGE + operation - LAST_EDGE - 1);
+      end
+      else if (number == 3 * MACROS + 1) begin
+        memory_wait(start + FIRST_EDGE + operation - LAST_EDGE);
+      end
+      else begin
+        memory_wait(start + FAIL_SEEN + operation + 3);
+        rst_n = 1'b0;
+        sram_2p_model_pkg::clear();
+        memory_wait(cycle + 3);
+        rst_n = 1'b1;
+        released = cycle;
+        format_errors.delete();
+        next_cycle();
+        lone_beat();
+        lone_beat();
+        lone_beat();
+        memory_wait(released + RESET_START + 4);
+        if (format_errors.size() != 0) begin
+          report_mismatch($sformatf("beats in cycles r+1 to r+3: sts_format_error seen in %p", format_errors));
+        end
+        break;
+      end
+
+      mbist_run = 1'b0;
+      stop = cycle;
+      memory_wait(stop + 1);
+      if (number % 2 == 0) begin
+        mbist_run = 1'b1;
+      end
+      memory_wait(stop + LAST_EDGE + 1);
+      sram_2p_model_pkg::clear();
+      if (number % 2 == 1) begin
+        memory_wait(stop + 12);
+      end
+    end
+
+    // Good memories right after rst_n, started by the fault tests
+    start = test_start;
+    memory_wait(start + TEST_CLOCKS + 10);
+    mbist_run = 1'b0;
+    stop = cycle;
+    replay_case(stop + REPLAY_ORIGIN, -1);
+
+    // Good memories, mbist_run falling in mid-test. Beats in cycles n-1 and
+    // n are accepted, and only the pulse of the first is presented.
+    memory_wait(cycle + 20);
+    format_errors.delete();
+    lone_beat();
+    mbist_run = 1'b1;
+    lone_beat();
+    start = test_start;
+    memory_wait(start + 7_000);
+    check_format_errors(start + 1, "beats in cycles n-1 and n");
+    mbist_run = 1'b0;
+    stop = cycle;
+    memory_wait(stop + RELEASE - 1);
+    format_errors.delete();
+    lone_beat();
+    lone_beat();
+    memory_wait(stop + RELEASE + 3);
+    check_format_errors(stop + RELEASE + 2, "beats in cycles m+6 and m+7");
+    replay_case(stop + REPLAY_ORIGIN, -1);
+
+    // Shortest request, mbist_run high in one cycle
+    memory_wait(cycle + 20);
+    start_test();
+    mbist_run = 1'b0;
+    stop = cycle;
+    memory_wait(stop + RELEASE - 1);
+    format_errors.delete();
+    lone_beat();
+    lone_beat();
+    memory_wait(stop + RELEASE + 3);
+    check_format_errors(stop + RELEASE + 2, "beats in cycles n+7 and n+8");
+    replay_case(stop + REPLAY_ORIGIN, -1);
+
+    // Good memories, rst_n asserted in mid-test with mbist_run falling
+    memory_wait(cycle + 20);
+    start_test();
+    start = test_start;
+    memory_wait(start + 5_000);
+    rst_n = 1'b0;
+    mbist_run = 1'b0;
+    memory_wait(cycle + 2);
+    rst_n = 1'b1;
+    replay_case(cycle, -1);
+
+    // SRAM datasheet rules over the whole run
+    memory_wait(cycle + 20);
+    memory_checking = 1'b0;
+    sram_2p_model_pkg::watching = 1'b0;
+    for (int index = 0; index < MACROS; index++) begin
+      if (sram_2p_model_pkg::enable_changes[index] != 0 || sram_2p_model_pkg::functional_access[index] != 0) begin
+        report_mismatch($sformatf("SRAM %0d: %0d cycles with a memory enable next to a BIST enable change, %0d with a functional enable under test",
+                                  index, sram_2p_model_pkg::enable_changes[index],
+                                  sram_2p_model_pkg::functional_access[index]));
+      end
+    end
+  endtask
+
 
 endmodule

@@ -141,37 +141,47 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   // Access record
   // ==========================================================================
 
-  // Self-test accesses go to the bench's record, and so do a BIST enable that
-  // changes in a cycle in which a memory enable of the macro is high, and a
+  // Self-test accesses go to the bench's record, and so do a memory enable
+  // in the cycle before, of or after a change of a BIST enable, and a
   // functional enable while a BIST enable is high. Nothing here stops a run.
-  logic a_test_previous = 1'b0;
-  logic b_test_previous = 1'b0;
-  wire  any_enable      = A_MEN !== 1'b0 || B_MEN !== 1'b0 || A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0;
+  wire  any_enable = A_MEN !== 1'b0 || B_MEN !== 1'b0 || A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0;
+  logic a_test_previous    = 1'b0;
+  logic a_changed_previous = 1'b0;
+  logic a_enable_previous  = 1'b0;
+  logic b_test_previous    = 1'b0;
+  logic b_changed_previous = 1'b0;
+  logic b_enable_previous  = 1'b0;
 
   always @(posedge A_CLK) begin
     if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1)) begin
       sram_2p_model_pkg::record_access(macro, A_BIST_WEN === 1'b1, int'(A_BIST_ADDR), A_BIST_DIN, A_BIST_BM);
     end
-    if (A_BIST_EN !== a_test_previous && any_enable) begin
+    if ((A_BIST_EN !== a_test_previous && (any_enable || a_enable_previous)) ||
+        (a_changed_previous && any_enable)) begin
       sram_2p_model_pkg::record_enable_change(macro);
     end
     if (A_BIST_EN === 1'b1 && A_MEN !== 1'b0) begin
       sram_2p_model_pkg::record_functional_access(macro);
     end
-    a_test_previous <= A_BIST_EN;
+    a_changed_previous <= A_BIST_EN !== a_test_previous;
+    a_test_previous    <= A_BIST_EN;
+    a_enable_previous  <= any_enable;
   end
 
   always @(posedge B_CLK) begin
     if (B_BIST_EN === 1'b1 && B_BIST_MEN === 1'b1 && (B_BIST_WEN === 1'b1 || B_BIST_REN === 1'b1)) begin
       sram_2p_model_pkg::record_access(macro, B_BIST_WEN === 1'b1, int'(B_BIST_ADDR), B_BIST_DIN, B_BIST_BM);
     end
-    if (B_BIST_EN !== b_test_previous && any_enable) begin
+    if ((B_BIST_EN !== b_test_previous && (any_enable || b_enable_previous)) ||
+        (b_changed_previous && any_enable)) begin
       sram_2p_model_pkg::record_enable_change(macro);
     end
     if (B_BIST_EN === 1'b1 && B_MEN !== 1'b0) begin
       sram_2p_model_pkg::record_functional_access(macro);
     end
-    b_test_previous <= B_BIST_EN;
+    b_changed_previous <= B_BIST_EN !== b_test_previous;
+    b_test_previous    <= B_BIST_EN;
+    b_enable_previous  <= any_enable;
   end
 
 endmodule

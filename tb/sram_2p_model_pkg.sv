@@ -76,8 +76,10 @@ package sram_2p_model_pkg;
   // ==========================================================================
 
   // The bench copies its cycle count here, so an access is placed at the edge
-  // that ends that cycle. Nothing is recorded while observing is low.
-  bit     observing  = 1'b0;
+  // that ends that cycle. Accesses are recorded while observing is high, and
+  // rule breaks while watching is high.
+  bit     observing   = 1'b0;
+  bit     watching    = 1'b0;
   longint bench_cycle = 0;
 
   localparam int MAX_ELEMENTS = 32;
@@ -89,8 +91,8 @@ package sram_2p_model_pkg;
   longint last_edge         [MACROS];
   int     shared_edges      [MACROS];
   int     wrong_masks       [MACROS];
-  int     enable_changes    [MACROS];
-  int     functional_access [MACROS];
+  int     enable_changes    [MACROS] = '{default: 0};
+  int     functional_access [MACROS] = '{default: 0};
 
   // Per macro, the elements as seen: each is a run of word visits with one
   // pattern (write-only, read then write, or read-only), one written value
@@ -120,8 +122,6 @@ package sram_2p_model_pkg;
       last_edge[macro]         = -1;
       shared_edges[macro]      = 0;
       wrong_masks[macro]       = 0;
-      enable_changes[macro]    = 0;
-      functional_access[macro] = 0;
       element_count[macro]     = 0;
       visit_address[macro]     = -1;
       visit_pattern[macro]     = 0;
@@ -198,11 +198,11 @@ package sram_2p_model_pkg;
   endfunction
 
   function automatic void record_enable_change(input int macro);
-    if (observing && macro >= 0 && macro < MACROS) enable_changes[macro]++;
+    if (watching && macro >= 0 && macro < MACROS) enable_changes[macro]++;
   endfunction
 
   function automatic void record_functional_access(input int macro);
-    if (observing && macro >= 0 && macro < MACROS) functional_access[macro]++;
+    if (watching && macro >= 0 && macro < MACROS) functional_access[macro]++;
   endfunction
 
 endpackage

@@ -42,6 +42,8 @@ module scan_shift_tb;
   logic        test_mode;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
+  logic        mbist_done;
+  logic [7:0]  mbist_fail;
 
   dms_top dut (
     .clk              (clk),
@@ -60,7 +62,10 @@ module scan_shift_tb;
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .mbist_run        (1'b0),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;

@@ -36,6 +36,9 @@ module xprop_tb;
   logic        sts_cfg_applied;
   logic        sts_format_error;
   logic [7:0]  scan_out;
+  logic        mbist_run;
+  logic        mbist_done;
+  logic [7:0]  mbist_fail;
 
   dms_top dut (
     .clk              (clk),
@@ -54,7 +57,10 @@ module xprop_tb;
     .scan_en          (1'b0),
     .test_mode        (1'b0),
     .scan_in          (8'h00),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .mbist_run        (mbist_run),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
@@ -132,12 +138,12 @@ module xprop_tb;
     if (checking) begin
       cycles++;
       if ($isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast,
-                      sts_cfg_rejected, sts_cfg_applied, sts_format_error})) begin
+                      sts_cfg_rejected, sts_cfg_applied, sts_format_error, mbist_done, mbist_fail})) begin
         errors++;
         if (errors <= REPORT_LIMIT) begin
-          $display("XPROP ERROR cycle %0d: tvalid %b tuser %b tlast %b rejected %b applied %b format %b",
+          $display("XPROP ERROR cycle %0d: tvalid %b tuser %b tlast %b rejected %b applied %b format %b mbist done %b fail %b",
                    cycles, m_axis_tvalid, m_axis_tuser, m_axis_tlast,
-                   sts_cfg_rejected, sts_cfg_applied, sts_format_error);
+                   sts_cfg_rejected, sts_cfg_applied, sts_format_error, mbist_done, mbist_fail);
         end
       end
     end
@@ -148,7 +154,8 @@ module xprop_tb;
   // ==========================================================================
 
   initial begin
-    rst_n = 1'b0;
+    rst_n     = 1'b0;
+    mbist_run = 1'b0;
     idle(2);
     checking = 1'b1;
     idle(4);
@@ -179,6 +186,19 @@ module xprop_tb;
     idle(2);
     rst_n = 1'b1;
     idle(3 * ROW_PERIOD);
+    for (int row_index = 0; row_index < 4; row_index++) begin
+      row(row_index == 0, ROW_BEATS);
+    end
+    idle(3 * ROW_PERIOD);
+
+    // Part of a memory self-test, long enough for its first reads and
+    // compares, ended by mbist_run, then a frame
+    mbist_run = 1'b1;
+    idle(1_500);
+    mbist_run = 1'b0;
+    idle(20);
+    packet(1'b0);
+    idle(40);
     for (int row_index = 0; row_index < 4; row_index++) begin
       row(row_index == 0, ROW_BEATS);
     end
