@@ -13,18 +13,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.environ.get("GATE_FAULTS_DIR", os.path.join(ROOT, "build", "dms", "gate_faults"))
 COPIED = ["rtl", "tb", "tests", "tools", "design.json"]
 
-# Each fault but the last costs power only, so no output shows it. The
+# Each fault but the last two costs power only, so no output shows it. The
 # sign-off mutant check reads the RTL without its assertions, so such faults
 # stand there as survivors, and this run shows that the bench's gate
-# assertions catch them. The last fault takes the blend decision one stage
-# late, so the gate holds edges that a sample needs, and the assertion must
-# fire before the output check does.
+# assertions catch them. The last two hold edges that are needed: the blend
+# decision one stage late, and the self-test's capture term missing, and the
+# assertion must fire before the output checks do.
 FAULTS = [
     {
         "name": "pair0_enable_high",
         "file": "rtl/dms_line_buffer.sv",
-        "old": "      .enable      (pair_enable),\n",
-        "new": "      .enable      (pair == 0 ? 1'b1 : pair_enable),\n",
+        "old": "      .enable      (pair_enable || test_capture),\n",
+        "new": "      .enable      (pair == 0 ? 1'b1 : pair_enable || test_capture),\n",
         "run": "workload",
         "message": "dms_line_buffer: pair 0 clock gate passed an edge that its rule holds",
     },
@@ -39,8 +39,8 @@ FAULTS = [
     {
         "name": "window_enable_unreset",
         "file": "rtl/dms_top.sv",
-        "old": ("  always_ff @(posedge clk or negedge sync_rst_n) begin\n"
-                "    if (!sync_rst_n) begin\n"
+        "old": ("  always_ff @(posedge clk or negedge function_rst_n) begin\n"
+                "    if (!function_rst_n) begin\n"
                 "      window_enable <= 1'b0;\n"
                 "    end else begin\n"
                 "      window_enable <= window_busy;\n"
@@ -115,12 +115,44 @@ FAULTS = [
         "message": "dms_fusion_lane: blend clock gate enabled for an edge that its rule holds",
     },
     {
+        "name": "test_controller_enable_high",
+        "file": "rtl/dms_mbist.sv",
+        "old": "    .enable      (run || busy),\n",
+        "new": "    .enable      (1'b1),\n",
+        "run": "workload",
+        "message": "dms_mbist: controller clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "test_pair_enable_high",
+        "file": "rtl/dms_mbist_pair.sv",
+        "old": "      gate_enable <= busy;\n",
+        "new": "      gate_enable <= 1'b1;\n",
+        "run": "workload",
+        "message": "dms_mbist_pair: clock gate passed an edge that its rule holds",
+    },
+    {
+        "name": "capture_test_term_wide",
+        "file": "rtl/dms_line_buffer.sv",
+        "old": "      .enable      (pair_enable || test_capture),\n",
+        "new": "      .enable      (pair_enable || test_capture || bist_enable),\n",
+        "run": "mbist",
+        "message": "dms_line_buffer: pair 0 clock gate passed an edge that its rule holds",
+    },
+    {
         "name": "blend_decision_late",
         "file": "rtl/dms_fusion_lane.sv",
         "old": "  assign blend_enable = !(bypass_e4 && bypass_e5 && bypass_e6 && bypass_e7);\n",
         "new": "  assign blend_enable = !(bypass_e5 && bypass_e6 && bypass_e7 && bypass_e8);\n",
         "run": "dark",
         "message": "dms_fusion_lane: blend clock gate",
+    },
+    {
+        "name": "capture_test_term_low",
+        "file": "rtl/dms_line_buffer.sv",
+        "old": "      .enable      (pair_enable || test_capture),\n",
+        "new": "      .enable      (pair_enable),\n",
+        "run": "mbist",
+        "message": "dms_line_buffer: pair 0 clock gate held an edge that its rule passes",
     },
 ]
 
