@@ -631,7 +631,7 @@ module dms_tb;
       test_end     = cycle;
       ready_cycle  = cycle + RESTART;
     end
-    else if (!test_running && mbist_run === 1'b1 && cycle >= ready_cycle) begin
+    else if (!test_running && mbist_run === 1'b1 && test_mode !== 1'b1 && cycle >= ready_cycle) begin
       fail_before  = test_start < 0 ? fail_before : fail_in(HARD_LIMIT);
       test_running = 1'b1;
       test_start   = cycle;
@@ -1056,6 +1056,22 @@ module dms_tb;
     memory_wait(stop + RELEASE + 3);
     check_format_errors(stop + RELEASE + 2, "beats in cycles n+7 and n+8");
     replay_case(stop + REPLAY_ORIGIN, -1);
+
+    // Scan test mode, in which mbist_run is ignored and the function is not
+    // held: a beat in the cycle after mbist_run rises gives its pulse.
+    memory_wait(cycle + 20);
+    test_mode = 1'b1;
+    memory_wait(cycle + 4);
+    format_errors.delete();
+    mbist_run = 1'b1;
+    start = cycle;
+    memory_wait(start + 2);
+    lone_beat();
+    memory_wait(start + TEST_CLOCKS + 10);
+    check_format_errors(start + 4, "beat in test_mode, cycle n+2");
+    mbist_run = 1'b0;
+    memory_wait(cycle + 4);
+    test_mode = 1'b0;
 
     // Good memories, rst_n asserted in mid-test with mbist_run falling
     memory_wait(cycle + 20);
