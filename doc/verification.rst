@@ -372,3 +372,217 @@ Abstract obstructing Metal1 to       the hand-off read-back's cover check of eve
 Metal5 over the L                    layer, seen failing on an abstract with one Metal3
                                      rectangle removed
 ===================================  ============================================================
+
+7 Release 2.1 memory self-test
+==============================
+
+7.1 SRAM model
+--------------
+
+The bench may not reach inside the design, so faults cannot be forced into
+the kit's SRAM model. The eight SRAMs are therefore simulated by the
+project's model of RM_IHPSG13_2P_1024x32_c2_bm_bist (``tb/sram_2p_model.sv``),
+which is the ``[[macro]]`` model of both sign-off configurations and is used
+by every simulation script. It has the function of the kit's model: input
+multiplexers switched by A_BIST_EN and B_BIST_EN, the clock multiplexer, a
+bit-masked write when MEN and WEN are high, a read into the output register
+when MEN and REN are high, and DOUT holding its value otherwise.
+
+The bench plants at most one fault at a time through the package
+``sram_2p_model_pkg``, which is a file of the bench. Each model finds its
+result bit from its own instance path (``g_pair[k].u_high`` is bit 2k and
+``g_pair[k].u_low`` bit 2k+1), which holds the same text in the RTL and in
+the escaped names of a flat netlist. The fault kinds are listed in the
+following table.
+
+==============  ==================================================================
+Fault           Effect in the macro
+==============  ==================================================================
+Stuck-at-0      one bit of one word reads and stores 0
+Stuck-at-1      one bit of one word reads and stores 1
+Address         every access of one address, on both ports, goes to the word whose
+                address differs in one bit
+==============  ==================================================================
+
+The model also records every access through the BIST inputs for the bench,
+and counts two breaks of the SRAM datasheet's rules: a memory enable in the
+cycle before, the cycle of or the cycle after a change of a BIST enable,
+and a functional enable while a BIST enable is high. It stops no run
+itself.
+
+Without a fault the model must behave as the kit's. The checks of this are
+given in the following table.
+
+====================================  ============================================================
+Check                                 Result
+====================================  ============================================================
+``make sram-model``: 200,000 cycles   equal printouts for seeds 1 to 3, in two states and in four
+of random pin activity into one       states with unknown inputs (about 47,000 lines with unknown
+macro, kit's model against the        bits each); seen failing on a model whose write with the read
+project's                             enable returned the old word
+Bench runs with each model            the eleven runs of sections 2 and 5 pass with both
+                                      (``SRAM_MODEL=kit tools/run_bench.sh``)
+Read data of all eight SRAMs in       equal in every cycle of ``workload`` from a start of zeros,
+every cycle, one build with each      and of ``mbist`` up to cycle 34,077, the first read of a
+model                                 planted fault's word
+====================================  ============================================================
+
+From random starts the two models differ only in words and bits that were
+never written, which no output uses. The ``mbist`` run fails with the kit's
+model, because it finds no fault model at any result bit.
+
+7.2 Bench run ``mbist``
+-----------------------
+
+The bench has twelve runs: the eleven of sections 2 and 5, which keep their
+cases and checks with ``mbist_run`` held low, and ``mbist``. In ``mbist`` a
+reference of the interface datasheet, section 12.2, gives ``mbist_done``
+and ``mbist_fail`` in every cycle from the inputs, the planted fault and
+the first read under test that the fault makes differ, found by running
+March C- over a model of the faulty SRAM. Both ports are compared in every
+cycle after reset, and the status outputs must be low in every cycle of the
+hold. The run is made of the parts in the following table, in this order.
+
+=================================  ==============================================================
+Part                               Content
+=================================  ==============================================================
+Good memories from idle            every BIST access recorded and checked against the elements of
+                                   the specification, section 13.1, on all eight SRAMs, one
+                                   operation a clock from edge n+7; a stuck bit in word 1000,
+                                   which the test leaves out, is not reported
+Good memories from mid-frame       the case ``mbist`` cut with the first beat of an output row due
+                                   in cycle n+2, the rest of its beats presented during the hold;
+                                   a stuck bit 31, which the test leaves out, is not reported and
+                                   does not change the frame after the test
+Planted faults                     a stuck-at-0, a stuck-at-1 and an address fault in each of the
+                                   eight SRAMs, each test at full length and ended three cycles
+                                   after ``mbist_done`` rises, alternately with ``mbist_run``
+                                   presented high again at once (start in m+6) or after idle cycles
+Edges of an ended test             ``mbist_run`` falling so that the failing read would meet the
+                                   SRAM at edge m+4 (not reported) and at edge m+3 (reported in
+                                   cycle m+6)
+Reset with ``mbist_run`` high      ``rst_n`` after a fail bit rises: the bits clear in the cycle
+                                   in which it falls, and a test of good memories starts in r+2,
+                                   with beats in r+1 to r+3 giving no pulse
+``mbist_run`` falling in mid-test  beats in n-1 and n give one pulse, in n+1; beats in m+6 and
+                                   m+7 give one pulse, in m+9
+Shortest request                   ``mbist_run`` high in one cycle: no operation, the hold
+                                   released as after any test
+Scan test mode                     ``mbist_run`` high for a full test's length with ``test_mode``
+                                   high: no test starts, and a beat in n+2 gives its pulse
+Reset in mid-test                  ``rst_n`` for 2 cycles with ``mbist_run`` falling
+=================================  ==============================================================
+
+After each part but the fault tests the case ``mbist`` is replayed with its
+cycle 0 at m+5, where a release of ``rst_n`` would leave the block as the
+hold does, or at the release of ``rst_n``, and every beat and status count
+is checked against the model's expected data. Its first frame has no
+configuration packet, so the replay shows that the hold returned the
+configuration to its reset values. The second frame has a packet. Both have
+random codes at every border. The bench's output stream assertions count
+beats from ``rst_n`` only, so the mid-frame test starts between two output
+rows.
+
+The run prints the figures of the following table, from the port timing of
+the first test and from the accesses that the SRAM model recorded (run
+bench_mbist_2).
+
+=========================  ==========  ============================================
+Figure                     Value       Meaning
+=========================  ==========  ============================================
+``mbist_clocks``           19,209      cycles from the start to ``mbist_done``
+``mbist_operations``       19,200      BIST accesses of each SRAM
+``mbist_backgrounds``      2           write-only elements, one per background
+``mbist_elements``         6           elements of each background
+=========================  ==========  ============================================
+
+The power of the test can be taken with the window of cycles 30 to 19,239
+of ``mbist`` (``+test=mbist +power_first=30 +power_end=19239``), which
+spans the first test from its start to ``mbist_done``. ``bench.checking``
+is high from the initial reset on and ``bench.cycle`` advances in every
+cycle of the run.
+
+The bench was first seen failing on a behavioural stand-in of the
+controller with one fault at a time: ``mbist_done`` one cycle late, the
+bits of one pair swapped, a compare of bits 22:0, element M3 run up, the
+checkerboard values swapped, one operation after edge m+3, no clear of the
+fail bits, a restart at m+5, a start after a reset in r+3, a hold released
+one cycle early and the BIST enables three cycles late. Each was caught.
+
+7.3 Other checks
+----------------
+
+The four-state simulation connects the new ports, holds ``mbist_run`` low
+and requires ``mbist_done`` and ``mbist_fail`` known after reset with the
+other control outputs. It also runs 1,500 cycles of a test, which reach the
+first reads and compares, ends it and plays a frame. It passes on the RTL
+and was seen failing on a copy whose ``mbist_fail`` register has no reset.
+The scan shift simulation connects the new ports with ``mbist_run`` low.
+
+``make gate-faults`` plants four more faults in the self-test's gates, as
+listed in the following table, and catches 16 of 16.
+
+============================  ============================================  ==========
+Fault                         Caught by                                     Run
+============================  ============================================  ==========
+Controller gate enable        controller gate assertion (passed an edge)    workload
+held at 1
+Pair logic gate enable        pair gate assertion (passed an edge)          workload
+held at 1
+Capture gate test term        pair 0 capture gate assertion (passed an      mbist
+high for the whole test       edge)
+Capture gate test term        pair 0 capture gate assertion (held an        mbist
+missing                       edge), ahead of the fail bits
+============================  ============================================  ==========
+
+7.4 Results
+-----------
+
+The results of run bench_mbist_2 (sign-off bench check) are given in the
+following table. Each run time is Verilator's processor time on the RTL,
+taken while other jobs shared the machine.
+
+==========  ==========  ========
+Run         Cycles      Seconds
+==========  ==========  ========
+workload    33,481      0.7
+fullload    40,519      0.8
+dark        33,481      0.7
+lanes       36,723      0.8
+config      69,925      1.5
+borders     41,345      0.8
+malformed   46,067      0.6
+resets      54,686      1.1
+rowtiming   262,585     5.3
+random      58,389      1.1
+clip        110,207     2.4
+mbist       641,701     9.3
+Total                   25.0
+==========  ==========  ========
+
+One test of 19,209 cycles takes about 0.28 s, so the 24 fault tests run at
+full length and the whole bench stays within 40 s. In run gatesim_mbist_2
+(sign-off gatesim check on the synthesized netlist) every run passes from
+three random starts and from all ones. The final netlist was not
+simulated, because no layout of release 2.1 existed when the bench was
+written.
+
+7.5 Coverage and mutants
+------------------------
+
+Run mutants_mbist_2 reaches 99.3 % of the RTL's lines and 98.4 % of its
+branches. Besides the two diagonal decisions of section 4, it misses the
+default state of ``dms_mbist``, which no input reaches, and the branch of
+its idle state without ``mbist_run``, because the controller's gate passes
+no edge then unless ``scan_en`` is high. The mutant check catches 30 of 30
+mutants over all modules and 18 of 20 in control logic. The two survivors
+are the blend decision terms of ``dms_fusion_lane`` of section 4, which
+cost power only and are caught by ``make gate-faults``.
+
+The first draw of the release (run mutants_mbist_1) left the inverted
+``test_mode`` term of the controller's port register stuck at 1 as a
+survivor, because no run raised ``mbist_run`` in scan test mode. The part of ``mbist`` in test mode
+was added for it and catches it. Two mutants are set aside by the check
+without proof: the data register of a pair logic without reset, which
+changes only idle SRAM pins, and ``scan_en`` lost from the BIST write
+enable, which shows only in scan shift, where the bench never goes.
