@@ -119,6 +119,55 @@ set place_seed          1
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_*}
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Content of one group, by kind. Each tie cell takes at most the kit's
+# fanout limit of inputs, so the 19 inputs of a group take a tie-high,
+# which holds the reset pin first, and two tie-low cells.
+set spare_prefix        spare_
+set spare_gates {
+    inv                 sg13g2_inv_2
+    nand2               sg13g2_nand2_1
+    nor2                sg13g2_nor2_1
+    aoi                 sg13g2_a21oi_1
+    oai                 sg13g2_o21ai_1
+    mux2                sg13g2_mux2_1
+    xor2                sg13g2_xor2_1
+    buf                 sg13g2_buf_4
+}
+set spare_flops {
+    flop                sg13g2_dfrbpq_1
+}
+set spare_tie_high      sg13g2_tiehi
+set spare_tie_low       sg13g2_tielo
+set spare_tie_fanout    8
+
+# Every register has a group centre within the reach on the global
+# placement. The floorplan check allows the margin on the legalized one,
+# because legalization spreads each group and moves its centre.
+# A region plans one group for every so many of its registers, and more
+# where its spread needs them.
+set spare_reach         100.0
+set spare_reach_margin  15.0
+set spare_registers     150
+
+# Regions by the instance names of their registers, with ? for a bracket.
+# The first region that matches a register takes it, so the catch-all
+# line buffer pattern of the input and write path comes after the lane
+# pairs.
+set spare_regions {
+    lane_pair_0         {g_lane_pair?0?.* u_line_buffer.g_pair?0?.*}
+    lane_pair_1         {g_lane_pair?1?.* u_line_buffer.g_pair?1?.*}
+    lane_pair_2         {g_lane_pair?2?.* u_line_buffer.g_pair?2?.*}
+    lane_pair_3         {g_lane_pair?3?.* u_line_buffer.g_pair?3?.*}
+    lane_pair_4         {g_lane_pair?4?.* u_line_buffer.current_e4*}
+    configuration       {u_config.*}
+    input_write         {u_stream_in.* u_line_buffer.* u_row_timing.* u_reset_sync.*}
+    arm                 {u_window.* window_enable* u_direction.* backend_enable* u_interpolate.* u_stream_out.*}
+}
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
-load_stage 3_scan
+load_stage 3_spare
 read_constraints
 
 # ===========================================================================
@@ -56,5 +56,21 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# The spare gates and ties stay where they were legalized, so that the
+# later stages fill and route around them. The database calls this status
+# FIRM and the DEF FIXED. The flops stay placed for the tree builder.
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "Spare cells: $fixed gates and ties fixed"
 
 save_stage 4_dpl

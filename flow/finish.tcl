@@ -17,6 +17,73 @@ save_stage 6_final
 write_verilog -remove_cells $fill_cells [file join $layout_dir 6_final.v]
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Every group that placement created must still hold its planned cells, and
+# each of its tie nets only the group's own inputs, so that no repair or
+# routing step has used or buffered a spare.
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set kinds  [dict keys [dict create {*}$spare_gates {*}$spare_flops]]
+set groups [dict create]
+set stream [open [file join $layout_dir spare_groups.txt]]
+while {[gets $stream line] >= 0} {
+    if {![string match #* $line] && [llength $line] == 4} {
+        dict set groups [lindex $line 0] [lindex $line 3]
+    }
+}
+close $stream
+
+set spares {}
+set found  [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name] || ![regexp {^(.+)_([a-z0-9]+)$} $name -> group kind]} {
+        continue
+    }
+    if {![dict exists $groups $group]} {
+        stage_fail "spare cell $name belongs to no planned group"
+    }
+    dict lappend found $group $kind
+    if {[string match tie* $kind]} {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            stage_fail "spare tie $name drives no net"
+        }
+        foreach iterm [$net getITerms] {
+            if {![string match ${group}_* [[$iterm getInst] getName]]} {
+                stage_fail "spare net [$net getName] reaches [[$iterm getInst] getName]"
+            }
+        }
+    }
+    lassign [$inst getLocation] x y
+    lappend spares [list $name [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $groups $group]]
+}
+dict for {group region} $groups {
+    foreach kind $kinds {
+        if {![dict exists $found $group] || $kind ni [dict get $found $group]} {
+            stage_fail "spare cell ${group}_$kind is missing"
+        }
+    }
+}
+
+file mkdir $handoff_dir
+set stream [open [file join $handoff_dir spare_cells.txt] w]
+puts $stream [format "# %-34s %-18s %10s %10s  %s" instance cell x_um y_um region]
+foreach spare [lsort -dictionary -index 0 $spares] {
+    puts $stream [format "  %-34s %-18s %10.2f %10.2f  %s" {*}$spare]
+}
+close $stream
+puts "Spare cells: [llength $spares] listed"
+
+# ===========================================================================
 # Abstract
 # ===========================================================================
 
@@ -27,9 +94,7 @@ write_verilog -remove_cells $fill_cells [file join $layout_dir 6_final.v]
 # shapes and are replaced on those layers. Its bloat option was not used,
 # because it covers the bounding box with the notch, covers TopMetal2 and
 # the pins, and leaves the cut layers out.
-set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set dbu   [$block getDefUnits]
 set grid  [$tech getManufacturingGrid]
 set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set cut_layers   {Via1 Via2 Via3 Via4}

@@ -42,7 +42,10 @@ $(LAYOUT_DIR)/3_gpl.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_
 $(LAYOUT_DIR)/3_scan.odb: flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_gpl.odb
 	$(call layout_stage,flow/scan_stitch.tcl,3_scan)
 
-$(LAYOUT_DIR)/4_dpl.odb: flow/detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC)
+$(LAYOUT_DIR)/3_spare.odb: flow/spare_cells.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan.odb
+	$(call layout_stage,flow/spare_cells.tcl,3_spare)
+
+$(LAYOUT_DIR)/4_dpl.odb: flow/detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_spare.odb $(LAYOUT_SDC)
 	$(call layout_stage,flow/detail_place.tcl,4_dpl)
 
 $(LAYOUT_DIR)/4_dpl.def: $(LAYOUT_DIR)/4_dpl.odb ;
@@ -121,7 +124,7 @@ GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 $(LAYOUT_DIR)/6_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_eco.odb
 	$(call layout_stage,flow/finish.tcl,6_final)
 
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb ;
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/spare_cells.txt: $(LAYOUT_DIR)/6_final.odb ;
 
 $(LAYOUT_DIR)/6_final_slow.spef: export LAYOUT_STAGE := 6_final
 $(LAYOUT_DIR)/6_final_slow.spef: flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
@@ -184,7 +187,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/6_final.def
 
 HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _125mhz.sdc _shift.sdc \
                     _slow.lib _fast.lib _125mhz_slow.lib _125mhz_fast.lib _shift_slow.lib _shift_fast.lib \
-                    _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt
+                    _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/spare_cells.txt
 
 .PHONY: route finish handoff
 

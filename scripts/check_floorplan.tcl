@@ -591,7 +591,9 @@ set by_name    [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [string map {\\ {}} [$inst getName]]
-    if {[dict exists $scan_twin $master]} {
+    if {[string match $spare_prefix* $name]} {
+        continue
+    } elseif {[dict exists $scan_twin $master]} {
         incr plain
     } elseif {$master in $scan_cells} {
         dict set registers $name 0
@@ -698,6 +700,198 @@ check scan:members [expr {$missing == 0 && $twice == 0 && $unchained == 0}] \
     "$missing unknown, $twice twice, $unchained scan registers on no chain"
 check scan:stitched [expr {$broken == 0}] "$broken links that the netlist does not hold"
 check scan:ends [expr {$bad_end == 0}] "$bad_end chains ending on a synchronizer's first stage"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups are found by name (prefix, region, number, kind). Each must hold
+# the planned content with its gates and ties fixed and its flop free, its
+# gate outputs open and its inputs on its own tie cells.
+set spare_kinds   [dict create {*}$spare_gates {*}$spare_flops]
+set spare_pattern "^${spare_prefix}(.+)_(\\d+)_(\[a-z0-9\]+)\$"
+set spare_groups [dict create]
+set spare_cells  0
+set spare_flop_names {}
+set misnamed     0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $spare_prefix* $name]} {
+        continue
+    }
+    incr spare_cells
+    if {![regexp $spare_pattern $name -> region number kind]
+            || ![dict exists $spare_regions $region]} {
+        incr misnamed
+        continue
+    }
+    dict lappend spare_groups "$region $number" [list $kind $inst]
+    if {[dict exists $spare_kinds $kind] && [$inst findITerm CLK] ne "NULL"} {
+        lappend spare_flop_names $name
+    }
+}
+
+proc tie_of {iterm group} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set source [driver $net]
+    if {$source eq "" || ![string match "${group}_tie*" [string map {\\ {}} [[$source getInst] getName]]]} {
+        return ""
+    }
+    return [$source getInst]
+}
+
+set incomplete 0
+set unfixed    0
+set miswired   0
+set centres    {}
+set by_region  [dict create]
+dict for {key members} $spare_groups {
+    lassign $key region number
+    set group "$spare_prefix${region}_$number"
+    set kinds {}
+    set xs {}
+    set ys {}
+    set ties 0
+    foreach member $members {
+        lassign $member kind inst
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        lappend xs [expr {($x0 + $x1) / 2.0}]
+        lappend ys [expr {($y0 + $y1) / 2.0}]
+        set status [$inst getPlacementStatus]
+        set master [[$inst getMaster] getName]
+        if {[string match tie* $kind]} {
+            incr ties
+            if {$status ne "FIRM" || $master ni [list $spare_tie_high $spare_tie_low]} {
+                incr unfixed
+            }
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+                incr miswired
+            } else {
+                foreach load [$net getITerms] {
+                    if {![string match "${group}_*" [string map {\\ {}} [[$load getInst] getName]]]} {
+                        incr miswired
+                    }
+                }
+            }
+            continue
+        }
+        lappend kinds $kind
+        if {![dict exists $spare_kinds $kind] || [dict get $spare_kinds $kind] ne $master} {
+            incr incomplete
+        }
+        set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+        if {$flop ? $status eq "FIRM" : $status ne "FIRM"} {
+            incr unfixed
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set wrong [expr {[$iterm getNet] ne "NULL"}]
+            } elseif {![$iterm isInputSignal]} {
+                set wrong 0
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set wrong [expr {[$iterm getNet] eq "NULL"}]
+            } else {
+                set wrong [expr {[tie_of $iterm $group] eq ""}]
+            }
+            incr miswired $wrong
+        }
+    }
+    if {[lsort $kinds] ne [lsort [dict keys $spare_kinds]] || $ties == 0} {
+        incr incomplete
+    }
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict incr by_region $region
+}
+check spare:names [expr {$misnamed == 0}] "$spare_cells spare cells, $misnamed not named by region, number and kind"
+check spare:content [expr {[dict size $spare_groups] > 0 && $incomplete == 0}] \
+    "[dict size $spare_groups] groups, $incomplete without the planned cells"
+check spare:fixed [expr {[dict size $spare_groups] > 0 && $unfixed == 0}] \
+    "$unfixed spare cells with gates and ties not fixed or flops not free"
+check spare:wiring [expr {[dict size $spare_groups] > 0 && $miswired == 0}] \
+    "$miswired spare pins with a load on an output or an input off the group's own tie cells"
+
+# Registers of each region, by the flow's name patterns. A region with
+# registers plans one group for every spare_registers of them.
+set region_registers [dict create]
+set register_points  {}
+dict for {name inst} $by_name {
+    foreach {region patterns} $spare_regions {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {$matched} {
+            dict incr region_registers $region
+            break
+        }
+    }
+    set box [box_of [$inst getBBox]]
+    lappend register_points [list $name [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] \
+                                        [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+}
+set assigned 0
+foreach {region patterns} $spare_regions {
+    set registers_here [expr {[dict exists $region_registers $region] ? [dict get $region_registers $region] : 0}]
+    set groups_here    [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]
+    set planned_here   [expr {int(ceil($registers_here / double($spare_registers)))}]
+    incr assigned $registers_here
+    check spare:region($region) [expr {$registers_here == 0 || ($groups_here > 0 && $groups_here >= $planned_here)}] \
+        "$registers_here registers, $groups_here groups, $planned_here planned"
+}
+check spare:regions [expr {$assigned == [dict size $by_name]}] \
+    "$assigned of [dict size $by_name] registers in a region of the spare plan"
+
+# Distance from every register to the nearest group centre
+set limit    [expr {$spare_reach + $spare_reach_margin}]
+set beyond   0
+set farthest 0.0
+set worst    none
+foreach point $register_points {
+    lassign $point name x y
+    set nearest 1e9
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set worst    $name
+    }
+    if {$nearest > $limit} {
+        incr beyond
+    }
+}
+if {[llength $centres] == 0} {
+    set worst "none, no group placed"
+}
+check spare:reach [expr {[llength $centres] > 0 && $beyond == 0}] \
+    [format "%d of %d registers farther than %.0f um from a group centre, farthest %s" \
+        $beyond [llength $register_points] $limit \
+        [expr {[llength $centres] ? [format "%s at %.1f um" $worst $farthest] : $worst}]]
+
+# Spare flops are kept out of the chains, since a change that uses one
+# rewires its data pins.
+set chained 0
+foreach line $chains {
+    foreach name [lrange $line 1 end] {
+        if {[string match $spare_prefix* $name]} {
+            incr chained
+        }
+    }
+}
+check spare:scan [expr {$chained == 0}] "[llength $spare_flop_names] spare flops, $chained spare cells on a chain"
 
 # ===========================================================================
 # Verdict
