@@ -19,8 +19,6 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan registers shift, and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
 # Reset synchronizer bypassed, rst_n drives the clears directly
 set_case_analysis 1 [get_ports test_mode]
 
@@ -35,8 +33,11 @@ set outside [at_mean_arrival clk]
 set inputs  [delete_from_list [all_inputs] [get_ports clk]]
 
 # ----------------------------------------------------------------------------
-# Scan inputs, reset and the other inputs
+# Scan inputs, scan enable, reset and the other inputs
 # ----------------------------------------------------------------------------
+# scan_en is timed like the other inputs rather than held at 1, so that its
+# switch between shift and capture is checked at every scan register,
+# clock-gate test enable and SRAM enable.
 set_input_delay {*}$outside -max 10.0 $inputs
 set_input_delay {*}$outside -min 0.0  $inputs
 

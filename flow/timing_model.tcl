@@ -54,15 +54,15 @@ rename ::set_driving_cell {}
 rename ::kept_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
-# A pin held by case analysis gets no arc in the model, so the shift view
-# frees scan_en and test_mode to give the parent their checks. Freed, they
-# add only arcs that are real in test: the capture paths of the data inputs
-# and the reset release through the synchronizer. The functional view keeps
-# both pins held, because a free test_mode would give rst_n the bypass
-# arcs to every clear, which a parent's case analysis cannot take out of
-# the model.
+# A pin held by case analysis gets no arc in the model. The shift
+# constraints leave scan_en free, and the shift view also frees test_mode
+# to give the parent its checks. Freed, it adds only arcs that are real in
+# test: the reset release through the synchronizer. The functional view
+# keeps both pins held, because a free test_mode would give rst_n the
+# bypass arcs to every clear, which a parent's case analysis cannot take
+# out of the model.
 if {!$functional} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports test_mode]
 }
 
 file mkdir $handoff_dir
@@ -84,11 +84,7 @@ note [format "final    %-5s electrical: %d slew, %d capacitance, %d fanout viola
 lassign [register_arrivals] first mean last
 note [format "final    %-5s registers: insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
     $tag $first $last $mean [expr {$last - $first}]]
-# Every SRAM access is held off while scan_en is high, so the SRAM inputs
-# have no timed path in shift.
-if {$functional} {
-    note_srams final $tag
-}
+note_srams final $tag
 close_report
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${tag}_setup.txt]

@@ -641,7 +641,7 @@ foreach name {scan_en test_mode} {
         }
     }
 }
-set cases_expected [expr {$mode eq "shift" ? {scan_en 1 test_mode 1} : {scan_en 0 test_mode 0}}]
+set cases_expected [expr {$mode eq "shift" ? {test_mode 1} : {scan_en 0 test_mode 0}}]
 check sdc_mode [expr {$cases_found eq $cases_expected}] "case analysis $cases_found"
 
 # Every port budget counts from one register's clock pin
