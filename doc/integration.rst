@@ -49,6 +49,8 @@ dms_top.sdc              functional  103.95 MHz  both    block constraints, 9.62
 dms_top_125mhz.sdc       functional  124.75 MHz  both    block constraints, 8.016 ns, budgets as in dms_top.sdc
 dms_top_shift.sdc        scan shift  both        both    block constraints of scan shift at 25 MHz
 scan_chains.txt          scan shift  both        n/a     register order of each chain, from scan_in to scan_out
+spare_cells.txt          all         both        n/a     spare cells for a metal-only change, with cell, place and
+                                                         region (section 10)
 =======================  ==========  ==========  ======  ===========================================================
 
 The 103.95 MHz views keep the names of release 1.2, so an integration that
@@ -74,10 +76,11 @@ The parent uses the views of each mode as follows.
   analysis. These two pins carry no arc in the functional views.
 * Scan shift. The parent uses ``dms_top_shift_slow.lib`` and
   ``dms_top_shift_fast.lib`` at either grade. They carry the arcs of
-  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and ``rst_n``. A
-  parent that leaves ``scan_en`` free also times its switch between shift
-  and capture, which the block's own shift constraints do not, since they
-  hold it at 1.
+  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and ``rst_n``.
+  From release 2.1 the block's own shift constraints also leave
+  ``scan_en`` free and time it with the shift budget, so its switch
+  between shift and capture is timed inside the block as well
+  (section 7). ``dms_top_shift.sdc`` holds only ``test_mode`` at 1.
 * The block's own netlist is timed with ``dms_top.sdc`` or
   ``dms_top_125mhz.sdc`` (functional, by grade) or ``dms_top_shift.sdc``
   (shift) at either corner, with the kit's Liberty of that corner and the
@@ -401,8 +404,8 @@ not verify it.
 ======
 
 Every register of the block is a scan register in one of eight chains,
-stitched by location after placement. The scan ports are listed in the
-following table.
+stitched by location after placement, apart from the spare flops
+(section 10). The scan ports are listed in the following table.
 
 =============  ===  ============================================================================
 Port           Dir  Function
@@ -430,6 +433,22 @@ Shift simulation through every chain  7,381 shifts, 0 errors                    
 
 The shift constraints take a 40 ns period and 10 ns input and output
 delays on every port, counted from the mean register clock arrival.
+``scan_en`` is one of these inputs, with no case analysis, so its switch
+between shift and capture is timed at 25 MHz to every scan register, the
+test enable of every clock gate and the SRAM enables. The worst paths from
+``scan_en`` on the release 2.1 layout (run so_slack_r3) are given in the
+following table. The setup figures are the sign-off timing's own, and the
+hold figures come from a session on its database, parasitics and
+constraints.
+
+======  ==========  ===============================================  ==========
+Check   Corner      Endpoint                                         Slack (ns)
+======  ==========  ===============================================  ==========
+setup   slow        ``u_line_buffer.g_pair[0].u_low.u_macro/A_MEN``  +27.074
+setup   fast        ``g_lane_pair[4].u_gate.u_cell/SCE``             +28.595
+hold    slow        SCE of a lane pair 4 gain register               +0.397
+hold    fast        SCE of a lane pair 4 gain register               +0.153
+======  ==========  ===============================================  ==========
 
 The layout flow writes the chain order, which the hand-off copies to
 scan_chains.txt, one line a chain, holding the chain's index and then its registers from
@@ -509,7 +528,55 @@ SRAMs included, of which the SRAMs take 14.95 mW (run
 make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
 (7.69 % and 54.28 %, run make_signoff_release).
 
-10 Known limitations
+10 Spare cells
+==============
+
+From release 2.1 the block holds 92 groups of spare cells for a
+metal-only change (specification, section 14). Each group has one
+inverter (sg13g2_inv_2), NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, one
+buffer (sg13g2_buf_4) and one flip-flop with reset (sg13g2_dfrbpq_1),
+with a tie-high and two tie-low cells that hold its inputs. Every output
+is open. The gates and ties are placed FIXED, and the flip-flop's clock
+pin is a leaf of the clock tree on the ungated ``clk``. The groups by
+region are given in the following table (run spare_r3).
+
+==============  ======  ===============================================
+Region          Groups  Logic reached
+==============  ======  ===============================================
+lane_pair_0     13      lane pair 0 with SRAM pair 0's capture strips
+lane_pair_1     7       lane pair 1 with SRAM pair 1's capture strips
+lane_pair_2     11      lane pair 2 with SRAM pair 2's capture strips
+lane_pair_3     14      lane pair 3 with SRAM pair 3's capture strips
+lane_pair_4     10      lane pair 4, the current row
+configuration   16      configuration staging, shadow and active sets
+input_write     3       input, write path, row timing, reset
+arm             18      window, direction scoring, interpolation, output
+==============  ======  ===============================================
+
+Every register has a group centre within 115 um on the placed layout.
+``spare_cells.txt`` lists each spare cell with its master, the lower-left
+corner of its place in um and its region. The group is the name without
+its last field (``spare_arm_0``).
+
+A change uses a spare as follows.
+
+* The group nearest the logic to be changed is taken from the list.
+* Each input that the change needs is taken off its tie net and connected
+  to the new net. Inputs left on a tie net keep their value, and a tie
+  cell with no load may stay.
+* The output is connected to its loads. A spare flop keeps its clock, and
+  its RESET_B is moved to the reset of its neighbours where the change
+  needs one.
+* The dont_touch mark is lifted from the spare cells that are edited.
+  Every net whose pins change loses its wires and is routed again, and
+  the cells and the other wires stay where they are.
+
+The spare flops are not in the scan chains, so a flop taken into use is
+not reached by scan test. They are clocked in every cycle and add 0.89 mW
+to the standard-cell power in vertical blanking (run power_r3,
+specification, section 14.6).
+
+11 Known limitations
 ====================
 
 The following limitations concern integration.
@@ -521,9 +588,6 @@ The following limitations concern integration.
   to 9 name runs of releases 1.0 to 1.2 and were not measured again on the
   layout of release 2.0.
 
-* The block's own shift constraints hold ``scan_en`` at 1, so its switch
-  between shift and capture is timed only by a parent that leaves it free
-  with the shift views (section 1).
 * The static drop of section 4.2 is the block's share alone, with ideal
   supplies at its TopMetal1 pins, at ``workload`` activity. On the first
   routed layout, an estimate outside the flow found that full load draws

@@ -245,8 +245,11 @@ the blend, and in the dark scene 99.8 %.
 ``rst_n`` asserts asynchronously and deasserts through a two-flop
 synchronizer. In ``test_mode`` the reset comes straight from ``rst_n``.
 Every register is a scan register in one of eight balanced chains, stitched
-by location after global placement. ``scan_en`` is the test enable of every
-clock gate, and holds the SRAM enables off while it is high.
+by location after global placement. The spare flops of section 14 are not.
+``scan_en`` is the test enable of every clock gate, and holds the SRAM
+enables off while it is high. The shift constraints time ``scan_en`` as an
+input with the shift budget, so its switch between shift and capture is
+timed to every scan register, clock gate and SRAM enable.
 
 8 Floorplan
 ===========
@@ -557,3 +560,157 @@ The layout views (GDS, LEF, netlist, SPEF) serve both grades. The timing
 views and constraints are written for each grade, mode and corner, in a
 session of their own. The integration notes give which view serves which
 grade.
+
+14 Spare cells
+==============
+
+14.1 Purpose
+------------
+
+The next change of the block is planned as a metal-only change on the
+routed database of release 2.1. Groups of spare cells are placed through
+the logic, so that such a change finds gates and a flip-flop near any
+register it touches and needs new wiring alone. Spares drive nothing, so
+the function, the equivalence proofs and the timing of the design do not
+see them. The spare flops draw clock power, which section 14.6 gives.
+
+14.2 Group content
+------------------
+
+Every group holds the cells that a small logic change most often needs, as
+the following table gives. The cell names carry the prefix ``spare_``, the
+region, the group's number and the kind (``spare_arm_0_mux2``).
+
+==========  ===================  =====  ==========================================
+Kind        Cell                 Count  Inputs
+==========  ===================  =====  ==========================================
+inv         sg13g2_inv_2         1      tied
+nand2       sg13g2_nand2_1       1      tied
+nor2        sg13g2_nor2_1        1      tied
+aoi         sg13g2_a21oi_1       1      tied
+oai         sg13g2_o21ai_1       1      tied
+mux2        sg13g2_mux2_1        1      tied
+xor2        sg13g2_xor2_1        1      tied
+buf         sg13g2_buf_4         1      tied
+flop        sg13g2_dfrbpq_1      1      D tied low, RESET_B tied high, CLK on ``clk``
+tie0        sg13g2_tiehi         1      drives RESET_B and seven gate inputs
+tie1, tie2  sg13g2_tielo         2      drive the other eleven inputs
+==========  ===================  =====  ==========================================
+
+The 19 inputs of a group need three tie cells, because each tie cell keeps
+the kit's fanout limit of 8. Every output is left open. The gates and tie
+cells are fixed after legalization and marked dont_touch, with their tie
+nets, so that repair, fill and the router leave them. The flip-flop is
+neither fixed nor marked, because the tree builder must connect its clock
+pin. Its clock pin is on the ungated clock ``clk`` from its creation, so the
+flop is a sink of the tree, and a change that uses it needs no new clock
+branch.
+
+14.3 Number of groups
+---------------------
+
+The rule is that every register has a group centre within 100 um. The
+registers fill the channel over its whole length of 3,072 um and a height
+of about 350 um, from the south capture strips to the north ones. Discs of
+100 um radius cover such a band in three rows, each 117 um high, whose
+centres can stand 2 x (100\ :sup:`2` - 58\ :sup:`2`)\ :sup:`1/2` = 163 um
+apart, which is about 19 groups a row and 57 for the channel. The logic in
+the arm (about 800 x 550 um) and in the gap takes about 29 more, so the
+rule needs about 86 groups. A group of nine cells and three ties is 157.9
+um\ :sup:`2`.
+
+About 1% of the placed cells (about 410 gates and flops, 46 groups) would
+reach every register only at about 150 um. The cover of run
+spare_cover_trial on the release 2.0 placement needed 98 groups at 100 um,
+73 at 120 um and 50 at 150 um. The reach of 100 um is kept, and the block
+holds about 2% spare cells.
+
+Each region plans one group for every 150 of its registers, so that every
+region has groups in proportion to its logic even where its neighbours'
+groups would reach it. The groups of run spare_r3 by region are given in
+the following table. Every region met its plan from the cover alone.
+
+==============  ===========================================  =========  =======  ======  ===============  ====
+Region          Logic, by instance name                      Registers  Planned  Groups  Gates and flops  Ties
+==============  ===========================================  =========  =======  ======  ===============  ====
+lane_pair_0     lane pair 0, SRAM pair 0's capture,          512        4        13      117              39
+                transport and enable registers
+lane_pair_1     the same for pair 1                          512        4        7       63               21
+lane_pair_2     the same for pair 2                          512        4        11      99               33
+lane_pair_3     the same for pair 3                          512        4        14      126              42
+lane_pair_4     lane pair 4 and the current row at E4        463        4        10      90               30
+configuration   configuration staging, shadow and active     1,144      8        16      144              48
+input_write     input, write path, current row, row timing,  376        3        3       27               9
+                reset synchronizer
+arm             window, direction scoring, interpolation,    1,419      10       18      162              54
+                output
+Total                                                        5,450      41       92      828              276
+==============  ===========================================  =========  =======  ======  ===============  ====
+
+The 828 gates and flops are 1.9% of the 42,677 cells of the final layout
+(fill aside), and the 1,104 cells with their ties take 14,522
+um\ :sup:`2`, 2.1% of the cell area (run spare_r3). A new unit gets a line
+of its own in the region list of the flow settings, and the stage stops on
+a register that no region takes.
+
+14.4 Placement
+--------------
+
+The groups are created after global placement and scan stitching, and
+before legalization and the clock tree. Each register's place on the
+global placement is a candidate centre. The candidate that reaches the
+most registers not yet reached becomes a group, until every register is
+reached, and a group that the others make redundant is dropped. A group
+belongs to the region of the register at its centre. A region with fewer
+groups than planned gets more, each at its register farthest from every
+group. All cells of a group start at the centre and legalization spreads
+them. A centre inside a placement region (a lane pair or a capture strip)
+puts the group into that region, because the legalizer keeps other cells
+out of it.
+
+On the placed layout of run spare_r3 the farthest register is 110.1 um
+from a group centre. Legalization put a group's cells up to 11.5 um from
+its centre on average (27.7 um at most) and moved a group centre by up to
+13.3 um from its register, so the floorplan check allows 15 um over the
+rule, 115 um in all.
+
+14.5 Scan
+---------
+
+The spare flops are not in the scan chains. They are created after the
+chains are stitched, and a change that uses a spare flop rewires its D and
+Q, so a chain through it would have to be stitched again. A spare drives
+nothing, so its untested faults hide no functional fault. A flop that a
+change takes into use is untested until the next full layout.
+
+14.6 Checks and power
+---------------------
+
+The floorplan check counts the groups of each region against its plan and
+fails a region with registers and no group, or fewer groups than planned.
+It holds every register within 115 um of a group centre on the placed
+layout, and checks each group's content, its fixed gates and ties, its
+open outputs and its inputs on its own tie cells, and that no spare cell
+is on a chain. The final stage stops if a group has lost a cell or a tie
+net reaches another cell, and writes the list of spares with the hand-off
+views. The placed netlist with its spares is proved equal to the RTL.
+
+The spare gates do not switch. The spare flops are clocked on ``clk`` in
+every cycle, and the tree reaches them across the die outside any clock
+gate, so they add to the power of every window, as the following table
+gives (standard cells, typical corner).
+
+============================  ===================  ===========
+Figure                        release_2_0_rebuild  power_r3
+============================  ===================  ===========
+Full load                     29.762 mW            30.430 mW
+Vertical blanking             1.847 mW             2.738 mW
+Dark scene                    13.841 mW            14.573 mW
+Blanking ratio                6.21%                9.00%
+Dark-scene ratio              46.50%               47.89%
+============================  ===================  ===========
+
+The blanking ratio meets the target of section 2 (15%), but not the
+7.69% held since release 1.1. In blanking the 92 flops take 0.21 mW, and
+the clock-tree buffers draw 1.78 mW against 1.05 mW before. With the
+flops' clock pins tied low the ratio was 6.18% (run spare_r4_clock_tied).

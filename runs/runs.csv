@@ -73,3 +73,12 @@ count_release_2_0,2026-12-24,2ad3158,count,,,,,,685197,final DEF with fill aside
 ci_release_2_0,2026-12-24,2ad3158,ci,,,,,,,.ci/run with an empty HOME in a fresh clone beside the lock: 10 passed 0 failed in 13 min 42 s (beside a sign-off run)
 power_blend_release_2_0,2026-12-24,2ad3158,power,,,,,,,make power with POWER_SCENES=blend on the release build at 103.95 and 124.75 MHz: blend scene 37.526 and 45.033 mW (126.09% of full load); full load 29.762 and 35.715 mW
 make_signoff_release_2_0,2026-12-24,2ad3158,sign-off,0.110,0.000,0.084,0,0,685197,release 2.0: clean clone beside the lock with an empty build folder; make exit 0 in 59 min 11 s; SIGNOFF PASS dms 30 passed (setup +1.714); SIGNOFF PASS dms_fast 30 passed (setup +0.110); record compared; own checks passed; power 103.95 MHz 29.762 / 1.847 / 13.841 mW 6.21% and 46.50%; 124.75 MHz 35.715 mW; flow 95 s
+release_2_0_rebuild,2026-12-24,98753fc,final,0.120,0.000,0.071,0,0,685197,make handoff of release 2.0 in the flow worktree: figures of make_signoff_release_2_0 again; 41339 cells; 165 hold buffers; power 29.762 / 1.847 / 13.841 mW (6.21% and 46.50%)
+spare_cover_trial,2026-12-24,98753fc,global placement,,,,,,,greedy cover of the 5450 registers of release 2.0's global placement (script not committed): 98 groups at 100 um; 73 at 120 um; 50 at 150 um; 134 at 100 um with each region covered alone
+check_floorplan_release_2_0,2026-12-24,0fcf4e2,floorplan check,,,,,,,floorplan check with the spare items on release 2.0's placed DEF: 12 failed (content; fixed; wiring; 8 regions without groups; reach 5450 of 5450)
+spare_r1,2026-12-24,0fcf4e2,detailed placement,,,,,,,spare stage with a floorplan check margin of 10 um (not committed): 92 groups of 12 cells; spare:reach failed on one capture register 110.1 um from a group centre
+spare_r2,2026-12-24,0fcf4e2,final,0.298,0.000,0.069,0,0,704793,margin 15 um (not committed): hand-off read-back failed in all six sessions on SPEF nodes of tie nets named like their tie cells
+spare_r3,2026-12-24,13084c4,final,0.298,0.000,0.069,0,0,704793,tie nets renamed and scan_en timed in shift: 92 groups; 1104 spare cells with ties (14522 um2); 42677 cells; 512 hold buffers; floorplan check; eq-placed; early; read-back; scan shift and four-state simulation all pass
+so_slack_r3,2026-12-24,13084c4,sign-off,1.908,0.000,0.052,0,0,704793,signoff run signoff/dms.toml --only slack electrical --out build/so_slack: 2 passed; scan_en in shift setup +27.074 slow +28.595 fast; hold +0.397 slow +0.153 fast
+power_r3,2026-12-24,13084c4,power,,,,,,,power ratios of spare_r3: 30.430 / 2.738 / 14.573 mW; blanking 9.00% (above the 7.69% held since release 1.1); dark 47.89%; ungated clock domain 2.701 mW in blanking
+spare_r4_clock_tied,2026-12-24,13084c4,power,,,,,,,spare_r3 with the spare flops' clock pins tied low (copy of the flow; not committed): 29.472 / 1.820 / 13.632 mW; blanking 6.18%; dark 46.25%
