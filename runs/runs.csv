@@ -82,3 +82,4 @@ spare_r3,2026-12-24,13084c4,final,0.298,0.000,0.069,0,0,704793,tie nets renamed 
 so_slack_r3,2026-12-24,13084c4,sign-off,1.908,0.000,0.052,0,0,704793,signoff run signoff/dms.toml --only slack electrical --out build/so_slack: 2 passed; scan_en in shift setup +27.074 slow +28.595 fast; hold +0.397 slow +0.153 fast
 power_r3,2026-12-24,13084c4,power,,,,,,,power ratios of spare_r3: 30.430 / 2.738 / 14.573 mW; blanking 9.00% (above the 7.69% held since release 1.1); dark 47.89%; ungated clock domain 2.701 mW in blanking
 spare_r4_clock_tied,2026-12-24,13084c4,power,,,,,,,spare_r3 with the spare flops' clock pins tied low (copy of the flow; not committed): 29.472 / 1.820 / 13.632 mW; blanking 6.18%; dark 46.25%
+spare_bad_inputs,2026-12-24,9288efa,checks,,,,,,,damaged copies of spare_r3: floorplan check failed spare:content spare:fixed spare:wiring (and cells:supply for the added buffer); final stage stopped on a removed spare cell; read-back of release 2.0's shift views failed sdc_mode

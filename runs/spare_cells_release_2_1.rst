@@ -49,6 +49,15 @@ has no spare cells, and failed as it must::
     FAIL  spare:reach                  5450 of 5450 registers farther than 115 um from a group centre, farthest none, no group placed
     Floorplan check: 12 failed
 
+The new checks also failed on damaged copies of run spare_r3 (run
+spare_bad_inputs). On a placed DEF with one spare cell removed, one spare
+gate left unfixed and a buffer put on a tie net, the floorplan check
+failed ``spare:content`` (1 group without the planned cells),
+``spare:fixed`` (1 cell) and ``spare:wiring`` (2 pins). On a routed
+database with one spare cell removed, the final stage stopped with
+``spare cell spare_arm_0_xor2 is missing``. The read-back of release 2.0's
+shift views now fails ``sdc_mode`` (case analysis scan_en 1 test_mode 1).
+
 Run spare_cover_trial decided the number of groups. The registers fill the
 channel over its whole length and height, and a cover at 100 um needs more
 than twice the 46 groups that 1% of the cells would give (specification,
