@@ -708,12 +708,12 @@ check scan:ends [expr {$bad_end == 0}] "$bad_end chains ending on a synchronizer
 # Groups are found by name (prefix, region, number, kind). Each must hold
 # the planned content with its gates and ties fixed and its flop free, its
 # gate outputs open and its inputs on its own tie cells.
-set spare_kinds   [dict create {*}$spare_gates {*}$spare_flops]
-set spare_pattern "^${spare_prefix}(.+)_(\\d+)_(\[a-z0-9\]+)\$"
-set spare_groups [dict create]
-set spare_cells  0
+set spare_kinds      [dict create {*}$spare_gates {*}$spare_flops]
+set spare_pattern    "^${spare_prefix}(.+)_(\\d+)_(\[a-z0-9\]+)\$"
+set spare_groups     [dict create]
+set spare_cells      0
 set spare_flop_names {}
-set misnamed     0
+set misnamed         0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![string match $spare_prefix* $name]} {
