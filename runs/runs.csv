@@ -83,3 +83,7 @@ so_slack_r3,2026-12-24,13084c4,sign-off,1.908,0.000,0.052,0,0,704793,signoff run
 power_r3,2026-12-24,13084c4,power,,,,,,,power ratios of spare_r3: 30.430 / 2.738 / 14.573 mW; blanking 9.00% (above the 7.69% held since release 1.1); dark 47.89%; ungated clock domain 2.701 mW in blanking
 spare_r4_clock_tied,2026-12-24,13084c4,power,,,,,,,spare_r3 with the spare flops' clock pins tied low (copy of the flow; not committed): 29.472 / 1.820 / 13.632 mW; blanking 6.18%; dark 46.25%
 spare_bad_inputs,2026-12-24,9288efa,checks,,,,,,,damaged copies of spare_r3: floorplan check failed spare:content spare:fixed spare:wiring (and cells:supply for the added buffer); final stage stopped on a removed spare cell; read-back of release 2.0's shift views failed sdc_mode
+mbist_r1,2026-12-24,11682a1,final,0.106,0.000,0.042,0,0,,first memory-test RTL (not committed: the function's reset from a flop whose D is stage[0] and not hold); final report at 8.016 ns; 34159 synthesized cells
+so_fast1,2026-12-24,11682a1,sign-off,0.110,0.000,0.048,0,0,,signoff run signoff/dms_fast.toml --only crossings structure slack electrical clocks constrained on mbist_r1: crossings failed (stage[0] of the reset synchronizer fed two flops and function_stage was read as a first stage)
+mbist_r2,2026-12-24,11682a1,final,0.086,0.000,0.084,0,0,,function reset = stage[1] gated by the controller's hold (not committed); so_fast2: crossings structure slack electrical pass; setup +0.051 (blend gate enable) hold +0.074
+mbist_r3,2026-12-24,11682a1,final,0.165,0.000,0.087,0,0,709440,review fixes (BIST enable through two unreset registers; test_mode; set_max_delay on the BIST enables); so_fast3: 20 checks passed (size structure placement crossings grid antenna equiv parasitics electrical slack corners macros clocks constrained exceptions rtl sdc routing lvs drc); setup +0.199 hold +0.067; 34172 synthesized cells
