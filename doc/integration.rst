@@ -455,9 +455,11 @@ scan_chains.txt, one line a chain, holding the chain's index and then its regist
 scan input to scan output, named as in the final netlist. It goes to test
 pattern generation with the other views of section 1.
 
-The SRAMs are outside the chains, and their BIST inputs are tied off
-(specification, section 4), so the memories cannot be tested from the
-block's ports.
+The SRAMs are outside the chains. From release 2.1 they are tested by the
+memory self-test of section 11, which drives their own BIST inputs. In
+``test_mode`` the self-test does not run and the BIST enables are held
+low, so scan patterns reach the SRAMs through their functional inputs
+alone.
 
 8 Clock gating
 ==============
@@ -576,7 +578,59 @@ not reached by scan test. They are clocked in every cycle and add 0.89 mW
 to the standard-cell power in vertical blanking (run power_r3,
 specification, section 14.6).
 
-11 Known limitations
+11 Memory self-test
+===================
+
+11.1 Ports and pins
+-------------------
+
+The block tests its eight SRAMs with a March C- test of 10 operations a
+word, once with a solid and once with a checkerboard background, over the
+960 words and 24 bits that the function uses (specification, section 13).
+The chip's test controller drives it through the three ports in the
+following table, on the south edge beside the scan pins (their places are
+in the pin table of the pins document).
+
+==============  ===  ========================================================================
+Port            Dir  Function
+==============  ===  ========================================================================
+mbist_run       in   high for the whole test; low ends it, finished or not
+mbist_done      out  high from the end of the test until ``mbist_run`` is low
+mbist_fail[7:0] out  sticky fail bit of each SRAM: bit 2k the high-gain SRAM of pair k, bit
+                     2k+1 the low-gain SRAM of pair k
+==============  ===  ========================================================================
+
+The ports are synchronous to ``clk`` and carry the functional budgets of
+the other ports (4.8 ns in, 3.4 ns out at both grades, 10 ns in shift), and
+the functional Liberty views of both grades carry their arcs.
+
+11.2 Sequence
+-------------
+
+A test is run as follows.
+
+#. ``mbist_run`` is raised and held high, with ``test_mode`` at 0. The
+   block takes no stream beat from the next cycle on, its output stream and
+   status outputs go low a cycle later, and its configuration returns to its
+   reset values.
+#. ``mbist_done`` rises 19,209 cycles after the first cycle in which
+   ``mbist_run`` is high: 184.79 us at 103.95 MHz and 153.98 us at
+   124.75 MHz. With ``mbist_done`` high, ``mbist_fail`` at 0 is a pass and a
+   set bit names the failing SRAM.
+#. ``mbist_run`` is lowered. The block takes beats again 7 cycles later,
+   and ``mbist_fail`` keeps the result until the next test or a reset.
+#. The configuration packet is sent again in vertical blanking, and the
+   first frame after it is bit-exact whatever the SRAMs hold.
+
+Lowering ``mbist_run`` before ``mbist_done`` ends the test at once, with
+``mbist_fail`` giving the reads compared so far. A reset ends the test and
+clears the result; with ``mbist_run`` still high a new test starts after
+the reset. The cycle-exact timing, including every change of mode, is in
+the interface datasheet, section 12. The bench's ``mbist`` run measured
+the length (``FIGURE mbist_clocks 19209``, with 19,200 operations, 2
+backgrounds and 6 elements).
+
+12 Known limitations
 ====================
 
 The following limitations concern integration.
@@ -607,4 +661,5 @@ The following limitations concern integration.
   flip-flops' clock pin power twice, and on the first routed layout sta
   gave a dark-scene ratio of 58.75 % (run record "Power ratios of the first
   routed netlist", section 2).
-* The memories have no test access (section 7).
+* The memory self-test covers the words and bits that the function uses,
+  not words 960 to 1023 or bits 31:24 of each SRAM (section 11).

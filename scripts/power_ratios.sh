@@ -11,6 +11,8 @@
 # build/dms/power, and POWER_KEEP_DUMPS=1 keeps the activity dumps.
 # POWER_SCENES names more cases of 20 output rows, each measured from its
 # first to its last output beat and reported beside full load.
+# The memory self-test is measured over the first test of the case mbist,
+# from the cycle in which mbist_run rises to the cycle of mbist_done.
 
 set -euo pipefail
 
@@ -40,6 +42,7 @@ row_beats=960
 [[ -z $spef || -s $spef ]] || fail "parasitics missing or empty: '$spef'"
 for file in tests/cases/fullload.stim.hex tests/cases/fullload.exp.hex \
             tests/cases/dark.stim.hex tests/cases/dark.exp.hex \
+            tests/cases/mbist.stim.hex \
             tb/dms_tb.sv tests/power_tb.sv scripts/power_ratios.tcl; do
   [[ -s $file ]] || fail "$file missing or empty"
 done
@@ -122,6 +125,11 @@ for scene in "${scenes[@]}"; do
   scene_beats[$scene]=$beats
 done
 
+# The bench's mbist run raises mbist_run in cycle 30, and mbist_done is
+# high 19,209 cycles later (interface datasheet, section 12.2).
+selftest_first=30
+selftest_end=$((selftest_first + 19209))
+
 # Full load runs from the first to the last output beat, blanking for the
 # 20 row periods after that, and the dark scene over its 20 output rows.
 blank_first=$((full_last + 1))
@@ -137,6 +145,7 @@ windows=$work/windows.txt
   for scene in "${scenes[@]}"; do
     echo "$scene $work/$scene.vcd ${scene_first[$scene]} $((scene_last[$scene] + 1)) ${scene_beats[$scene]}"
   done
+  echo "selftest $work/selftest.vcd $selftest_first $selftest_end 0"
 } > "$windows"
 echo "Row periods: fullload $full_period, dark $dark_period clocks"
 grep -v '^#' "$windows"
@@ -199,6 +208,7 @@ simulate dark dark "$dark_first" "$((dark_last + 1))"
 for scene in "${scenes[@]}"; do
   simulate "$scene" "$scene" "${scene_first[$scene]}" "$((scene_last[$scene] + 1))"
 done
+simulate mbist selftest "$selftest_first" "$selftest_end"
 
 # ----------------------------------------------------------------------------
 # Power analysis
@@ -210,7 +220,7 @@ POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_WINDOWS=$windows POWER_REPORT_DIR=
 grep -E '^(FIGURE|PASS|FAIL|POWER)' "$work/power_ratios.log" || true
 
 if [[ ${POWER_KEEP_DUMPS:-0} != 1 ]]; then
-  rm -f "$work"/fullload.vcd "$work"/blanking.vcd "$work"/dark.vcd
+  rm -f "$work"/fullload.vcd "$work"/blanking.vcd "$work"/dark.vcd "$work"/selftest.vcd
   for scene in "${scenes[@]}"; do
     rm -f "$work/$scene.vcd"
   done
