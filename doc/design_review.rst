@@ -419,11 +419,13 @@ the self-test was written.
        +0.103 ns at a lead of 0.706 ns, and the lead takes from it one for
        one.
      - moderate
-     - None in the block. The flow keeps ``scan_en`` free in every repair,
-       so the path is repaired at the functional period with the 4.8 ns
-       input budget. Its switching is timed at a parent, an open item of
-       the README since release 1.0.
-     - none; listed as open
+     - Release 2.0: none in the block. Release 2.1: the shift constraints
+       time ``scan_en`` as an input with the 10 ns shift budget in place of
+       the case analysis, so its switch is timed at 25 MHz at both corners
+       to every scan enable pin, clock-gate test enable and SRAM enable,
+       and the shift views carry its arcs (specification, section 7.3).
+     - sign-off setup and hold of mode ``shift`` at both corners, both
+       levels; the shift views' read-back
    * - G4
      - Worded as a borrow of the top five bits, "below the black level"
        takes entry 31 for code 0 and black level 1, where the rule takes
