@@ -152,6 +152,10 @@ set spare_reach         100.0
 set spare_reach_margin  15.0
 set spare_registers     150
 
+# A group holds a flop only where the ungated clock has a sink within this
+# distance of its centre (specification, section 14.6).
+set spare_flop_reach    75.0
+
 # Regions by the instance names of their registers, with ? for a bracket.
 # The first region that matches a register takes it, so the catch-all
 # line buffer pattern of the input and write path comes after the lane
@@ -163,6 +167,7 @@ set spare_regions {
     lane_pair_3         {g_lane_pair?3?.* u_line_buffer.g_pair?3?.*}
     lane_pair_4         {g_lane_pair?4?.* u_line_buffer.current_e4*}
     configuration       {u_config.*}
+    memory_test         {u_mbist.*}
     input_write         {u_stream_in.* u_line_buffer.* u_row_timing.* u_reset_sync.*}
     arm                 {u_window.* window_enable* u_direction.* backend_enable* u_interpolate.* u_stream_out.*}
 }

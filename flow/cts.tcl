@@ -42,6 +42,23 @@ dict for {sram iterms} $sram_pins {
 }
 
 # ===========================================================================
+# Spare flop clock pins
+# ===========================================================================
+
+# The spare flops leave the clock net too. Built into the tree, they got
+# balanced branches of their own, which raised the blanking power by a
+# third (run spare_r3). Each is hung on a net of the finished tree below.
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match $spare_prefix* [[$iterm getInst] getName]]} {
+        lappend spare_clocks $iterm
+    }
+}
+foreach iterm $spare_clocks {
+    $iterm disconnect
+}
+
+# ===========================================================================
 # Tree
 # ===========================================================================
 
@@ -120,6 +137,106 @@ foreach entry $sram_order {
 }
 global_connect
 detailed_placement
+
+# ===========================================================================
+# Spare flops on the tree
+# ===========================================================================
+
+# Nets of the ungated tree below its root buffer. A leaf net has a
+# register or clock gate among its loads and takes the spare regions of
+# those sinks. The SRAM branches are dont_touch and are not entered.
+proc spare_region_of {name} {
+    set name [string map {\\ {}} $name]
+    foreach {region patterns} $::spare_regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+set net_loads   [dict create]
+set net_regions [dict create]
+set net_pins    [dict create]
+set pending     [list $clock_net]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads   0
+    set regions {}
+    set pins    {}
+    foreach iterm [$net getITerms] {
+        lappend pins [pin_centre [list $iterm]]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            if {![$inst isDoNotTouch]} {
+                lappend pending [output_net $inst]
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend regions [spare_region_of [$inst getName]]
+        }
+    }
+    if {$net ne $clock_net} {
+        dict set net_loads   $net $loads
+        dict set net_regions $net [lsort -unique $regions]
+        dict set net_pins    $net $pins
+    }
+}
+
+# Each spare flop takes the nearest leaf net that keeps the fanout limit.
+# Where the leaf nets with room all lie beyond the flop reach, because the
+# sink beside the flop has a full leaf, the nearest branch net of the tree
+# serves instead, which shifts its subtree by a few picoseconds. The
+# distance is to the nearest pin of the net, where the new wire starts.
+set spare_pattern "^${spare_prefix}(.+)_\[0-9\]+_\[a-z0-9\]+\$"
+set flop_reach    [expr {$spare_flop_reach * $dbu}]
+set spare_far     0.0
+set spare_count   [dict create own 0 other 0 branch 0]
+set spare_nets    [dict create]
+foreach iterm $spare_clocks {
+    set inst [$iterm getInst]
+    regexp $spare_pattern [$inst getName] -> region
+    lassign [pin_centre [list $iterm]] x y
+    set leaf   {}
+    set branch {}
+    dict for {net loads} $net_loads {
+        if {$loads >= $cts_cluster_size} {
+            continue
+        }
+        set distance 1e12
+        foreach pin [dict get $net_pins $net] {
+            set distance [expr {min($distance, abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y))}]
+        }
+        set kind [expr {[llength [dict get $net_regions $net]] == 0 ? "branch"
+                        : ($region in [dict get $net_regions $net] ? "own" : "other")}]
+        if {$kind ne "branch" && ($leaf eq "" || $distance < [lindex $leaf 1])} {
+            set leaf [list $net $distance $kind]
+        }
+        if {$branch eq "" || $distance < [lindex $branch 1]} {
+            set branch [list $net $distance $kind]
+        }
+    }
+    set best [expr {$leaf ne "" && [lindex $leaf 1] <= $flop_reach ? $leaf : $branch}]
+    if {$best eq ""} {
+        stage_fail "no net of the tree has room for the clock of [$inst getName]"
+    }
+    lassign $best net distance kind
+    $iterm connect $net
+    dict incr net_loads $net
+    dict lappend net_pins $net [list $x $y]
+    dict incr spare_nets $net
+    dict incr spare_count $kind
+    set spare_far [expr {max($spare_far, [micron $distance])}]
+}
+note [format "spare    %d spare flops on %d nets: %d on a leaf of their region, %d on a leaf of another,\
+    %d on a branch net, farthest %.1f um from its net" [llength $spare_clocks] [dict size $spare_nets] \
+    [dict get $spare_count own] [dict get $spare_count other] [dict get $spare_count branch] $spare_far]
 
 # ===========================================================================
 # Repair

@@ -23,14 +23,17 @@ write_verilog -remove_cells $fill_cells [file join $layout_dir 6_final.v]
 # Every group that placement created must still hold its planned cells, and
 # each of its tie nets only the group's own inputs, so that no repair or
 # routing step has used or buffered a spare.
-set block  [ord::get_db_block]
-set dbu    [$block getDefUnits]
-set kinds  [dict keys [dict create {*}$spare_gates {*}$spare_flops]]
-set groups [dict create]
-set stream [open [file join $layout_dir spare_groups.txt]]
+set block      [ord::get_db_block]
+set dbu        [$block getDefUnits]
+set gate_kinds [dict keys [dict create {*}$spare_gates]]
+set flop_kinds [dict keys [dict create {*}$spare_flops]]
+set groups     [dict create]
+set with_flop  [dict create]
+set stream     [open [file join $layout_dir spare_groups.txt]]
 while {[gets $stream line] >= 0} {
-    if {![string match #* $line] && [llength $line] == 4} {
-        dict set groups [lindex $line 0] [lindex $line 3]
+    if {![string match #* $line] && [llength $line] == 5} {
+        dict set groups    [lindex $line 0] [lindex $line 3]
+        dict set with_flop [lindex $line 0] [lindex $line 4]
     }
 }
 close $stream
@@ -62,11 +65,15 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    if {[set clock [$inst findITerm CLK]] ne "NULL" && [$clock getNet] eq "NULL"} {
+        stage_fail "spare flop $name has no clock"
+    }
     lassign [$inst getLocation] x y
     lappend spares [list $name [[$inst getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $groups $group]]
 }
 dict for {group region} $groups {
+    set kinds [expr {[dict get $with_flop $group] ? [concat $gate_kinds $flop_kinds] : $gate_kinds}]
     foreach kind $kinds {
         if {![dict exists $found $group] || $kind ni [dict get $found $group]} {
             stage_fail "spare cell ${group}_$kind is missing"

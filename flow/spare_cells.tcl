@@ -56,10 +56,8 @@ if {[llength $unplanned] > 0} {
 # Cover
 # ===========================================================================
 
-# Each register is a candidate centre. Greedy cover: the candidate that
-# reaches the most registers still uncovered becomes a group, until every
-# register is reached. A group that the others make redundant is dropped
-# afterwards.
+# Each register is a candidate centre, and reaches the registers within
+# the reach of it.
 set count [llength $registers]
 array set bins {}
 for {set index 0} {$index < $count} {incr index} {
@@ -90,15 +88,28 @@ for {set index 0} {$index < $count} {incr index} {
     set covered($index) 0
 }
 
+proc reaches {centre index} {
+    lassign [lindex $::registers $centre] cx cy
+    lassign [lindex $::registers $index] x y
+    return [expr {hypot($cx - $x, $cy - $y) <= $::spare_reach}]
+}
+
+# Registers that few candidates reach are settled first. The next group
+# goes to the uncovered register with the fewest candidates, at the
+# candidate that reaches the most registers still uncovered.
 set left    $count
 set centres {}
 while {$left > 0} {
-    set best  -1
-    set most  0
+    set hardest -1
     for {set index 0} {$index < $count} {incr index} {
-        if {$gain($index) > $most} {
-            set most $gain($index)
-            set best $index
+        if {!$covered($index) && ($hardest < 0 || [llength $reach($index)] < [llength $reach($hardest)])} {
+            set hardest $index
+        }
+    }
+    set best -1
+    foreach candidate $reach($hardest) {
+        if {$best < 0 || $gain($candidate) > $gain($best)} {
+            set best $candidate
         }
     }
     lappend centres $best
@@ -113,35 +124,84 @@ while {$left > 0} {
         }
     }
 }
-set greedy [llength $centres]
+set first_cover [llength $centres]
 
-for {set index 0} {$index < $count} {incr index} {
-    set reached($index) 0
-}
-foreach centre $centres {
-    foreach index $reach($centre) {
-        incr reached($index)
-    }
-}
-set kept {}
-foreach centre [lreverse $centres] {
-    set needed 0
-    foreach index $reach($centre) {
-        if {$reached($index) == 1} {
-            set needed 1
-            break
-        }
-    }
-    if {$needed} {
-        lappend kept $centre
-    } else {
+# Groups that the others make redundant are dropped, the latest first.
+proc drop_redundant {centres} {
+    global reach reached
+    array unset reached
+    foreach centre $centres {
         foreach index $reach($centre) {
-            incr reached($index) -1
+            incr reached($index)
+        }
+    }
+    set kept {}
+    foreach centre [lreverse $centres] {
+        set needed 0
+        foreach index $reach($centre) {
+            if {$reached($index) == 1} {
+                set needed 1
+                break
+            }
+        }
+        if {$needed} {
+            lappend kept $centre
+        } else {
+            foreach index $reach($centre) {
+                incr reached($index) -1
+            }
+        }
+    }
+    return [lreverse $kept]
+}
+set centres [drop_redundant $centres]
+set pruned  [llength $centres]
+
+# Two groups whose own registers, reached by no other group, one centre
+# can reach are merged into that centre. Pairs farther apart than four
+# reaches cannot merge.
+set merged 1
+while {$merged} {
+    set merged 0
+    set total  [llength $centres]
+    for {set first 0} {$first < $total && !$merged} {incr first} {
+        set a [lindex $centres $first]
+        lassign [lindex $registers $a] ax ay
+        for {set second [expr {$first + 1}]} {$second < $total && !$merged} {incr second} {
+            set b [lindex $centres $second]
+            lassign [lindex $registers $b] bx by
+            if {hypot($ax - $bx, $ay - $by) > 4 * $spare_reach} {
+                continue
+            }
+            set own {}
+            foreach index [lsort -unique -integer [concat $reach($a) $reach($b)]] {
+                if {$reached($index) - [reaches $a $index] - [reaches $b $index] == 0} {
+                    lappend own $index
+                }
+            }
+            if {[llength $own] == 0} {
+                continue
+            }
+            foreach candidate $reach([lindex $own 0]) {
+                set all 1
+                foreach index $own {
+                    if {![reaches $candidate $index]} {
+                        set all 0
+                        break
+                    }
+                }
+                if {$all} {
+                    set centres [lreplace [lreplace $centres $second $second] $first $first $candidate]
+                    set centres [drop_redundant $centres]
+                    set merged 1
+                    break
+                }
+            }
         }
     }
 }
-set centres [lreverse $kept]
-puts "Spare cover: $greedy groups at a reach of $spare_reach um, [llength $centres] after dropping redundant ones"
+puts "Spare cover: $first_cover groups at a reach of $spare_reach um, $pruned after dropping\
+    redundant ones, [llength $centres] after merging pairs"
 
 # ===========================================================================
 # Plan by region
@@ -197,9 +257,9 @@ dict for {region indices} $members {
 # Groups
 # ===========================================================================
 
-# Every cell of a group starts at the centre, and legalization spreads
-# them. A centre inside a placement region puts the group into that region,
-# because the legalizer keeps other cells out of it.
+# Every cell of a group but the flop starts at the centre, and
+# legalization spreads them. A cell that starts inside a placement region
+# joins that region, because the legalizer keeps other cells out of it.
 proc region_at {x y} {
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {
@@ -211,10 +271,37 @@ proc region_at {x y} {
     return NULL
 }
 
+# A flop on the ungated clock draws power in every cycle, and its clock
+# wire more the farther it runs. A group holds a flop only where a register
+# or clock gate of the ungated clock stands within the flop reach of its
+# centre. The flop starts beside that sink, so that it joins a leaf net of
+# the tree with a short wire.
 set clock_net [[$block findBTerm clk] getNet]
+set ungated   {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend ungated [list [micron [$box xCenter]] [micron [$box yCenter]]]
+    }
+}
+
+proc nearest_ungated {x y} {
+    set nearest  {}
+    set distance $::spare_flop_reach
+    foreach sink $::ungated {
+        set here [expr {hypot([lindex $sink 0] - $x, [lindex $sink 1] - $y)}]
+        if {$here <= $distance} {
+            set nearest  $sink
+            set distance $here
+        }
+    }
+    return $nearest
+}
+
 set plan [open [file join $layout_dir spare_groups.txt] w]
-puts $plan "# group, centre x and y (um), region"
+puts $plan "# group, centre x and y (um), region, flop"
 set total_cells 0
+set total_flops 0
 
 foreach {region patterns} $spare_regions {
     if {![dict exists $groups $region]} {
@@ -225,14 +312,21 @@ foreach {region patterns} $spare_regions {
         lassign [lindex $registers $centre] x y
         set group    "$spare_prefix${region}_$number"
         set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-        set fence    [region_at {*}$location]
         set cells    {}
         set high     {}
         set low      {}
 
-        foreach {kind master} [concat $spare_gates $spare_flops] {
+        set sink  [nearest_ungated $x $y]
+        set flop  [expr {[llength $sink] > 0}]
+        set kinds [expr {$flop ? [concat $spare_gates $spare_flops] : $spare_gates}]
+        incr total_flops $flop
+        foreach {kind master} $kinds {
             set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_$kind]
-            $inst setLocation {*}$location
+            if {[dict exists $spare_flops $kind]} {
+                $inst setLocation {*}[lmap value $sink {expr {round($value * $dbu)}}]
+            } else {
+                $inst setLocation {*}$location
+            }
             $inst setPlacementStatus PLACED
             lappend cells $inst
             foreach iterm [$inst getITerms] {
@@ -274,15 +368,16 @@ foreach {region patterns} $spare_regions {
         # The gates and ties are kept out of repair. The flop stays free,
         # because the tree builder must connect its clock pin.
         foreach inst $cells {
-            if {$fence ne "NULL"} {
-                $fence addInst $inst
+            set cell_fence [region_at {*}[$inst getLocation]]
+            if {$cell_fence ne "NULL"} {
+                $cell_fence addInst $inst
             }
             if {[$inst findITerm CLK] eq "NULL"} {
                 $inst setDoNotTouch 1
             }
         }
 
-        puts $plan [format "%-28s %9.2f %9.2f %-14s" $group $x $y $region]
+        puts $plan [format "%-28s %9.2f %9.2f %-14s %d" $group $x $y $region $flop]
         incr total_cells [llength $cells]
         incr number
     }
@@ -294,6 +389,7 @@ dict for {region indices} $members {
     puts [format "Spare region %-14s %5d registers, %2d groups, %d planned" $region [llength $indices] \
         [llength [dict get $groups $region]] [dict get $planned $region]]
 }
-puts "Spare cells: [llength $centres] groups, $added of them added to meet the plan, $total_cells cells with their ties"
+puts "Spare cells: [llength $centres] groups, $added of them added to meet the plan, $total_flops with a flop,\
+    $total_cells cells with their ties"
 
 save_stage 3_spare

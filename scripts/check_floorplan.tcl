@@ -706,9 +706,11 @@ check scan:ends [expr {$bad_end == 0}] "$bad_end chains ending on a synchronizer
 # ---------------------------------------------------------------------------
 
 # Groups are found by name (prefix, region, number, kind). Each must hold
-# the planned content with its gates and ties fixed and its flop free, its
+# the planned gates and ties, fixed, and at most one flop, free, with its
 # gate outputs open and its inputs on its own tie cells.
 set spare_kinds      [dict create {*}$spare_gates {*}$spare_flops]
+set spare_gate_kinds [dict create {*}$spare_gates]
+set spare_flop_kinds [dict create {*}$spare_flops]
 set spare_pattern    "^${spare_prefix}(.+)_(\\d+)_(\[a-z0-9\]+)\$"
 set spare_groups     [dict create]
 set spare_cells      0
@@ -805,7 +807,8 @@ dict for {key members} $spare_groups {
             incr miswired $wrong
         }
     }
-    if {[lsort $kinds] ne [lsort [dict keys $spare_kinds]] || $ties == 0} {
+    set gates [lmap kind $kinds {expr {[dict exists $spare_flop_kinds $kind] ? [continue] : $kind}}]
+    if {[lsort $gates] ne [lsort [dict keys $spare_gate_kinds]] || [llength $kinds] - [llength $gates] > 1 || $ties == 0} {
         incr incomplete
     }
     lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
@@ -813,8 +816,8 @@ dict for {key members} $spare_groups {
     dict incr by_region $region
 }
 check spare:names [expr {$misnamed == 0}] "$spare_cells spare cells, $misnamed not named by region, number and kind"
-check spare:content [expr {[dict size $spare_groups] > 0 && $incomplete == 0}] \
-    "[dict size $spare_groups] groups, $incomplete without the planned cells"
+check spare:content [expr {[dict size $spare_groups] > 0 && $incomplete == 0 && [llength $spare_flop_names] > 0}] \
+    "[dict size $spare_groups] groups, [llength $spare_flop_names] with a flop, $incomplete without the planned cells"
 check spare:fixed [expr {[dict size $spare_groups] > 0 && $unfixed == 0}] \
     "$unfixed spare cells with gates and ties not fixed or flops not free"
 check spare:wiring [expr {[dict size $spare_groups] > 0 && $miswired == 0}] \
@@ -880,6 +883,56 @@ check spare:reach [expr {[llength $centres] > 0 && $beyond == 0}] \
     [format "%d of %d registers farther than %.0f um from a group centre, farthest %s" \
         $beyond [llength $register_points] $limit \
         [expr {[llength $centres] ? [format "%s at %.1f um" $worst $farthest] : $worst}]]
+
+# Every spare flop is a load of the ungated clock, on the clock net itself
+# before the tree and on a net of the tree after it, and its clock wire
+# starts within the flop reach at another pin of that net.
+set clocked {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} {
+                    lappend pending [$pin getNet]
+                }
+            }
+        } elseif {[string match $spare_prefix* [$inst getName]]} {
+            lappend clocked [$inst getName]
+        }
+    }
+}
+set flop_limit [expr {$spare_flop_reach + $spare_reach_margin}]
+set flop_far   0
+set flop_worst 0.0
+foreach name $spare_flop_names {
+    set clock [[$block findInst $name] findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+        continue
+    }
+    lassign [box_of [$clock getBBox]] x0 y0 x1 y1
+    set nearest 1e9
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[string match $spare_prefix* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [box_of [$iterm getBBox]] px0 py0 px1 py1
+        set nearest [expr {min($nearest, abs(($px0 + $px1 - $x0 - $x1) / 2.0) + abs(($py0 + $py1 - $y0 - $y1) / 2.0))}]
+    }
+    set flop_worst [expr {max($flop_worst, $nearest)}]
+    if {$nearest > $flop_limit} {
+        incr flop_far
+    }
+}
+set unclocked [expr {[llength $spare_flop_names] - [llength [lsort -unique $clocked]]}]
+check spare:clock [expr {[llength $spare_flop_names] > 0 && $unclocked == 0 && $flop_far == 0}] \
+    [format "%d spare flops, %d off the ungated clock, %d farther than %.0f um from another pin of their clock net, farthest %.1f um" \
+        [llength $spare_flop_names] $unclocked $flop_far $flop_limit $flop_worst]
 
 # Spare flops are kept out of the chains, since a change that uses one
 # rewires its data pins.
