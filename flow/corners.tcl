@@ -125,12 +125,13 @@ proc clock_arrival {pin {corner ""}} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# Clock pins of the registers, without SRAMs and clock gates
+# Clock pins of the registers, without SRAMs, clock gates and spare flops
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]
+                || [string match $::spare_prefix* [get_full_name $cell]]} {
             continue
         }
         lappend pins [get_full_name $pin]
@@ -171,9 +172,8 @@ proc note_clock {stage} {
 }
 
 # SRAM clock lead on the mean of each SRAM's capture registers, and the
-# worst hold slack into the SRAM data, address and control inputs. The BIST
-# clocks are tied off and have no arrival. The scene is left empty in a
-# session with one corner.
+# worst hold slack into the SRAM data, address and control inputs. The scene
+# is left empty in a session with one corner.
 proc note_srams {stage corner {scene ""}} {
     set leads  {}
     set inputs {}
@@ -206,6 +206,54 @@ proc note_srams {stage corner {scene ""}} {
     note [format "%-8s %-5s SRAM clock lead on the capture registers %.3f to %.3f ns, hold slack at SRAM inputs %.3f ns" \
         $stage $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
         [get_property [lindex $paths 0] slack]]
+}
+
+# Worst setup and hold slack at the SRAMs' BIST inputs, worst slack of the
+# one-period bound on the BIST enables, and the SRAMs whose four clock pins
+# (A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK) share one net. Tied inputs have no
+# path. The scene is left empty in a session with one corner.
+proc note_bist {stage corner {scene ""}} {
+    set inputs  {}
+    set enables {}
+    set joined  0
+    set srams   0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr srams
+        set clock_nets {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {$pin in {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} {
+                lappend clock_nets [$iterm getNet]
+            } elseif {[$iterm getNet] eq "NULL"} {
+                continue
+            } elseif {[string match ?_BIST_EN $pin]} {
+                lappend enables [get_pins [sta_pin $iterm]]
+            } elseif {[string match ?_BIST_* $pin]} {
+                lappend inputs [get_pins [sta_pin $iterm]]
+            }
+        }
+        if {[llength $clock_nets] == 4 && [llength [lsort -unique $clock_nets]] == 1 && [lindex $clock_nets 0] ne "NULL"} {
+            incr joined
+        }
+    }
+    set only  [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    set worst {}
+    foreach {delay pins} [list max $inputs min $inputs max $enables] {
+        set paths [find_timing_paths -path_delay $delay -to $pins {*}$only -group_path_count 1]
+        if {[llength $paths] > 0} {
+            lappend worst [format "%.3f ns" [get_property [lindex $paths 0] slack]]
+        } else {
+            lappend worst none
+        }
+    }
+    note [format "%-8s %-5s BIST inputs setup %s hold %s, BIST enables bound %s, %d of %d SRAMs with one clock net" \
+        $stage $corner {*}$worst $joined $srams]
 }
 
 # Worst setup slack of each SRAM's read, from its clock pin to the

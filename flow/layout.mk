@@ -96,6 +96,10 @@ $(LAYOUT_DIR)/5_cts.odb: flow/cts.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/4_dpl.odb $(
 $(LAYOUT_DIR)/6_grt.odb: flow/global_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/5_cts.odb
 	$(call layout_stage,flow/global_route.tcl,6_grt)
 
+# Routing use in front of the SRAM pin edges, read from the global routes
+$(LAYOUT_DIR)/6_grt_channel.rpt: flow/report_channel.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_grt.odb
+	$(call layout_stage,flow/report_channel.tcl,6_grt_channel)
+
 $(LAYOUT_DIR)/6_route.odb: flow/detail_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/6_grt.odb
 	$(call layout_stage,flow/detail_route.tcl,6_route)
 
@@ -189,8 +193,9 @@ HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc _125mhz.sd
                     _slow.lib _fast.lib _125mhz_slow.lib _125mhz_fast.lib _shift_slow.lib _shift_fast.lib \
                     _slow.spef _fast.spef) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/spare_cells.txt
 
-.PHONY: route finish handoff
+.PHONY: route finish handoff layout-channel
 
+layout-channel: $(LAYOUT_DIR)/6_grt_channel.rpt
 route:   $(LAYOUT_DIR)/7_eco.odb
 finish:  $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v
 handoff: $(HANDOFF_VIEWS)

@@ -85,6 +85,7 @@ lassign [register_arrivals] first mean last
 note [format "final    %-5s registers: insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
     $tag $first $last $mean [expr {$last - $first}]]
 note_srams final $tag
+note_bist final $tag
 close_report
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${tag}_setup.txt]
