@@ -663,8 +663,24 @@ sta::redirect_string_begin
 set failed [catch {read_sdc $handoff_sdc} message]
 set sdc_log [sta::redirect_string_end]
 set sdc_messages [regexp -all -inline -line {^(?:Warning|Error).*$} $sdc_log]
-check read_sdc [expr {!$failed && ![llength $sdc_messages]}] \
-    "[file tail $handoff_sdc] on [file tail $netlist_file] with the kit's $corner Liberty, messages: [listed [expr {$failed ? [list $message] : $sdc_messages}]]"
+
+# The functional SDC bounds the path to each SRAM's BIST enables by one
+# period. The macro's Liberty has no check at those pins, so sta drops the
+# bound with warning 1551 there. That warning is counted apart, and is
+# accepted only for the 16 BIST enable pins of the eight SRAMs.
+set bist_pins {}
+set other_messages {}
+foreach line $sdc_messages {
+    if {[regexp {^Warning 1551: .*'([^']*/[AB]_BIST_EN)' is not a valid endpoint\.$} $line -> pin]} {
+        lappend bist_pins $pin
+    } else {
+        lappend other_messages $line
+    }
+}
+set bist_pins [lsort -unique $bist_pins]
+set bist_expected [expr {$mode eq "shift" ? 0 : 16}]
+check read_sdc [expr {!$failed && ![llength $other_messages] && [llength $bist_pins] == $bist_expected}] \
+    "[file tail $handoff_sdc] on [file tail $netlist_file] with the kit's $corner Liberty, BIST enable bounds dropped by sta: [llength $bist_pins] of $bist_expected, other messages: [listed [expr {$failed ? [list $message] : $other_messages}]]"
 set clock_period [expr {[llength [get_clocks -quiet clk]] ? [get_property [get_clocks clk] period] : -1}]
 check sdc_clock [expr {abs($clock_period - $period) < 1e-6}] "clk period $clock_period ns"
 
