@@ -601,4 +601,6 @@ G4    no difference over every 12-bit code and black level with six knees and ra
 G5    every bench run passes with the decision-value assertion (run bench_rtl2)
 G6    the specification's figures read against the Liberty tables
 G7    ``make handoff-readback`` passes six sessions: two grades and shift at two corners (runs handoff_grades_1 and make_signoff_release_2_0)
+B7    80 groups from the cover of the placed registers; the floorplan check passes on the placed layout with the farthest register 105.9 um from a group centre, against 115 um (run spare_r9_beside)
+B9    a flop in each group gave a blanking ratio of 9.50 % (run spare_r5), and the flops would take 0.21 mW over a floor of 7.14 % without any wire (run spare_floor); flops stand only in the 26 groups beside the ungated clock, 7.26 % at both grades (run spare_r9_beside)
 ====  ==========================================================================================

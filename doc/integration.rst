@@ -533,32 +533,35 @@ make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
 10 Spare cells
 ==============
 
-From release 2.1 the block holds 92 groups of spare cells for a
+From release 2.1 the block holds 80 groups of spare cells for a
 metal-only change (specification, section 14). Each group has one
-inverter (sg13g2_inv_2), NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, one
-buffer (sg13g2_buf_4) and one flip-flop with reset (sg13g2_dfrbpq_1),
-with a tie-high and two tie-low cells that hold its inputs. Every output
-is open. The gates and ties are placed FIXED, and the flip-flop's clock
-pin is a leaf of the clock tree on the ungated ``clk``. The groups by
-region are given in the following table (run spare_r3).
+inverter (sg13g2_inv_2), NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and one
+buffer (sg13g2_buf_4), with a tie-high and two tie-low cells that hold
+their inputs. The 26 groups that lie near the ungated clock tree also hold
+a flip-flop with reset (sg13g2_dfrbpq_1), whose clock pin is on a net of
+that tree. Every output is open, and the gates and ties are placed FIXED.
+The groups by region are given in the following table (run
+spare_r9_beside).
 
-==============  ======  ===============================================
-Region          Groups  Logic reached
-==============  ======  ===============================================
-lane_pair_0     13      lane pair 0 with SRAM pair 0's capture strips
-lane_pair_1     7       lane pair 1 with SRAM pair 1's capture strips
-lane_pair_2     11      lane pair 2 with SRAM pair 2's capture strips
-lane_pair_3     14      lane pair 3 with SRAM pair 3's capture strips
-lane_pair_4     10      lane pair 4, the current row
-configuration   16      configuration staging, shadow and active sets
-input_write     3       input, write path, row timing, reset
-arm             18      window, direction scoring, interpolation, output
-==============  ======  ===============================================
+==============  ======  =====  ===============================================
+Region          Groups  Flops  Logic reached
+==============  ======  =====  ===============================================
+lane_pair_0     11      1      lane pair 0 with SRAM pair 0's capture strips
+lane_pair_1     7       1      lane pair 1 with SRAM pair 1's capture strips
+lane_pair_2     11      2      lane pair 2 with SRAM pair 2's capture strips
+lane_pair_3     11      1      lane pair 3 with SRAM pair 3's capture strips
+lane_pair_4     6       2      lane pair 4, the current row
+configuration   13      8      configuration staging, shadow and active sets
+memory_test     1       1      memory self-test controller
+input_write     5       3      input, write path, row timing, reset
+arm             15      7      window, direction scoring, interpolation, output
+==============  ======  =====  ===============================================
 
-Every register has a group centre within 115 um on the placed layout.
-``spare_cells.txt`` lists each spare cell with its master, the lower-left
-corner of its place in um and its region. The group is the name without
-its last field (``spare_arm_0``).
+Every register has a group centre within 115 um on the placed layout. A
+register is at most 628 um from a spare flop, and 76% of the registers
+are within 200 um of one. ``spare_cells.txt`` lists each spare cell with
+its master, the lower-left corner of its place in um and its region. The
+group is the name without its last field (``spare_arm_0``).
 
 A change uses a spare as follows.
 
@@ -574,9 +577,10 @@ A change uses a spare as follows.
   the cells and the other wires stay where they are.
 
 The spare flops are not in the scan chains, so a flop taken into use is
-not reached by scan test. They are clocked in every cycle and add 0.89 mW
-to the standard-cell power in vertical blanking (run power_r3,
-specification, section 14.6).
+not reached by scan test. They are clocked in every cycle. With 26 flops
+the blanking ratio is 7.26% (run spare_r9_beside), against 7.14% with the
+flops' clock pins tied low (run spare_floor). A flop in each of the 94
+groups of the first plan gave 9.50% (run spare_r5).
 
 11 Memory self-test
 ===================

@@ -753,43 +753,47 @@ hold.
 ------------
 
 The next change of the block is planned as a metal-only change on the
-routed database of release 2.1. Groups of spare cells are placed through
-the logic, so that such a change finds gates and a flip-flop near any
-register it touches and needs new wiring alone. Spares drive nothing, so
-the function, the equivalence proofs and the timing of the design do not
-see them. The spare flops draw clock power, which section 14.6 gives.
+routed database of release 2.1. Groups of spare gates are placed through
+the logic, so that such a change finds gates near any register it touches
+and needs new wiring alone. Spare flip-flops stand in the groups that lie
+near the ungated clock tree, where one can join the clock with a short
+wire. Spares drive nothing, so the function, the equivalence proofs and
+the timing of the design do not see them. The spare flops draw clock
+power, which section 14.6 gives.
 
 14.2 Group content
 ------------------
 
-Every group holds the cells that a small logic change most often needs, as
-the following table gives. The cell names carry the prefix ``spare_``, the
-region, the group's number and the kind (``spare_arm_0_mux2``).
+Every group holds the gates that a small logic change most often needs,
+and some groups a flip-flop, as the following table gives. The cell names
+carry the prefix ``spare_``, the region, the group's number and the kind
+(``spare_arm_0_mux2``).
 
-==========  ===================  =====  ==========================================
-Kind        Cell                 Count  Inputs
-==========  ===================  =====  ==========================================
-inv         sg13g2_inv_2         1      tied
-nand2       sg13g2_nand2_1       1      tied
-nor2        sg13g2_nor2_1        1      tied
-aoi         sg13g2_a21oi_1       1      tied
-oai         sg13g2_o21ai_1       1      tied
-mux2        sg13g2_mux2_1        1      tied
-xor2        sg13g2_xor2_1        1      tied
-buf         sg13g2_buf_4         1      tied
-flop        sg13g2_dfrbpq_1      1      D tied low, RESET_B tied high, CLK on ``clk``
-tie0        sg13g2_tiehi         1      drives RESET_B and seven gate inputs
-tie1, tie2  sg13g2_tielo         2      drive the other eleven inputs
-==========  ===================  =====  ==========================================
+==========  ===================  ===================  ==========================================
+Kind        Cell                 Count                Inputs
+==========  ===================  ===================  ==========================================
+inv         sg13g2_inv_2         1                    tied
+nand2       sg13g2_nand2_1       1                    tied
+nor2        sg13g2_nor2_1        1                    tied
+aoi         sg13g2_a21oi_1       1                    tied
+oai         sg13g2_o21ai_1       1                    tied
+mux2        sg13g2_mux2_1        1                    tied
+xor2        sg13g2_xor2_1        1                    tied
+buf         sg13g2_buf_4         1                    tied
+flop        sg13g2_dfrbpq_1      1 in 26 of 80        D tied low, RESET_B tied high, CLK on a
+                                 groups               net of the ungated clock tree
+tie0        sg13g2_tiehi         1                    drives RESET_B and seven gate inputs, or
+                                                      eight gate inputs
+tie1, tie2  sg13g2_tielo         2                    drive the other inputs
+==========  ===================  ===================  ==========================================
 
-The 19 inputs of a group need three tie cells, because each tie cell keeps
-the kit's fanout limit of 8. Every output is left open. The gates and tie
-cells are fixed after legalization and marked dont_touch, with their tie
-nets, so that repair, fill and the router leave them. The flip-flop is
-neither fixed nor marked, because the tree builder must connect its clock
-pin. Its clock pin is on the ungated clock ``clk`` from its creation, so the
-flop is a sink of the tree, and a change that uses it needs no new clock
-branch.
+The 17 or 19 inputs of a group need three tie cells, because each tie
+cell keeps the kit's fanout limit of 8. Every output is left open. The
+gates and tie cells are fixed after legalization and marked dont_touch,
+with their tie nets, so that repair, fill and the router leave them. The
+flip-flop is neither fixed nor marked. Its clock pin leaves ``clk`` before
+the tree is built and joins a net of the finished tree (section 14.4), so
+a change that uses it needs no new clock branch.
 
 14.3 Number of groups
 ---------------------
@@ -800,64 +804,86 @@ of about 350 um, from the south capture strips to the north ones. Discs of
 100 um radius cover such a band in three rows, each 117 um high, whose
 centres can stand 2 x (100\ :sup:`2` - 58\ :sup:`2`)\ :sup:`1/2` = 163 um
 apart, which is about 19 groups a row and 57 for the channel. The logic in
-the arm (about 800 x 550 um) and in the gap takes about 29 more, so the
-rule needs about 86 groups. A group of nine cells and three ties is 157.9
+the arm (about 800 x 550 um) and in the gap takes about 29 more, so a
+uniform spread of registers would need about 86 groups. A group of eight
+gates and three ties is 108.9 um\ :sup:`2`, and a flop adds 49.0
 um\ :sup:`2`.
 
-About 1% of the placed cells (about 410 gates and flops, 46 groups) would
-reach every register only at about 150 um. The cover of run
-spare_cover_trial on the release 2.0 placement needed 98 groups at 100 um,
-73 at 120 um and 50 at 150 um. The reach of 100 um is kept, and the block
-holds about 2% spare cells.
+The registers are not spread evenly, and the cover of section 14.4 needs
+79 groups on the placement of run spare_r9_beside. An integer program of
+the same cover found 68, with a lower bound of 65, in a run outside the
+flow that took four minutes. About 1% of the placed cells (about 435
+gates and flops, 52 groups) would reach every register only at about
+130 um, by the same steps run outside the flow. The reach of 100 um is
+kept.
 
 Each region plans one group for every 150 of its registers, so that every
 region has groups in proportion to its logic even where its neighbours'
-groups would reach it. The groups of run spare_r3 by region are given in
-the following table. Every region met its plan from the cover alone.
+groups would reach it. The groups of run spare_r9_beside by region are
+given in the following table. Every region but ``memory_test`` met its
+plan from the cover alone.
 
-==============  ===========================================  =========  =======  ======  ===============  ====
-Region          Logic, by instance name                      Registers  Planned  Groups  Gates and flops  Ties
-==============  ===========================================  =========  =======  ======  ===============  ====
-lane_pair_0     lane pair 0, SRAM pair 0's capture,          512        4        13      117              39
-                transport and enable registers
-lane_pair_1     the same for pair 1                          512        4        7       63               21
-lane_pair_2     the same for pair 2                          512        4        11      99               33
-lane_pair_3     the same for pair 3                          512        4        14      126              42
-lane_pair_4     lane pair 4 and the current row at E4        463        4        10      90               30
-configuration   configuration staging, shadow and active     1,144      8        16      144              48
-input_write     input, write path, current row, row timing,  376        3        3       27               9
+==============  ===========================================  =========  =======  ======  =====  ===============  ====
+Region          Logic, by instance name                      Registers  Planned  Groups  Flops  Gates and flops  Ties
+==============  ===========================================  =========  =======  ======  =====  ===============  ====
+lane_pair_0     lane pair 0, SRAM pair 0's capture,          537        4        11      1      89               33
+                transport and enable registers, pair 0's
+                self-test logic
+lane_pair_1     the same for pair 1                          537        4        7       1      57               21
+lane_pair_2     the same for pair 2                          537        4        11      2      90               33
+lane_pair_3     the same for pair 3                          537        4        11      1      89               33
+lane_pair_4     lane pair 4 and the current row at E4        463        4        6       2      50               18
+configuration   configuration staging, shadow and active     1,144      8        13      8      112              39
+memory_test     memory self-test controller                  48         1        1       1      9                3
+input_write     input, write path, current row, row timing,  376        3        5       3      43               15
                 reset synchronizer
-arm             window, direction scoring, interpolation,    1,419      10       18      162              54
+arm             window, direction scoring, interpolation,    1,419      10       15      7      127              45
                 output
-Total                                                        5,450      41       92      828              276
-==============  ===========================================  =========  =======  ======  ===============  ====
+Total                                                        5,598      42       80      26     666              240
+==============  ===========================================  =========  =======  ======  =====  ===============  ====
 
-The 828 gates and flops are 1.9% of the 42,677 cells of the final layout
-(fill aside), and the 1,104 cells with their ties take 14,522
-um\ :sup:`2`, 2.1% of the cell area (run spare_r3). A new unit gets a line
-of its own in the region list of the flow settings, and the stage stops on
-a register that no region takes.
+The 666 gates and flops are 1.5% of the 43,503 cells of the final layout
+(fill aside), and the 906 cells with their ties take 9,983 um\ :sup:`2`,
+1.4% of the cell area (run spare_r9_beside). A new unit gets a line of
+its own in the region list of the flow settings, and the stage stops on a
+register that no region takes.
 
 14.4 Placement
 --------------
 
 The groups are created after global placement and scan stitching, and
 before legalization and the clock tree. Each register's place on the
-global placement is a candidate centre. The candidate that reaches the
-most registers not yet reached becomes a group, until every register is
-reached, and a group that the others make redundant is dropped. A group
+global placement is a candidate centre. The next group goes to the
+uncovered register that the fewest candidates reach, at the candidate
+that reaches the most registers not yet reached, until every register is
+reached. A group that the others make redundant is dropped. Two groups
+are then merged into one centre wherever that centre reaches every
+register that only those two reached, until no pair merges. A group
 belongs to the region of the register at its centre. A region with fewer
 groups than planned gets more, each at its register farthest from every
-group. All cells of a group start at the centre and legalization spreads
-them. A centre inside a placement region (a lane pair or a capture strip)
-puts the group into that region, because the legalizer keeps other cells
-out of it.
+group. All gates and ties of a group start at the centre and
+legalization spreads them. A cell that starts inside a placement region
+(a lane pair or a capture strip) joins that region, because the legalizer
+keeps other cells out of it.
 
-On the placed layout of run spare_r3 the farthest register is 110.1 um
-from a group centre. Legalization put a group's cells up to 11.5 um from
-its centre on average (27.7 um at most) and moved a group centre by up to
-13.3 um from its register, so the floorplan check allows 15 um over the
-rule, 115 um in all.
+A group holds a flop only where a register or clock gate of the ungated
+clock stands within 75 um of its centre, and the flop starts beside that
+sink. After the tree is built, each flop joins the nearest leaf net of
+the ungated tree that has room for a load under the fanout limit of 8. A
+leaf net is driven by a tree buffer and has a register or clock gate
+among its loads, and the SRAM branches are not used. Where no such leaf
+lies within 75 um, the flop joins the nearest branch net of the ungated
+tree instead, which shifts the arrival of that subtree by a few
+picoseconds. No clock buffer is added. In run spare_r9_beside 12 flops
+joined a leaf of their own region, 10 a leaf of another region and 4 a
+branch net, and the farthest flop is 120.6 um from its net.
+
+On the placed layout of run spare_r9_beside the farthest register is
+105.9 um from a group centre. Legalization put a group's cells up to
+11.5 um from its centre on average and moved a group centre by up to
+13.3 um from its register (run spare_r3), so the floorplan check allows
+15 um over the rule, 115 um in all. A register is at most 628 um from a
+spare flop, and 76% of the registers are within 200 um of one.
 
 14.5 Scan
 ---------
@@ -876,26 +902,36 @@ fails a region with registers and no group, or fewer groups than planned.
 It holds every register within 115 um of a group centre on the placed
 layout, and checks each group's content, its fixed gates and ties, its
 open outputs and its inputs on its own tie cells, and that no spare cell
-is on a chain. The final stage stops if a group has lost a cell or a tie
-net reaches another cell, and writes the list of spares with the hand-off
-views. The placed netlist with its spares is proved equal to the RTL.
+is on a chain. It holds every spare flop on the ungated clock, with its
+clock wire starting within 90 um at another pin of its net. The final
+stage stops if a group has lost a cell, a tie net reaches another cell or
+a spare flop has no clock, and writes the list of spares with the
+hand-off views. The placed netlist with its spares is proved equal to the
+RTL.
 
-The spare gates do not switch. The spare flops are clocked on ``clk`` in
-every cycle, and the tree reaches them across the die outside any clock
-gate, so they add to the power of every window, as the following table
-gives (standard cells, typical corner).
+The spare gates do not switch. A spare flop on the ungated clock draws
+2.25 uW in every window at 103.95 MHz, and its clock wire about as much
+again for every 100 um. The ungated tree of this block is small and
+reaches the ends of the channel only through gated subtrees, so a flop in
+every group would need long wires or branches of its own. The power
+ratios are compared in the following table (standard cells, typical
+corner, 103.95 MHz). Run spare_r5 has a flop in each of 94 groups built
+into the tree, run spare_floor the same flops with their clock pins tied
+low, and run spare_r9_beside the layout of this section.
 
-============================  ===================  ===========
-Figure                        release_2_0_rebuild  power_r3
-============================  ===================  ===========
-Full load                     29.762 mW            30.430 mW
-Vertical blanking             1.847 mW             2.738 mW
-Dark scene                    13.841 mW            14.573 mW
-Blanking ratio                6.21%                9.00%
-Dark-scene ratio              46.50%               47.89%
-============================  ===================  ===========
+============================  ===================  ===========  ===========  ===============
+Figure                        release_2_0_rebuild  spare_r5     spare_floor  spare_r9_beside
+============================  ===================  ===========  ===========  ===============
+Full load                     29.762 mW            30.589 mW    30.061 mW    29.590 mW
+Vertical blanking             1.847 mW             2.904 mW     2.146 mW     2.149 mW
+Dark scene                    13.841 mW            14.658 mW    14.003 mW    13.787 mW
+Blanking ratio                6.21%                9.50%        7.14%        7.26%
+Dark-scene ratio              46.50%               47.92%       46.58%       46.59%
+============================  ===================  ===========  ===========  ===============
 
-The blanking ratio meets the target of section 2 (15%), but not the
-7.69% held since release 1.1. In blanking the 92 flops take 0.21 mW, and
-the clock-tree buffers draw 1.78 mW against 1.05 mW before. With the
-flops' clock pins tied low the ratio was 6.18% (run spare_r4_clock_tied).
+The memory self-test raised the floor of the blanking ratio from 6.18%
+(run spare_r4_clock_tied) to 7.14%, so 94 flops would take 0.21 mW with
+no wire at all, where the limit of 7.69% leaves 0.17 mW. The ratio of
+run spare_r9_beside is 7.26% at both grades. Full load moves by up to
+1.5 mW between layouts of one RTL, so a ratio carries about 0.3 points of
+noise from one layout to the next.

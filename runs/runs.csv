@@ -87,3 +87,13 @@ mbist_r1,2026-12-24,11682a1,final,0.106,0.000,0.042,0,0,,first memory-test RTL (
 so_fast1,2026-12-24,11682a1,sign-off,0.110,0.000,0.048,0,0,,signoff run signoff/dms_fast.toml --only crossings structure slack electrical clocks constrained on mbist_r1: crossings failed (stage[0] of the reset synchronizer fed two flops and function_stage was read as a first stage)
 mbist_r2,2026-12-24,11682a1,final,0.086,0.000,0.084,0,0,,function reset = stage[1] gated by the controller's hold (not committed); so_fast2: crossings structure slack electrical pass; setup +0.051 (blend gate enable) hold +0.074
 mbist_r3,2026-12-24,11682a1,final,0.165,0.000,0.087,0,0,709440,review fixes (BIST enable through two unreset registers; test_mode; set_max_delay on the BIST enables); so_fast3: 20 checks passed (size structure placement crossings grid antenna equiv parasitics electrical slack corners macros clocks constrained exceptions rtl sdc routing lvs drc); setup +0.199 hold +0.067; 34172 synthesized cells
+spare_r5,2026-12-24,b5a1e8a,final,0.045,0.000,0.100,0,0,719669,memory-test RTL with the spare region memory_test (not committed): 94 groups; spare flops on clk built into the tree; power 30.589 / 2.904 / 14.658 mW at 103.95 MHz (9.50% and 47.92%) and 36.708 / 3.484 / 17.589 mW at 124.75 MHz (9.49%); 606 hold buffers
+spare_r6_leaf,2026-12-24,b5a1e8a,final,0.026,0.000,0.073,0,0,738368,spare flops off the clock during the tree build then on the nearest leaf net of their own region (not committed): wires up to 819 um; tree stage skew 2.36 ns; 1190 hold buffers; power 30.693 / 2.691 / 14.580 mW (8.77% and 47.50%); 124.75 MHz 36.833 / 3.228 / 17.495 mW (8.76%)
+spare_r7_nearest,2026-12-24,b5a1e8a,final,0.069,0.000,0.067,0,0,740139,nearest leaf net of any region (not committed): wires up to 526 um; 1349 hold buffers; power 30.478 / 2.609 / 14.421 mW (8.56% and 47.32%); 124.75 MHz 36.574 / 3.129 / 17.304 mW (8.56%)
+spare_floor,2026-12-24,b5a1e8a,final,0.064,0.000,0.099,0,0,731797,spare_r7 with each spare flop's clock pin on its group's tie-low net and a global-route hold margin of 0.03 ns (not committed): power 30.061 / 2.146 / 14.003 mW (7.14% and 46.58%); 124.75 MHz 36.075 / 2.574 / 16.803 mW (7.14%); ungated tree 120 buffers 1.58 mW in blanking against 107 and 1.32 mW in release 2.0; the same variant at margin 0.10 overflowed by 1 track after 685 hold buffers at global route
+spare_r8_flop75,2026-12-24,b5a1e8a,final,0.025,0.000,0.104,0,0,719087,cover with merged pairs (80 groups) and a flop only in the 26 groups with an ungated sink within 75 um (not committed): tree nets up to 216 um from a flop; power 31.041 / 2.302 / 14.643 mW (7.41% and 47.17%); 124.75 MHz 37.251 / 2.760 / 17.571 mW (7.41%)
+spare_r9_beside,2026-12-24,6d00aca,final,0.149,0.000,0.085,0,0,719226,each flop placed beside its ungated sink and hung on a leaf or branch net of the tree: 80 groups 640 gates 26 flops (906 cells with ties 9983 um2); flop wires up to 120.6 um; power 29.590 / 2.149 / 13.787 mW (7.26% and 46.59%); 124.75 MHz 35.510 / 2.577 / 16.543 mW (7.26%); floorplan check eq-placed and early pass; 657 hold buffers
+so_spare_r9,2026-12-24,6d00aca,sign-off,0.157,0.000,0.091,0,0,719226,signoff run --only slack electrical clocks on spare_r9_beside into build/so_spare and build/so_spare_fast: 3 passed at each grade; setup +1.7615 (9.62 ns) +0.1575 (8.016 ns); clock slew 93.44 ps at spare_lane_pair_3_8_flop/CLK
+spare_clock_bad_input,2026-12-24,6d00aca,checks,,,,,,,placed DEF of spare_r9_beside with one spare flop's clock pin off its net: floorplan check failed spare:wiring and spare:clock (1 off the ungated clock)
+channel_release_2_1,2026-12-24,8dbdff4,global route,,,,0,,,make layout-channel on release_2_0_rebuild and spare_r9_beside: overflow 0 in both; BIST pins add at most 8 points of use in front of an SRAM; channel gcells at capacity on Metal5 427 to 617 and Metal3 21 to 74
+bist_timing_r9,2026-12-24,8dbdff4,sign-off,,,,,,,BIST inputs at 8.016 ns on the sign-off parasitics: setup +4.925 slow +6.645 fast; hold +0.256 slow +0.114 fast; BIST enable bound +4.849 slow +6.626 fast; 8 of 8 SRAMs with the four clock pins on one net
