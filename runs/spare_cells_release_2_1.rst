@@ -437,6 +437,22 @@ The worst setup is at ``g_pair[3].u_high`` A_BIST_DIN[23], the worst
 hold at ``g_pair[2].u_high`` B_BIST_ADDR[5] and the worst bound at
 ``g_pair[3].u_low`` A_BIST_EN.
 
+The hand-off read-back of spare_r9_beside failed in the four functional
+sessions and passed in the two shift sessions. The hand-off constraints
+carry the one-period bound on the 16 BIST enable pins, and the static
+timer of the read-back warns on each of them, because the macro's Liberty
+gives these pins no check::
+
+    FAIL  read_sdc                 dms_top.sdc on dms_top.v with the kit's slow Liberty, messages:
+          Warning 1551: build/dms/handoff/dms_top.sdc line 388,
+          'u_line_buffer.g_pair[0].u_high.u_macro/A_BIST_EN' is not a valid endpoint., ...
+    HANDOFF READBACK FAIL (1) func slow
+
+The place-and-route tool and the sign-off timing read the same bound as
+paths that end at these pins, as the table above shows. The failure comes
+with the memory-test constraints and not with the spare cells, and it was
+left open.
+
 8.4 Hold buffers
 ----------------
 
@@ -470,8 +486,9 @@ tree and not at global routing. The buffers were not chased.
 9 Not checked
 =============
 
-The full sign-off was not run on spare_r9_beside. The scan shift and
-four-state simulations and the hand-off read-back were not run on it. The
+The full sign-off was not run on spare_r9_beside. Its scan shift
+simulation (8 chains, 7,700 shifts, 0 errors) and four-state simulation
+passed, and its hand-off read-back failed as section 8.3 gives. The
 clock slew of the spare flops and the figures of section 7.5 rest on one
 layout. The other runs of section 7.1 had no sign-off run. The flop reach
 of 75 um was set from the power budget of run spare_floor and was not
