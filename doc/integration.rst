@@ -595,14 +595,14 @@ The chip's test controller drives it through the three ports in the
 following table, on the south edge beside the scan pins (their places are
 in the pin table of the pins document).
 
-==============  ===  ========================================================================
-Port            Dir  Function
-==============  ===  ========================================================================
-mbist_run       in   high for the whole test; low ends it, finished or not
-mbist_done      out  high from the end of the test until ``mbist_run`` is low
-mbist_fail[7:0] out  sticky fail bit of each SRAM: bit 2k the high-gain SRAM of pair k, bit
-                     2k+1 the low-gain SRAM of pair k
-==============  ===  ========================================================================
+===============  ===  ========================================================================
+Port             Dir  Function
+===============  ===  ========================================================================
+mbist_run        in   high for the whole test; low ends it, finished or not
+mbist_done       out  high from the end of the test until ``mbist_run`` is low
+mbist_fail[7:0]  out  sticky fail bit of each SRAM: bit 2k the high-gain SRAM of pair k, bit
+                      2k+1 the low-gain SRAM of pair k
+===============  ===  ========================================================================
 
 The ports are synchronous to ``clk`` and carry the functional budgets of
 the other ports (4.8 ns in, 3.4 ns out at both grades, 10 ns in shift), and

@@ -664,7 +664,8 @@ every SRAM, so a scan load never switches an SRAM to its BIST inputs.
 13.3 Structure
 --------------
 
-The controller ``dms_mbist`` stands at the south edge beside its ports. It
+The controller ``dms_mbist`` stands in the gap of the south SRAM row, above
+its ports on the south edge. It
 holds the port registers, the sequencer (background, element, operation and
 address), the hold of the functional reset and the result registers. It
 broadcasts one command a clock to the four SRAM pairs: the BIST enable, a

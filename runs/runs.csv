@@ -98,3 +98,5 @@ spare_clock_bad_input,2026-12-24,6d00aca,checks,,,,,,,placed DEF of spare_r9_bes
 channel_release_2_1,2026-12-24,8dbdff4,global route,,,,0,,,make layout-channel on release_2_0_rebuild and spare_r9_beside: overflow 0 in both; BIST pins add at most 8 points of use in front of an SRAM; channel gcells at capacity on Metal5 427 to 617 and Metal3 21 to 74
 bist_timing_r9,2026-12-24,8dbdff4,sign-off,,,,,,,BIST inputs at 8.016 ns on the sign-off parasitics: setup +4.925 slow +6.645 fast; hold +0.256 slow +0.114 fast; BIST enable bound +4.849 slow +6.626 fast; 8 of 8 SRAMs with the four clock pins on one net
 own_checks_r9,2026-12-24,8dbdff4,checks,,,,,,,make scan-shift xprop handoff-readback on spare_r9_beside: scan shift 8 chains 7700 shifts 0 errors; four-state pass; read-back failed the four functional sessions on read_sdc (warning 1551: the one-period bound names the 16 BIST enable pins which have no check in the macro's Liberty) and passed both shift sessions
+rec_r21,2026-12-24,33d2d01,sign-off,0.157,0.000,0.091,0,0,719230,signoff run --record --only (24 checks each; drc lvs coverage mutants gatesim aside) on dms and dms_fast side by side: 24 passed each; dms setup +1.762; runs/signoff.csv renewed
+readback_r21,2026-12-24,33d2d01,hand-off,,,,,,,make handoff-readback failed the four functional sessions on sta warning 1551 for the one-period bound on the 16 BIST enable pins; after the check counts those 16 pins apart: 6 of 6 sessions pass
