@@ -30,9 +30,10 @@
 # What the proof reads, and why each step keeps it sound:
 # - The line buffer and the fusion lanes are cut away, and their outputs to
 #   the window (fused_e9, saturated_e9) become free inputs shared by both
-#   copies. Neither copy changes anything upstream of the window, so a proof
-#   for every sequence of those inputs holds for the sequences that the lanes
-#   give. The same holds for the configuration's dir_margin and dir_limit,
+#   copies, as does the memory self-test's compare result (pair_fail), which
+#   comes from the line buffer. Neither copy changes anything upstream of
+#   the window, so a proof for every sequence of those inputs holds for the
+#   sequences that the lanes give. The same holds for the configuration's dir_margin and dir_limit,
 #   the row timing's step register and its flush comparison (flush_due),
 #   which become free inputs too: the proof then allows runs of any length
 #   and flushes at any time, more than the design can do.
@@ -87,7 +88,7 @@ MUTANTS = {
 }
 
 CUT_MODULES = ["dms_line_buffer", "dms_sram_2p", "dms_fusion_lane"]
-CUT_WIRES = ["fused_e9", "saturated_e9", "dir_margin", "dir_limit", "u_row_timing.step", "u_row_timing.flush_due"]
+CUT_WIRES = ["fused_e9", "saturated_e9", "pair_fail", "dir_margin", "dir_limit", "u_row_timing.step", "u_row_timing.flush_due"]
 TIED_INPUTS = ["scan_en", "test_mode"]
 
 
