@@ -10,8 +10,9 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 2.0 of the block. Release 2.0 signs off one
-layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
+These notes describe release 2.1 of the block, which adds the memory
+self-test (section 11) and spare cells (section 10) to release 2.0. Release
+2.1 signs off one layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
 (8.016 ns), whose functional constraints differ in the clock period alone.
 Scan shift at 25 MHz serves both grades. Synthesis and layout take the
 124.75 MHz grade's constraints.
@@ -49,6 +50,7 @@ dms_top.sdc              functional  103.95 MHz  both    block constraints, 9.62
 dms_top_125mhz.sdc       functional  124.75 MHz  both    block constraints, 8.016 ns, budgets as in dms_top.sdc
 dms_top_shift.sdc        scan shift  both        both    block constraints of scan shift at 25 MHz
 scan_chains.txt          scan shift  both        n/a     register order of each chain, from scan_in to scan_out
+spare_cells.txt          all         both        n/a     spare cells: instance, cell, place, region (section 10)
 spare_cells.txt          all         both        n/a     spare cells for a metal-only change, with cell, place and
                                                          region (section 10)
 =======================  ==========  ==========  ======  ===========================================================
@@ -139,8 +141,32 @@ scan shift  both        fast    +28.694          0.000         +0.071
 The Liberty views model the paths through the ports alone, so the
 block's internal paths do not show at the parent.
 
-1.1 Changes from release 1.2
+1.1 Changes from release 2.0
 ----------------------------
+
+Release 2.1 builds a new layout from the RTL, so every view that comes from
+the layout changes. The views change against release 2.0 as given in the
+following table.
+
+=======================  ==============================================================================
+File                     Change against release 2.0
+=======================  ==============================================================================
+dms_top.gds              new layout, with the memory self-test and the spare cells
+dms_top.lef              ten new pins on the south edge (``mbist_run``, ``mbist_done``,
+                         ``mbist_fail[7:0]``); outline and obstruction rule as in release 2.0
+dms_top.v                netlist of the new layout, with the spare cells
+SPEF, both corners       parasitics of the new layout
+Functional Liberty       same names, both grades, with the arcs of the three new ports
+Shift Liberty            same names; ``mbist_run`` and the new outputs take the shift budgets
+dms_top.sdc,             the one-period bound on the SRAMs' BIST enables, which sta drops with a
+dms_top_125mhz.sdc       warning (section 11)
+dms_top_shift.sdc        ``scan_en`` is timed with the shift budget, no longer held at 1
+scan_chains.txt          chain order of the new layout, with the self-test's registers
+spare_cells.txt          new
+=======================  ==============================================================================
+
+1.2 Changes of release 2.0 from release 1.2
+-------------------------------------------
 
 Release 1.2 was an ECO on release 1.1's routed database, with views of its
 own in build/dms_eco/handoff/. Release 2.0 folds that change into the RTL
@@ -606,7 +632,12 @@ mbist_fail[7:0]  out  sticky fail bit of each SRAM: bit 2k the high-gain SRAM of
 
 The ports are synchronous to ``clk`` and carry the functional budgets of
 the other ports (4.8 ns in, 3.4 ns out at both grades, 10 ns in shift), and
-the functional Liberty views of both grades carry their arcs.
+the functional Liberty views of both grades carry their arcs. The SRAMs' A_BIST_EN
+and B_BIST_EN pins have no timing check in the macro's Liberty. The block's
+functional SDC files bound the paths to them by one period, which the
+layout's timer and sign-off apply, and which sta drops with warning 1551
+("not a valid endpoint") on exactly those 16 pins when it reads the
+hand-off SDC. A parent may see that warning.
 
 11.2 Sequence
 -------------

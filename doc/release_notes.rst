@@ -365,3 +365,89 @@ SRAM inputs, and the tree gained the buffers of the spread lane pairs.
   sign-off mode (design review row G3).
 * The scene with one blend sample in four was not simulated, and the glitch
   share is still not measured.
+
+10 Release 2.1
+==============
+
+Release 2.1 is commit ``53f1181``. It is one layout signed off at both
+grades, as release 2.0, with a memory self-test of the eight SRAMs,
+``scan_en`` timed in shift and spare cells for a metal-only change. The
+stream ports, their cycle timing, latency and the function are those of
+release 2.0. Releases 1.0 to 2.0 stay buildable from their commits.
+
+10.1 Changes
+------------
+
+* Memory self-test (specification, section 13; interface datasheet,
+  section 12): ports ``mbist_run``, ``mbist_done`` and ``mbist_fail[7:0]``
+  on the south edge; March C- with a solid and a checkerboard background
+  over words 0 to 959 and bits 23:0 of all eight SRAMs in 19,209 clocks;
+  commands to the macros' own BIST inputs from pair logic beside each SRAM
+  pair; compare a clock after the existing capture registers; the function
+  held in reset for the test through a gate on the reset synchronizer's
+  output; a quiet cycle on both sides of every BIST enable change, as the
+  SRAM's datasheet asks; no test in ``test_mode``.
+* The BIST clock pins share each SRAM's early branch net with its
+  functional clock pins (specification, section 7.1), and the functional
+  constraints bound the paths to the BIST enables by one period.
+* The shift constraints time ``scan_en`` as an input with the shift budget
+  (specification, section 7.3; design review row G3 closed).
+* 80 spare groups through every region, 26 with a flip-flop on the ungated
+  clock, fixed and marked gates, listed in ``spare_cells.txt`` of the
+  hand-off (specification, section 14); the floorplan check counts them.
+* The bench gains the run ``mbist`` and the project's SRAM model, through
+  which the bench plants stuck-at and address faults in each SRAM; the new
+  case ``mbist`` joins tests/cases/ (verification plan, section 7).
+* The plan was reviewed before the RTL (design review rows B1 to B9).
+
+10.2 Verdict
+------------
+
+``make signoff`` in a clean clone of ``53f1181`` beside the lock, with an
+empty build folder, built the layout from the RTL in 116 s and gave
+**@VERDICT_DMS@** and **@VERDICT_FAST@**. @OWN_CHECKS@ (run
+make_signoff_release_2_1, verdict lines in runs/excerpts/). CI passed on
+the same commit (run ci_release_2_1).
+
+10.3 Figures
+------------
+
+The figures of run make_signoff_release_2_1 are given in the following
+table, at 103.95 MHz and 124.75 MHz where they differ.
+
+=======================================  ==========================  ==========================
+Figure                                   103.95 MHz                  124.75 MHz
+=======================================  ==========================  ==========================
+Setup, worst path, slow corner           @SETUP_DMS@                 @SETUP_FAST@
+Hold, worst of both corners              @HOLD@                      @HOLD@
+Full-load standard-cell power            @FULL@                      @FULL_F@
+Blanking ratio                           @BLANK@                     @BLANK_F@
+Dark-scene ratio                         @DARK@                      @DARK_F@
+``blend`` scene                          @BLEND@                     @BLEND_F@
+Memory self-test, standard cells         @SELF@                      @SELF_F@
+Memory self-test length                  19,209 clocks, 184.79 us    19,209 clocks, 153.98 us
+Cells, synthesized                       @SYNTH@                     same netlist
+=======================================  ==========================  ==========================
+
+The ``blend`` scene comes from run power_blend_release_2_1, ``make power``
+with ``POWER_SCENES=blend`` on the same build. The size of the layout
+against release 2.0 is given in the following table, counted on the final DEFs with fill aside (run count_release_2_1).
+
+===========================================  ============  ============
+Figure                                       Release 2.0   Release 2.1
+===========================================  ============  ============
+Cells                                        41,339        43,511
+Cell area (sign-off)                         685,197 um2   @AREA@ um2
+Registers, spare flops aside                 5,450         5,598
+Spare cells, gates and flops / with ties     none          666 / 906
+Clock-tree buffers                           1,152         1,015
+Hold buffers                                 165           657
+===========================================  ============  ============
+
+10.4 Open items
+---------------
+
+The open items of the README stand. Those new in release 2.1 are the
+self-test's reach (the words and bits that the function uses), the BIST
+enables that the macro's Liberty does not time, the spare flops in 26 of
+the 80 groups, the spare share of 1.5% and the rise of the hold buffers.

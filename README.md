@@ -6,12 +6,96 @@ at 124.75 MHz signed off on the same layout. It takes two binned
 pixels per clock at high and low conversion gain on a 48-bit AXI4-Stream,
 subtracts black levels, scales and blends the two gains, scores edge
 directions and interpolates the missing colors, and returns two RGB pixels
-per clock on a 96-bit AXI4-Stream. It is about 33,600 cells and eight
-1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
+per clock on a 96-bit AXI4-Stream, and tests its own memories. It is about
+34,200 cells and eight 1024x32 two-port SRAMs, implemented flat as level `dms` (top `dms_top`) on
 an L-shaped outline around the serializer, and signed off at 124.75 MHz as
 level `dms_fast`.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
+
+## Release 2.1
+
+Release 2.1 is commit `53f1181`. It is again one layout signed off at
+both grades, and adds three things that a chip team asks for before
+tape-out:
+
+- A memory self-test of the eight SRAMs (specification, section 13;
+  interface datasheet, section 12). `mbist_run` starts a March C- test on
+  all eight SRAMs in parallel, with a solid and a checkerboard background,
+  over the 960 words and 24 bits that the function uses; `mbist_done`
+  rises 19,209 clocks later (184.79 us at 103.95 MHz, 153.98 us at
+  124.75 MHz) and `mbist_fail[7:0]` holds one sticky bit for each SRAM.
+  The controller drives the macros' own BIST inputs through pair logic
+  beside each SRAM pair, compares a clock after the existing capture
+  registers and holds the function in reset while it runs, so the
+  functional SRAM inputs gain no multiplexer and DOUT no new load.
+- `scan_en` timed in shift: the shift constraints time it as an input with
+  the 10 ns shift budget instead of holding it at 1, so its switch between
+  shift and capture is signed off at 25 MHz at both corners, and the shift
+  views carry its arcs (design review row G3, now closed).
+- Spare cells for a metal-only change: 80 groups of eight gates with their
+  tie cells through every region, 26 of them with a flip-flop on the
+  ungated clock, so every register has a group within 106 um (specification,
+  section 14). The flow writes `spare_cells.txt` into the hand-off.
+
+The plan was reviewed before the RTL (design review rows B1 to B9, among
+them the SRAM datasheet's rule of a quiet cycle around every BIST enable
+change, which the macro's Liberty does not time). Runs are recorded in
+"Layout runs of the memory self-test", "Spare cells of release 2.1" and
+"Bench, coverage and mutants of the memory self-test" in runs/.
+
+`make signoff` in a clean clone of `53f1181` beside the lock, with an
+empty build folder (run make_signoff_release_2_1), built the layout from the
+RTL in 116 s and gave **@VERDICT_DMS@** and **@VERDICT_FAST@**, the two
+sign-off runs side by side. @OWN_CHECKS@ Verdict lines are in
+runs/excerpts/make_signoff_release_2_1.txt. CI passed on the same commit
+(run ci_release_2_1). `signoff/pending` lists nothing.
+
+The targets are compared with the measured figures in the following table.
+
+| Target | Release 2.0 (make_signoff_release_2_0) | Release 2.1, dms at 103.95 MHz | Release 2.1, dms_fast at 124.75 MHz |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both grades | @VERDICT_DMS@ | @VERDICT_FAST@ |
+| Setup, worst path, slow | +1.714 / +0.110 ns | @SETUP_DMS@ | @SETUP_FAST@ |
+| Hold, functional, worst of both corners | +0.084 ns | @HOLD@ | @HOLD@ |
+| Throughput, latency, spread (at most 960, 3,100, 0) | 960, 3,097, 0 | 960, 3,097, 0 | 960, 3,097, 0 (same clocks) |
+| Full-load standard-cell power (at most 33.91 mW at 103.95 MHz) | 29.76 / 35.72 mW | @FULL@ | @FULL_F@ |
+| Blanking ratio (at most 7.69%) | 6.21% / 6.20% | @BLANK@ | @BLANK_F@ |
+| Dark-scene ratio (at most 50.0%) | 46.50% / 46.50% | @DARK@ | @DARK_F@ |
+| Every sample blending (`blend` scene) | 37.53 / 45.03 mW | @BLEND@ (run power_blend_release_2_1) | @BLEND_F@ (run power_blend_release_2_1) |
+| Memory self-test, standard cells | none | @SELF@ | @SELF_F@ |
+| Memory self-test length | none | 19,209 clocks, 184.79 us | 19,209 clocks, 153.98 us |
+| Workload power, SRAMs included (sign-off) | 36.53 / 43.83 mW | @WORK@ | @WORK_F@ |
+| Die area (at most 5,940,709 um2) | 5,940,708 um2 | 5,940,708 um2 | same layout |
+| Starting utilization (53%, floorplan check) | 53.33% | @UTIL@ | same layout |
+| Cells (ceiling 62,000, sign-off count) | 33,602 | @SYNTH@ | same layout |
+| Static IR drop, worst rail (at most 3%) | 0.101% / 0.122% | @IR@ | @IR_F@ |
+
+Full load, blanking, dark and the self-test come from the own checks of
+make_signoff_release_2_1 (`make power`, `make power-fast`); the `blend`
+scene from `make power POWER_SCENES=blend` on the same build, which
+`make signoff` does not set.
+
+The layout's size against release 2.0, counted on the final DEF with fill
+aside (`scripts/count_cells.py`, run count_release_2_1), is given in the
+following table.
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| Cells | 41,339 | 43,511 |
+| Cell area (sign-off) | 685,197 um2 | @AREA@ um2 |
+| Registers, spare flops aside | 5,450 | 5,598 |
+| Spare cells (gates and flops / with ties) | none | 666 / 906 (26 flops) |
+| Clock-tree buffers, SRAM branches included | 1,152 | 1,015 |
+| Hold buffers | 165 | 657 |
+
+The hold buffers rose because the tree stage now repairs 482 endpoints,
+mostly ahead of the configuration registers and on scan links, 18 of them
+at BIST pins ("Spare cells of release 2.1", section on the memory test);
+they were not chased. The bench's diff against release 2.0 adds the new
+ports, their connection (`mbist_run` held low in every existing run) and
+the run `mbist`; no existing check, draw or case changed, and the new case
+`mbist` joins tests/cases/.
 
 ## Release 2.0
 
@@ -269,9 +353,6 @@ on every clocked cell kind (power record of release 1.0, section 3).
 - The SRAM macro's Liberty gives no minimum cycle time, so the 124.75 MHz
   grade rests on the macro's access arc and input checks alone
   (specification, section 12.3).
-- The scan enable's switch between shift and capture is timed in neither
-  sign-off mode; the flow repairs its paths in a mode that leaves it free,
-  and the early SRAM clock takes its lead from them (design review row G3).
 - After an early frame start that loads a different active set, the beats
   still in the pipeline are unspecified and can differ between release 1.1
   and 1.2 even where both sets keep the knee rule (design review row E1).
@@ -295,14 +376,31 @@ on every clocked cell kind (power record of release 1.0, section 3).
 - The lane's blend gate assertion checks the gate's enable, since the lane
   has no free-running clock, and skips the first three lane edges after
   start-up.
-- The gate assertions never see `scan_en` high, and the block's shift
-  constraints hold `scan_en` at 1, so its switch between shift and capture
-  is timed only by a parent with the shift views.
+- The gate assertions never see `scan_en` high. Its switch between shift
+  and capture is signed off at the shift clock only; capture at the
+  functional clock is not a mode of the specification.
 - The IR drop is the block's own share, fed at its TopMetal1 pins. The
   chip's TopMetal2 grid and package take the rest of the 3%.
 - The DRC density rules were not checked, since the block has no metal
   fill. Fill is left to chip assembly.
-- The SRAMs have no test access from the block's ports.
+- The memory self-test covers the 960 words and 24 bits of each SRAM that
+  the function uses, not words 960 to 1023 or bits 31:24. It does not run
+  in `test_mode`, and it leaves the configuration at its reset values.
+- The SRAM's Liberty gives A_BIST_EN and B_BIST_EN no timing check. The
+  design keeps a quiet cycle around every change, as the SRAM's datasheet
+  asks, and bounds the paths by one period; sta drops that bound with a
+  warning, which the hand-off read-back counts on exactly those 16 pins.
+- Synthesis warns that the function's reset is a gate of two registers
+  (the synchronizer's output and the self-test hold). They never change at
+  one edge, which the run record explains; no check proves it.
+- Only 26 of the 80 spare groups hold a flip-flop, those within 75 um of the
+  ungated clock: one flop in every group raised the blanking ratio to
+  8.6 to 9.5% (runs spare_r5 to spare_r7). A register can be up to 628 um
+  from a spare flop. The spare cells are 1.5% of the cells, not 1%, because
+  a 100 um reach needs about 80 groups on this floorplan. Spare flops are
+  on no scan chain.
+- Hold buffers rose from 165 to 657, mostly ahead of the configuration
+  registers and on scan links; the cause was not chased.
 
 ## Tools
 
@@ -319,7 +417,8 @@ reference model and the case generator. The IHP SG13G2 kit is read from
 ## Use
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model tests, the bench with coverage and mutants, the planted gate faults,
+model tests, the comparison of the project's SRAM model with the kit's, the
+bench with coverage and mutants, the planted gate faults,
 the mirror-select proof, synthesis, equivalence, the flow through placement,
 equivalence of the placed netlist, `signoff --early` on both grades
 (`dms` and `dms_fast`) and the floorplan check.
@@ -338,6 +437,8 @@ equivalence of the placed netlist, `signoff --early` on both grades
 | `make glitch-share` | two rows of each scene with and without the routed delays (fails: the simulator applies no SDF delays) |
 | `make power-cells` | clocked cells' power in both engines against the Liberty tables |
 | `make pin-table` | regenerates the pin and strap tables of the integration notes |
+| `make sram-model` | compares the project's SRAM model, which plants the bench's memory faults, with the kit's model on random pin activity |
+| `make layout-channel` | global-route use in front of the SRAM pin edges |
 
 Every result is rebuilt from committed files. The build folder `build/` is
 not committed.
@@ -347,7 +448,7 @@ not committed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | top-level testbench, unit testbenches, scan, four-state and power benches, generated cases, planted gate faults, mutant proof |
+| `tb/`, `tests/` | top-level testbench, the SRAM model with its fault planting, unit testbenches, scan, four-state and power benches, generated cases, planted gate faults, mutant proof |
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional mode of each grade and of the scan shift mode |
 | `flow/` | floorplan, grid, scan, placement by lane pair, clock tree with the early SRAM branches, routing, repair, finish and hand-off stages |
