@@ -598,11 +598,18 @@ E4    ``clip`` passes on the patched RTL and fails on release 1.1's with 13,421 
 E5    the datasheet and specification state the release 1.2 rule in the four sections named
 G1    final read slack +0.120 ns at the slow corner at 8.016 ns, leads 0.692 to 0.958 ns on the capture registers (run fast_r9); sign-off setup of ``dms_fast`` +0.110 ns, SIGNOFF PASS (run make_signoff_release_2_0)
 G2    global-route read slacks +0.163 to +0.451 ns (run fast_r9); the stage stops on a negative one
-G3    not covered in the block; open item
+G3    shift setup from ``scan_en`` +27.074 ns slow, +28.595 ns fast; hold +0.397 ns slow, +0.153 ns fast (run so_slack_r3); sign-off slack of mode ``shift`` passes at both levels (run make_signoff_release_2_1)
 G4    no difference over every 12-bit code and black level with six knees and random masks; ``lanes``, ``clip`` and ``dark`` pass with the gate assertion (run bench_rtl2)
 G5    every bench run passes with the decision-value assertion (run bench_rtl2)
 G6    the specification's figures read against the Liberty tables
 G7    ``make handoff-readback`` passes six sessions: two grades and shift at two corners (runs handoff_grades_1 and make_signoff_release_2_0)
+B1    ``mbist`` passes with the wrapper's three-cycle assertion; the 16 BIST enable endpoints are excepted and met at both grades (+4.849 ns slow, +6.626 ns fast at 8.016 ns, run spare_r9_beside); sign-off exceptions pass (run make_signoff_release_2_1)
+B2    ``mbist`` passes with resets in mid-test and the assertion active through reset; the BIST enables fall at the second edge of the reset (run bench_mbist_2)
+B3    ``mbist`` passes its test-mode part, which caught the mutant that lets the test run in test mode (run mutants_mbist_2); scan shift through every chain passes (run make_signoff_release_2_1)
+B4    every bench run passes with the 33 gate rules; ``make gate-faults`` catches 16 of 16, the four new ones among them (run ci_release_2_1)
+B5    ``mbist`` passes its restarts, at once and after idle cycles, at the cycle the rule gives (run bench_mbist_2)
+B6    ``mbist`` replays the case ``mbist`` bit-exact after each test, from memories left in the test's state (run bench_mbist_2)
 B7    80 groups from the cover of the placed registers; the floorplan check passes on the placed layout with the farthest register 105.9 um from a group centre, against 115 um (run spare_r9_beside)
+B8    the floorplan check passes with 26 spare flops on no chain (item spare:scan, run spare_r9_beside); the case of an unchained flop outside the spare cells was not planted
 B9    a flop in each group gave a blanking ratio of 9.50 % (run spare_r5), and the flops would take 0.21 mW over a floor of 7.14 % without any wire (run spare_floor); flops stand only in the 26 groups beside the ungated clock, 7.26 % at both grades (run spare_r9_beside)
 ====  ==========================================================================================
