@@ -17,14 +17,13 @@ self-test (section 11) and spare cells (section 10) to release 2.0. Release
 Scan shift at 25 MHz serves both grades. Synthesis and layout take the
 124.75 MHz grade's constraints.
 
-Every figure names the run that gave it. Run make_signoff_release_2_0
-wrote the views of release 2.0 with ``make handoff`` from the routed
-database of the release 2.0 flow, in a clean clone of the release commit,
-and read them back with ``make handoff-readback``. Run handoff_grades_1
-tried the views and their read-back on an earlier layout.
-Figures that name a run of releases 1.0 to 1.2 (make_signoff_release,
-make_signoff_release_1_1 and make_signoff_release_1_2) describe the layout
-of that release and were not measured again on the layout of release 2.0.
+Every figure names the run that gave it. Run make_signoff_release_2_1
+wrote the views of release 2.1 with ``make handoff`` from the routed
+database of the release 2.1 flow, in a clean clone of the release commit,
+and read them back with ``make handoff-readback``. Figures that name a run
+of releases 1.0 to 2.0 (make_signoff_release, make_signoff_release_1_1,
+make_signoff_release_1_2, make_signoff_release_2_0) describe the layout of
+that release and were not measured again on the layout of release 2.1.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
@@ -102,21 +101,20 @@ checked for every port that the mode needs, the parent is timed with the
 specification's port budgets at the block's clock pin (4.8 ns in and
 3.4 ns out at both grades, 10 ns in shift), and the hand-off SDC of the
 mode and grade is read on the block's netlist. Run
-make_signoff_release_2_0 gave the following figures.
+make_signoff_release_2_1 gave the following figures.
 
 ==========  ==========  ======  ==========  ==========
 Mode        Grade       Corner  Setup (ns)  Hold (ns)
 ==========  ==========  ======  ==========  ==========
-functional  103.95 MHz  slow    +3.943      +0.669
-functional  103.95 MHz  fast    +4.386      +0.239
-functional  124.75 MHz  slow    +2.339      +0.669
-functional  124.75 MHz  fast    +2.782      +0.239
-scan shift  both        slow    +27.723     +0.669
-scan shift  both        fast    +29.046     +0.239
+functional  103.95 MHz  slow    +4.211      +0.609
+functional  103.95 MHz  fast    +4.558      +0.195
+functional  124.75 MHz  slow    +2.607      +0.609
+functional  124.75 MHz  fast    +2.954      +0.195
+scan shift  both        slow    +27.991     +0.609
+scan shift  both        fast    +29.097     +0.195
 ==========  ==========  ======  ==========  ==========
 
-The worst functional paths are the setup of ``scan_in[4]`` and the hold of
-``scan_in[5]`` (slow) and ``scan_in[2]`` (fast). These differ from the
+The parent's figures differ from the
 block's own port slack because the block counts its budgets from the mean
 register clock arrival, and the parent from the clock pin with the tree's
 insertion delay inside the model.
@@ -124,18 +122,18 @@ insertion delay inside the model.
 The same sessions that write the Liberty views also time the block's own
 netlist with its parasitics and the view's constraints. Their final
 reports gave the figures in the following table (run
-make_signoff_release_2_0). They come from the layout flow's timer and are
+make_signoff_release_2_1). They come from the layout flow's timer and are
 not sign-off figures.
 
 ==========  ==========  ======  ===============  ============  ==============
 Mode        Grade       Corner  Setup WNS (ns)   TNS (ns)      Hold WNS (ns)
 ==========  ==========  ======  ===============  ============  ==============
-functional  103.95 MHz  slow    +1.724           0.000         +0.243
-functional  103.95 MHz  fast    +3.895           0.000         +0.071
-functional  124.75 MHz  slow    +0.120           0.000         +0.243
-functional  124.75 MHz  fast    +2.291           0.000         +0.071
-scan shift  both        slow    +27.088          0.000         +0.244
-scan shift  both        fast    +28.694          0.000         +0.071
+functional  103.95 MHz  slow    +1.753           0.000         +0.194
+functional  103.95 MHz  fast    +3.923           0.000         +0.085
+functional  124.75 MHz  slow    +0.149           0.000         +0.194
+functional  124.75 MHz  fast    +2.319           0.000         +0.085
+scan shift  both        slow    +27.140          0.000         +0.194
+scan shift  both        fast    +28.649          0.000         +0.085
 ==========  ==========  ======  ===============  ============  ==============
 
 The Liberty views model the paths through the ports alone, so the

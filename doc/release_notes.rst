@@ -405,7 +405,7 @@ release 2.0. Releases 1.0 to 2.0 stay buildable from their commits.
 
 ``make signoff`` in a clean clone of ``53f1181`` beside the lock, with an
 empty build folder, built the layout from the RTL in 116 s and gave
-**@VERDICT_DMS@** and **@VERDICT_FAST@**. @OWN_CHECKS@ (run
+**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**. Every own check passed on the final netlist: scan shift through all eight chains (699 or 700 registers, 7,700 shifts), the four-state simulation (27,811 cycles), the floorplan check with the spare groups, the power ratios and the self-test power at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 67 min 34 s (run
 make_signoff_release_2_1, verdict lines in runs/excerpts/). CI passed on
 the same commit (run ci_release_2_1).
 
@@ -418,15 +418,15 @@ table, at 103.95 MHz and 124.75 MHz where they differ.
 =======================================  ==========================  ==========================
 Figure                                   103.95 MHz                  124.75 MHz
 =======================================  ==========================  ==========================
-Setup, worst path, slow corner           @SETUP_DMS@                 @SETUP_FAST@
-Hold, worst of both corners              @HOLD@                      @HOLD@
-Full-load standard-cell power            @FULL@                      @FULL_F@
-Blanking ratio                           @BLANK@                     @BLANK_F@
-Dark-scene ratio                         @DARK@                      @DARK_F@
-``blend`` scene                          @BLEND@                     @BLEND_F@
-Memory self-test, standard cells         @SELF@                      @SELF_F@
+Setup, worst path, slow corner           +1.762 ns                 +0.157 ns
+Hold, worst of both corners              +0.091 ns                      +0.091 ns
+Full-load standard-cell power            29.59 mW                      35.51 mW
+Blanking ratio                           7.26% (2.15 mW)                     7.26% (2.58 mW)
+Dark-scene ratio                         46.59% (13.79 mW)                      46.59% (16.54 mW)
+``blend`` scene                          37.08 mW                     44.50 mW
+Memory self-test, standard cells         8.13 mW                      9.75 mW
 Memory self-test length                  19,209 clocks, 184.79 us    19,209 clocks, 153.98 us
-Cells, synthesized                       @SYNTH@                     same netlist
+Cells, synthesized                       34,172                     same netlist
 =======================================  ==========================  ==========================
 
 The ``blend`` scene comes from run power_blend_release_2_1, ``make power``
@@ -437,7 +437,7 @@ against release 2.0 is given in the following table, counted on the final DEFs w
 Figure                                       Release 2.0   Release 2.1
 ===========================================  ============  ============
 Cells                                        41,339        43,511
-Cell area (sign-off)                         685,197 um2   @AREA@ um2
+Cell area (sign-off)                         685,197 um2   719,230 um2
 Registers, spare flops aside                 5,450         5,598
 Spare cells, gates and flops / with ties     none          666 / 906
 Clock-tree buffers                           1,152         1,015

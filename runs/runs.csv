@@ -100,3 +100,8 @@ bist_timing_r9,2026-12-24,8dbdff4,sign-off,,,,,,,BIST inputs at 8.016 ns on the 
 own_checks_r9,2026-12-24,8dbdff4,checks,,,,,,,make scan-shift xprop handoff-readback on spare_r9_beside: scan shift 8 chains 7700 shifts 0 errors; four-state pass; read-back failed the four functional sessions on read_sdc (warning 1551: the one-period bound names the 16 BIST enable pins which have no check in the macro's Liberty) and passed both shift sessions
 rec_r21,2026-12-24,33d2d01,sign-off,0.157,0.000,0.091,0,0,719230,signoff run --record --only (24 checks each; drc lvs coverage mutants gatesim aside) on dms and dms_fast side by side: 24 passed each; dms setup +1.762; runs/signoff.csv renewed
 readback_r21,2026-12-24,33d2d01,hand-off,,,,,,,make handoff-readback failed the four functional sessions on sta warning 1551 for the one-period bound on the 16 BIST enable pins; after the check counts those 16 pins apart: 6 of 6 sessions pass
+mutant_proof_r21,2026-12-24,53f1181,proof,,,,,,,make mutant-proof with pair_fail shared: mirror-select equal (prove_zero prove_common; live at step 18); format-error differs at step 4; centre mutant at step 23; before the fix (CI of 33d2d01 stopped by it) every mutant differed at step 4 on mbist_fail
+make_signoff_release_2_1,2026-12-24,53f1181,sign-off,0.157,0.000,0.091,0,0,719230,make signoff in a clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 passed (setup +1.762) and SIGNOFF PASS dms_fast 30 passed; flow 116 s; own checks pass (scan 8 chains 699-700 7700 shifts; xprop 27811 cycles; floorplan; power 29.590 / 2.149 / 13.787 mW selftest 8.127 and at 124.75 MHz 35.510 / 2.577 / 16.543 selftest 9.752; read-back 6 sessions); make exit 0 after 4054 s
+power_blend_release_2_1,2026-12-24,53f1181,power,,,,,,,make power POWER_SCENES=blend on the release build: blend 37.080 mW (125.31% of full load); at 8.016 ns 44.498 mW; other figures equal to make_signoff_release_2_1
+count_release_2_1,2026-12-24,53f1181,count,,,,,,719230,scripts/count_cells.py on the final DEF of make_signoff_release_2_1: 43511 cells 5624 registers (26 spare flops) 1015 tree buffers 657 hold buffers 906 spare cells; release 2.0 (count_release_2_0) 41339 5450 1152 165
+ci_release_2_1,2026-12-24,53f1181,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 11 passed 0 failed in 1023 s

@@ -46,8 +46,8 @@ change, which the macro's Liberty does not time). Runs are recorded in
 
 `make signoff` in a clean clone of `53f1181` beside the lock, with an
 empty build folder (run make_signoff_release_2_1), built the layout from the
-RTL in 116 s and gave **@VERDICT_DMS@** and **@VERDICT_FAST@**, the two
-sign-off runs side by side. @OWN_CHECKS@ Verdict lines are in
+RTL in 116 s and gave **SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**, the two
+sign-off runs side by side. Every own check passed on the final netlist: scan shift through all eight chains (699 or 700 registers, 7,700 shifts), the four-state simulation (27,811 cycles), the floorplan check with the spare groups, the power ratios and the self-test power at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 67 min 34 s. Verdict lines are in
 runs/excerpts/make_signoff_release_2_1.txt. CI passed on the same commit
 (run ci_release_2_1). `signoff/pending` lists nothing.
 
@@ -55,21 +55,21 @@ The targets are compared with the measured figures in the following table.
 
 | Target | Release 2.0 (make_signoff_release_2_0) | Release 2.1, dms at 103.95 MHz | Release 2.1, dms_fast at 124.75 MHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both grades | @VERDICT_DMS@ | @VERDICT_FAST@ |
-| Setup, worst path, slow | +1.714 / +0.110 ns | @SETUP_DMS@ | @SETUP_FAST@ |
-| Hold, functional, worst of both corners | +0.084 ns | @HOLD@ | @HOLD@ |
+| Sign-off | SIGNOFF PASS at both grades | SIGNOFF PASS dms: 30 passed | SIGNOFF PASS dms_fast: 30 passed |
+| Setup, worst path, slow | +1.714 / +0.110 ns | +1.762 ns | +0.157 ns |
+| Hold, functional, worst of both corners | +0.084 ns | +0.091 ns | +0.091 ns |
 | Throughput, latency, spread (at most 960, 3,100, 0) | 960, 3,097, 0 | 960, 3,097, 0 | 960, 3,097, 0 (same clocks) |
-| Full-load standard-cell power (at most 33.91 mW at 103.95 MHz) | 29.76 / 35.72 mW | @FULL@ | @FULL_F@ |
-| Blanking ratio (at most 7.69%) | 6.21% / 6.20% | @BLANK@ | @BLANK_F@ |
-| Dark-scene ratio (at most 50.0%) | 46.50% / 46.50% | @DARK@ | @DARK_F@ |
-| Every sample blending (`blend` scene) | 37.53 / 45.03 mW | @BLEND@ (run power_blend_release_2_1) | @BLEND_F@ (run power_blend_release_2_1) |
-| Memory self-test, standard cells | none | @SELF@ | @SELF_F@ |
+| Full-load standard-cell power (at most 33.91 mW at 103.95 MHz) | 29.76 / 35.72 mW | 29.59 mW | 35.51 mW |
+| Blanking ratio (at most 7.69%) | 6.21% / 6.20% | 7.26% (2.15 mW) | 7.26% (2.58 mW) |
+| Dark-scene ratio (at most 50.0%) | 46.50% / 46.50% | 46.59% (13.79 mW) | 46.59% (16.54 mW) |
+| Every sample blending (`blend` scene) | 37.53 / 45.03 mW | 37.08 mW (run power_blend_release_2_1) | 44.50 mW (run power_blend_release_2_1) |
+| Memory self-test, standard cells | none | 8.13 mW | 9.75 mW |
 | Memory self-test length | none | 19,209 clocks, 184.79 us | 19,209 clocks, 153.98 us |
-| Workload power, SRAMs included (sign-off) | 36.53 / 43.83 mW | @WORK@ | @WORK_F@ |
+| Workload power, SRAMs included (sign-off) | 36.53 / 43.83 mW | 36.67 mW | 44.01 mW |
 | Die area (at most 5,940,709 um2) | 5,940,708 um2 | 5,940,708 um2 | same layout |
-| Starting utilization (53%, floorplan check) | 53.33% | @UTIL@ | same layout |
-| Cells (ceiling 62,000, sign-off count) | 33,602 | @SYNTH@ | same layout |
-| Static IR drop, worst rail (at most 3%) | 0.101% / 0.122% | @IR@ | @IR_F@ |
+| Starting utilization (53%, floorplan check) | 53.33% | 53.61% | same layout |
+| Cells (ceiling 62,000, sign-off count) | 33,602 | 34,172 | same layout |
+| Static IR drop, worst rail (at most 3%) | 0.101% / 0.122% | 0.084% | 0.100% |
 
 Full load, blanking, dark and the self-test come from the own checks of
 make_signoff_release_2_1 (`make power`, `make power-fast`); the `blend`
@@ -83,7 +83,7 @@ following table.
 | Figure | Release 2.0 | Release 2.1 |
 |---|---|---|
 | Cells | 41,339 | 43,511 |
-| Cell area (sign-off) | 685,197 um2 | @AREA@ um2 |
+| Cell area (sign-off) | 685,197 um2 | 719,230 um2 |
 | Registers, spare flops aside | 5,450 | 5,598 |
 | Spare cells (gates and flops / with ties) | none | 666 / 906 (26 flops) |
 | Clock-tree buffers, SRAM branches included | 1,152 | 1,015 |
