@@ -291,25 +291,25 @@ the simulator applies no delays from an SDF file (tools/).
 ## Targets and results
 
 The table gives each target of the block specification against the
-measured result of run make_signoff_release_2_0 (release 2.0), at each
+measured result of run make_signoff_release_2_1 (release 2.1), at each
 grade. Earlier releases' figures are in the release notes.
 
 | Target | Specification | dms, 103.95 MHz | dms_fast, 124.75 MHz |
 |---|---|---|---|
-| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns | +1.714 ns worst slack, TNS 0 | +0.110 ns worst slack, TNS 0 |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.084 ns worst | +0.084 ns worst |
-| Scan shift mode | 25 MHz, eight chains | passes sign-off; 8 chains of 681 or 682, shift simulation passes | same |
+| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns | +1.762 ns worst slack, TNS 0 | +0.157 ns worst slack, TNS 0 |
+| Hold, slow and fast corners | 0.05 ns uncertainty | +0.091 ns worst | +0.091 ns worst |
+| Scan shift mode | 25 MHz, eight chains | passes sign-off, `scan_en` timed; 8 chains of 699 or 700, shift simulation passes | same |
 | Port budgets | input 4.8 ns, output 3.4 ns | met (sign-off) | met (sign-off) |
 | Throughput | 960 clocks per row | 960 (bench workload run) | 960 |
 | Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | 3,097, spread 0 |
 | Outline | fixed at RTL freeze, 3,081.60 x 1,927.80 um | die area 5,940,708 um2 against at most 5,940,709 | same layout |
-| Starting utilization | 53% | 53.33% of the L (floorplan check) | same layout |
+| Starting utilization | 53% | 53.61% of the L (floorplan check) | same layout |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified (routing check, floorplan check) | same layout |
-| Static IR drop | 3% per rail | 0.101% worst rail | 0.122% worst rail |
-| Power in vertical blanking | at most 15% of full load (7.69% since release 1.1) | 6.21% (1.85 mW) | 6.20% (2.21 mW) |
-| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.50% (13.84 mW) | 46.50% (16.61 mW) |
-| Full load | at most 33.91 mW at 103.95 MHz (release 1.1) | 29.76 mW | 35.72 mW |
-| Size | about 31,000 cells, 8 SRAMs | 33,602 synthesized cells, 2 scored directions | same layout |
+| Static IR drop | 3% per rail | 0.084% worst rail | 0.100% worst rail |
+| Power in vertical blanking | at most 15% of full load (7.69% since release 1.1) | 7.26% (2.15 mW) | 7.26% (2.58 mW) |
+| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.59% (13.79 mW) | 46.59% (16.54 mW) |
+| Full load | at most 33.91 mW at 103.95 MHz (release 1.1) | 29.59 mW | 35.51 mW |
+| Size | about 31,000 cells, 8 SRAMs | 34,172 synthesized cells, 2 scored directions | same layout |
 | DRC and LVS | no marker, no waiver | passes sign-off | same layout |
 | Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both grades and both modes at both corners, read back by a parent netlist | same |
 
