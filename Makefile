@@ -60,6 +60,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/power.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Main targets
