@@ -27,7 +27,7 @@ ECO_COPY_FILES   = $(shell find $(ECO_COPY) -type f | sort)
 ECO_SYNTH_MAKE  := $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth \
                    EQ_DIR=$(ECO_DIR)/eq
 
-.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check
+.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check eco-header-faults
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -73,3 +73,12 @@ ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff/eco_bench
+
+# ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+
+# Faults in the header format check of the patched RTL, each of which the
+# header case must catch
+eco-header-faults: $(ECO_SRC)/patched
+	python3 tests/header_faults.py
