@@ -27,7 +27,7 @@ ECO_COPY_FILES   = $(shell find $(ECO_COPY) -type f | sort)
 ECO_SYNTH_MAKE  := $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth \
                    EQ_DIR=$(ECO_DIR)/eq
 
-.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check eco-header-faults
+.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check eco-header-faults eco-stuck-faults
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -82,3 +82,10 @@ eco-bench: $(ECO_SRC)/patched
 # header case must catch
 eco-header-faults: $(ECO_SRC)/patched
 	python3 tests/header_faults.py
+
+# Stuck-at 0 and 1 on each input pin of the new logic in the ECO netlist,
+# listed as 'INSTANCE PIN' lines, each of which the header case must catch
+ECO_STUCK_PINS ?= $(ECO_LAYOUT)/eco_input_pins.txt
+
+eco-stuck-faults: $(ECO_SRC)/patched
+	python3 tests/eco_stuck_faults.py $(ECO_LAYOUT)/6_final.v $(ECO_STUCK_PINS)
