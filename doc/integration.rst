@@ -613,8 +613,10 @@ groups of the first plan gave 9.50% (run spare_r5).
 -------------------
 
 The block tests its eight SRAMs with a March C- test of 10 operations a
-word, once with a solid and once with a checkerboard background, over the
-960 words and 24 bits that the function uses (specification, section 13).
+word, once with a solid and once with an alternating-bit background, over
+the 960 words and 24 bits that the function uses (specification, section
+13). The coupling faults that the two backgrounds reach are given in the
+specification, section 13.1.
 The chip's test controller drives it through the three ports in the
 following table, on the south edge beside the scan pins (their places are
 in the pin table of the pins document).

@@ -380,8 +380,8 @@ release 2.0. Releases 1.0 to 2.0 stay buildable from their commits.
 
 * Memory self-test (specification, section 13; interface datasheet,
   section 12): ports ``mbist_run``, ``mbist_done`` and ``mbist_fail[7:0]``
-  on the south edge; March C- with a solid and a checkerboard background
-  over words 0 to 959 and bits 23:0 of all eight SRAMs in 19,209 clocks;
+  on the south edge; March C- with a solid and an alternating-bit
+  background over words 0 to 959 and bits 23:0 of all eight SRAMs in 19,209 clocks;
   commands to the macros' own BIST inputs from pair logic beside each SRAM
   pair; compare a clock after the existing capture registers; the function
   held in reset for the test through a gate on the reset synchronizer's

@@ -586,10 +586,10 @@ grade.
 -------------
 
 A self-test controller runs a March C- test on all eight SRAMs in parallel,
-once with a solid data background and once with a checkerboard, and reports
-one sticky fail bit for each SRAM. The chip's test controller starts it with
-``mbist_run`` at production test and at power-up, and reads ``mbist_done``
-and ``mbist_fail``. The ports, the cycle timing and every change of mode are
+once with a solid data background and once with an alternating-bit
+background, and reports one sticky fail bit for each SRAM. The chip's test
+controller starts it with ``mbist_run`` at production test and at power-up,
+and reads ``mbist_done`` and ``mbist_fail``. The ports, the cycle timing and every change of mode are
 given in the interface datasheet, section 12.
 
 The test covers words 0 to 959 and bits 23:0 of every SRAM, which are
@@ -602,7 +602,7 @@ on each SRAM's DOUT, on the path with the least margin at the fast grade.
 The test has the six elements of March C-, with 10 operations a word, in the
 following table. In the table a run up the addresses goes from word 0 to
 word 959, and a run down from 959 to 0. Every element is run with the solid
-background and then, in full, with the checkerboard.
+background and then, in full, with the alternating-bit background.
 
 =======  =========  ================  ==========
 Element  Order      Operations        Clocks
@@ -615,9 +615,40 @@ M4       down       read 1, write 0   1,920
 M5       up         read 0            960
 =======  =========  ================  ==========
 
-A value of 0 or 1 stands for a 24-bit word. With the solid background 0 is
-0x000000 and 1 is 0xFFFFFF. With the checkerboard, in which neighbouring
-bits of a word hold opposite values, 0 is 0xAAAAAA and 1 is 0x555555.
+A value of 0 or 1 stands for a 24-bit word, the same at every address.
+With the solid background 0 is 0x000000 and 1 is 0xFFFFFF. With the
+alternating-bit background the even and the odd bits of a word hold
+opposite values, 0 is 0xAAAAAA and 1 is 0x555555. It is not a
+checkerboard, which would also alternate from one address to the next.
+
+The backgrounds are defined on logical bits and addresses. The macro has a
+column mux of 2 and no published bit map, so it is not known which
+physical cells are neighbours, or whether the cell beside a bit belongs to
+the same word. The coupling faults between two cells that the test reaches
+are therefore stated for logical bits and words, for unlinked faults, as
+follows:
+
+- Between two words, March C- with the solid background runs every bit
+  through the sequence of a bit-oriented memory, so it reaches inversion,
+  idempotent and state coupling faults in both directions, wherever the two
+  cells lie.
+- Inside a word, aggressor and victim are written in the same operation.
+  Such a fault is reached only if it acts on the victim after that write.
+  With the solid background both bits always hold equal values, so a state
+  coupling fault that forces the victim to the aggressor's value, and an
+  idempotent coupling fault that forces it to the value just written to
+  both, is not sensitized. The opposite polarity and inversion coupling
+  faults are sensitized.
+- The alternating-bit background gives an even and an odd bit opposite
+  values, so it sensitizes the state and idempotent coupling faults between
+  them that the solid background leaves out. Two even or two odd bits hold
+  equal values in both backgrounds, and those faults between them are not
+  reached.
+
+Linked faults and faults that need three or more cells are not claimed.
+The bench plants stuck-at and address faults alone (verification plan,
+section 7.1), so the statements above follow from the March C- sequence
+and were not simulated.
 
 The controller issues one operation a clock, in the order of the table, so a
 read and the write of the same word are one clock apart, writes go to port A

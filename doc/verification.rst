@@ -505,9 +505,10 @@ cycle of the run.
 The bench was first seen failing on a behavioural stand-in of the
 controller with one fault at a time: ``mbist_done`` one cycle late, the
 bits of one pair swapped, a compare of bits 22:0, element M3 run up, the
-checkerboard values swapped, one operation after edge m+3, no clear of the
-fail bits, a restart at m+5, a start after a reset in r+3, a hold released
-one cycle early and the BIST enables three cycles late. Each was caught.
+values of the alternating-bit background swapped, one operation after edge
+m+3, no clear of the fail bits, a restart at m+5, a start after a reset in
+r+3, a hold released one cycle early and the BIST enables three cycles
+late. Each was caught.
 
 7.3 Other checks
 ----------------

@@ -21,7 +21,7 @@ tape-out:
 
 - A memory self-test of the eight SRAMs (specification, section 13;
   interface datasheet, section 12). `mbist_run` starts a March C- test on
-  all eight SRAMs in parallel, with a solid and a checkerboard background,
+  all eight SRAMs in parallel, with a solid and an alternating-bit background,
   over the 960 words and 24 bits that the function uses; `mbist_done`
   rises 19,209 clocks later (184.79 us at 103.95 MHz, 153.98 us at
   124.75 MHz) and `mbist_fail[7:0]` holds one sticky bit for each SRAM.
