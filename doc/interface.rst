@@ -125,7 +125,8 @@ Packets arrive in vertical blanking. A packet has exactly 10 beats:
 ======  ============================================================================
 Beat    Content
 ======  ============================================================================
-0       header: bits 47:32 = 0xCF61, bits 7:0 = 10 (packet length); others ignored
+0       header: bits 47:32 = 0xCF61, bits 31:16 reserved (0), bits 15:8 packet
+        format version (0), bits 7:0 = 10 (packet length)
 1       high-gain black levels: R 11:0, Gr 23:12, Gb 35:24, B 47:36
 2       low-gain black levels, same layout
 3       gain ratio 11:0 (unsigned 4.8), knee 23:12; others ignored
@@ -142,13 +143,23 @@ reflection, no final XOR; the check value of the ASCII string "123456789" is
 0x29B1). It covers the 54 bytes of beats 0 to 8, each beat sent as six bytes
 from bits 47:40 down to bits 7:0.
 
-A packet is accepted when it has exactly 10 beats, the header's bits 47:32
-and 7:0 are 0xCF61 and 10, and the CRC matches. Its values are then written
-to the shadow set, and the shadow set is copied to the active set when a
-frame starts (section 5). A packet whose last beat is presented before the
-start-of-frame beat, even in the cycle just before it, is applied at that
-frame start. Every lane,
+A packet is accepted when it has exactly 10 beats, the header's bits 47:32,
+31:8 and 7:0 are 0xCF61, 0 and 10, and the CRC matches. Its values are then
+written to the shadow set, and the shadow set is copied to the active set
+when a frame starts (section 5). A header with any other value in these
+bits is a wrong header, and its packet is rejected as section 8 gives. A
+packet whose last beat is presented before the start-of-frame beat, even in
+the cycle just before it, is applied at that frame start. Every lane,
 direction and interpolation step of a frame uses that frame's active set.
+
+The check of header bits 31:8 is new in release 2.2. Release 2.1 ignores
+these bits, and both releases handle every packet whose header has them at
+0 alike. A header with any of bits 31:8 set is rejected at its packet's
+tlast with one ``sts_cfg_rejected`` pulse, in the cycle in which a wrong tag
+or length is rejected, and the shadow set is unchanged. A packet that
+is also cut, overlong or short is rejected once, at the beat that section 8
+gives for that cause. The check keeps a block of this release from applying
+the fields of a later packet format, which it would read differently.
 
 4 Output stream
 ===============
@@ -291,7 +302,8 @@ Each status output pulses for one cycle, once per event, as listed below.
 Output              Event
 ==================  ============================================================
 sts_cfg_rejected    a packet that is cut by a pixel beat, has more or fewer
-                    than 10 beats, has a wrong header or fails its CRC
+                    than 10 beats, has a wrong header (section 3.3, header
+                    bits 31:8 from release 2.2) or fails its CRC
 sts_cfg_applied     a frame start after a packet was accepted since the
                     previous frame start or reset, even with equal values
 sts_format_error    each malformed input event of section 8
@@ -336,7 +348,7 @@ Configuration beat during a run                the step has no pixel beat, as ab
 Packet cut by a pixel beat                     rejected at that beat, whether the beat is taken or ignored; the shadow set is unchanged
 Packet of more than 10 beats                   rejected at beat 11; its later beats are ignored until tlast
 Packet of fewer than 10 beats                  rejected at its tlast
-Wrong header or CRC                            rejected at its tlast
+Wrong header or CRC                            rejected at its tlast; the shadow set is unchanged (header bits 31:8 checked from release 2.2, section 3.3)
 =============================================  ==========================================================================
 
 Each ignored pixel beat gives its own pulse. The reset itself gives no pulse

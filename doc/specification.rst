@@ -785,9 +785,9 @@ hold.
 ------------
 
 The next change of the block is planned as a metal-only change on the
-routed database of release 2.1. Groups of spare gates are placed through
-the logic, so that such a change finds gates near any register it touches
-and needs new wiring alone. Spare flip-flops stand in the groups that lie
+routed database of release 2.1 (section 15). Groups of spare gates are
+placed through the logic, so that such a change finds gates near any
+register it touches and needs new wiring alone. Spare flip-flops stand in the groups that lie
 near the ungated clock tree, where one can join the clock with a short
 wire. Spares drive nothing, so the function, the equivalence proofs and
 the timing of the design do not see them. The spare flops draw clock
@@ -967,3 +967,37 @@ no wire at all, where the limit of 7.69% leaves 0.17 mW. The ratio of
 run spare_r9_beside is 7.26% at both grades. Full load moves by up to
 1.5 mW between layouts of one RTL, so a ratio carries about 0.3 points of
 noise from one layout to the next.
+
+15 Packet format check
+======================
+
+15.1 Requirement
+----------------
+
+From release 2.2 the configuration parser checks bits 31:8 of a packet's
+header beat. Bits 15:8 carry the packet format version, which is 0 for this
+block, and bits 31:16 are reserved and must be 0. A header with any of
+these bits set is a wrong header, and its packet is rejected at its tlast
+as one with a wrong tag or length, with the shadow set unchanged. Every
+packet whose header has bits 31:8 at 0 is handled exactly as in release
+2.1. The check is needed because a block of this release must never apply
+the fields of a later packet format, which it would read differently. The
+cycle timing and the outcome of a packet that is also cut, overlong or
+short are given in the interface datasheet, sections 3.3 and 8.
+
+15.2 Implementation
+-------------------
+
+Release 2.2 implements the check as a metal-only ECO on the routed
+database of release 2.1 (commit ``53f1181``). The header comparison of
+``dms_config`` gains one term, the NOR of header bits 31:8, which the
+register ``header_good`` takes with the existing comparison at the first
+beat of a packet. The rejection therefore comes at the same beat and in the
+same cycle as that of a wrong tag or length, and no register, stage or port
+is added. The term is built from the placed spare gates of section 14 and
+wired on Metal1 to Metal3, so every cell keeps its master and place and the
+masks from Via3 upwards are reused. The RTL, model and bench changes are
+patches applied to a copy of the tree, and the frozen RTL and scripts still
+build the database of release 2.1. The gates, the database edit, the
+timing and the verification are given in "Dannevirke-DMS release 2.2 ECO",
+sections 2 to 6.
