@@ -451,3 +451,21 @@ The open items of the README stand. Those new in release 2.1 are the
 self-test's reach (the words and bits that the function uses), the BIST
 enables that the macro's Liberty does not time, the spare flops in 26 of
 the 80 groups, the spare share of 1.5% and the rise of the hold buffers.
+
+11 Release 2.2
+==============
+
+Release 2.2 is in preparation. It checks the format of a configuration
+packet's header. Bits 15:8 of the header beat carry the packet format
+version, which is 0 for this block, and bits 31:16 are reserved and must be
+0. A packet whose header has any of bits 31:8 set is rejected as one with a
+wrong header, and every packet with these bits at 0 is handled exactly as
+in release 2.1 (interface datasheet, section 3.3; specification, section
+15). A block of this release therefore never applies the fields of a later
+packet format, which it would read differently.
+
+The change is made as a metal-only ECO on the routed database of release
+2.1, from the spare gates placed in that layout ("Dannevirke-DMS release
+2.2 ECO"). The RTL, constraints and scripts of release 2.1 stay as they
+are, and release 2.1 stays buildable from ``53f1181``. The ECO has not yet
+been built or signed off, so this section gives no figures.
