@@ -14,8 +14,10 @@ Release 1.0 is commit ``0141d97`` of level ``dms`` (top ``dms_top``),
 in IHP SG13G2 at 103.95 MHz, with two scored directions. It is signed off:
 ``make signoff`` in a clean clone of that commit, with an empty build
 folder, gave **SIGNOFF PASS dms: 30 passed**, and every own check that followed passed
-(run make_signoff_release, record "Release 1.0 sign-off"). The tag ``v1.0``
-is set on the commit that records the run.
+(run make_signoff_release, record "Release 1.0 sign-off"), and release 1.0
+stays buildable from that commit. The tag ``v1.0`` is set on the commit
+that records the run, but a fresh clone holds no tag, so these notes are
+the release record.
 
 2 Delivered
 ===========
@@ -68,13 +70,16 @@ DRC, LVS                             0 markers, clean
 
 * A sample is flagged saturated only where its low-gain code clips
   (design review, row S1).
-* The outline is fixed at its freeze numbers (row T4).
+* The outline is fixed at its freeze numbers, and the floorplan check and
+  the die-area goal hold it (row T4).
 * Every clock-gate enable is specified and asserted in every bench run
   (row T1).
-* The ``resets`` run checks every output beat, and status pulses near a
-  reset follow the datasheet (row T3).
+* The ``resets`` run checks every output beat, and the model decides the
+  status pulses near a reset, which follow the datasheet (row T3).
 * Liberty views and constraints of the scan shift mode are delivered, and
   every view is read back in its mode at both corners.
+* The clock-pin energy of every clocked cell kind was compared with the
+  Liberty tables in both power engines.
 
 5 Open items and known limitations
 ==================================
@@ -100,8 +105,9 @@ No design, constraint or layout input has changed since ``0141d97``.
 
 * ``make mutant-proof`` proves that the mirror-select mutant changes no
   output of ``dms_top`` at two scored directions in the functional mode,
-  and finds two mutants that change outputs (run mutant_proof; verification
-  plan, section 4.1).
+  and finds two mutants that change outputs (run mutant_proof of commit
+  ``3b6b477``; verification plan, section 4.1). The equivalence checker had
+  left the mutant undecided, so Yosys and SymbiYosys make this proof.
 
 7 Release 1.1
 =============
@@ -125,7 +131,8 @@ passes with latency 3,097 and spread 0.
 * The changed plan was reviewed before its RTL (design review rows P1 to
   P9). Each new gate's rule is in the interface datasheet, section 11, and
   asserted in every bench run; ``make gate-faults`` plants 11 faults and
-  catches each.
+  catches each. The scan shift simulation, the four-state simulation and
+  equivalence cover the new gates, and the mutant check meets both bars.
 * The global route cuts every signal layer by 0.15 of its tracks, from
   0.20, which cleared two gcell edges at the gap's west corner.
 * ``make glitch-share`` was added, and fails, because the simulator applies
@@ -135,11 +142,13 @@ passes with latency 3,097 and spread 0.
 -----------
 
 ``make signoff`` in a clean clone of ``1056f9b``, with an empty build
-folder, gave **SIGNOFF PASS dms: 30 passed**, and every own check that
-followed passed: scan shift, four-state simulation, floorplan check,
-power ratios and hand-off read-back (run make_signoff_release_1_1, verdict
-lines in runs/excerpts/). CI passed on the same commit (run
-ci_release_1_1).
+folder, rebuilt the design from the RTL to GDS and the hand-off views and
+gave **SIGNOFF PASS dms: 30 passed**, and every own check that followed
+passed on the same final netlist: scan shift through all eight chains,
+four-state simulation, floorplan check, power ratios and the read-back of
+the hand-off views of both modes at both corners (run
+make_signoff_release_1_1, verdict lines in runs/excerpts/). CI passed on
+the same commit (run ci_release_1_1). ``signoff/pending`` listed nothing.
 
 7.3 Figures
 -----------
@@ -170,14 +179,32 @@ DRC, LVS                             0 markers, clean             0 markers, cle
 
 The targets of the release 1.1 job were a dark-scene ratio of at most
 50.0 %, full load no higher than 33.91 mW and a blanking ratio no higher
-than 7.69 %. All are met. The power record "Dark-scene and blanking power
-of release 1.1" in runs/ gives the tables by clock domain before and after.
+than 7.69 %. All are met, and the dark scene draws 4.55 mW less. Each power
+figure is standard-cell power at the typical corner from ``make power`` on
+the routed netlist, with the windows, engine and zero-delay activity of
+release 1.0.
+
+The power of each part of the design (mW, full load / blanking / dark) is
+given in the following table, from the tables by clock domain of the power
+record "Dark-scene and blanking power of release 1.1" in runs/.
+
+==================================================  =====================  ====================
+Part                                                Release 1.0            Release 1.1
+==================================================  =====================  ====================
+Ungated clock domain, registers and tree            3.15 / 2.58 / 2.78     1.81 / 1.75 / 1.79
+Input data, write path, output data (gated in 1.1)  in the ungated domain  1.52 / 0.01 / 0.79
+Fusion lanes, registers and tree                    11.64 / 0.01 / 6.60    8.15 / 0.01 / 3.08
+Line-buffer pairs, window, back end, configuration  11.95 / 0.02 / 6.24    11.88 / 0.02 / 6.19
+Data-path logic                                     7.16 / 0.00 / 2.79     6.41 / 0.00 / 2.01
+Standard cells in all                               33.91 / 2.61 / 18.41   29.76 / 1.79 / 13.86
+==================================================  =====================  ====================
 
 7.4 Open items
 --------------
 
-* The glitch share is not measured, because the simulator applies no SDF
-  delays (power record of release 1.1, section 7).
+* The glitch share that the zero-delay activity leaves out is not
+  measured, because the simulator applies no SDF delays (power record of
+  release 1.1, section 7; tools/).
 * A scene in which about one sample in four needs the blend keeps the
   blend gates open in every step and was not simulated (design review,
   row P6).
@@ -197,10 +224,12 @@ Release 1.2 is commit ``87d6e7e``. A sample whose high-gain code is 4095
 takes weight 0, so its fused value is Ls, whatever the knee and the weight
 table hold (interface datasheet, section 5.1). In release 1.1 this held only
 for a configuration that kept the knee at or below 4095 - black_high[k]. The
-change is an ECO on release 1.1's routed database (the release 1.2 ECO
-document): the RTL, model, constraints, flow and synthesis script of release
-1.1 stay as they are, and ``make`` still builds release 1.1 (level ``dms``)
-exactly. Ports, cycle timing, latency and the scan chains are unchanged.
+change is an ECO on release 1.1's routed database ("Dannevirke-DMS release
+1.2 ECO", in doc/ of commit ``87d6e7e``). The RTL, model, constraints, flow
+and synthesis script of release 1.1 stay as they are, and ``make`` still
+builds release 1.1 (level ``dms``) exactly. No layout, floorplan or clock
+tree is made again. Ports, cycle timing, latency and the scan chains are
+unchanged.
 
 8.1 Changes
 -----------
@@ -211,8 +240,9 @@ exactly. Ports, cycle timing, latency and the scan chains are unchanged.
   E4, clears the bypass decision with it and carries H' at full scale, so
   the E6 knee comparison gives weight 0.
 * ``eco/clip_weight.tcl`` adds 220 cells to the ten lanes of the routed
-  database (no cell moved, removed or resized), legalizes them with every
-  other cell locked and routes the 480 nets whose pins changed. The frozen
+  database (30 NAND4, 10 NOR3, 10 BUF8, 30 BUF2, 130 OR2 and 10 NOR2B; no
+  cell moved, removed or resized), legalizes them with every other cell
+  locked and routes the 480 nets whose pins changed. The frozen
   layout targets then write the final views into ``build/dms_eco``.
 * Level ``dms_eco`` has its own sign-off configuration with the locked
   limits of ``dms``, a ``[frozen]`` table that keeps ports, pins, pin order,
@@ -227,9 +257,22 @@ exactly. Ports, cycle timing, latency and the scan chains are unchanged.
 
 ``make signoff`` in a clean clone of ``87d6e7e``, with an empty build
 folder, rebuilt release 1.1 and gave **SIGNOFF PASS dms: 30 passed**, then
-built the ECO and gave **SIGNOFF PASS dms_eco: 31 passed**. Every own check
-passed on both final netlists (run make_signoff_release_1_2, verdict lines
-in runs/excerpts/). CI passed on the same commit (run ci_release_1_2).
+applied the patches, ran the ECO and gave **SIGNOFF PASS dms_eco: 31
+passed**. Its frozen check found all six items of release 1.1 kept, and its
+record check passed. Every own check passed on both final netlists: scan
+shift through all eight chains, the four-state simulation, the floorplan
+check, the power ratios and the read-back of the hand-off views of both
+modes at both corners, and on the ECO the comparison of its abstract with
+release 1.1's (run
+make_signoff_release_1_2, verdict lines in runs/excerpts/). CI passed on
+the same commit (run ci_release_1_2). ``signoff/pending`` listed nothing.
+The rounds of the ECO, failed ones too, are in the runs record "Release
+1.2 ECO".
+
+Sign-off proved the ECO netlist equal to the synthesized patch and to the
+patched RTL. The equivalence checker proved it equal to the patched RTL
+and also proved the synthesized patch (``make eco-eq``, run
+eco_eq_release_1_2).
 
 8.3 Figures
 -----------
@@ -251,15 +294,18 @@ Nets rerouted                        n/a                          552
 Cell area                            667,618 um\ :sup:`2`         669,813 um\ :sup:`2`
 Wire length                          2.486 m                      2.507 m
 Static IR drop, VDD / VSS            0.055% / 0.058%              0.055% / 0.058%
-Row clocks, latency, spread          960, 3,097, 0                960, 3,097, 0
+Row clocks, latency, spread          960, 3,097, 0                960, 3,097, 0 (patched
+                                                                  bench, 11 runs)
 Full-load power                      29.76 mW                     29.87 mW
 Blanking power and ratio             1.79 mW, 6.01%               1.79 mW, 6.00%
 Dark-scene power and ratio           13.86 mW, 46.56%             13.89 mW, 46.52%
 Blend scene (every sample blends)    not measured                 37.31 mW, 124.9%
 Workload power, SRAMs included       36.53 mW                     36.58 mW
 Mutants, all / control               28 of 30 / 17 of 20          28 of 30 / 18 of 20
+                                                                  (patched RTL)
 DRC, LVS                             0 markers, clean             0 markers, clean
 Build time                           52 s, RTL to views           38 s, patches to views
+                                                                  (ECO stage 3 s)
 ===================================  ===========================  ===========================
 
 The worst setup path of release 1.1, from the active weight table through
@@ -288,7 +334,8 @@ hold on the ECO layout.
 
 Release 2.0 is commit ``2ad3158``. One layout, with one netlist, DEF and
 GDS, is signed off at two grades: level ``dms`` at 103.95 MHz and level
-``dms_fast`` at 124.75 MHz (8.016 ns), whose functional constraints differ
+``dms_fast`` at 124.75 MHz (8.016 ns), for a sensor mode of 1,125 rows of
+1,540 clocks at 72 frames/s. The two grades' functional constraints differ
 in the period alone (specification, section 12). Ports, stream formats,
 cycle timing, latency and the function are those of release 1.2. The
 release 1.2 change is folded into the RTL, model, bench and cases, and the
@@ -298,31 +345,45 @@ ECO level is retired. Release 1.2 stays buildable from ``87d6e7e``.
 -----------
 
 * Synthesis and layout take the 124.75 MHz constraints.
-* The early clock branch of each SRAM is tuned to 0.90 ns ahead of the
-  mean arrival of the SRAM's own capture registers, and the global-route
+* The early clock branch of each SRAM is tuned to 0.90 ns (slow corner)
+  ahead of the mean arrival of the SRAM's own capture registers, derived
+  from the macro's Liberty and the clock-path derate, and the global-route
   stage stops on a negative read slack (specification, section 12.3).
+  Without it the SRAM read had missed by 0.255 ns at 8.016 ns.
 * The configuration unit loads the blend decision values (table entries
   equal to 32, black level plus knee per color, zero knee) with the active
   set at frame start, and each lane forms its blend decision from the code
-  alone. No stage is added (specification, section 12.4).
+  alone, so no adder or table compare precedes the gate latch. No stage is
+  added, and the decision is unchanged (specification, section 12.4).
 * Each lane pair is placed in a region in front of the SRAM pair that it
-  reads (specification, section 12.5).
+  reads, lane pair 4 below the gap, with a band left for the configuration
+  sets (specification, section 12.5). The placed picture
+  doc/layout_placed.png colours the pairs.
 * The abstract obstructs Metal1 to Metal5 and Via1 to Via4 over the whole
-  L with the pins cut out, and the read-back holds it to that target
-  (integration notes, section 2.2).
+  L with the pins cut out, so it no longer follows the wiring, and a
+  parent routes over the block on TopMetal2 only. The read-back holds it to
+  that target (integration notes, section 2.2).
 * The hand-off holds the functional Liberty views and constraints of both
   grades (``dms_top_*`` and ``dms_top_125mhz_*``).
 * The antenna repair margin is 20%, and the even routing cut 0.10.
-* The plan was reviewed before the RTL (design review rows G1 to G7).
+* The plan was reviewed before the RTL (design review rows G1 to G7). The
+  layout runs, failed ones too, are in the runs record "Release 2.0 fast
+  grade".
 
 9.2 Verdict
 -----------
 
 ``make signoff`` in a clean clone of ``2ad3158`` beside the lock, with an
-empty build folder, built the layout from the RTL and gave
-**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**. Every own check passed on the final netlist: scan shift through all eight chains (681 or 682 registers, 7,502 shifts), the four-state simulation (19,507 cycles), the floorplan check with the lane regions, the power ratios at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 59 min 11 s (run
-make_signoff_release_2_0, verdict lines in runs/excerpts/). CI passed on
-the same commit (run ci_release_2_0).
+empty build folder, built the layout from the RTL in 95 s and gave
+**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**,
+the two sign-off runs side by side. Every own check passed on the final
+netlist: scan shift through all eight chains (681 or 682 registers, 7,502
+shifts), the four-state simulation (19,507 cycles), the floorplan check
+with the lane regions, the power ratios at 103.95 and 124.75 MHz, and the
+read-back of the hand-off views of both grades and both modes at both
+corners. make exited 0 after 59 min 11 s (run make_signoff_release_2_0,
+verdict lines in runs/excerpts/). CI passed on the same commit (run
+ci_release_2_0). ``signoff/pending`` listed nothing.
 
 9.3 Figures
 -----------
@@ -347,14 +408,20 @@ Cell area                            669,813 um\ :sup:`2`         685,197 um\ :s
 Registers                            5,365                        5,450                        same layout
 Clock-tree buffers                   990                          1,152                        same layout
 Hold buffers                         422                          165                          same layout
+Cells, synthesized (sign-off count)  32,748                       33,602                       same netlist
+Die area (at most 5,940,709 um2)     5,940,708 um\ :sup:`2`       5,940,708 um\ :sup:`2`       same layout
+Starting utilization (53%)           53.11% (release 1.1          53.33%                       same layout
+                                     netlist)
 ===================================  ===========================  ===========================  ===========================
 
 The blend scene comes from run power_blend_release_2_0 (``make power`` with
-``POWER_SCENES=blend`` on the release build). The cell counts come from the
-final DEFs with fill cells aside (run count_release_2_0, release 1.2 rebuilt
-from ``87d6e7e``). The hold buffers
-fell because the early SRAM clock adds its lead to the hold slack of the
-SRAM inputs, and the tree gained the buffers of the spread lane pairs.
+``POWER_SCENES=blend`` on the release build). The synthesized cells are
+sign-off's count against its ceiling of 62,000, and the starting
+utilization is that of the floorplan check. The other cell counts come
+from the final DEFs with fill cells aside (run count_release_2_0, release
+1.2 rebuilt from ``87d6e7e``). The hold buffers fell because the early SRAM
+clock adds its lead to the hold slack of the SRAM inputs, and the tree
+gained the buffers of the spread lane pairs.
 
 9.4 Open items
 --------------
@@ -378,36 +445,57 @@ release 2.0. Releases 1.0 to 2.0 stay buildable from their commits.
 10.1 Changes
 ------------
 
-* Memory self-test (specification, section 13; interface datasheet,
-  section 12): ports ``mbist_run``, ``mbist_done`` and ``mbist_fail[7:0]``
-  on the south edge; March C- with a solid and an alternating-bit
-  background over words 0 to 959 and bits 23:0 of all eight SRAMs in 19,209 clocks;
-  commands to the macros' own BIST inputs from pair logic beside each SRAM
-  pair; compare a clock after the existing capture registers; the function
-  held in reset for the test through a gate on the reset synchronizer's
-  output; a quiet cycle on both sides of every BIST enable change, as the
-  SRAM's datasheet asks; no test in ``test_mode``.
+* A memory self-test of the eight SRAMs (specification, section 13;
+  interface datasheet, section 12), with the ports ``mbist_run``,
+  ``mbist_done`` and ``mbist_fail[7:0]`` on the south edge. ``mbist_run``
+  starts March C- on all eight SRAMs in parallel, with a solid and an
+  alternating-bit background, over words 0 to 959 and bits 23:0.
+  ``mbist_done`` rises 19,209 clocks later, and ``mbist_fail`` holds one
+  sticky bit for each SRAM. Pair logic beside each SRAM pair drives the
+  macros' own BIST inputs and compares a clock after the existing capture
+  registers, so the functional SRAM inputs gain no multiplexer and DOUT no
+  new load. The function is held in reset for the test through a gate on
+  the reset synchronizer's output. Every BIST enable change has a quiet
+  cycle on both sides, as the SRAM's datasheet asks, and the test does not
+  run in ``test_mode``.
 * The BIST clock pins share each SRAM's early branch net with its
   functional clock pins (specification, section 7.1), and the functional
   constraints bound the paths to the BIST enables by one period.
-* The shift constraints time ``scan_en`` as an input with the shift budget
-  (specification, section 7.3; design review row G3 closed).
-* 80 spare groups through every region, 26 with a flip-flop on the ungated
-  clock, fixed and marked gates, listed in ``spare_cells.txt`` of the
-  hand-off (specification, section 14); the floorplan check counts them.
+* The shift constraints time ``scan_en`` as an input with the 10 ns shift
+  budget instead of holding it at 1, so its switch between shift and
+  capture is signed off at 25 MHz at both corners, and the shift views
+  carry its arcs (specification, section 7.3; design review row G3
+  closed).
+* 80 spare groups of eight gates with their tie cells through every
+  region, 26 of them with a flip-flop on the ungated clock, so every
+  register has a group within 106 um (specification, section 14). The
+  gates are fixed and marked, listed in ``spare_cells.txt`` of the
+  hand-off, and the floorplan check counts them.
 * The bench gains the run ``mbist`` and the project's SRAM model, through
-  which the bench plants stuck-at and address faults in each SRAM; the new
-  case ``mbist`` joins tests/cases/ (verification plan, section 7).
-* The plan was reviewed before the RTL (design review rows B1 to B9).
+  which the bench plants stuck-at and address faults in each SRAM. The new
+  ports are connected with ``mbist_run`` held low in every existing run,
+  no existing check, draw or case changed, and the new case ``mbist``
+  joins tests/cases/ (verification plan, section 7).
+* The plan was reviewed before the RTL (design review rows B1 to B9). The
+  runs are recorded in "Layout runs of the memory self-test", "Release 2.1
+  spare cells and scan_en timing" and "Bench, coverage and mutants of the
+  memory self-test" in runs/.
 
 10.2 Verdict
 ------------
 
 ``make signoff`` in a clean clone of ``53f1181`` beside the lock, with an
 empty build folder, built the layout from the RTL in 116 s and gave
-**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**. Every own check passed on the final netlist: scan shift through all eight chains (699 or 700 registers, 7,700 shifts), the four-state simulation (27,811 cycles), the floorplan check with the spare groups, the power ratios and the self-test power at 103.95 and 124.75 MHz, and the read-back of the hand-off views of both grades and both modes at both corners. make exited 0 after 67 min 34 s (run
-make_signoff_release_2_1, verdict lines in runs/excerpts/). CI passed on
-the same commit (run ci_release_2_1).
+**SIGNOFF PASS dms: 30 passed** and **SIGNOFF PASS dms_fast: 30 passed**,
+the two sign-off runs side by side. Every own check passed on the final
+netlist: scan shift through all eight chains (699 or 700 registers, 7,700
+shifts), the four-state simulation (27,811 cycles), the floorplan check
+with the spare groups, the power ratios and the self-test power at 103.95
+and 124.75 MHz, and the read-back of the hand-off views of both grades and
+both modes at both corners. make exited 0 after 67 min 34 s (run
+make_signoff_release_2_1, verdict lines in
+runs/excerpts/make_signoff_release_2_1.txt). CI passed on the same commit
+(run ci_release_2_1). ``signoff/pending`` lists nothing.
 
 10.3 Figures
 ------------
@@ -415,23 +503,32 @@ the same commit (run ci_release_2_1).
 The figures of run make_signoff_release_2_1 are given in the following
 table, at 103.95 MHz and 124.75 MHz where they differ.
 
-=======================================  ==========================  ==========================
-Figure                                   103.95 MHz                  124.75 MHz
-=======================================  ==========================  ==========================
-Setup, worst path, slow corner           +1.762 ns                 +0.157 ns
-Hold, worst of both corners              +0.091 ns                      +0.091 ns
-Full-load standard-cell power            29.59 mW                      35.51 mW
-Blanking ratio                           7.26% (2.15 mW)                     7.26% (2.58 mW)
-Dark-scene ratio                         46.59% (13.79 mW)                      46.59% (16.54 mW)
-``blend`` scene                          37.08 mW                     44.50 mW
-Memory self-test, standard cells         8.13 mW                      9.75 mW
-Memory self-test length                  19,209 clocks, 184.79 us    19,209 clocks, 153.98 us
-Cells, synthesized                       34,172                     same netlist
-=======================================  ==========================  ==========================
+===================================  ========================  ===========================
+Figure                               103.95 MHz                124.75 MHz
+===================================  ========================  ===========================
+Setup, worst path, slow corner       +1.762 ns, TNS 0          +0.157 ns, TNS 0
+Hold, worst of both corners          +0.091 ns                 +0.091 ns
+Row clocks, latency, spread          960, 3,097, 0             960, 3,097, 0 (same clocks)
+Full-load standard-cell power        29.59 mW                  35.51 mW
+Blanking ratio                       7.26% (2.15 mW)           7.26% (2.58 mW)
+Dark-scene ratio                     46.59% (13.79 mW)         46.59% (16.54 mW)
+``blend`` scene                      37.08 mW                  44.50 mW
+Memory self-test, standard cells     8.13 mW                   9.75 mW
+Memory self-test length              19,209 clocks, 184.79 us  19,209 clocks, 153.98 us
+Workload power, SRAMs included       36.67 mW                  44.01 mW
+Static IR drop, worst rail           0.084%                    0.100%
+Cells, synthesized (sign-off count)  34,172                    same netlist
+Die area                             5,940,708 um2             same layout
+Starting utilization                 53.61%                    same layout
+===================================  ========================  ===========================
 
-The ``blend`` scene comes from run power_blend_release_2_1, ``make power``
-with ``POWER_SCENES=blend`` on the same build. The size of the layout
-against release 2.0 is given in the following table, counted on the final DEFs with fill aside (run count_release_2_1).
+Full load, blanking, dark scene and the self-test come from the own checks
+of make_signoff_release_2_1 (``make power``, ``make power-fast``). The
+``blend`` scene comes from run power_blend_release_2_1, ``make power`` with
+``POWER_SCENES=blend`` on the same build, which ``make signoff`` does not
+set. The size of the layout against release 2.0 is given in the following
+table, counted on the final DEFs with fill aside (``scripts/count_cells.py``,
+run count_release_2_1).
 
 ===========================================  ============  ============
 Figure                                       Release 2.0   Release 2.1
@@ -440,9 +537,15 @@ Cells                                        41,339        43,511
 Cell area (sign-off)                         685,197 um2   719,230 um2
 Registers, spare flops aside                 5,450         5,598
 Spare cells, gates and flops / with ties     none          666 / 906
+                                                           (26 flops)
 Clock-tree buffers                           1,152         1,015
 Hold buffers                                 165           657
 ===========================================  ============  ============
+
+The hold buffers rose because the tree stage now adds 482 of them, mostly
+ahead of the configuration registers and on scan links, 18 of them at BIST
+pins (runs record "Release 2.1 spare cells and scan_en timing", section
+8.4). They were not chased.
 
 10.4 Open items
 ---------------
