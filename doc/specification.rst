@@ -586,10 +586,10 @@ grade.
 -------------
 
 A self-test controller runs a March C- test on all eight SRAMs in parallel,
-once with a solid data background and once with a checkerboard, and reports
-one sticky fail bit for each SRAM. The chip's test controller starts it with
-``mbist_run`` at production test and at power-up, and reads ``mbist_done``
-and ``mbist_fail``. The ports, the cycle timing and every change of mode are
+once with a solid data background and once with an alternating-bit
+background, and reports one sticky fail bit for each SRAM. The chip's test
+controller starts it with ``mbist_run`` at production test and at power-up,
+and reads ``mbist_done`` and ``mbist_fail``. The ports, the cycle timing and every change of mode are
 given in the interface datasheet, section 12.
 
 The test covers words 0 to 959 and bits 23:0 of every SRAM, which are
@@ -602,7 +602,7 @@ on each SRAM's DOUT, on the path with the least margin at the fast grade.
 The test has the six elements of March C-, with 10 operations a word, in the
 following table. In the table a run up the addresses goes from word 0 to
 word 959, and a run down from 959 to 0. Every element is run with the solid
-background and then, in full, with the checkerboard.
+background and then, in full, with the alternating-bit background.
 
 =======  =========  ================  ==========
 Element  Order      Operations        Clocks
@@ -615,9 +615,40 @@ M4       down       read 1, write 0   1,920
 M5       up         read 0            960
 =======  =========  ================  ==========
 
-A value of 0 or 1 stands for a 24-bit word. With the solid background 0 is
-0x000000 and 1 is 0xFFFFFF. With the checkerboard, in which neighbouring
-bits of a word hold opposite values, 0 is 0xAAAAAA and 1 is 0x555555.
+A value of 0 or 1 stands for a 24-bit word, the same at every address.
+With the solid background 0 is 0x000000 and 1 is 0xFFFFFF. With the
+alternating-bit background the even and the odd bits of a word hold
+opposite values, 0 is 0xAAAAAA and 1 is 0x555555. It is not a
+checkerboard, which would also alternate from one address to the next.
+
+The backgrounds are defined on logical bits and addresses. The macro has a
+column mux of 2 and no published bit map, so it is not known which
+physical cells are neighbours, or whether the cell beside a bit belongs to
+the same word. The coupling faults between two cells that the test reaches
+are therefore stated for logical bits and words, for unlinked faults, as
+follows:
+
+- Between two words, March C- with the solid background runs every bit
+  through the sequence of a bit-oriented memory, so it reaches inversion,
+  idempotent and state coupling faults in both directions, wherever the two
+  cells lie.
+- Inside a word, aggressor and victim are written in the same operation.
+  Such a fault is reached only if it acts on the victim after that write.
+  With the solid background both bits always hold equal values, so a state
+  coupling fault that forces the victim to the aggressor's value, and an
+  idempotent coupling fault that forces it to the value just written to
+  both, is not sensitized. The opposite polarity and inversion coupling
+  faults are sensitized.
+- The alternating-bit background gives an even and an odd bit opposite
+  values, so it sensitizes the state and idempotent coupling faults between
+  them that the solid background leaves out. Two even or two odd bits hold
+  equal values in both backgrounds, and those faults between them are not
+  reached.
+
+Linked faults and faults that need three or more cells are not claimed.
+The bench plants stuck-at and address faults alone (verification plan,
+section 7.1), so the statements above follow from the March C- sequence
+and were not simulated.
 
 The controller issues one operation a clock, in the order of the table, so a
 read and the write of the same word are one clock apart, writes go to port A
@@ -754,9 +785,9 @@ hold.
 ------------
 
 The next change of the block is planned as a metal-only change on the
-routed database of release 2.1. Groups of spare gates are placed through
-the logic, so that such a change finds gates near any register it touches
-and needs new wiring alone. Spare flip-flops stand in the groups that lie
+routed database of release 2.1 (section 15). Groups of spare gates are
+placed through the logic, so that such a change finds gates near any
+register it touches and needs new wiring alone. Spare flip-flops stand in the groups that lie
 near the ungated clock tree, where one can join the clock with a short
 wire. Spares drive nothing, so the function, the equivalence proofs and
 the timing of the design do not see them. The spare flops draw clock
@@ -936,3 +967,37 @@ no wire at all, where the limit of 7.69% leaves 0.17 mW. The ratio of
 run spare_r9_beside is 7.26% at both grades. Full load moves by up to
 1.5 mW between layouts of one RTL, so a ratio carries about 0.3 points of
 noise from one layout to the next.
+
+15 Packet format check
+======================
+
+15.1 Requirement
+----------------
+
+From release 2.2 the configuration parser checks bits 31:8 of a packet's
+header beat. Bits 15:8 carry the packet format version, which is 0 for this
+block, and bits 31:16 are reserved and must be 0. A header with any of
+these bits set is a wrong header, and its packet is rejected at its tlast
+as one with a wrong tag or length, with the shadow set unchanged. Every
+packet whose header has bits 31:8 at 0 is handled exactly as in release
+2.1. The check is needed because a block of this release must never apply
+the fields of a later packet format, which it would read differently. The
+cycle timing and the outcome of a packet that is also cut, overlong or
+short are given in the interface datasheet, sections 3.3 and 8.
+
+15.2 Implementation
+-------------------
+
+Release 2.2 implements the check as a metal-only ECO on the routed
+database of release 2.1 (commit ``53f1181``). The header comparison of
+``dms_config`` gains one term, the NOR of header bits 31:8, which the
+register ``header_good`` takes with the existing comparison at the first
+beat of a packet. The rejection therefore comes at the same beat and in the
+same cycle as that of a wrong tag or length, and no register, stage or port
+is added. The term is built from the placed spare gates of section 14 and
+wired on Metal1 to Metal3, so every cell keeps its master and place and the
+masks from Via3 upwards are reused. The RTL, model and bench changes are
+patches applied to a copy of the tree, and the frozen RTL and scripts still
+build the database of release 2.1. The gates, the database edit, the
+timing and the verification are given in "Dannevirke-DMS release 2.2 ECO",
+sections 2 to 6.
