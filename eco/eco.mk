@@ -73,3 +73,109 @@ ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff/eco_bench
+
+# ---------------------------------------------------------------------------
+# ECO stage
+# ---------------------------------------------------------------------------
+
+ECO_TERM_RTL    := eco/header_term.sv
+ECO_TERM_DIR    := $(ECO_DIR)/term
+ECO_TERM        := $(ECO_TERM_DIR)/header_term.v
+ECO_SPARE_CELLS := $(shell awk '/^set spare_gates \{/ {inside = 1; next} inside && /^\}/ {inside = 0} inside {print $$2}' flow/config.tcl)
+ECO_STAGE       := eco/header_eco.tcl eco/map_spares.py eco/splice_def.py eco/eco_load.tcl
+
+# Sub-make of the frozen layout targets on the ECO's folders. The ECO stage
+# writes 7_eco.odb, which the layout targets must take as it is.
+ECO_LAYOUT_MAKE := $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/7_eco.odb LAYOUT_DIR=$(ECO_LAYOUT) \
+                   HANDOFF_DIR=$(ECO_HANDOFF) POWER_DIR=$(ECO_DIR)/power
+
+.PHONY: eco-term eco-layout eco-handoff
+
+include tools/eco_synth.mk
+
+eco-term: $(ECO_TERM)
+
+# The stage edits and routes the start database, the splice takes the new
+# wiring into the start's DEF, and the spliced DEF becomes the stage
+# database. A new edit clears every later result of the ECO, because the
+# layout targets below do not look past 7_eco.odb. The sub-make on the
+# ECO's folder leaves these rules out.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+$(ECO_LAYOUT)/7_eco.odb: $(ECO_STAGE) $(ROUTE_COMMON) $(ECO_START) $(ECO_START_DEF) $(ECO_TERM)
+	rm -rf $(ECO_LAYOUT) $(ECO_HANDOFF)
+	mkdir -p $(ECO_LAYOUT)
+	cp $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/spare_groups.txt $(ECO_LAYOUT)/
+	@start=$$(date +%s); \
+	ECO_START=$(ECO_START) ECO_TERM_NETLIST=$(ECO_TERM) LAYOUT_DIR=$(ECO_LAYOUT) \
+	  $(PNR) $(PNR_FLAGS) eco/header_eco.tcl > $(ECO_LAYOUT)/7_eco_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/7_eco_route.log; exit 1; }; \
+	python3 eco/splice_def.py $(ECO_START_DEF) $(ECO_LAYOUT)/7_eco_route.def $(ECO_LAYOUT)/eco_nets.txt \
+	  $(ECO_LAYOUT)/7_eco_spliced.def || exit 1; \
+	ECO_SPLICED_DEF=$(ECO_LAYOUT)/7_eco_spliced.def LAYOUT_DIR=$(ECO_LAYOUT) \
+	  $(PNR) $(PNR_FLAGS) eco/eco_load.tcl > $(ECO_LAYOUT)/7_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/7_eco.log; rm -f $@; exit 1; }; \
+	echo "eco      stage time $$(( $$(date +%s) - start )) s" >> $(ECO_LAYOUT)/7_eco.rpt
+	cat $(ECO_LAYOUT)/7_eco_route.rpt $(ECO_LAYOUT)/7_eco.rpt
+endif
+
+eco-layout: $(ECO_LAYOUT)/7_eco.odb
+	$(ECO_LAYOUT_MAKE) finish
+
+eco-handoff: $(ECO_LAYOUT)/7_eco.odb
+	$(ECO_LAYOUT_MAKE) finish handoff
+
+# ---------------------------------------------------------------------------
+# Own checks on the ECO's final netlist
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-spares eco-layers eco-lef eco-check-floorplan eco-power eco-own-checks eco-eq \
+        eco-signoff eco-views
+
+# The hand-off's spare list leaves out the spares that the ECO took.
+eco-spares: eco-handoff
+	python3 eco/spare_list.py $(ECO_LAYOUT)/6_final.def $(HANDOFF_DIR)/spare_cells.txt \
+	  $(ECO_HANDOFF)/spare_cells.txt
+
+eco-layers: eco-layout
+	$(KLAYOUT_PYTHON) eco/compare_layers.py $(FINAL_GDS) $(ECO_LAYOUT)/6_final.gds $(FINAL_DEF) \
+	  $(ECO_LAYOUT)/6_final.def --map $(GDS_LAYER_MAP) \
+	  --frozen Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2 --report $(ECO_LAYOUT)/layers.txt
+
+eco-lef: eco-handoff
+	python3 eco/compare_lef.py $(HANDOFF_DIR)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).lef
+
+eco-check-floorplan: eco-layout
+	FLOORPLAN_PLACED_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_START_DEF=$(LAYOUT_DIR)/1_scan.def \
+	  LAYOUT_DIR=$(ECO_LAYOUT) $(PNR) $(PNR_FLAGS) $(FLOORPLAN_CHECK)
+
+eco-power: eco-handoff
+	$(ECO_LAYOUT_MAKE) power
+	$(ECO_LAYOUT_MAKE) power POWER_DIR=$(ECO_DIR)/power_125mhz POWER_PERIOD_NS=8.016 POWER_SDC=$(SDC_FAST_FUNC)
+
+eco-own-checks: eco-handoff
+	@status=0; \
+	for check in scan-shift xprop handoff-readback; do \
+	  $(ECO_LAYOUT_MAKE) $$check || status=1; \
+	done; \
+	for check in eco-power eco-check-floorplan eco-layers eco-lef; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Everything that the ECO's sign-off reads, from the patches and the start
+eco-views:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-copy eco-synth eco-handoff eco-spares || exit 1; \
+	echo "ECO TIME $$(( $$(date +%s) - start )) s from the patches to the hand-off views"; \
+	grep -h "stage time" $(ECO_LAYOUT)/7_eco.rpt
+
+eco-signoff: eco-views
+	@mkdir -p build/signoff; \
+	signoff run $(ECO_CONFIG) > build/signoff/$(ECO_NAME).log 2>&1 & eco_pid=$$!; \
+	signoff run $(ECO_FAST_CONFIG) > build/signoff/$(ECO_FAST_NAME).log 2>&1 & fast_pid=$$!; \
+	status=0; \
+	wait $$eco_pid || status=1; \
+	wait $$fast_pid || status=1; \
+	cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
