@@ -89,7 +89,8 @@ check-floorplan: $(PLACED_DEF)
 
 # One layout from the RTL, then the sign-off command at both grades side by
 # side, and the project's own checks of the targets that it does not
-# measure. Everything runs to the end, and any failure fails.
+# measure. The release 2.2 ECO then starts from that layout and is signed
+# off the same way. Everything runs to the end, and any failure fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
@@ -102,6 +103,7 @@ signoff:
 	wait $$fast_pid || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -129,7 +129,7 @@ eco-handoff: $(ECO_LAYOUT)/7_eco.odb
 # ---------------------------------------------------------------------------
 
 .PHONY: eco-spares eco-layers eco-lef eco-check-floorplan eco-power eco-own-checks eco-eq \
-        eco-signoff eco-views
+        eco-signoff eco-views eco-term-timing
 
 # The hand-off's spare list leaves out the spares that the ECO took.
 eco-spares: eco-handoff
@@ -152,12 +152,24 @@ eco-power: eco-handoff
 	$(ECO_LAYOUT_MAKE) power
 	$(ECO_LAYOUT_MAKE) power POWER_DIR=$(ECO_DIR)/power_125mhz POWER_PERIOD_NS=8.016 POWER_SDC=$(SDC_FAST_FUNC)
 
+# Slack of the paths through the header term, both grades at both corners
+eco-term-timing: eco-handoff
+	@for grade in $(SDC_FUNC) $(SDC_FAST_FUNC); do \
+	  for corner in slow fast; do \
+	    echo "=== header term, $$grade, $$corner corner"; \
+	    LAYOUT_CORNER=$$corner LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_SDC=$$grade \
+	      $(PNR) $(PNR_FLAGS) eco/report_term.tcl > $(ECO_LAYOUT)/term_$$corner.log 2>&1 \
+	      || { tail -n 5 $(ECO_LAYOUT)/term_$$corner.log; exit 1; }; \
+	    grep -h "^TERM" $(ECO_LAYOUT)/term_$$corner.log; \
+	  done; \
+	done
+
 eco-own-checks: eco-handoff
 	@status=0; \
 	for check in scan-shift xprop handoff-readback; do \
 	  $(ECO_LAYOUT_MAKE) $$check || status=1; \
 	done; \
-	for check in eco-power eco-check-floorplan eco-layers eco-lef; do \
+	for check in eco-power eco-check-floorplan eco-layers eco-lef eco-term-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -179,3 +191,8 @@ eco-signoff: eco-views
 	cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# The ECO's final netlist against the synthesized patch, by the equivalence
+# checker
+eco-eq: eco-layout
+	$(MAKE) --no-print-directory $(ECO_EQ_DIR)/pass
