@@ -27,7 +27,7 @@ ECO_COPY_FILES   = $(shell find $(ECO_COPY) -type f | sort)
 ECO_SYNTH_MAKE  := $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth \
                    EQ_DIR=$(ECO_DIR)/eq
 
-.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check
+.PHONY: eco-copy eco-synth eco-bench eco-model-test eco-cases-check eco-ci-bench
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -70,6 +70,10 @@ eco-synth: $(ECO_SRC)/patched
 	$(ECO_SYNTH_MAKE) synth eq
 
 ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+# The patched copy's bench as CI runs it
+eco-ci-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_ci
 
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff/eco_bench
@@ -145,7 +149,8 @@ eco-lef: eco-handoff
 	python3 eco/compare_lef.py $(HANDOFF_DIR)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).lef
 
 eco-check-floorplan: eco-layout
-	FLOORPLAN_PLACED_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_START_DEF=$(LAYOUT_DIR)/1_scan.def \
+	FLOORPLAN_USED_SPARES=$(ECO_LAYOUT)/eco_connections.txt FLOORPLAN_PLACED_DEF=$(ECO_LAYOUT)/6_final.def \
+	  FLOORPLAN_START_DEF=$(LAYOUT_DIR)/1_scan.def \
 	  LAYOUT_DIR=$(ECO_LAYOUT) $(PNR) $(PNR_FLAGS) $(FLOORPLAN_CHECK)
 
 eco-power: eco-handoff
@@ -169,7 +174,7 @@ eco-own-checks: eco-handoff
 	for check in scan-shift xprop handoff-readback; do \
 	  $(ECO_LAYOUT_MAKE) $$check || status=1; \
 	done; \
-	for check in eco-power eco-check-floorplan eco-layers eco-lef eco-term-timing; do \
+	for check in eco-eq eco-power eco-check-floorplan eco-layers eco-lef eco-term-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

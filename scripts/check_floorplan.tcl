@@ -618,19 +618,27 @@ proc driver {net} {
 set chain_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Timing repair of a routed layout also puts inverter pairs on some links,
+# so an even number of inverters counts as a buffer too.
+set chain_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
 proc source_of {net} {
+    set inverted 0
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]] > 0 && [driver $net] eq ""} {
-            return "port:[[lindex [$net getBTerms] 0] getName]"
+            return [expr {$inverted ? "inverted" : "port:[[lindex [$net getBTerms] 0] getName]"}]
         }
         set iterm [driver $net]
         if {$iterm eq ""} {
             return ""
         }
         set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
         set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-        if {[[$inst getMaster] getName] ni $::chain_buffers} {
-            return "inst:[$inst getName]"
+        if {$master in $::chain_inverters} {
+            set inverted [expr {!$inverted}]
+        } elseif {$master ni $::chain_buffers} {
+            return [expr {$inverted ? "inverted" : "inst:[$inst getName]"}]
         }
         set net [[lindex $inputs 0] getNet]
     }
@@ -648,6 +656,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set lengths {}
+set broken_examples {}
 set broken  0
 set missing 0
 set twice   0
@@ -671,6 +680,9 @@ foreach line $chains {
         set scan_data [[$inst findITerm SCD] getNet]
         if {$scan_data eq "NULL" || [source_of $scan_data] ne $expected} {
             incr broken
+            if {$broken <= 3} {
+                lappend broken_examples "$name from [expr {$scan_data eq "NULL" ? "nothing" : [source_of $scan_data]}], not $expected"
+            }
         }
         set expected "inst:[$inst getName]"
     }
@@ -698,7 +710,8 @@ check scan:balance [expr {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$leng
     "lengths $lengths"
 check scan:members [expr {$missing == 0 && $twice == 0 && $unchained == 0}] \
     "$missing unknown, $twice twice, $unchained scan registers on no chain"
-check scan:stitched [expr {$broken == 0}] "$broken links that the netlist does not hold"
+check scan:stitched [expr {$broken == 0}] \
+    "$broken links that the netlist does not hold[expr {$broken ? ", first: [join $broken_examples {; }]" : ""}]"
 check scan:ends [expr {$bad_end == 0}] "$bad_end chains ending on a synchronizer's first stage"
 
 # ---------------------------------------------------------------------------
@@ -744,6 +757,25 @@ proc tie_of {iterm group} {
     }
     return [$source getInst]
 }
+
+# A metal-only change lists the spare pins that it wired, with their nets.
+# Those pins must be on exactly those nets, and every other spare pin stays
+# as placed.
+set used_pins [dict create]
+if {[info exists ::env(FLOORPLAN_USED_SPARES)]} {
+    set stream [open $::env(FLOORPLAN_USED_SPARES)]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line " "] spare pin net
+        if {$spare ne "" && ![string match #* $spare]} {
+            dict set used_pins "$spare $pin" $net
+        }
+    }
+    close $stream
+    if {[dict size $used_pins] == 0} {
+        check spare:used 0 "no spare pin listed in $::env(FLOORPLAN_USED_SPARES)"
+    }
+}
+set used_found 0
 
 set incomplete 0
 set unfixed    0
@@ -795,7 +827,11 @@ dict for {key members} $spare_groups {
             incr unfixed
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
+            set key "[$inst getName] [[$iterm getMTerm] getName]"
+            if {[dict exists $used_pins $key]} {
+                incr used_found
+                set wrong [expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [dict get $used_pins $key]}]
+            } elseif {[$iterm isOutputSignal]} {
                 set wrong [expr {[$iterm getNet] ne "NULL"}]
             } elseif {![$iterm isInputSignal]} {
                 set wrong 0
@@ -822,6 +858,10 @@ check spare:fixed [expr {[dict size $spare_groups] > 0 && $unfixed == 0}] \
     "$unfixed spare cells with gates and ties not fixed or flops not free"
 check spare:wiring [expr {[dict size $spare_groups] > 0 && $miswired == 0}] \
     "$miswired spare pins with a load on an output or an input off the group's own tie cells"
+if {[dict size $used_pins] > 0} {
+    check spare:used [expr {$used_found == [dict size $used_pins]}] \
+        "$used_found of [dict size $used_pins] listed spare pins found, each on its listed net unless counted above"
+}
 
 # Registers of each region, by the flow's name patterns. A region with
 # registers plans one group for every spare_registers of them.
@@ -885,8 +925,12 @@ check spare:reach [expr {[llength $centres] > 0 && $beyond == 0}] \
         [expr {[llength $centres] ? [format "%s at %.1f um" $worst $farthest] : $worst}]]
 
 # Every spare flop is a load of the ungated clock, on the clock net itself
-# before the tree and on a net of the tree after it, and its clock wire
-# starts within the flop reach at another pin of that net.
+# before the tree and on a net of the tree after it. Its clock wire starts
+# within the flop reach at another pin of that net. Once the tree is built,
+# a flop joins the nearest leaf with room within the reach and else the
+# nearest net of the tree, which can be a branch or a leaf farther away,
+# so on a routed layout the distance is reported and bound only before the
+# tree.
 set clocked {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending] > 0} {
@@ -908,8 +952,11 @@ while {[llength $pending] > 0} {
     }
 }
 set flop_limit [expr {$spare_flop_reach + $spare_reach_margin}]
-set flop_far   0
-set flop_worst 0.0
+# Before the tree the port's net holds every sink, after it a few buffers.
+set tree_built [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] < 100}]
+set flop_far    0
+set flop_branch 0
+set flop_worst  0.0
 foreach name $spare_flop_names {
     set clock [[$block findInst $name] findITerm CLK]
     if {[$clock getNet] eq "NULL"} {
@@ -917,6 +964,14 @@ foreach name $spare_flop_names {
     }
     lassign [box_of [$clock getBBox]] x0 y0 x1 y1
     set nearest 1e9
+    set branch  1
+    foreach iterm [[$clock getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![string match $spare_prefix* [[$iterm getInst] getName]] &&
+            ![string match sg13g2_buf_* [$master getName]]} {
+            set branch 0
+        }
+    }
     foreach iterm [[$clock getNet] getITerms] {
         if {[string match $spare_prefix* [[$iterm getInst] getName]]} {
             continue
@@ -924,15 +979,20 @@ foreach name $spare_flop_names {
         lassign [box_of [$iterm getBBox]] px0 py0 px1 py1
         set nearest [expr {min($nearest, abs(($px0 + $px1 - $x0 - $x1) / 2.0) + abs(($py0 + $py1 - $y0 - $y1) / 2.0))}]
     }
+    if {$branch} {
+        incr flop_branch
+        continue
+    }
     set flop_worst [expr {max($flop_worst, $nearest)}]
-    if {$nearest > $flop_limit} {
+    if {$nearest > $flop_limit && !$tree_built} {
         incr flop_far
     }
 }
 set unclocked [expr {[llength $spare_flop_names] - [llength [lsort -unique $clocked]]}]
 check spare:clock [expr {[llength $spare_flop_names] > 0 && $unclocked == 0 && $flop_far == 0}] \
-    [format "%d spare flops, %d off the ungated clock, %d farther than %.0f um from another pin of their clock net, farthest %.1f um" \
-        [llength $spare_flop_names] $unclocked $flop_far $flop_limit $flop_worst]
+    [format "%d spare flops, %d off the ungated clock, %d on a branch of the tree, %d farther than %.0f um from another pin of their leaf net%s, farthest %.1f um" \
+        [llength $spare_flop_names] $unclocked $flop_branch $flop_far $flop_limit \
+        [expr {$tree_built ? " (tree built: not bound)" : ""}] $flop_worst]
 
 # Spare flops are kept out of the chains, since a change that uses one
 # rewires its data pins.
