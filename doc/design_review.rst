@@ -549,6 +549,77 @@ the self-test was written.
        without a new branch, and the blanking ratio is measured with the
        spares in. Fewer flops a group is the fallback.
      - power ratios at both grades on the routed netlist with the spares
+   * - H1
+     - One spare NOR2 on header bits 22 and 23, routed with a top layer of
+       Metal3 for the design, routed 8,849 nets anew with 139,424
+       violations; with the release's layers the branch of bit 23 ran
+       76 um on Metal5. The plan's layer limit for the changed nets alone
+       cannot keep Via3 to TopMetal2.
+     - serious
+     - Every net that the edit does not touch is held as fixed shapes for
+       the route, a net that gains a pin keeps its old wire on a held net
+       and routes only a branch on Metal2 and Metal3, and the route is
+       spliced into the start's DEF (ECO document, section 3.2).
+     - sign-off frozen of ``dms_eco`` and ``dms_fast_eco``; the stage's
+       splice stops on any other changed net
+   * - H2
+     - The synthesized term has no single zero flag: its AOI21 takes the
+       flag of bits 31:16, the flag of bits 15:8 and not-first-beat, and
+       D' needs three gates (INV, AOI21, NOR2), with seven gate levels on
+       the deepest path, not five.
+     - moderate
+     - The mapping places each gate by distance to all its pins and puts a
+       spare buffer on every new net over 300 um; the document gives the
+       real structure.
+     - the mapping report; equivalence of the ECO netlist to the patched
+       RTL and to the synthesized patch; ``header`` case
+   * - H3
+     - The five groups within 175 um of the data registers offer 20
+       two-input gates, and the west reduction needs 22 and an inverter.
+     - moderate
+     - The mapping takes any free group and joins each data net at its
+       nearest existing pin, which can lie far east of the registers; the
+       groups and distances used are recorded.
+     - the mapping report of the ECO stage
+   * - H4
+     - The floorplan check counts a spare whose output has a net, or whose
+       input has left its tie, as miswired, so it fails on the ECO layout
+       by construction; the hand-off spare list would offer the used gates
+       again.
+     - moderate
+     - The ECO writes the spare pins it wired with their nets. The check
+       holds those pins to those nets and every other spare pin to its tie,
+       and the hand-off list leaves the used spares out.
+     - floorplan check on the ECO layout, seen failing on a wrong net;
+       the spare list script, seen failing on an unknown instance
+   * - H5
+     - Using an oai as a NOR2 moves B1 onto the tiehi, which already drives
+       eight inputs, so the tie would drive nine against the fanout limit.
+     - minor
+     - The mapping uses a kind only where the input it keeps is already on
+       a tie of the needed level (aoi as NOR2 keeps A2 on the tiehi, oai as
+       NAND2 keeps A2 on a tielo), so no tie gains a load.
+     - floorplan check items spare:wiring and spare:used
+   * - H6
+     - The plan's 0.2 ns a spare level and "several nanoseconds" at
+       8.016 ns are low: a level takes 0.74 to 1.46 ns, and the worst path
+       into ``header_good`` (from ``config_e0``) keeps about 1.5 ns.
+     - minor
+     - The slack of the whole endpoint and of the paths from the header
+       bits is recorded at both grades and corners.
+     - the ECO's term timing report; sign-off slack of both ECO levels
+   * - H7
+     - A stuck-at fault on an input that stays tied or is joined to
+       another cannot be seen by any test.
+     - minor
+     - Faults are planted on the wired inputs alone, both polarities.
+     - the stuck-at run of the ``header`` case on the ECO netlist
+   * - H8
+     - The specification has no section 15 and the datasheet's beat 0 row
+       still says "others ignored".
+     - minor
+     - Both documents state the release 2.2 rule.
+     - interface datasheet, section 3.3; specification, section 15
 
 2 Results
 =========

@@ -285,17 +285,35 @@ def main():
         })
         print(f"MAP buffer {buffer['name']} drives {driven} ({length:.0f} um half perimeter)")
 
-    result = {"cells": cells, "cost_um": round(total(assignment), 1)}
-    with open(arguments.output, "w") as stream:
-        json.dump(result, stream, indent=1)
-        stream.write("\n")
     with open(arguments.connections, "w") as stream:
         for cell in cells:
             for pin, net in sorted(cell["connections"].items()):
                 stream.write(f"{cell['spare']} {pin} {net}\n")
+    # Reach of each spare: the farthest pin that one of its nets joins, or
+    # for an existing net the nearest pin of that net
+    points = {}
+    for cell in cells:
+        for pin, net in cell["connections"].items():
+            points.setdefault(net, []).append((cell["x"], cell["y"]))
+    anchors = {port["net"]: [tuple(point) for point in port["pins"]] for port in ports.values()}
+    for cell in cells:
+        here = (cell["x"], cell["y"])
+        reach = 0.0
+        for net in cell["connections"].values():
+            others = [point for point in points[net] if point != here]
+            if net in anchors:
+                others = [min(anchors[net], key=lambda anchor: distance(anchor, here))] + \
+                    (others if net.startswith(arguments.net_prefix) else [])
+            if others:
+                reach = max(reach, max(distance(point, here) for point in others))
+        cell["reach_um"] = round(reach, 1)
     for cell in cells:
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(cell["connections"].items()))
-        print(f"MAP {cell['spare']:<32} {cell['function']:<16} {pins}")
+        print(f"MAP {cell['spare']:<32} {cell['function']:<16} reach {cell['reach_um']:6.1f} um  {pins}")
+    result = {"cells": cells, "cost_um": round(total(assignment), 1)}
+    with open(arguments.output, "w") as stream:
+        json.dump(result, stream, indent=1)
+        stream.write("\n")
     print(f"MAP PASS: {len(cells)} spares, {len(gates)} gates of the term, estimated wire {total(assignment):.0f} um")
 
 
