@@ -89,8 +89,9 @@ check-floorplan: $(PLACED_DEF)
 
 # One layout from the RTL, then the sign-off command at both grades side by
 # side, and the project's own checks of the targets that it does not
-# measure. The release 2.2 ECO then starts from that layout and is signed
-# off the same way. Everything runs to the end, and any failure fails.
+# measure. The release 2.2 ECO starts from that layout while the first two
+# runs go on, and its two levels are signed off beside them. Everything
+# runs to the end, and any failure fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
@@ -99,11 +100,20 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(DESIGN).log 2>&1 & dms_pid=$$!; \
 	signoff run $(SIGNOFF_FAST) > build/signoff/$(DESIGN_FAST).log 2>&1 & fast_pid=$$!; \
 	status=0; \
+	if $(MAKE) --no-print-directory eco-views; then \
+	  signoff run $(ECO_CONFIG) > build/signoff/$(ECO_NAME).log 2>&1 & eco_pid=$$!; \
+	  signoff run $(ECO_FAST_CONFIG) > build/signoff/$(ECO_FAST_NAME).log 2>&1 & eco_fast_pid=$$!; \
+	  wait $$eco_pid || status=1; \
+	  wait $$eco_fast_pid || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	wait $$dms_pid || status=1; \
 	wait $$fast_pid || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
+	cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log 2>/dev/null; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -190,7 +200,8 @@ mutant-proof:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan \
+            eco-cases-check eco-model-test eco-ci-bench
 
 .PHONY: ci
 ci:

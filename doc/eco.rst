@@ -56,38 +56,45 @@ register, and when it is 1, D' = match and zero, which is the new
 comparison. The existing nets carry every input: the data register outputs
 ``data_e0[31:8]``, the complement of first_beat (the AO21's A1 net) and D.
 
-The term is synthesized from the patched RTL's expression, onto the spare
-kinds alone, as a module with those inputs and D' as its output. The
-synthesis gives 26 gates (16 NOR2, 7 NAND2, 2 INV, 1 AOI21). The mapping
-then assigns each gate to a free spare by kind and distance. A gate of the
-netlist can also stand on a spare of another kind whose remaining input is
-tied, which the following table gives, so that every group offers four
-two-input gates.
+The term is synthesized from that expression, onto the spare kinds alone,
+as a module with those inputs and D' as its output. Synthesis gives 26
+gates: 16 NOR2, 7 NAND2, 2 INV and 1 AOI21, seven levels deep on bits 31:16.
+It forms no single zero flag. Its AOI21 takes the flags of bits 31:16 and
+15:8 with not-first-beat, and D' = NOR2(INV(D), AOI21), so three gates
+stand at the register's end. The mapping then puts each gate on a free
+spare. A gate can also stand on a spare of another kind whose remaining
+input is already on a tie of the level that the function needs, as the
+following table gives, so that no tie gains a load.
 
 ==========  ===================================================
 Function    Spare and tie
 ==========  ===================================================
-NOR2        nor2; aoi with A2 high; oai with B1 high
-NAND2       nand2; oai with A2 low; aoi with B1 low
-INV         inv; nand2 or nor2 with both inputs joined
+NOR2        nor2; aoi with A2 on the tiehi
+NAND2       nand2; oai with A2 on a tielo
+INV         inv; nand2 with B on the tiehi
 AOI21       aoi
-OAI21       oai
 BUF         buf
 ==========  ===================================================
 
-The ties are the group's own tie cells. No spare flop is used.
+No spare flop is used.
 
-2.3 Placement of the term
--------------------------
+2.3 Mapping
+-----------
 
-The 24 data registers lie at the west end of the channel, between x = 117
-and 331 um and y = 646 and 688 um, about 750 um west of ``header_good``
-(x = 1,017 um). Four groups stand within 175 um of them and one within
-17 um. The reduction to one zero flag is built there, and a buf spare at
-its end drives the flag east to the group beside ``header_good`` (39 um
-from it), where the last two gates form D'. The mapping places each gate
-at the free spare nearest to the centre of its fixed inputs and outputs,
-in order from the inputs.
+A spare is free while its output is open and every input is on a tie of
+its group. The mapping places the gates in order from the inputs, each on
+the free spare that gives the least wire to what is already placed, and
+then moves and swaps gates while the total wire falls. A new load on a data
+net joins the nearest existing pin of that net, and those nets reach
+registers across the channel, so gates of the reduction can stand far from
+the data registers. A new net longer than 300 um (half perimeter) is driven
+through a spare buffer beside its driver.
+
+On the release 2.1 layout the mapping uses 31 spares in 9 groups: 26 for
+the gates (8 nor2 and 8 aoi as NOR2, 4 nand2 and 3 oai as NAND2, 2 inv, 1
+aoi as AOI21) and 5 buffers. The farthest pin that a spare's nets join is
+575 um away, on a buffered net. The stage report lists every spare with its
+function, pins and reach.
 
 3 Database edit
 ===============
@@ -96,57 +103,84 @@ in order from the inputs.
 ---------
 
 The start is release 2.1's routed database, rebuilt by ``make`` from the
-frozen RTL, constraints, flow and synthesis script. The ECO stage reads
-its final database, so the edit sits on the same layout that sign-off of
-dms and dms_fast reads.
+frozen RTL, constraints, flow and synthesis script. Its DEF is byte for
+byte the one of the release run. The ECO stage reads its final database, so
+the edit sits on the same layout that sign-off of dms and dms_fast reads.
 
 3.2 Edit and routing
 --------------------
 
+The router keeps the sound wire of a net whose pins change, but it joins a
+new pin to the nearest part of the old wire, which for 23 of the 24 data
+nets lies on Metal4 or Metal5, and it routes a net anew when any of its
+wire lies above the layer range that the net is given. It also moves wire
+of neighbouring nets to make way. Each of these changes masks from Via3
+upwards. The stage therefore holds everything that it does not route.
+
 Each chosen spare's inputs leave their tie nets and join the nets of the
-mapping, and D of ``header_good`` leaves its net for D'. Nets then fall
-into three classes:
+mapping, and D of ``header_good`` leaves its net for D'. The nets then fall
+into the following classes.
 
 ==============================  ==========================================================
 Net                             Routing
 ==============================  ==========================================================
-New nets                        routed on Metal1 to Metal3
-Nets that lose a pin            wires removed and routed again; each lies on Metal1 to
-                                Metal3 alone (the old D net and the used tie nets), which
-                                the stage checks
-Nets that gain a pin            existing wires kept; the router adds a branch on Metal1
-                                to Metal3
+New nets                        routed on Metal2 and Metal3 (pins on Metal1)
+Nets that lose a pin            wires removed and routed again on Metal2 and Metal3; the
+                                stage stops if one of them has wire on Via3 or above (the
+                                old D net and the used tie nets have none)
+Nets that gain a pin            a branch on Metal2 and Metal3; the old wire is kept
+Every other net                 held as fixed shapes of its own for the route
 ==============================  ==========================================================
 
-The router is limited to Metal1 to Metal3 for the changed nets. The stage
-compares every shape on Via3 and above with the start and stops on any
-difference, and it stops on a changed cell, a changed net outside the
-list, or a router violation.
+For a net that gains a pin, the old pins but one move to a held net that
+carries the old wire, and the pin nearest to the new ones stays with its
+Via1 as the net's only wire, so that the router adds the branch and joins
+that via or the held shapes beside it. After the route the stage writes a
+DEF. A script then takes the start's DEF and replaces only the nets of the
+edit: new nets and nets that lost a pin take the routed wiring, and a net
+with a branch keeps its start wiring and gains the branch and its new pins.
+Every other line comes from the start unchanged, and the script stops if a
+net outside the edit has other pins or if the cells, pins, rows or supply
+wiring differ. The spliced DEF becomes the stage database, which the
+router's checker, the wiring check and the antenna check must pass. A
+branch that joins the held shapes beside the pin's via rather than the via
+itself is read by both as a tie, and such ties are allowed on nets with a
+branch alone, since sign-off's routing check traces the metal.
+
+The release flow's own finish, extraction, GDS merge and view stages then
+run on the ECO's folder. A layer comparison of the two GDS files and DEFs
+reports the shapes and nets changed on each layer, and fails on any change
+from Via3 upwards or in the cells.
 
 3.3 Antennas
 ------------
 
-The zero flag runs about 750 um. The router cures antenna violations by
-moving wire to a higher layer near the gate input, which here means
-Metal3, since no diode may be added. A violation that is left is cured by
-one more spare buffer near the load.
+The new wire lies on Metal3 and below, so every gate on a new net sees its
+driver's diffusion once Metal3 is etched, and the long nets are driven by
+buffers. A 780 um flag on Metal3 into an AOI21 input has a ratio of about
+677 without a diffusion, against a limit of 200, but with the buffer's
+diffusion joined the limit is about 28,000. No diode is added.
 
 4 Timing
 ========
 
-The new path runs from a data register through five gate levels and the
-flag's wire to D of ``header_good``. At 8.016 ns it has several
-nanoseconds to spare: the data registers are launched at the clock edge,
-each spare level adds about 0.2 ns at the slow corner and the wire about
-0.5 ns. Hold is not reduced, because D' is later than D. The sign-off
-slack of this path at both periods is recorded.
+The new paths run from a data register through up to seven spare levels and
+a buffer to D of ``header_good``. A spare level takes 0.7 to 1.5 ns at the
+slow corner with its wire. The worst path into the register still starts
+at ``config_e0`` and runs through first_beat, the AO21 and the term's last
+two gates. Hold is not reduced, because D' is later than D. The slack of
+both kinds of path at both grades and corners is recorded by the ECO's own
+timing report.
 
 5 Scan and test
 ===============
 
 The used spares are combinational and join no chain. The chains and their
-order stay as they are. A stuck-at fault on each input of the new logic is
-planted in the ECO netlist and must be caught by the new bench case.
+order stay as they are, and every wired spare input is controllable from
+scan registers and observable at ``header_good``. A stuck-at fault is
+planted on each wired spare input, at both levels, and must be caught by
+the new bench case. An input that stays on its tie, or is joined to
+another, carries faults that no test can see, and is left out.
 
 6 Verification
 ==============
