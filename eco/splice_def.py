@@ -179,6 +179,23 @@ def main():
         fail(f"unexpected NETS line {nets_line}")
     body = [line for name in order for line in spliced[name]]
     output = start_head[:-1] + [f"NETS {len(order)} ;"] + body + start_tail
+
+    # The DEF writer puts the supply pins first, but the release database
+    # holds them last, which the abstract's pin order follows. They are
+    # moved to the end of the section, so that the database read from this
+    # DEF writes the release's abstract.
+    pins = section(output, "PINS")
+    first = output.index(pins[0])
+    entries = []
+    for line in pins[1:-1]:
+        if line.startswith("    - "):
+            entries.append([])
+        if not entries:
+            fail(f"unexpected line in the PINS section: {line}")
+        entries[-1].append(line)
+    supply = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", entry[0])]
+    signal = [entry for entry in entries if entry not in supply]
+    output[first + 1:first + len(pins) - 1] = [line for entry in signal + supply for line in entry]
     if section(output, "SPECIALNETS") != start_special:
         fail("the supply wiring of the spliced DEF differs from the start")
     with open(arguments.output, "w") as stream:
