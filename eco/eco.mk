@@ -174,7 +174,8 @@ eco-own-checks: eco-handoff
 	for check in scan-shift xprop handoff-readback; do \
 	  $(ECO_LAYOUT_MAKE) $$check || status=1; \
 	done; \
-	for check in eco-eq eco-power eco-check-floorplan eco-layers eco-lef eco-term-timing; do \
+	for check in eco-eq eco-power eco-check-floorplan eco-layers eco-lef eco-term-timing \
+	             eco-stuck-faults eco-header-faults; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
