@@ -587,3 +587,78 @@ was added for it and catches it. Two mutants are set aside by the check
 without proof: the data register of a pair logic without reset, which
 changes only idle SRAM pins, and ``scan_en`` lost from the BIST write
 enable, which shows only in scan shift, where the bench never goes.
+
+8 Release 2.2 header format check
+=================================
+
+8.1 Bench
+---------
+
+The release 2.2 change is verified on the patched copy of the tree
+(``build/dms_eco/src``), whose cases the patched model writes again. The 13
+cases of release 2.1 come out of the patched model byte for byte
+(``make eco-cases-check``, seen failing on an edited case file). The bench
+keeps twelve runs by letting one run play several cases in turn, each from
+its own reset (``+test=a,b``). The runs that changed are given in the
+following table, and the other ten are those of release 2.1.
+
+================  ===================================================================================
+Run               Content
+================  ===================================================================================
+fullload,blend    ``fullload`` as before, then ``blend``, the full-load scene in which every sample
+                  needs the blend, which is now also a bench run
+config,header     ``config`` as before, then ``header``: 30 frames; each of the 24 header bits 8 to 31
+                  set alone, all of 31:8 set, and four combinations (cut by a pixel beat, cut by the
+                  frame start, overlong, short with a bad CRC), each sent twice with a good packet
+                  between before its own frame, so that the frame's output shows that the good set
+                  was applied and the bad one never; a last bad packet alone gives no applied pulse
+================  ===================================================================================
+
+A run that names ``mbist`` with another case, or an empty case name, is a
+file error, and each was seen failing once. The generator of ``header``
+checks its own status counts (59 rejected, 29 applied, 1 format error) and
+that every bad set would change its frame's output, and stops on the
+release 2.1 model with other counts.
+
+8.2 Other checks
+----------------
+
+The checks of the change are given in the following table, each with the
+fault that it was seen to fail on.
+
+================================  ==================================================  ========================================
+Check                             Content                                             Seen failing on
+================================  ==================================================  ========================================
+Model tests of the copy           30 tests: each of bits 8 to 31 alone, version 1     the release 2.1 model (30 fail)
+(``make eco-model-test``)         and 255, the reserved field, all of 31:8, the
+                                  cycle of each rejection pulse, a bad packet
+                                  alone, and a bad header with a cut, overlong and
+                                  short packet
+Header run                        section 8.1 table                                   the release 2.1 RTL: 99,842 mismatches
+Header faults of the patched RTL  nine faults: term dropped, only bits 31:16, only    each caught by ``header`` (3,841 to
+(``make eco-header-faults``)      bits 15:8, bit 8, 15, 16 or 31 missed, term         115,202 mismatches); an equivalent
+                                  inverted, version 1 expected                        replacement is reported missed
+Stuck-at faults of the ECO        each input that the ECO wired on a spare, held at   a list of release gates that ``config``
+netlist                           0 and at 1 in turn, under ``header`` on the final   cannot reach (17 of 22 caught); the
+(``make eco-stuck-faults``)       netlist; every fault must fail the case             tied spare inputs are redundant at their
+                                                                                      tie level and are left out
+================================  ==================================================  ========================================
+
+8.3 Results and weaknesses
+--------------------------
+
+The results of the release run are given in the README and the release
+notes. On the first ECO layout (round eco_r12) the patched bench passed
+every run (run eco_bench_t1), coverage reached 99.33 % of lines and
+98.35 % of branches, and the mutant check caught 30 of 30 mutants and 18
+of 20 in control logic (run eco_bench_t2). The mutant on the new term,
+the format fields held equal to 0, is caught by ``config,header``. The two
+survivors are the blend decision terms of section 4. All 112 stuck-at
+faults on the 56 wired spare inputs were caught (run eco_stuck_1).
+
+The bench counts the status pulses of a run against the model's counts, as
+in every release, so a rejection pulse in another cycle than the
+datasheet's would pass the bench. The cycle of each rejection is checked
+only in the model's unit tests, and the RTL and the model were compared on
+it only by the counts and the output beats. This weakness is listed in the
+README.
