@@ -105,3 +105,19 @@ make_signoff_release_2_1,2026-12-24,53f1181,sign-off,0.157,0.000,0.091,0,0,71923
 power_blend_release_2_1,2026-12-24,53f1181,power,,,,,,,make power POWER_SCENES=blend on the release build: blend 37.080 mW (125.31% of full load); at 8.016 ns 44.498 mW; other figures equal to make_signoff_release_2_1
 count_release_2_1,2026-12-24,53f1181,count,,,,,,719230,scripts/count_cells.py on the final DEF of make_signoff_release_2_1: 43511 cells 5624 registers (26 spare flops) 1015 tree buffers 657 hold buffers 906 spare cells; release 2.0 (count_release_2_0) 41339 5450 1152 165
 ci_release_2_1,2026-12-24,53f1181,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 11 passed 0 failed in 1023 s
+eco_r1,2026-12-25,1191600,eco,,,,,,,one spare by hand with touched nets held to Metal2-Metal3: data_e0[9] routed anew and lost 13 Metal4 4 Metal5 14 Via3 4 Via4 shapes
+eco_r2,2026-12-25,1191600,eco,,,,,141925,,routing layers Metal2-Metal3 for the whole design: 8849 nets routed anew; rejected
+eco_r3,2026-12-25,1191600,eco,,,,,0,,Metal4 and Metal5 closed to the global router: old wire kept but the branch of data_e0[9] added 4 Metal4 and 3 Metal5 shapes
+eco_r4,2026-12-25,1191600,eco,,,,,8,,old wire held as fixed shapes of the same net: shorts to the pins that left the net
+eco_r5_r9,2026-12-25,1191600,eco,,,,,,,copies of the old wire through the route (net without pins / special net / detached wire) all lost or shorted; wiring taken from the start DEF instead
+eco_r10,2026-12-25,db7663e,eco,,,,,19,,full term on 31 spares with only the touched nets held: the router moved 45 neighbour nets some on Metal4; splice stopped
+eco_r11,2026-12-25,db7663e,eco,,,,,48,,every other net held (42985): 48 router violations on the spliced layout (own way into the kept pin beside the start's via)
+eco_r12,2026-12-25,15b0017,eco,,,,,1,719226,kept pin's via as the net's wire and the shapes beside it held on the net: 1 tie on data_e0[10]; 31 spares 31 new nets 19 rerouted 25 branches; stage 13 s
+eco_try1,2026-12-25,15b0017,signoff,,,,,,,signoff --only routing frozen antenna on dms_eco of eco_r12: frozen 15 of 15 routing 6 of 6 antenna 1 of 1
+eco_slack1,2026-12-25,15b0017,signoff,1.761,,0.091,,,,signoff --only slack electrical clocks on dms_eco and dms_fast_eco of eco_r12: setup +1.761 (dms_eco) +0.157 (dms_fast_eco) hold +0.091; electrical 19 of 19
+eco_eq1,2026-12-25,15b0017,signoff,,,,,,,signoff --only equiv rtl structure crossings placement grid macros on dms_eco of eco_r12: all pass; equivalence checker ECO netlist against the synthesized patch equivalent in both modes
+eco_term1,2026-12-25,0a1739b,eco,,,,,,,header term paths on eco_r12: from header bits setup +5.014 ns at 9.62 and +3.410 ns at 8.016 (slow) hold +0.665 (fast); endpoint worst +2.668 / +1.064 from config_e0
+eco_bench_t1,2026-12-25,bbf96e6,signoff,,,,,,,patched bench lock design bench pass: 12 runs with fullload+blend and config+header in 23 s; FIGURE 960 3097 0; header fails on the release 2.1 RTL with 99842 mismatches
+eco_bench_t2,2026-12-25,bbf96e6,signoff,,,,,,,patched bench coverage 99.33% lines 98.35% branches; mutants 30 of 30 and 18 of 20 (two blend decision terms as in release 2.1)
+eco_stuck_1,2026-12-25,bbf96e6,faults,,,,,,,stuck-at 0 and 1 on the 56 wired spare inputs of eco_r12 under header: 112 of 112 caught in 6 min
+eco_layers1,2026-12-25,d83555a,eco,,,,,,,layer comparison of eco_r12: 75 nets changed on Metal1-Metal3 (Metal2 590 shapes added 124 removed; Metal3 429 and 29) frozen layers unchanged; LEF equal after the supply pins were put last
