@@ -10,9 +10,13 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 2.1 of the block, which adds the memory
-self-test (section 11) and spare cells (section 10) to release 2.0. Release
-2.1 signs off one layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
+These notes describe release 2.2 of the block, which rejects a
+configuration packet whose header sets any of bits 31:8 (interface
+datasheet, section 3.3). Release 2.2 is a metal-only change of the release
+2.1 layout, which added the memory self-test (section 11) and spare cells
+(section 10) to release 2.0. Its views stand in build/dms_eco/handoff/
+(``make eco-handoff``) and replace release 2.1's, as section 1.1 gives.
+Release 2.1 signs off one layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
 (8.016 ns), whose functional constraints differ in the clock period alone.
 Scan shift at 25 MHz serves both grades. Synthesis and layout take the
 124.75 MHz grade's constraints.
@@ -139,8 +143,35 @@ scan shift  both        fast    +28.649          0.000         +0.085
 The Liberty views model the paths through the ports alone, so the
 block's internal paths do not show at the parent.
 
-1.1 Changes from release 2.0
-----------------------------
+1.1 Changes of release 2.2 from release 2.1
+-------------------------------------------
+
+Release 2.2 keeps every cell of release 2.1 in its place, fill included,
+and every shape from Via3 upwards. The header check uses 31 spare gates
+and buffers, wired on Metal1 to Metal3 (release 2.2 ECO document), so the
+views that come from wiring change. The views change against release 2.1
+as given in the following table.
+
+=======================  ==============================================================================
+File                     Change against release 2.1
+=======================  ==============================================================================
+dms_top.gds              new wiring on Metal1 to Metal3 and Via1, Via2; every other layer unchanged
+dms_top.lef              unchanged, byte for byte
+dms_top.v                31 spare cells wired into the header check
+SPEF, both corners       parasitics of the new wiring
+Liberty, all six         same names and arcs, values of the new wiring
+dms_top.sdc,             same constraints and budgets; the reference pin that stands for the mean
+dms_top_125mhz.sdc,      clock arrival is another register, because the arrivals moved by picoseconds
+dms_top_shift.sdc        with the new wiring
+scan_chains.txt          unchanged
+spare_cells.txt          the 31 spares in use are left out (875 listed)
+=======================  ==============================================================================
+
+A parent that took the release 2.1 abstract needs no change. Its timing
+must take the new Liberty views or the new netlist and SPEF.
+
+1.2 Changes of release 2.1 from release 2.0
+-------------------------------------------
 
 Release 2.1 builds a new layout from the RTL, so every view that comes from
 the layout changes. The views change against release 2.0 as given in the
@@ -163,7 +194,7 @@ scan_chains.txt          chain order of the new layout, with the self-test's reg
 spare_cells.txt          new
 =======================  ==============================================================================
 
-1.2 Changes of release 2.0 from release 1.2
+1.3 Changes of release 2.0 from release 1.2
 -------------------------------------------
 
 Release 1.2 was an ECO on release 1.1's routed database, with views of its
