@@ -89,9 +89,11 @@ check-floorplan: $(PLACED_DEF)
 
 # One layout from the RTL, then the sign-off command at both grades side by
 # side, and the project's own checks of the targets that it does not
-# measure. The release 2.2 ECO starts from that layout while the first two
-# runs go on, and its two levels are signed off beside them. Everything
-# runs to the end, and any failure fails.
+# measure. The release 2.2 ECO is built from that layout while the first
+# two runs go on, and its two levels are signed off after them, beside the
+# own checks of the first layout, since four runs at once would need more
+# memory than the machine has (about 29 GB for two). Everything runs to the
+# end, and any failure fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
@@ -100,20 +102,23 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(DESIGN).log 2>&1 & dms_pid=$$!; \
 	signoff run $(SIGNOFF_FAST) > build/signoff/$(DESIGN_FAST).log 2>&1 & fast_pid=$$!; \
 	status=0; \
-	if $(MAKE) --no-print-directory eco-views; then \
+	$(MAKE) --no-print-directory eco-views > build/signoff/eco_views.log 2>&1; eco_views=$$?; \
+	wait $$dms_pid || status=1; \
+	wait $$fast_pid || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log build/signoff/eco_views.log; \
+	if [ $$eco_views -eq 0 ]; then \
 	  signoff run $(ECO_CONFIG) > build/signoff/$(ECO_NAME).log 2>&1 & eco_pid=$$!; \
 	  signoff run $(ECO_FAST_CONFIG) > build/signoff/$(ECO_FAST_NAME).log 2>&1 & eco_fast_pid=$$!; \
-	  wait $$eco_pid || status=1; \
-	  wait $$eco_fast_pid || status=1; \
 	else \
 	  status=1; \
 	fi; \
-	wait $$dms_pid || status=1; \
-	wait $$fast_pid || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
-	cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log 2>/dev/null; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	if [ $$eco_views -eq 0 ]; then \
+	  wait $$eco_pid || status=1; \
+	  wait $$eco_fast_pid || status=1; \
+	  cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -121,3 +121,5 @@ eco_bench_t1,2026-12-25,bbf96e6,signoff,,,,,,,patched bench lock design bench pa
 eco_bench_t2,2026-12-25,bbf96e6,signoff,,,,,,,patched bench coverage 99.33% lines 98.35% branches; mutants 30 of 30 and 18 of 20 (two blend decision terms as in release 2.1)
 eco_stuck_1,2026-12-25,bbf96e6,faults,,,,,,,stuck-at 0 and 1 on the 56 wired spare inputs of eco_r12 under header: 112 of 112 caught in 6 min
 eco_layers1,2026-12-25,d83555a,eco,,,,,,,layer comparison of eco_r12: 75 nets changed on Metal1-Metal3 (Metal2 590 shapes added 124 removed; Metal3 429 and 29) frozen layers unchanged; LEF equal after the supply pins were put last
+rec_eco_1,2026-12-25,4a4b2d6,signoff,1.761,,0.091,,0,719226,signoff --record on dms_eco: SIGNOFF PASS 30 passed; frozen 15 of 15 cells added removed resized moved 0 nets rerouted 75; IR 0.0835%; power 36.686 mW; dms_fast_eco 28 passed with power and ir failed on the workload name (fast grade setup +0.157)
+eco_fast_rec2,2026-12-25,4a4b2d6,signoff,,,,,,,dms_fast_eco power and ir with the workload given as the copy's plusargs: both pass; power 44.024 mW recorded

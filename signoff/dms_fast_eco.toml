@@ -63,7 +63,7 @@ sdc  = ["constraints/dms_shift.sdc"]
 # The workload runs at the grade's own clock. The bench takes the first
 # period given.
 [power]
-workload = "test=workload +period_ns=8.016"
+workload = "+test=workload +cases=build/dms_eco/src/tests/cases/ +period_ns=8.016"
 
 # ----------------------------------------------------------------------------
 # Line buffer SRAMs
