@@ -224,3 +224,16 @@ $(ECO_LAYOUT)/eco_input_pins.txt: $(ECO_LAYOUT)/7_eco.odb
 
 eco-stuck-faults: eco-layout $(ECO_SRC)/patched $(ECO_STUCK_PINS)
 	python3 tests/eco_stuck_faults.py $(ECO_LAYOUT)/6_final.v $(ECO_STUCK_PINS)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+# The ECO's new wiring over the block, for the README
+eco-picture: doc/layout_eco.png
+
+doc/layout_eco.png: eco/eco_picture.py $(ECO_LAYOUT)/6_final.def $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) eco/eco_picture.py $(FINAL_DEF) $(ECO_LAYOUT)/6_final.def \
+	  $(ECO_LAYOUT)/eco_connections.txt $@
