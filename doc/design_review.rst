@@ -683,7 +683,7 @@ B6    ``mbist`` replays the case ``mbist`` bit-exact after each test, from memor
 B7    80 groups from the cover of the placed registers; the floorplan check passes on the placed layout with the farthest register 105.9 um from a group centre, against 115 um (run spare_r9_beside)
 B8    the floorplan check passes with 26 spare flops on no chain (item spare:scan, run spare_r9_beside); the case of an unchained flop outside the spare cells was not planted
 B9    a flop in each group gave a blanking ratio of 9.50 % (run spare_r5), and the flops would take 0.21 mW over a floor of 7.14 % without any wire (run spare_floor); flops stand only in the 26 groups beside the ungated clock, 7.26 % at both grades (run spare_r9_beside)
-H1    sign-off frozen 15 of 15 on both ECO levels: cells added, removed, resized and moved 0, Via3 to TopMetal2 and the clock tree unchanged, 75 nets rerouted (run rec_eco_1); the layer comparison finds changes on Metal1 to Metal3 alone (run eco_layers1); the splice stopped on 45 moved neighbours in round eco_r10
+H1    sign-off frozen 15 of 15 on both ECO levels: cells added, removed, resized and moved 0, Via3 to TopMetal2 and the clock tree unchanged, 75 nets rerouted (runs rec_eco_1 and make_signoff_release_2_2); the layer comparison finds changes on Metal1 to Metal3 alone (run eco_layers1); the splice stopped on 45 moved neighbours in round eco_r10
 H2    ``dms_eco`` equiv and rtl pass against the patched RTL (run eco_eq1); the equivalence checker finds the ECO netlist equal to the synthesized patch in both modes (run eco_eq1); ``config,header`` passes (run eco_bench_t1)
 H3    the mapping used 31 spares in 9 groups, the farthest pin of a spare's nets 575 um away on a buffered net (run eco_r12)
 H4    the floorplan check passes on the ECO layout with 87 listed spare pins and failed on a list with one wrong net; the hand-off list has 875 spares, 31 in use left out (run eco_r12)

@@ -558,7 +558,10 @@ the 80 groups, the spare share of 1.5% and the rise of the hold buffers.
 11 Release 2.2
 ==============
 
-Release 2.2 is in preparation. It checks the format of a configuration
+11.1 Change
+-----------
+
+Release 2.2 is commit ``bfd93e8``. It checks the format of a configuration
 packet's header. Bits 15:8 of the header beat carry the packet format
 version, which is 0 for this block, and bits 31:16 are reserved and must be
 0. A packet whose header has any of bits 31:8 set is rejected as one with a
@@ -569,6 +572,62 @@ packet format, which it would read differently.
 
 The change is made as a metal-only ECO on the routed database of release
 2.1, from the spare gates placed in that layout ("Dannevirke-DMS release
-2.2 ECO"). The RTL, constraints and scripts of release 2.1 stay as they
-are, and release 2.1 stays buildable from ``53f1181``. The ECO has not yet
-been built or signed off, so this section gives no figures.
+2.2 ECO"). The RTL, model, bench, constraints and scripts of release 2.1
+stay as they are, and release 2.1 stays buildable from ``53f1181``. The
+RTL, model and bench changes are patches in eco/, applied to a copy under
+the build folder. The ECO stage maps the header term, synthesized onto the
+spare kinds alone, onto 31 free spares in 9 groups (26 gates and 5
+buffers), routes the new wiring on Metal1 to Metal3 with every other net
+held, and splices it into the start's DEF.
+
+11.2 Sign-off
+-------------
+
+``make signoff`` in a clean clone of ``bfd93e8`` beside the lock, with an
+empty build folder (run make_signoff_release_2_2, make exit 0 after
+6,263 s (104 min 23 s)), rebuilt release 2.1 and gave **SIGNOFF PASS dms: 30 passed** and
+**SIGNOFF PASS dms_fast: 30 passed**, then built the ECO and gave **SIGNOFF
+PASS dms_eco: 31 passed** and **SIGNOFF PASS dms_fast_eco: 31 passed**. Every own
+check passed on both final netlists. CI passed 14 of 14 on the same commit
+in 942 s (run ci_release_2_2). The frozen check of both ECO levels passed
+15 of 15 items: 0 cells added, removed, resized or moved, and 75 nets
+rerouted. The flow took 111 s from the RTL to the views of release
+2.1, and the ECO 122 s from the patches to its views, of which the ECO
+stage 24 s.
+
+The release 2.2 figures against release 2.1 are given in the following
+table. Both columns come from run make_signoff_release_2_2.
+
+=================================  ===================  ===================
+Figure                             Release 2.1          Release 2.2
+=================================  ===================  ===================
+Setup, 103.95 MHz                  +1.761 ns            +1.761 ns
+Setup, 124.75 MHz                  +0.157 ns            +0.157 ns
+Hold                               +0.091 ns            +0.091 ns
+Header path setup, 9.62 ns         (no path)            +5.014 ns
+Header path setup, 8.016 ns        (no path)            +3.410 ns
+Header path hold (fast)            (no path)            +0.665 ns
+Full load, 103.95 MHz              29.590 mW            29.613 mW
+Blanking ratio                     7.26 %               7.26 %
+Dark-scene ratio                   46.59 %              46.58 %
+Full load, 124.75 MHz              35.510 mW            35.537 mW
+Workload power (sign-off)          36.672 mW            36.686 mW
+IR drop, worst rail                0.084 %              0.084 %
+Wire length                        3,400,547 um         3,406,818 um
+Synthesized cells                  34,172               34,159 (patched)
+Spares listed in the hand-off      906                  875
+=================================  ===================  ===================
+
+11.3 Tests
+----------
+
+The patched bench has twelve runs, two of which play two cases in turn
+(``fullload,blend`` and ``config,header``), and passes with 960 clocks a
+row, latency 3,097 and spread 0. The 13 cases of release 2.1 come out of
+the patched model unchanged. ``header`` fails on the release 2.1 RTL with
+99,842 mismatches, the nine header faults of the patched RTL are each
+caught, and all 112 stuck-at faults on the 56 wired spare inputs are caught
+on the ECO netlist. Sign-off equiv and rtl pass against the patched RTL,
+and the equivalence checker finds the ECO netlist equal to the synthesized
+patch in both modes. Coverage and mutants are given in the verification
+plan, section 8.3.

@@ -73,5 +73,71 @@ release flow's own finish, extraction, GDS and view stages run on it.
 3 Result
 ========
 
-The figures of the stage on the layout of the release run are given in the
-release's own section below, once the clean-clone run has been made.
+The release run (make_signoff_release_2_2, a clean clone of commit
+``bfd93e8`` with an empty build folder) made round eco_r12 again from the
+patches, with the same mapping, nets and figures. The ECO stage itself took
+24 s, the whole ECO from the patches to its hand-off views 122 s, and the
+flow of release 2.1 from the RTL to its views 111 s.
+
+3.1 Spares
+----------
+
+Of 640 free spare gates the mapping used 31 in 9 groups. They are given by
+kind in the following table, with the reach of each, the farthest pin that
+one of its nets joins (for a net that existed, the nearest pin of it).
+
+=======  ====================  =====  =========================
+Spare    Function              Used   Reach (um), least to most
+=======  ====================  =====  =========================
+nor2     NOR2                  8      17.4 to 421.6
+aoi      NOR2, A2 on tiehi     8      48.4 to 575.2
+aoi      AOI21                 1      193.9
+nand2    NAND2                 4      14.4 to 160.9
+oai      NAND2, A2 on tielo    3      15.7 to 275.4
+inv      INV                   2      143.1 to 270.6
+buf      buffer of a net       5      315.2 to 575.2
+         over 300 um
+=======  ====================  =====  =========================
+
+3.2 Wiring and checks
+---------------------
+
+The edit made 31 new nets, routed 19 again (the old D net and 18 tie nets)
+and added a branch to 25 (the 24 header bits and not-first-beat), with
+42,985 nets held. The route ended with 53 violations, all on the held nets
+around the pins that had left them, which the splice leaves behind. The
+changes by layer, from ``make eco-layers``, are given in the following
+table.
+
+=========  ============  ==============  ===================  ============
+Layer      Shapes added  Shapes removed  Area changed (um2)   Nets changed
+=========  ============  ==============  ===================  ============
+Metal1     39            9               0.000                75
+Via1       39            9               1.522                75
+Metal2     590           124             386.518              75
+Via2       217           16              8.411                61
+Metal3     429           29              946.523              61
+Via3 up    0             0               0.000                0
+=========  ============  ==============  ===================  ============
+
+The following table gives the checks before and after the ECO, each from
+run make_signoff_release_2_2 (``dms`` before, ``dms_eco`` after, and the
+fast grade's setup from ``dms_fast`` and ``dms_fast_eco``).
+
+==============================  ===============  ===============
+Check                           Before           After
+==============================  ===============  ===============
+Setup, 9.62 ns                  +1.761 ns        +1.761 ns
+Setup, 8.016 ns                 +0.157 ns        +0.157 ns
+Hold                            +0.091 ns        +0.091 ns
+Router violations (sign-off)    0                0
+DRC (sign-off)                  0                0
+Antenna (sign-off)              pass             pass
+Wire length                     3,400,547 um     3,406,818 um
+==============================  ===============  ===============
+
+The stage's own check of the spliced layout found 1 router violation and
+1 wiring fault, both the tie at the branch join on ``data_e0[10]``, and no
+antenna violation. Sign-off's frozen check passed 15 of 15 items (0 cells
+added, removed, resized or moved; 75 nets rerouted), and its routing check
+6 of 6.

@@ -123,3 +123,5 @@ eco_stuck_1,2026-12-25,bbf96e6,faults,,,,,,,stuck-at 0 and 1 on the 56 wired spa
 eco_layers1,2026-12-25,d83555a,eco,,,,,,,layer comparison of eco_r12: 75 nets changed on Metal1-Metal3 (Metal2 590 shapes added 124 removed; Metal3 429 and 29) frozen layers unchanged; LEF equal after the supply pins were put last
 rec_eco_1,2026-12-25,4a4b2d6,signoff,1.761,,0.091,,0,719226,signoff --record on dms_eco: SIGNOFF PASS 30 passed; frozen 15 of 15 cells added removed resized moved 0 nets rerouted 75; IR 0.0835%; power 36.686 mW; dms_fast_eco 28 passed with power and ir failed on the workload name (fast grade setup +0.157)
 eco_fast_rec2,2026-12-25,4a4b2d6,signoff,,,,,,,dms_fast_eco power and ir with the workload given as the copy's plusargs: both pass; power 44.024 mW recorded
+make_signoff_release_2_2,2026-12-25,bfd93e8,signoff,1.761,0,0.091,,0,719226,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 dms_eco 31 dms_fast_eco 31; every own check passed on both final netlists; make exit 0 after 6263 s; flow 111 s ECO 122 s stage 24 s; frozen 0 cells changed 75 nets rerouted
+ci_release_2_2,2026-12-25,bfd93e8,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 14 passed 0 failed in 942 s
