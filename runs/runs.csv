@@ -125,3 +125,4 @@ rec_eco_1,2026-12-25,4a4b2d6,signoff,1.761,,0.091,,0,719226,signoff --record on 
 eco_fast_rec2,2026-12-25,4a4b2d6,signoff,,,,,,,dms_fast_eco power and ir with the workload given as the copy's plusargs: both pass; power 44.024 mW recorded
 make_signoff_release_2_2,2026-12-25,bfd93e8,signoff,1.761,0,0.091,,0,719226,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 dms_eco 31 dms_fast_eco 31; every own check passed on both final netlists; make exit 0 after 6263 s; flow 111 s ECO 122 s stage 24 s; frozen 0 cells changed 75 nets rerouted
 ci_release_2_2,2026-12-25,bfd93e8,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 14 passed 0 failed in 942 s
+ci_release_2_2_records,2026-12-25,1098912,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit that names release 2.2: 14 passed 0 failed in 659 s
