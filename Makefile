@@ -28,6 +28,13 @@ DESIGN_FAST     := dms_fast
 SIGNOFF_FAST    := signoff/dms_fast.toml
 SIGNOFF_TCL_DIR ?= /opt/signoff
 
+# Release 2.2 is the release 2.1 tree of its commit with the patches of its
+# ECO applied. The copy serves the proof that the RTL of this release equals
+# it, and the abstract that the hand-off LEF must match.
+RELEASE_BEFORE_COMMIT := bfd93e8
+RELEASE_BEFORE_TAG    := 2_2
+RELEASE_BEFORE_SRC    := build/release_$(RELEASE_BEFORE_TAG)/src
+
 # ----------------------------------------------------------------------------
 # Build folders and stage results
 # ----------------------------------------------------------------------------
@@ -60,7 +67,6 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/power.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Main targets
@@ -89,11 +95,7 @@ check-floorplan: $(PLACED_DEF)
 
 # One layout from the RTL, then the sign-off command at both grades side by
 # side, and the project's own checks of the targets that it does not
-# measure. The release 2.2 ECO is built from that layout while the first
-# two runs go on, and its two levels are signed off after them, beside the
-# own checks of the first layout, since four runs at once would need more
-# memory than the machine has (about 29 GB for two). Everything runs to the
-# end, and any failure fails.
+# measure. Everything runs to the end, and any failure fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff || exit 1; \
@@ -102,23 +104,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(DESIGN).log 2>&1 & dms_pid=$$!; \
 	signoff run $(SIGNOFF_FAST) > build/signoff/$(DESIGN_FAST).log 2>&1 & fast_pid=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory eco-views > build/signoff/eco_views.log 2>&1; eco_views=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$dms_pid || status=1; \
 	wait $$fast_pid || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log build/signoff/eco_views.log; \
-	if [ $$eco_views -eq 0 ]; then \
-	  signoff run $(ECO_CONFIG) > build/signoff/$(ECO_NAME).log 2>&1 & eco_pid=$$!; \
-	  signoff run $(ECO_FAST_CONFIG) > build/signoff/$(ECO_FAST_NAME).log 2>&1 & eco_fast_pid=$$!; \
-	else \
-	  status=1; \
-	fi; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$eco_views -eq 0 ]; then \
-	  wait $$eco_pid || status=1; \
-	  wait $$eco_fast_pid || status=1; \
-	  cat build/signoff/$(ECO_NAME).log build/signoff/$(ECO_FAST_NAME).log; \
-	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	fi; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -202,11 +191,28 @@ mutant-proof:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Earlier release
+# ----------------------------------------------------------------------------
+.PHONY: release-copy eq-release
+
+$(RELEASE_BEFORE_SRC)/patched:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_BEFORE_COMMIT) | tar -x -C $(@D)
+	for patch in $(@D)/eco/0*.patch; do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(@D) < $$patch || exit 1; \
+	done
+	touch $@
+
+release-copy: $(RELEASE_BEFORE_SRC)/patched
+
+eq-release: $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)/pass
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan \
-            eco-cases-check eco-model-test eco-ci-bench
+CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
 
 .PHONY: ci
 ci:

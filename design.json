@@ -31,10 +31,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fullload",
+      "+test=fullload,blend",
       "+test=dark",
       "+test=lanes",
-      "+test=config",
+      "+test=config,header",
       "+test=borders",
       "+test=malformed",
       "+test=resets",

@@ -23,6 +23,7 @@ PULSE_DELAY = {"rejected": 2, "applied": 3, "format": 2}
 
 PACKET_BEATS  = 10
 PACKET_HEADER = 0xCF61
+PACKET_FORMAT = 0
 
 
 # =============================================================================
@@ -92,6 +93,13 @@ def packet_accepted(words):
     header = words[0]
     if (header >> 32) & 0xFFFF != PACKET_HEADER or header & 0xFF != PACKET_BEATS:
         return False
+
+    # Bits 15:8 hold the format version, 0 for this block, and bits 31:16
+    # are reserved. A later format would be read differently, so it is
+    # rejected as a wrong header.
+    if (header >> 8) & 0xFFFFFF != PACKET_FORMAT:
+        return False
+
     return crc16(beat_bytes(words[:9])) == words[9] & 0xFFFF
 
 

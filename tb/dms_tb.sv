@@ -96,19 +96,47 @@ module dms_tb;
   longint       line_cycle [MAX_LINES];
 
   string        test_name;
+  string        case_names [$];
   int           stimulus_count;
   int           expected_count;
   longint       end_cycle;
-  int           file_errors;
+  int           file_errors = 0;
 
   function automatic void file_error(input string message);
     file_errors++;
     $display("CASE FILE ERROR %s: %s", test_name, message);
   endfunction
 
+  // +test takes one case or a list separated by commas, which are played
+  // one after the other in the same run.
+  function automatic void read_names();
+    string list;
+    int    first = 0;
+
+    test_name = "(none)";
+    if (!$value$plusargs("test=%s", list)) begin
+      file_error("no +test=NAME given");
+      return;
+    end
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        case_names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (case_names[index]) begin
+      if (case_names[index].len() == 0) begin
+        file_error($sformatf("empty case name in +test=%s", list));
+      end
+      else if (case_names[index] == "mbist" && case_names.size() > 1) begin
+        file_error("mbist plays alone in its run");
+      end
+    end
+  endfunction
+
   // Lines are timed here once, so the watchdog knows the end cycle and every
   // expected beat can be traced to the cycle of its input beat.
-  task automatic read_case();
+  task automatic read_case(input string name);
     string        folder;
     string        prefix;
     logic [7:0]   command;
@@ -116,11 +144,7 @@ module dms_tb;
     longint       previous_cycle;
     logic [28:0]  source;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "(none)";
-      file_error("no +test=NAME given");
-      return;
-    end
+    test_name = name;
     folder = "tests/cases/";
     void'($value$plusargs("cases=%s", folder));
     if (folder.len() > 0 && folder[folder.len() - 1] != "/") begin
@@ -232,9 +256,9 @@ module dms_tb;
   longint cycle;
   int     expected_index;
   int     observed_index;
-  int     mismatches;
-  int     unknown_cycles;
-  int     assertion_failures;
+  int     mismatches         = 0;
+  int     unknown_cycles     = 0;
+  int     assertion_failures = 0;
   int     status_seen [3];
   longint row_first_cycle;
   logic   row_open;
@@ -242,6 +266,7 @@ module dms_tb;
   longint latency_maximum;
   longint latency_minimum;
   logic   checking;
+  longint edges = 0;
 
   function automatic void report_mismatch(input string message);
     mismatches++;
@@ -333,7 +358,11 @@ module dms_tb;
 
   task automatic play_case();
 
-    // Initial reset from the simulator's own start state
+    // Initial reset from the simulator's own start state, or from the end
+    // line of the case before
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    drive_idle();
     reset_hold = 4 + $urandom_range(4);
     repeat (2) @(posedge clk);
     checking = 1'b1;
@@ -382,6 +411,22 @@ module dms_tb;
     end
   endtask
 
+  function automatic void clear_case();
+    edges           = 0;
+    cycle           = 0;
+    row_open        = 1'b0;
+    row_clocks      = 0;
+    latency_maximum = 0;
+    latency_minimum = HARD_LIMIT;
+    expected_index  = 0;
+    observed_index  = 0;
+    status_seen     = '{0, 0, 0};
+  endfunction
+
+  int case_mismatches;
+  int case_unknown;
+  int case_failures;
+
   initial begin
     rst_n              = 1'b0;
     scan_en            = 1'b0;
@@ -390,23 +435,22 @@ module dms_tb;
     mbist_run          = 1'b0;
     drive_idle();
     checking           = 1'b0;
-    cycle              = 0;
-    row_open           = 1'b0;
-    row_clocks         = 0;
-    latency_maximum    = 0;
-    latency_minimum    = HARD_LIMIT;
-    expected_index     = 0;
-    observed_index     = 0;
-    mismatches         = 0;
-    unknown_cycles     = 0;
-    assertion_failures = 0;
-    file_errors        = 0;
-    status_seen        = '{0, 0, 0};
 
-    read_case();
-    if (file_errors == 0) begin
+    // The error counts start at zero from their declarations. Verilator
+    // carried a zero assigned here past the case loop to the verdict, and a
+    // failing run passed.
+    read_names();
+    foreach (case_names[index]) begin
+      if (file_errors != 0) break;
+      clear_case();
+      read_case(case_names[index]);
+      if (file_errors != 0) break;
+
       $display("CASE %s: %0d stimulus lines, %0d expected beats, end at cycle %0d",
                test_name, stimulus_count, expected_count, end_cycle);
+      case_mismatches = mismatches;
+      case_unknown    = unknown_cycles;
+      case_failures   = assertion_failures;
       if (test_name == "mbist") begin
         play_memory_test();
       end
@@ -414,7 +458,8 @@ module dms_tb;
         play_case();
       end
       $display("CASE %s: %0d cycles, %0d mismatches, %0d unknown, %0d assertion failures",
-               test_name, cycle, mismatches, unknown_cycles, assertion_failures);
+               test_name, cycle, mismatches - case_mismatches, unknown_cycles - case_unknown,
+               assertion_failures - case_failures);
     end
 
     if (file_errors == 0 && mismatches == 0 && assertion_failures == 0) begin
@@ -429,8 +474,6 @@ module dms_tb;
   // ==========================================================================
   // Watchdog
   // ==========================================================================
-
-  longint edges = 0;
 
   initial begin
     wait (checking);

@@ -38,6 +38,7 @@ class Stimulus:
         self.free = 0
         self.frames = []
         self.dropped = []
+        self.counts = None
 
     def _idle(self, cycle):
         idle = cycle - self.free
@@ -1032,6 +1033,84 @@ def case_mbist(rng):
     return stimulus
 
 
+# Header bits 31:8 of the rejected packets, with the way each packet is sent.
+# Bit 8 alone is format version 1. The last entries add a cut by a pixel
+# beat, an overlong packet, a short packet and a wrong CRC.
+REJECTED_HEADERS = tuple((1 << bit, "whole") for bit in range(24)) + (
+    (0xFFFFFF, "whole"),
+    (0x000001, "cut"),
+    (0x800000, "overlong"),
+    (0xFFFF00, "short"),
+    (0x5A5A5A, "crc"),
+)
+
+
+def header_set(rng):
+    return Config(black_high=tuple(int(value) for value in rng.integers(0, 300, 4)),
+                  black_low=tuple(int(value) for value in rng.integers(0, 100, 4)),
+                  ratio=int(rng.integers(0x100, 0x800)), knee=int(rng.integers(3000, 4096)),
+                  dir_margin=int(rng.integers(0, 200)), dir_limit=int(rng.integers(5000, 60000)),
+                  weight=tuple(int(value) for value in rng.integers(0, 64, 32)))
+
+
+def header_packet(config, fields, crc_error=0):
+    words = config.packet()
+    words[0] |= fields << 8
+    words[9] = model.crc16(model.beat_bytes(words[:9])) ^ crc_error
+    return words
+
+
+def case_header(rng):
+    stimulus = Stimulus()
+    period = model.MIN_PERIOD
+
+    def send_rejected(cycle, words, form, cut_by_frame=False):
+        if form == "cut":
+            stimulus.packet(cycle, words[:6], last=False)
+            if not cut_by_frame:
+                stimulus.beat(cycle + 8, 0x5A5)
+        elif form == "overlong":
+            stimulus.packet(cycle, words + [0x123456, 0x654321])
+        elif form == "short":
+            stimulus.packet(cycle, words[:5])
+        else:
+            stimulus.packet(cycle, words)
+
+    # A rejected packet, a good one and the rejected one again before each
+    # frame. The frame then shows the good set, and the set of the rejected
+    # packet would differ from it in every frame. The first copy of a cut
+    # packet is cut by a pixel beat outside a frame, the second by the start
+    # of frame.
+    start = 200
+    packet_at = 20
+    for fields, form in REJECTED_HEADERS:
+        good = header_set(rng)
+        bad = header_set(rng)
+        words = header_packet(bad, fields, crc_error=0x0001 if form == "crc" else 0)
+        send_rejected(packet_at, words, form)
+        stimulus.packet(packet_at + 20, good.packet())
+        if form == "cut":
+            send_rejected(start - 6, words, form, cut_by_frame=True)
+        else:
+            send_rejected(packet_at + 40, words, form)
+
+        planes = busy_scene(rng, 4, good)
+        if (model.process_frame(*planes, good) == model.process_frame(*planes, bad)).all():
+            raise AssertionError(f"header: the rejected set of fields {fields:06x} gives the good set's output")
+        last = stimulus.frame(start, planes, good, period)
+        packet_at = last + BEATS + 20
+        start = next_frame(last, period)
+
+    # A rejected packet alone leaves the set and gives no applied pulse
+    stimulus.packet(packet_at, header_packet(header_set(rng), 0xFFFFFF))
+    last = stimulus.frame(start, busy_scene(rng, 4, good), good, period)
+    stimulus.end(output_done(last, period) + 64)
+
+    cuts = sum(form == "cut" for _, form in REJECTED_HEADERS)
+    stimulus.counts = (2 * len(REJECTED_HEADERS) + 1, len(REJECTED_HEADERS), cuts)
+    return stimulus
+
+
 CASES = {
     "workload": (case_workload, 1),
     "lanes": (case_lanes, 2),
@@ -1046,6 +1125,7 @@ CASES = {
     "blend": (case_blend, 11),
     "clip": (case_clip, 12),
     "mbist": (case_mbist, 13),
+    "header": (case_header, 14),
 }
 
 
@@ -1158,6 +1238,13 @@ def check_clip(stimulus):
         raise AssertionError(f"clip misses {sorted(missing, key=str)}")
 
 
+def check_header(stimulus, result):
+    if result.counts != stimulus.counts:
+        raise AssertionError(f"header gives status counts {result.counts}, expected {stimulus.counts}")
+    if any(beat.unchecked for beat in result.beats):
+        raise AssertionError("header has output beats that are not checked")
+
+
 def check_dropped(name, stimulus, result):
     for first, last in stimulus.dropped:
         if any(first <= beat.cycle <= last for beat in result.beats):
@@ -1207,6 +1294,8 @@ def build(name, num_directions):
         check_blend(stimulus)
     if name == "clip":
         check_clip(stimulus)
+    if name == "header":
+        check_header(stimulus, result)
     return stimulus, result
 
 
