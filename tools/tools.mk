@@ -107,3 +107,24 @@ $(EQ_DIR)/placed/pass: $(EQ_DIR)/placed/$(TOP)_ref.v $(EQ_DIR)/placed/$(TOP)_pla
 	$(call eq_job,$(EQ_DIR)/placed/func,$(EQ_DIR)/placed/$(TOP)_ref.v,$(EQ_DIR)/placed/$(TOP)_placed.v,,scan_en: 0$(comma) test_mode: 0,on,rst_n: 0)
 	$(call eq_job,$(EQ_DIR)/placed/test,$(EQ_DIR)/placed/$(TOP)_ref.v,$(EQ_DIR)/placed/$(TOP)_placed.v,,scan_en: 0,off,rst_n: 0)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Release RTL against the RTL of an earlier release
+# ----------------------------------------------------------------------------
+# eqcheck takes a netlist, not a reference, as its second design. The
+# synthesized netlist of this release is therefore proved against the
+# earlier release's RTL, in functional mode and with test_mode free, beside
+# its own proof against this release's RTL above. The two proofs together
+# make the two RTL designs equal.
+EQ_RELEASE_DIR := $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)
+
+$(EQ_RELEASE_DIR)/$(TOP)_release.v: $(RELEASE_BEFORE_SRC)/patched
+	mkdir -p $(@D)
+	cd $(RELEASE_BEFORE_SRC) && $(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --findings $(CURDIR)/$@.found -o $(CURDIR)/$@ $(RTL_FILES) > $(CURDIR)/$@.log 2>&1 \
+	  || { tail -5 $(CURDIR)/$@.log; exit 1; }
+
+$(EQ_RELEASE_DIR)/pass: $(EQ_RELEASE_DIR)/$(TOP)_release.v $(SYNTH_NETLIST) tools/eqcheck.yaml.in
+	$(call eq_job,$(EQ_RELEASE_DIR)/func,$(EQ_RELEASE_DIR)/$(TOP)_release.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,test_mode: 0,on)
+	$(call eq_job,$(EQ_RELEASE_DIR)/test,$(EQ_RELEASE_DIR)/$(TOP)_release.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,,off)
+	touch $@
