@@ -116,9 +116,9 @@ signoff:
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback
+.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback hold-count hold-count-stages
 
-own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback
+own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback hold-count
 
 scan-shift: $(FINAL_NETLIST)
 	tools/run_scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
@@ -128,6 +128,23 @@ xprop: $(FINAL_NETLIST)
 
 xprop-rtl:
 	tools/run_xprop.sh
+
+# Hold buffers of the final layout by the class of the pins that they
+# delay, against the release target, and of the earlier stages for the
+# record
+HOLD_BUFFER_MAX := 200
+HOLD_LEFS        = $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
+
+hold-count: $(FINAL_DEF)
+	python3 scripts/count_hold_buffers.py $(FINAL_DEF) --lef $(HOLD_LEFS) --max $(HOLD_BUFFER_MAX) \
+	  --report $(LAYOUT_DIR)/hold_buffers.txt
+
+hold-count-stages: $(FINAL_DEF)
+	@for stage in 5_cts 6_grt 7_eco; do \
+	  echo "=== $$stage"; \
+	  python3 scripts/count_hold_buffers.py $(LAYOUT_DIR)/$$stage.def --lef $(HOLD_LEFS) \
+	    --report $(LAYOUT_DIR)/hold_buffers_$$stage.txt || exit 1; \
+	done
 
 # Each mode, grade and corner in a session of its own, as a parent would
 # read the views. Mode func_125mhz is the functional mode of the 124.75 MHz
