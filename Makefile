@@ -29,11 +29,14 @@ SIGNOFF_FAST    := signoff/dms_fast.toml
 SIGNOFF_TCL_DIR ?= /opt/signoff
 
 # Release 2.2 is the release 2.1 tree of its commit with the patches of its
-# ECO applied. The copy serves the proof that the RTL of this release equals
-# it, and the abstract that the hand-off LEF must match.
+# ECO applied. The patched copy serves the proof that the RTL of this
+# release equals it. The ECO kept the release 2.1 layout's abstract byte for
+# byte, so the abstract of release 2.2 is built from the unpatched tree.
 RELEASE_BEFORE_COMMIT := bfd93e8
 RELEASE_BEFORE_TAG    := 2_2
 RELEASE_BEFORE_SRC    := build/release_$(RELEASE_BEFORE_TAG)/src
+RELEASE_BEFORE_LAYOUT := build/release_$(RELEASE_BEFORE_TAG)/layout
+RELEASE_BEFORE_LEF    := $(RELEASE_BEFORE_LAYOUT)/build/dms/handoff/$(TOP).lef
 
 # ----------------------------------------------------------------------------
 # Build folders and stage results
@@ -116,7 +119,7 @@ signoff:
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback
+.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback lef-compare spare-list
 
 own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback
 
@@ -147,6 +150,16 @@ handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 	  done; \
 	done; \
 	exit $$status
+
+# The new layout keeps the boundary of the earlier release, so its abstract
+# may differ from that one in the pins' antenna figures alone.
+LEF_BEFORE ?= $(RELEASE_BEFORE_LEF)
+
+lef-compare: $(LEF_BEFORE) $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/compare_lef.py --antenna-apart $(LEF_BEFORE) $(HANDOFF_DIR)/$(TOP).lef
+
+spare-list: $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt
+	python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt
 
 # ----------------------------------------------------------------------------
 # Model, cases and bench
@@ -193,7 +206,7 @@ mutant-proof:
 # ----------------------------------------------------------------------------
 # Earlier release
 # ----------------------------------------------------------------------------
-.PHONY: release-copy eq-release
+.PHONY: release-copy release-lef eq-release
 
 $(RELEASE_BEFORE_SRC)/patched:
 	rm -rf $(@D)
@@ -205,6 +218,22 @@ $(RELEASE_BEFORE_SRC)/patched:
 	touch $@
 
 release-copy: $(RELEASE_BEFORE_SRC)/patched
+
+# The unpatched tree builds its layout with its own Makefile. The layout
+# folders that this Makefile exports are taken out of the environment, so
+# that the tree uses its own. The patched copy would build a new layout of
+# the release 2.3 logic instead.
+$(RELEASE_BEFORE_LAYOUT)/unpacked:
+	rm -rf $(@D)
+	mkdir -p $(@D)/build
+	git archive $(RELEASE_BEFORE_COMMIT) | tar -x -C $(@D)
+	touch $@
+
+$(RELEASE_BEFORE_LEF): $(RELEASE_BEFORE_LAYOUT)/unpacked
+	env -u LAYOUT_DIR -u LAYOUT_NETLIST -u LAYOUT_SDC -u LAYOUT_SHIFT_SDC -u HANDOFF_DIR \
+	  $(MAKE) --no-print-directory -C $(RELEASE_BEFORE_LAYOUT) build/dms/handoff/$(TOP).lef
+
+release-lef: $(RELEASE_BEFORE_LEF)
 
 eq-release: $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)/pass
 

@@ -1,27 +1,30 @@
 #!/usr/bin/env python3
 # =============================================================================
 # spare_list.py
-# Hand-off spare list without the spares in use
+# Hand-off spare list against the final DEF
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 
-OUTPUT_PINS = {"Y", "X", "Q"}
-TIE_PINS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+PREFIX = "spare_"
+NAME = re.compile(rf"^{PREFIX}(.+)_(\d+)_([a-z0-9]+)$")
 WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)[^()]*\)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACE = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACE_TOLERANCE_UM = 0.005
+PROBLEMS_SHOWN = 20
+
+# The kit's views mark no clock pin, so the flops' clock pin goes by name.
+# A spare flop hangs on a net of the clock tree from placement on.
+CLOCK_PIN = "CLK"
 
 
 class CheckError(Exception):
     pass
-
-
-def fail(message):
-    print(f"SPARES FAIL: {message}")
-    sys.exit(1)
 
 
 # -----------------------------------------------------------------------------
@@ -33,30 +36,69 @@ def read_spare_list(path):
     if not lines or not lines[0].startswith("#"):
         raise CheckError(f"{path} has no '#' header line")
 
-    entries = []
-    seen = set()
+    entries = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
         if not fields:
             continue
         if len(fields) != 5:
             raise CheckError(f"{path} line {number} has {len(fields)} fields, expected 5")
-        instance, cell = fields[0], fields[1]
-        if not instance.startswith("spare_"):
-            raise CheckError(f"{path} line {number} names {instance}, which is not a spare")
-        if instance in seen:
+        instance, cell, x_um, y_um, region = fields
+        if instance in entries:
             raise CheckError(f"{path} lists {instance} twice")
-        seen.add(instance)
-        entries.append((instance, cell, line))
-    return lines[0], entries
+        try:
+            place = (float(x_um), float(y_um))
+        except ValueError:
+            raise CheckError(f"{path} line {number} has no place in um: {x_um} {y_um}")
+        entries[instance] = (cell, place, region)
+    if not entries:
+        raise CheckError(f"{path} lists no spare")
+    return entries
 
 
 # -----------------------------------------------------------------------------
-# DEF components and net connections
+# Cell pins
+# -----------------------------------------------------------------------------
+def read_cell_pins(paths):
+    """Direction of each signal pin of each cell."""
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        direction = use = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO" and len(fields) > 1:
+                    macro = fields[1]
+                elif fields[0] == "PIN" and macro is not None and len(fields) > 1:
+                    pin, direction, use = fields[1], None, "SIGNAL"
+                elif fields[0] == "DIRECTION" and pin is not None:
+                    direction = fields[1]
+                elif fields[0] == "USE" and pin is not None:
+                    use = fields[1]
+                elif fields[0] == "END" and pin is not None and fields[1:] == [pin]:
+                    if use not in ("POWER", "GROUND"):
+                        if direction is None:
+                            raise CheckError(f"{path}: pin {pin} of {macro} has no direction")
+                        pins[macro][pin] = direction.lower()
+                    pin = None
+                elif fields[0] == "END" and macro is not None and fields[1:] == [macro]:
+                    macro = None
+    if not pins:
+        raise CheckError(f"no cell pins in {' '.join(paths)}")
+    return pins
+
+
+# -----------------------------------------------------------------------------
+# DEF components and nets
 # -----------------------------------------------------------------------------
 def read_def(path):
-    """Master of each instance, and the pins and use of each net."""
-    masters = {}
+    """Database units, the master and place of every instance, and the pins
+    and use of every net."""
+    units = None
+    components = {}
     nets = {}
     section = None
     statement = []
@@ -65,9 +107,11 @@ def read_def(path):
     with open(path) as stream:
         for line in stream:
             if section is None:
-                word = line.split(None, 1)[:1]
-                if word in (["COMPONENTS"], ["NETS"]):
-                    section = word[0]
+                fields = line.split()
+                if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(fields[3])
+                elif fields[:1] in (["COMPONENTS"], ["NETS"]):
+                    section = fields[0]
                 continue
             if line.startswith("END "):
                 section = None
@@ -76,11 +120,15 @@ def read_def(path):
             if section == "COMPONENTS":
                 statement.append(line)
                 if line.rstrip().endswith(";"):
-                    fields = " ".join(statement).split()
-                    masters[fields[1]] = fields[2]
+                    text = " ".join(statement)
+                    fields = text.split()
+                    place = PLACE.search(text)
+                    components[fields[1]] = (fields[2], (int(place.group(2)), int(place.group(3)))
+                                             if place else None)
                     statement = []
                 continue
 
+            # A net's pins and use come ahead of its wiring
             stripped = line.lstrip()
             if stripped.startswith("- ") and name is None:
                 name = stripped.split(None, 2)[1]
@@ -97,115 +145,146 @@ def read_def(path):
                 name = None
                 head = None
 
-    if not masters:
+    if units is None:
+        raise CheckError(f"{path} has no UNITS DISTANCE MICRONS")
+    if not components:
         raise CheckError(f"{path} has no COMPONENTS")
     if not nets:
         raise CheckError(f"{path} has no NETS")
-    return masters, nets
+    return units, components, nets
 
 
 def parse_head(text):
-    """Pins of a net and its USE, from the text ahead of its wiring."""
-    fields = text.split("+", 1)[0].split(None, 2)
-    pins = CONNECTION.findall(fields[2]) if len(fields) > 2 else []
+    fields = text.split("+", 1)
+    pins = CONNECTION.findall(fields[0].split(None, 2)[2]) if len(fields[0].split()) > 2 else []
     use = re.search(r"\+\s*USE\s+(\S+)", text)
     return pins, use.group(1) if use else "SIGNAL"
 
 
 # -----------------------------------------------------------------------------
-# Use of each spare
+# Checks
 # -----------------------------------------------------------------------------
 def group_of(instance):
     return instance.rsplit("_", 1)[0]
 
 
-def main():
-    parser = argparse.ArgumentParser(
-        description="Leave the spares that the final layout uses out of the spare list.")
-    parser.add_argument("final_def")
-    parser.add_argument("spare_list_in")
-    parser.add_argument("spare_list_out")
-    arguments = parser.parse_args()
+def kind_of(instance):
+    kind = instance.rsplit("_", 1)[1]
+    return "tie" if kind.startswith("tie") else kind
 
-    try:
-        header, entries = read_spare_list(arguments.spare_list_in)
-        masters, nets = read_def(arguments.final_def)
-    except CheckError as error:
-        fail(str(error))
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read an input: {error}")
 
-    # Pins and nets
+def check(entries, cell_pins, units, components, nets):
+    problems = []
+
+    # Listed spares against the placed ones
+    for instance, (cell, place, region) in sorted(entries.items()):
+        name = NAME.match(instance)
+        if not name or name.group(1) != region:
+            problems.append(f"{instance} is not named by region {region}, number and kind")
+        if instance not in components:
+            problems.append(f"{instance} is listed but not in the DEF")
+            continue
+        master, location = components[instance]
+        if master != cell:
+            problems.append(f"{instance} is listed as {cell} but placed as {master}")
+        if location is None:
+            problems.append(f"{instance} is not placed")
+        elif any(abs(listed - placed / units) > PLACE_TOLERANCE_UM for listed, placed in zip(place, location)):
+            problems.append(f"{instance} is listed at {place[0]:.2f} {place[1]:.2f} but placed at "
+                            f"{location[0] / units:.2f} {location[1] / units:.2f}")
+        if master not in cell_pins:
+            problems.append(f"{instance} is a {master}, which the cell views do not hold")
+    for instance in sorted(components):
+        if instance.startswith(PREFIX) and instance not in entries:
+            problems.append(f"{instance} is in the DEF but not listed")
+
+    # Net of every pin of a listed spare
     pin_net = {}
-    master_pins = {}
-    tie_groups = {}
     for net, (pins, use) in nets.items():
         for instance, pin in pins:
-            master = masters.get(instance)
-            if master is None:
-                continue
-            pin_net[(instance, pin)] = net
-            master_pins.setdefault(master, set()).add(pin)
-            if TIE_PINS.get(master) == pin:
-                tie_groups.setdefault(net, set()).add(group_of(instance))
+            if instance in entries:
+                pin_net[(instance, pin)] = net
 
-    for instance, cell, _ in entries:
-        if instance not in masters:
-            fail(f"{instance} of the spare list is not in {arguments.final_def}")
-        if masters[instance] != cell:
-            fail(f"{instance} is listed as {cell} but placed as {masters[instance]}")
-        if not master_pins.get(cell):
-            fail(f"no pin of {cell} is connected anywhere in {arguments.final_def}")
-
-    # A spare is free while its output is open and every input stays on a tie
-    # of its own group. Flop clocks are left out, because the spare flops hang
-    # on a clock tree net from placement on.
-    used = {}
-    ties = []
-    for instance, cell, _ in entries:
-        if cell in TIE_PINS:
-            ties.append(instance)
-            continue
-        group = group_of(instance)
-        reasons = []
-        for pin in sorted(master_pins.get(cell, ())):
+    # A tie net holds the tie and inputs of its own group alone
+    tie_nets = {}
+    for instance in entries:
+        master = components.get(instance, (None, None))[0]
+        for pin, direction in cell_pins.get(master, {}).items():
             net = pin_net.get((instance, pin))
-            if pin in OUTPUT_PINS:
-                if net is not None:
-                    reasons.append(f"{pin} drives {net}")
-            elif net is None:
-                reasons.append(f"{pin} open")
-            elif pin == "CLK" and nets[net][1] == "CLOCK":
+            if kind_of(instance) == "tie" and direction == "output" and net is not None:
+                tie_nets[net] = instance
+    for net, tie in tie_nets.items():
+        for instance, pin in nets[net][0]:
+            if instance == tie:
                 continue
-            elif group not in tie_groups.get(net, ()):
-                reasons.append(f"{pin} on {net}")
-        if reasons:
-            used[instance] = reasons
+            master = components.get(instance, (None, None))[0]
+            direction = cell_pins.get(master, {}).get(pin)
+            if group_of(instance) != group_of(tie) or direction != "input":
+                problems.append(f"tie net {net} of {tie} reaches {instance} {pin}")
 
-    # Tie loads taken by the used spares
-    loads_taken = 0
-    for instance, reasons in used.items():
-        loads_taken += sum(1 for reason in reasons if " on " in reason or reason.endswith(" open"))
-    idle_ties = 0
-    for instance in ties:
-        net = pin_net.get((instance, TIE_PINS[masters[instance]]))
-        if net is None or len(nets[net][0]) < 2:
-            idle_ties += 1
+    # Inputs on their group's ties, outputs open, flop clocks on the tree
+    clocked = 0
+    for instance in sorted(entries):
+        if kind_of(instance) == "tie" or instance not in components:
+            continue
+        master = components[instance][0]
+        for pin, direction in sorted(cell_pins.get(master, {}).items()):
+            net = pin_net.get((instance, pin))
+            if direction == "output":
+                if net is not None and len(nets[net][0]) > 1:
+                    problems.append(f"{instance} {pin} drives {net}")
+            elif net is None:
+                problems.append(f"{instance} {pin} is open")
+            elif pin == CLOCK_PIN and kind_of(instance) == "flop":
+                if nets[net][1] != "CLOCK":
+                    problems.append(f"{instance} {pin} is on {net}, which is no clock net")
+                else:
+                    clocked += 1
+            elif net not in tie_nets or group_of(tie_nets[net]) != group_of(instance):
+                problems.append(f"{instance} {pin} is on {net}, not on a tie of its group")
+    return problems, clocked
 
-    kept = [line for instance, _, line in entries if instance not in used]
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check the hand-off spare list against the final DEF: every spare listed "
+                    "with its master and place, and none of them in use.")
+    parser.add_argument("final_def")
+    parser.add_argument("spare_list")
+    parser.add_argument("--cells", action="append",
+                        help="LEF of the standard cells, for the pin directions "
+                             "(default the flow platform's)")
+    arguments = parser.parse_args()
+    cells = arguments.cells or [os.path.join(os.environ.get("FLOW_HOME", ""),
+                                             "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
+
     try:
-        with open(arguments.spare_list_out, "w") as stream:
-            stream.write("\n".join([header] + kept) + "\n")
-    except OSError as error:
-        fail(f"cannot write {arguments.spare_list_out}: {error.strerror}")
+        entries = read_spare_list(arguments.spare_list)
+        cell_pins = read_cell_pins(cells)
+        units, components, nets = read_def(arguments.final_def)
+        problems, clocked = check(entries, cell_pins, units, components, nets)
+    except CheckError as error:
+        print(f"SPARES FAIL: {error}")
+        return 1
+    except (OSError, UnicodeDecodeError, IndexError, ValueError) as error:
+        print(f"SPARES FAIL: cannot read an input: {error}")
+        return 1
 
-    for instance in sorted(used):
-        print(f"in use  {instance:<34} {', '.join(used[instance])}")
-    print(f"tie cells kept {len(ties)}, tie loads taken {loads_taken}, ties without load {idle_ties}")
-    kinds = Counter(instance.rsplit("_", 1)[1] for instance in used)
+    if problems:
+        for problem in problems[:PROBLEMS_SHOWN]:
+            print(f"  {problem}")
+        if len(problems) > PROBLEMS_SHOWN:
+            print(f"  ... {len(problems) - PROBLEMS_SHOWN} more")
+        count = "1 problem" if len(problems) == 1 else f"{len(problems)} problems"
+        print(f"SPARES FAIL: {count} in {len(entries)} listed spares, first: {problems[0]}")
+        return 1
+
+    kinds = Counter(kind_of(instance) for instance in entries)
     by_kind = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-    print(f"SPARES PASS: {len(kept)} listed, {len(used)} in use left out (by kind {by_kind or 'none'})")
+    print(f"SPARES PASS: {len(entries)} spares listed, by kind {by_kind}; every input on a tie of "
+          f"its group, every output open, {clocked} flop clocks on the clock tree")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
