@@ -164,7 +164,7 @@ spare-list: $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt
 # ----------------------------------------------------------------------------
 # Model, cases and bench
 # ----------------------------------------------------------------------------
-.PHONY: model-test cases bench gate-faults mutant-proof sram-model
+.PHONY: model-test cases bench gate-faults header-faults mutant-proof sram-model
 
 model-test:
 	python3 -m pytest -q model
@@ -189,6 +189,11 @@ sram-model:
 # must catch
 gate-faults:
 	python3 tests/gate_faults.py
+
+# Faults in the header format term of the configuration unit, each of which
+# the header case must catch
+header-faults:
+	python3 tests/header_faults.py
 
 # Equivalence proof of the right-border mirror-select mutant, which no bench
 # run can reach, and of two mutants that change outputs, which the same
@@ -241,7 +246,8 @@ eq-release: $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)/pass
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test sram-model bench gate-faults mutant-proof synth eq place eq-placed early check-floorplan
+CI_STEPS ?= model-test sram-model bench gate-faults header-faults mutant-proof synth eq place eq-placed early \
+            check-floorplan
 
 .PHONY: ci
 ci:

@@ -9,17 +9,18 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SOURCE = os.environ.get("HEADER_FAULTS_SOURCE", os.path.join(ROOT, "build", "dms_eco", "src"))
-WORK = os.environ.get("HEADER_FAULTS_DIR", os.path.join(ROOT, "build", "dms_eco", "header_faults"))
+WORK = os.environ.get("HEADER_FAULTS_DIR", os.path.join(ROOT, "build", "dms", "header_faults"))
 COPIED = ["rtl", "tb", "tools", "design.json"]
 FILE = "rtl/dms_config.sv"
 TERM = "(data_e0[31:8] == FORMAT_FIELDS)"
 RUN = "header"
+CASE_FILES = [os.path.join("tests", "cases", f"{RUN}.{part}.hex") for part in ("stim", "exp", "sts")]
 
-# Each fault replaces the term of release 2.2 in the header comparison of the
-# patched copy. The first entry plants nothing, and its run must pass.
+# Each fault replaces the format term of the header comparison. The first
+# entry plants nothing, and its run must pass.
 FAULTS = [
     ("none", TERM),
     ("term_dropped", "1'b1"),
@@ -39,14 +40,15 @@ def plant(name, replacement):
     shutil.rmtree(tree, ignore_errors=True)
     os.makedirs(tree)
     for item in COPIED:
-        source = os.path.join(SOURCE, item)
+        source = os.path.join(ROOT, item)
         if os.path.isdir(source):
-            shutil.copytree(source, os.path.join(tree, item))
+            shutil.copytree(source, os.path.join(tree, item),
+                            ignore=shutil.ignore_patterns("__pycache__"))
         else:
             shutil.copy(source, tree)
-
-    # The cases of the patched copy are read in place
-    os.symlink(os.path.join(SOURCE, "tests"), os.path.join(tree, "tests"))
+    os.makedirs(os.path.join(tree, "tests", "cases"))
+    for case_file in CASE_FILES:
+        shutil.copy(os.path.join(ROOT, case_file), os.path.join(tree, case_file))
 
     path = os.path.join(tree, FILE)
     with open(path) as handle:
@@ -75,18 +77,21 @@ def run(tree):
 
 
 def main():
-    if not os.path.exists(os.path.join(SOURCE, "tests", "cases", RUN + ".stim.hex")):
-        print(f"ERROR  no case {RUN} in {SOURCE}; make eco-copy writes it")
+    missing = [case_file for case_file in CASE_FILES if not os.path.exists(os.path.join(ROOT, case_file))]
+    if missing:
+        print(f"ERROR  {', '.join(missing)} missing; make cases writes them")
         return 2
 
     caught = 0
     for name, replacement in FAULTS:
+        started = time.monotonic()
         try:
             passed, mismatches = run(plant(name, replacement))
         except (OSError, RuntimeError) as error:
             print(f"ERROR  {name}: {error}")
             return 2
         count = "no case line" if mismatches is None else f"{mismatches} mismatches"
+        count += f", {time.monotonic() - started:.0f} s"
         if name == "none":
             if not passed:
                 print(f"ERROR  {name}: run {RUN} fails without a fault ({count})")
