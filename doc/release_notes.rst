@@ -572,7 +572,8 @@ packet format, which it would read differently.
 
 The change is made as a metal-only ECO on the routed database of release
 2.1, from the spare gates placed in that layout ("Dannevirke-DMS release
-2.2 ECO"). The RTL, model, bench, constraints and scripts of release 2.1
+2.2 ECO", in doc/ of commit ``bfd93e8``, with a picture of the new wiring
+and the spares in use). The RTL, model, bench, constraints and scripts of release 2.1
 stay as they are, and release 2.1 stays buildable from ``53f1181``. The
 RTL, model and bench changes are patches in eco/, applied to a copy under
 the build folder. The ECO stage maps the header term, synthesized onto the
@@ -590,10 +591,31 @@ empty build folder (run make_signoff_release_2_2, make exit 0 after
 PASS dms_eco: 31 passed** and **SIGNOFF PASS dms_fast_eco: 31 passed**. Every own
 check passed on both final netlists. CI passed 14 of 14 on the same commit
 in 942 s (run ci_release_2_2). The frozen check of both ECO levels passed
-15 of 15 items: 0 cells added, removed, resized or moved, and 75 nets
-rerouted. The flow took 111 s from the RTL to the views of release
-2.1, and the ECO 122 s from the patches to its views, of which the ECO
-stage 24 s.
+15 of 15 items: 0 cells added, removed, resized or moved, fill included,
+placement, pins, pin order, outline, base layers and clock tree kept,
+Via3 to TopMetal2 unchanged, and 75 nets rerouted. The flow took 111 s from
+the RTL to the views of release 2.1, and the ECO 122 s from the patches to
+its views (patched copy, synthesis of the patched RTL and its proof, ECO
+stage, final views), of which the ECO stage 24 s.
+
+At that commit ``make signoff`` built the ECO while the first two levels
+were signed off, then signed off ``dms_eco`` and ``dms_fast_eco`` and ran
+the ECO's own checks: the checks of the release on the ECO netlist, its
+equivalence to the synthesized patch, the layer and abstract comparisons,
+the slack of the header term, and the planted header and stuck-at faults.
+The layer comparison of the two final layouts gave the changes by layer in
+the following table.
+
+=================  ============  ==============  ============
+Layer              Shapes added  Shapes removed  Nets changed
+=================  ============  ==============  ============
+Metal1             39            9               75
+Via1               39            9               75
+Metal2             590           124             75
+Via2               217           16              61
+Metal3             429           29              61
+Via3 to TopMetal2  0             0               0
+=================  ============  ==============  ============
 
 The release 2.2 figures against release 2.1 are given in the following
 table. Both columns come from run make_signoff_release_2_2.
@@ -631,3 +653,106 @@ on the ECO netlist. Sign-off equiv and rtl pass against the patched RTL,
 and the equivalence checker finds the ECO netlist equal to the synthesized
 patch in both modes. Coverage and mutants are given in the verification
 plan, section 8.3.
+
+11.4 Open items
+---------------
+
+The open items of release 2.2 are the following. The last three concern
+the ECO alone and closed with it in release 2.3.
+
+* The SRAM macro's Liberty gives no minimum cycle time, so the 124.75 MHz
+  grade rests on the macro's access arc and input checks alone
+  (specification, section 12.3).
+* After an early frame start that loads a different active set, the beats
+  still in the pipeline are unspecified. They can differ between releases
+  1.1 and 1.2 even where both sets keep the knee rule (design review row
+  E1).
+* The glitch power that the zero-delay activity leaves out is not measured.
+  ``make glitch-share`` fails, because the simulator applies no delays from
+  the routed netlist's SDF file (run glitch_v2, Dannevirke-DMS flow tools).
+* The scene in which every sample blends is the block's highest
+  standard-cell power. A scene in which about one sample in four blends
+  opens the gates in as many steps and was not simulated (design review row
+  P6). ``make power`` measures the blend scene only with
+  ``POWER_SCENES=blend``, which ``make signoff`` does not set.
+* The ungated tree draws 1.26 mW in every cycle, 70% of blanking power.
+  Gating the SRAM clocks and smaller leaf buffers were examined and not
+  taken (power record of release 1.1, section 6).
+* The sign-off mutant check reads the RTL without assertions, so
+  power-only mutants survive there (five in the default draw of release
+  1.1) with both bars met. ``make gate-faults`` shows the bench catching
+  each. The mirror-select mutant of release 1.0 is proved by
+  ``make mutant-proof``, which the sign-off check does not read.
+* The lane's blend gate assertion checks the gate's enable, since the lane
+  has no free-running clock, and skips the first three lane edges after
+  start-up.
+* The gate assertions never see ``scan_en`` high. Its switch between shift
+  and capture is signed off at the shift clock only, because capture at
+  the functional clock is not a mode of the specification.
+* The IR drop is the block's own share, fed at its TopMetal1 pins. The
+  chip's TopMetal2 grid and package take the rest of the 3%.
+* The block has no metal fill, so the DRC density rules were not checked.
+  Fill is left to chip assembly.
+* The memory self-test covers the 960 words and 24 bits of each SRAM that
+  the function uses, not words 960 to 1023 or bits 31:24. It does not run
+  in ``test_mode``, and it leaves the configuration at its reset values.
+* The self-test's two backgrounds do not reach a state or idempotent
+  coupling fault between two even or two odd bits of one word that forces
+  the victim to the value which both bits hold. Which physical cells are
+  neighbours is not known (specification, section 13.1).
+* The SRAM's Liberty gives A_BIST_EN and B_BIST_EN no timing check. The
+  design keeps a quiet cycle around every change, as the SRAM's datasheet
+  asks, and bounds the paths by one period. sta drops that bound with a
+  warning, which the hand-off read-back counts on exactly those 16 pins.
+* Synthesis warns that the function's reset is a gate of two registers,
+  the synchronizer's output and the self-test hold. They never change at
+  one edge, as the runs record "Layout runs of the memory self-test"
+  explains, but no check proves it.
+* Only the 26 spare groups within 75 um of the ungated clock hold a
+  flip-flop, because one flop in every group raised the blanking ratio to
+  8.6 to 9.5% (runs spare_r5 to spare_r7). A register can be up to
+  628 um from a spare flop, and spare flops are on no scan chain. The spare
+  cells are 1.5% of the cells, not 1%, because a 100 um reach needs about
+  80 groups on this floorplan.
+* The hold buffers rose from 165 to 657, mostly ahead of the configuration
+  registers and on scan links. The cause was not chased, and a metal-only
+  ECO cannot remove them.
+* The bench counts status pulses against the model's counts, so a
+  rejection pulse in another cycle would pass it. The cycle of each
+  rejection of release 2.2 is checked only in the model's unit tests
+  (verification plan, section 8.3).
+* On the ECO layout the router's own checker and wiring check read one
+  branch join as a tie (``data_e0[10]``, where the branch meets the held
+  wire beside the pin's via rather than the via). The ECO stage allows such
+  ties on branch nets alone, and sign-off's routing check traces the metal
+  and passes.
+* Stuck-at faults on the 11 spare inputs that the ECO leaves on their ties
+  cannot be caught by any test and are not planted.
+* On a routed layout the floorplan check reports the spare flops' distance
+  to their clock net but bounds it only before the tree, because the flow
+  then joins the nearest net of the tree where no leaf with room lies within
+  reach (farthest 109.5 um on a leaf). ``make check-floorplan`` reads the
+  placed layout, and only the ECO's own target ran the check on a routed
+  one, with the list of the spare pins that the ECO used.
+
+12 Release 2.3
+==============
+
+Release 2.3 is in preparation as a full respin, a new layout of the
+boundary of release 2.2. The header format check of release 2.2 is folded
+into ``dms_config``, the reference model, the bench, the case generator and
+the design description, and the model writes the cases again (``header``
+added, the 13 others unchanged). The ECO levels ``dms_eco`` and
+``dms_fast_eco`` are retired, and ``make signoff`` builds and signs off
+``dms`` and ``dms_fast`` alone. Release 2.2 stays buildable from
+``bfd93e8``.
+
+The checks that ran on the ECO's patched copy run on the tree itself. The
+header run is part of the bench, ``make header-faults`` plants the nine
+header faults in the RTL, and ``make eq-release`` proves the synthesized
+netlist equal to the RTL of release 2.2. ``make lef-compare`` holds the
+hand-off abstract to that of release 2.2, which ``make release-lef`` builds
+from an unpatched tree of ``bfd93e8``, and allows differences in the pins'
+antenna figures alone. ``make spare-list`` checks that the hand-off spare
+list matches the final DEF and that no spare is in use. The figures of
+release 2.3 follow with its sign-off run.
