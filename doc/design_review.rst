@@ -33,7 +33,11 @@ reading of the specification, the plan and the routed layout of release
 written. Rows B1 to B9 are the findings on the plan of release 2.1 (memory
 self-test, ``scan_en`` timed in shift, spare cells), from a reading of the
 specification, the plan and the SRAM's views alone, made before the RTL of
-the self-test was written.
+the self-test was written. Rows H1 to H8 are the findings on the plan of
+the release 2.2 ECO ("Dannevirke-DMS release 2.2 ECO", in doc/ of commit
+``bfd93e8``). From release 2.3 the header check is part of the RTL, so rows
+H1 to H7, which concern the ECO's spares, mapping, routing and netlist,
+apply to release 2.2 alone.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +563,8 @@ the self-test was written.
      - Every net that the edit does not touch is held as fixed shapes for
        the route, a net that gains a pin keeps its old wire on a held net
        and routes only a branch on Metal2 and Metal3, and the route is
-       spliced into the start's DEF (ECO document, section 3.2).
+       spliced into the start's DEF ("Dannevirke-DMS release 2.2 ECO",
+       section 3.2).
      - sign-off frozen of ``dms_eco`` and ``dms_fast_eco``; the stage's
        splice stops on any other changed net
    * - H2

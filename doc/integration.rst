@@ -10,24 +10,32 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 2.2 of the block, which rejects a
-configuration packet whose header sets any of bits 31:8 (interface
-datasheet, section 3.3). Release 2.2 is a metal-only change of the release
-2.1 layout, which added the memory self-test (section 11) and spare cells
-(section 10) to release 2.0. Its views stand in build/dms_eco/handoff/
-(``make eco-handoff``) and replace release 2.1's, as section 1.1 gives.
-Release 2.1 signs off one layout at two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz
-(8.016 ns), whose functional constraints differ in the clock period alone.
-Scan shift at 25 MHz serves both grades. Synthesis and layout take the
-124.75 MHz grade's constraints.
+These notes describe release 2.3 of the block, a new layout of the
+boundary of release 2.2. The block rejects a configuration packet whose
+header sets any of bits 31:8 (interface datasheet, section 3.3). Release
+2.2 added that check as a metal-only change of the release 2.1 layout
+(section 1.1), and from release 2.3 it is part of the RTL, with its bits
+and outcome unchanged. Release 2.1 added the memory self-test (section 11)
+and spare cells (section 10) to release 2.0. One layout is signed off at
+two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz (8.016 ns), whose
+functional constraints differ in the clock period alone. Scan shift at
+25 MHz serves both grades. Synthesis and layout take the 124.75 MHz
+grade's constraints.
 
-Every figure names the run that gave it. Run make_signoff_release_2_1
-wrote the views of release 2.1 with ``make handoff`` from the routed
-database of the release 2.1 flow, in a clean clone of the release commit,
-and read them back with ``make handoff-readback``. Figures that name a run
-of releases 1.0 to 2.0 (make_signoff_release, make_signoff_release_1_1,
-make_signoff_release_1_2, make_signoff_release_2_0) describe the layout of
-that release and were not measured again on the layout of release 2.1.
+Against release 2.2 the outline, the pins, their order and layers, and the
+abstract's shapes and obstructions stay as they are, and only the pins'
+antenna figures follow the new routing (``make lef-compare``). No spare
+cell is in use, and the hand-off spare list matches the final layout
+(``make spare-list``).
+
+Every figure names the run that gave it, and none was measured on the
+release 2.3 layout yet. Run make_signoff_release_2_1 wrote the views of
+release 2.1 with ``make handoff`` from the routed database of the release
+2.1 flow, in a clean clone of the release commit, and read them back with
+``make handoff-readback``. Figures that name a run of releases 1.0 to 2.0
+(make_signoff_release, make_signoff_release_1_1, make_signoff_release_1_2,
+make_signoff_release_2_0) describe the layout of that release and were not
+measured again on the layout of release 2.1.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
@@ -148,9 +156,9 @@ block's internal paths do not show at the parent.
 
 Release 2.2 keeps every cell of release 2.1 in its place, fill included,
 and every shape from Via3 upwards. The header check uses 31 spare gates
-and buffers, wired on Metal1 to Metal3 (release 2.2 ECO document), so the
-views that come from wiring change. The views change against release 2.1
-as given in the following table.
+and buffers, wired on Metal1 to Metal3 ("Dannevirke-DMS release 2.2 ECO",
+in doc/ of commit ``bfd93e8``), so the views that come from wiring change.
+The views change against release 2.1 as given in the following table.
 
 =======================  ==============================================================================
 File                     Change against release 2.1

@@ -152,9 +152,9 @@ packet whose last beat is presented before the start-of-frame beat, even in
 the cycle just before it, is applied at that frame start. Every lane,
 direction and interpolation step of a frame uses that frame's active set.
 
-The check of header bits 31:8 is new in release 2.2. Release 2.1 ignores
-these bits, and both releases handle every packet whose header has them at
-0 alike. A header with any of bits 31:8 set is rejected at its packet's
+The check of header bits 31:8 is new in release 2.2, and release 2.3 makes
+the same check in its RTL. Release 2.1 ignores these bits, and every
+release handles a packet whose header has them at 0 alike. A header with any of bits 31:8 set is rejected at its packet's
 tlast with one ``sts_cfg_rejected`` pulse, in the cycle in which a wrong tag
 or length is rejected, and the shadow set is unchanged. A packet that
 is also cut, overlong or short is rejected once, at the beat that section 8

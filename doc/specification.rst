@@ -784,14 +784,15 @@ hold.
 14.1 Purpose
 ------------
 
-The next change of the block is planned as a metal-only change on the
-routed database of release 2.1 (section 15). Groups of spare gates are
-placed through the logic, so that such a change finds gates near any
-register it touches and needs new wiring alone. Spare flip-flops stand in the groups that lie
-near the ungated clock tree, where one can join the clock with a short
-wire. Spares drive nothing, so the function, the equivalence proofs and
-the timing of the design do not see them. The spare flops draw clock
-power, which section 14.6 gives.
+Groups of spare gates are placed through the logic, so that a later change
+can be made as a metal-only change on a routed database. Such a change
+finds gates near any register it touches and needs new wiring alone.
+Release 2.2 made its change so on the database of release 2.1 (section 15).
+From release 2.3 that change is part of the RTL, and no spare is in use.
+Spare flip-flops stand in the groups that lie near the ungated clock tree,
+where one can join the clock with a short wire. Spares drive nothing, so
+the function, the equivalence proofs and the timing of the design do not
+see them. The spare flops draw clock power, which section 14.6 gives.
 
 14.2 Group content
 ------------------
@@ -988,16 +989,19 @@ short are given in the interface datasheet, sections 3.3 and 8.
 15.2 Implementation
 -------------------
 
-Release 2.2 implements the check as a metal-only ECO on the routed
-database of release 2.1 (commit ``53f1181``). The header comparison of
-``dms_config`` gains one term, the NOR of header bits 31:8, which the
-register ``header_good`` takes with the existing comparison at the first
-beat of a packet. The rejection therefore comes at the same beat and in the
-same cycle as that of a wrong tag or length, and no register, stage or port
-is added. The term is built from the placed spare gates of section 14 and
-wired on Metal1 to Metal3, so every cell keeps its master and place and the
-masks from Via3 upwards are reused. The RTL, model and bench changes are
-patches applied to a copy of the tree, and the frozen RTL and scripts still
-build the database of release 2.1. The gates, the database edit, the
-timing and the verification are given in "Dannevirke-DMS release 2.2 ECO",
-sections 2 to 6.
+From release 2.3 the check is part of the RTL. The header comparison of
+``dms_config`` holds the term ``(data_e0[31:8] == FORMAT_FIELDS)``, with
+``FORMAT_FIELDS`` at 0, beside the comparisons of the tag and the length.
+The register ``header_good`` takes the whole comparison at the first beat
+of a packet. The rejection therefore comes at the same beat and in the same
+cycle as that of a wrong tag or length, and no register, stage or port is
+added. The check, its bits and its outcome are those of release 2.2.
+
+Release 2.2 implemented the same term as a metal-only ECO on the routed
+database of release 2.1 (commit ``53f1181``), as the NOR of header bits
+31:8 built from the placed spare gates of section 14 and wired on Metal1 to
+Metal3. Every cell kept its master and place, and the masks from Via3
+upwards were reused. The RTL, model and bench changes were patches applied
+to a copy of the tree. The gates, the database edit, the timing and the
+verification of that ECO are given in "Dannevirke-DMS release 2.2 ECO",
+sections 2 to 6, in doc/ of commit ``bfd93e8``.

@@ -662,3 +662,46 @@ datasheet's would pass the bench. The cycle of each rejection is checked
 only in the model's unit tests, and the RTL and the model were compared on
 it only by the counts and the output beats. This weakness is listed in the
 README.
+
+Section 8 describes release 2.2 at commit ``bfd93e8``. From release 2.3
+the header check is part of the RTL, and its checks run on the tree itself
+(section 9).
+
+9 Release 2.3
+=============
+
+From release 2.3 the header format check is part of the RTL, the model and
+the bench. The bench runs ``config,header`` and ``fullload,blend`` as
+section 8.1 gives, on the cases of tests/cases, which the model writes
+again (``header`` added, the 13 others unchanged). The model tests of
+section 8.2 are part of ``make model-test``, and ``make eq-release`` proves
+the synthesized netlist equal to the RTL of release 2.2, the patched tree
+of ``bfd93e8``. The checks that take the place of the patched copy's are
+given in the following table, each with the input that it was seen to fail
+on.
+
+================================  ==================================================  ========================================
+Check                             Content                                             Seen failing on
+================================  ==================================================  ========================================
+Header faults                     the nine faults of section 8.2, planted in the      an equivalent replacement of the term,
+(``make header-faults``)          format term of ``dms_config`` in copies of the      reported missed
+                                  tree; the fault-free copy must pass ``header``
+                                  and every fault must fail it
+Abstract comparison               every line of the hand-off abstract other than      a pin shape moved by 0.01 um, the
+(``make lef-compare``)            the pins' antenna figures equal to release 2.2's,   MACRO line removed, an antenna value
+                                  in the same order; the antenna figures counted by   that is no number, an unknown
+                                  pin and keyword; a missing MACRO, an unreadable     statement, a missing file
+                                  file or an unparsed line fails
+Spare list                        every listed spare placed with its master and       a list without one spare, a wrong
+(``make spare-list``)             place, every spare of the final DEF listed, every   master, a place 0.01 um off, a spare
+                                  input on a tie of its own group, every output       input and a spare output on a logic
+                                  open, the flops' clock pins on a clock net          net, a logic pin on a tie net
+================================  ==================================================  ========================================
+
+The header faults were each caught on commit ``7cb7ff7``, with 3,841 to
+115,202 mismatches as on the patched copy of release 2.2, and the run took
+142 s. On the build of commit ``4d37d2c`` the abstract was equal to
+release 2.2's apart from 1,083 antenna figures on 182 pins, and the spare
+list held 911 spares in 81 groups, 20 of them flops, none in use. The
+stuck-at faults of the wired spares and the case comparison of the patched
+copy ended with the ECO.
