@@ -116,6 +116,8 @@ set shared_band         80.0
 set repair_slew_margin  10
 set repair_cap_margin   10
 set place_seed          1
+set sram_tie_fanout     8
+set sram_tie_span       30.0
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_*}
 
 # ---------------------------------------------------------------------------
@@ -183,18 +185,23 @@ set cts_max_skew        0.10
 set sram_clock_lead     0.90
 set sram_clock_tap      sg13g2_buf_8
 set sram_clock_buffer   sg13g2_buf_4
-set sram_clock_tries    8
+set sram_clock_tries    16
+set sram_late_weight    2.0
 set sram_lead_tolerance 0.03
 set sram_lead_retune    0.05
+set config_gate_pattern {u_config.u_%s_gate.u_cell}
+set config_clock_step   0.04
+set config_gate_reach   400.0
+set config_gate_tries   8
 
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
 set setup_margin        0.05
-set hold_margin         0.10
-set eco_setup_margin    0.02
-set eco_hold_margin     0.03
+set cts_hold_margin     0.00
+set eco_setup_margin    0.15
+set eco_hold_margin     0.09
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -32,6 +32,19 @@ proc read_tree_constraints {{mode free}} {
     set_propagated_clock [all_clocks]
 }
 
+# Options of the hold repair that only the installed router takes come from
+# the tool hooks.
+set repair_hook [file join [file dirname [info script]] .. tools hooks repair.tcl]
+
+proc hold_repair_options {} {
+    set hold_repair_options {}
+    set hook $::repair_hook
+    if {[file exists $hook]} {
+        source $hook
+    }
+    return $hold_repair_options
+}
+
 # ---------------------------------------------------------------------------
 # Netlist helpers
 # ---------------------------------------------------------------------------

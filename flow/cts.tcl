@@ -139,6 +139,90 @@ global_connect
 detailed_placement
 
 # ===========================================================================
+# Configuration sets
+# ===========================================================================
+
+# The staging, shadow and active sets pass each value on with no logic
+# between them, and each set has a clock gate of its own. The tree builder
+# balances the three gates coarsely, and a capture set that landed after
+# the set that feeds it took 309 hold buffers (run hold_r3). The shadow
+# gate and then the active gate are therefore moved to tree nets that clock
+# their set a step ahead of the set that feeds it at the fast corner, where
+# hold is closed, so that every transfer launches after it captures.
+proc set_mean {name corner} {
+    set values {}
+    foreach pin [get_pins "u_config.${name}\\\[*\\\]*/CLK"] {
+        set arrival [clock_arrival [get_full_name $pin] $corner]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {[llength $values] == 0} {
+        stage_fail "no register of the $name set"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Tree nets above the clock gates with room for one more load, each with
+# the fast arrival and the place of the pin that drives it
+proc gate_candidates {} {
+    set candidates {}
+    foreach candidate [tap_candidates] {
+        lassign $candidate net driver arrival x y
+        set fast [expr {$driver eq "clk" ? 0.0 : [clock_arrival $driver fast]}]
+        lappend candidates [list $net $driver $fast $x $y]
+    }
+    return $candidates
+}
+
+set feeding   staging
+set set_means [dict create staging [set_mean staging fast]]
+foreach name {shadow active} {
+    set gate  [$block findInst [format $config_gate_pattern $name]]
+    if {$gate eq "NULL"} {
+        stage_fail "no clock gate of the $name set"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set gate_box  [$gate getBBox]
+    set target    [expr {[dict get $set_means $feeding] - $config_clock_step}]
+    set now       [set_mean $name fast]
+    set pin_now   [clock_arrival [sta_pin $clock_pin] fast]
+
+    # Candidates by the set's predicted mean, the wire to the gate aside
+    set ranked {}
+    foreach candidate [gate_candidates] {
+        lassign $candidate net driver arrival x y
+        set length [micron [expr {abs($x - [$gate_box xCenter]) + abs($y - [$gate_box yCenter])}]]
+        if {$length > $config_gate_reach} {
+            continue
+        }
+        set predicted [expr {$now - $pin_now + $arrival}]
+        lappend ranked [list [expr {abs($predicted - $target)}] $net $driver]
+    }
+    set best [list [expr {abs($now - $target)}] [$clock_pin getNet] tree $now]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$config_gate_tries - 1}]] {
+        lassign $entry cost net driver
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set reached [set_mean $name fast]
+        if {abs($reached - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($reached - $target)}] $net $driver $reached]
+        }
+    }
+    lassign $best miss net driver reached
+    if {[$clock_pin getNet] ne $net} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+    }
+    dict set set_means $name [set_mean $name fast]
+    note [format "config   fast  %-7s set from %-24s mean %.3f ns, target %.3f ns" \
+        $name $driver [dict get $set_means $name] $target]
+    set feeding $name
+}
+
+# ===========================================================================
 # Spare flops on the tree
 # ===========================================================================
 
@@ -243,12 +327,13 @@ note [format "spare    %d spare flops on %d nets: %d on a leaf of their region, 
 # ===========================================================================
 
 # Both corners are loaded, so hold is repaired at the fast corner as well.
-# The hold margin covers the SRAM data and mask inputs, whose hold time is
-# the longest in the design.
+# The placement's estimate of hold slack parts from sign-off's by up to
+# 0.17 ns either way, so this repair takes the real misses alone and the
+# margin is kept on the routed extraction (specification, section 16).
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement
 

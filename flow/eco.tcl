@@ -5,11 +5,15 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read, so they follow the parasitics. Read
+# the other way round, the input register's hold read 0.047 ns better here
+# than at sign-off (run hold_r5).
 load_corner_stage 6_route
-read_tree_constraints
 dict for {corner scale} $corner_capacitance {
     read_spef -corner $corner [file join $layout_dir 6_route_$corner.spef]
 }
+read_tree_constraints
 
 set block [ord::get_db_block]
 
@@ -67,7 +71,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$setup_miss} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 
 # Cells that the repair left as they were are locked, so that legalizing
 # moves only the new and resized ones.

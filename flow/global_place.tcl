@@ -17,6 +17,66 @@ read_constraints
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# The repair merges the ties of standard cells again but leaves one on each
+# constant SRAM pin, 214 per SRAM and 11,000 um2 in all (run hold_r2). Runs
+# of neighbouring pins along each pin edge share one tie up to the kit's
+# fanout limit. Each shared tie and its net are dont_touch, since the later
+# repairs split them again otherwise (run hold_r12).
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set tie_span [expr {round($sram_tie_span * $dbu)}]
+set srams [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] {}]
+set shared 0
+set held   {}
+foreach sram $srams {
+    set tied [dict create]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master getName] ni [list $spare_tie_high $spare_tie_low]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        dict lappend tied [$master getName] [list [$box xCenter] $iterm $driver]
+    }
+    dict for {master pins} $tied {
+        set group {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            lassign $pin x iterm driver
+            if {[llength $group] > 0 && ([llength $group] == $sram_tie_fanout
+                    || $x - [lindex $group 0 0] > $tie_span)} {
+                set group {}
+            }
+            if {[llength $group] == 0} {
+                set group [list $pin]
+                continue
+            }
+            set net [[lindex $group 0 1] getNet]
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+            lappend group $pin
+            lappend held $net [[lindex $group 0 2] getInst]
+            incr shared
+        }
+    }
+}
+foreach object [lsort -unique $held] {
+    $object setDoNotTouch 1
+}
+puts "Tie cells: $shared SRAM ties merged into their neighbours"
+
 # ===========================================================================
 # Capture registers
 # ===========================================================================
@@ -24,8 +84,6 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # DOUT is valid 7.55 ns after the SRAM clock at the slow corner, so the
 # registers that capture it are held to a strip along the SRAM's pin edge,
 # just outside its halo.
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 set scan_cells [dict values [dict create {*}$scan_cell_map]]
 
 foreach sram [$block getInsts] {

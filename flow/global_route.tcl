@@ -100,18 +100,16 @@ note "grt      antenna violations $before before repair, $after after"
 # Timing repair
 # ===========================================================================
 
-# Wires on their routes read later than the placement's estimates, so the
-# repair runs again where that costs slack, and the touched nets are
-# routed anew.
+# Wires on their routes read later than the placement's estimates, so
+# setup is repaired again where that costs slack, and the touched nets are
+# routed anew. Hold is left to the routed extraction, because the global
+# routes' estimate of the clock tree reads up to 0.13 ns more skew at the
+# fast corner than the extraction, and a repair here took 611 buffers that
+# sign-off does not need (run hold_r1).
 estimate_parasitics -global_routing
-set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss  [expr {[worst_slack -min] < 0}]
-if {$setup_miss || $hold_miss} {
+if {[worst_slack -max] < 0} {
     global_route -start_incremental
-    if {$setup_miss} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin
     detailed_placement
     global_route -end_incremental
     check_overflow repair

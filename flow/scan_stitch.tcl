@@ -182,7 +182,62 @@ foreach inst $registers {
         lappend channel_east [list $inst $point]
     }
 }
-set tour [concat [snake_columns $channel_west] [snake_strips $arm] [snake_columns $channel_east]]
+# The registers of one clock branch are stitched together, so that a link
+# crosses from one gated branch to another only where the tour leaves a
+# branch, since such links took most of the scan hold buffers (run hold_r2).
+# The tour visits the branches by their centres. The configuration sets go
+# staging, shadow, active, the order in which the clock tree steps them
+# ahead, so that each link between them launches after it captures.
+set set_rank [dict create]
+foreach name {staging shadow active} rank {0 1 2} {
+    set gate [$block findInst [format $config_gate_pattern $name]]
+    if {$gate eq "NULL"} {
+        stage_fail "no clock gate of the $name set"
+    }
+    dict set set_rank [[[$gate findITerm GCLK] getNet] getName] $rank
+}
+
+proc branch_of {inst} {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    return [expr {[dict exists $::set_rank $net] ? "configuration" : $net}]
+}
+
+proc by_branch {items snake} {
+    set members [dict create]
+    foreach item $items {
+        dict lappend members [branch_of [lindex $item 0]] $item
+    }
+    set centres {}
+    dict for {branch list} $members {
+        set xs [lmap item $list {lindex $item 1 0}]
+        set ys [lmap item $list {lindex $item 1 1}]
+        lappend centres [list $branch [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    }
+    set order {}
+    foreach branch [$snake $centres] {
+        set list [dict get $members $branch]
+        if {$branch ne "configuration"} {
+            lappend order {*}[$snake $list]
+            continue
+        }
+        foreach rank {0 1 2} {
+            set ranked {}
+            foreach item $list {
+                set net [[[[lindex $item 0] findITerm CLK] getNet] getName]
+                if {[dict get $::set_rank $net] == $rank} {
+                    lappend ranked $item
+                }
+            }
+            lappend order {*}[$snake $ranked]
+        }
+    }
+    return $order
+}
+
+set tour [concat [by_branch $channel_west snake_columns] [by_branch $arm snake_strips] \
+                 [by_branch $channel_east snake_columns]]
+puts "Scan: [llength [lsort -unique [lmap inst $tour {branch_of $inst}]]] clock branches in the tour"
 
 # First stages join the tour in front of their second stage.
 foreach name [dict keys $second_of] {

@@ -101,6 +101,15 @@ proc move_tap {tap net x y} {
     $tap setDoNotTouch 1
 }
 
+# A late branch costs the read setup of the fast grade, which binds, and an
+# early one costs hold at the SRAM inputs, which the routed repair mends. A
+# late miss therefore counts the more (run hold_r8: a branch left 0.205 ns
+# late where a trial had come 0.116 ns early).
+proc branch_miss {reached target} {
+    set miss [expr {$reached - $target}]
+    return [expr {$miss > 0 ? $miss * $::sram_late_weight : -$miss}]
+}
+
 # The tap's input goes to the tree net whose arrival, with the branch's own
 # delay, lands nearest the target. The trunk runs from the tap to the place
 # of the buffer in front of the SRAM. Each trial moves the tap, brings the
@@ -131,7 +140,7 @@ proc tune_branch {tap sram_pin place target open close} {
                 continue
             }
             set length [micron [expr {abs($x - $place_x) + abs($y - $place_y)}]]
-            set miss   [expr {abs($arrival + [branch_delay $length] - $target)}]
+            set miss   [branch_miss [expr {$arrival + [branch_delay $length]}] $target]
             lappend ranked [list [expr {$miss + $length / 4000.0}] $net $driver $arrival $x $y $length]
         }
         if {[llength $ranked] == 0} {
@@ -147,7 +156,7 @@ proc tune_branch {tap sram_pin place target open close} {
         lappend ::branch_trials [list $length [expr {$reached - $arrival}]]
         puts [format "Trial %d: %s at %.3f ns, %.0f um away, reaches the SRAM at %.3f ns" \
             $trial $driver $arrival $length $reached]
-        if {$best eq "" || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+        if {$best eq "" || [branch_miss $reached $target] < [branch_miss [lindex $best 1] $target]} {
             set best [list $net $reached $driver $x $y]
         }
         if {abs($reached - $target) < $::sram_lead_tolerance} {
