@@ -37,7 +37,12 @@ the self-test was written. Rows H1 to H8 are the findings on the plan of
 the release 2.2 ECO ("Dannevirke-DMS release 2.2 ECO", in doc/ of commit
 ``bfd93e8``). From release 2.3 the header check is part of the RTL, so rows
 H1 to H7, which concern the ECO's spares, mapping, routing and netlist,
-apply to release 2.2 alone.
+apply to release 2.2 alone. Rows L1 to L11 are the findings on the layout
+recovery of release 2.3 (specification, section 16), from a reading of the
+specification, the recovery plan and the layouts of runs hold_r5 and
+hold_r6 with the sign-off timing of hold_r5, made before the final layout
+round. Rows L6 to L11 are the cases that the review worked and that did not
+break the plan.
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +630,88 @@ apply to release 2.2 alone.
      - minor
      - Both documents state the release 2.2 rule.
      - interface datasheet, section 3.3; specification, section 15
+   * - L1
+     - The routed repair's margin of 0.05 ns is short. At endpoints under
+       0.12 ns sign-off reads from 0.088 ns less (``last_e0``, 0.144 ns in
+       the flow, 0.056 ns at sign-off) to 0.082 ns more than the flow's
+       routed session, from leaf skew (``clknet_leaf_44`` against
+       ``clknet_leaf_28``, 0.030 ns in the flow, 0.088 ns at sign-off) and
+       from the port budgets' reference register, which the two-corner
+       session picks 0.0215 ns later. ``data_e0[2]`` held by 0.005 ns.
+     - serious
+     - Margin 0.09 ns from the worst difference; the routed stage reads its
+       constraints after the parasitics. A one-corner repair session was
+       not built.
+     - sign-off slack of the final layout at both corners and grades
+   * - L2
+     - The SRAM tie sharing is undone at detailed placement: the repair
+       splits the shared ties again ("added 1424"), and 1,712 ties stand
+       on 6_final as before, one of them 214 um from its pin.
+     - moderate
+     - Shared ties and their nets are dont_touch.
+     - tie count and cell area of the final layout
+   * - L3
+     - The delay-buffer form of the configuration clocks gives slow-corner
+       steps of 0.167 and 0.230 ns against 0.04 ns, one ``buf_2`` driving
+       275 um of clock wire, puts the staging set 0.32 ns after the block's
+       mean, and makes ``row_e1[3]`` to ``staging[26]`` the largest-skew
+       scan link (0.167 ns).
+     - moderate
+     - The shadow and active gates are moved to earlier tree nets and the
+       staging gate keeps its place, as in run hold_r5.
+     - configuration set means in the tree report; sign-off hold
+   * - L4
+     - The SRAM clock lead is not held: 0.662 to 0.862 ns on run hold_r6,
+       one SRAM under the 0.68 ns that section 12.3 derives, after a
+       global-route tune left ``g_pair[3].u_high`` 0.205 ns late, and the
+       read slack fell to 0.083 ns.
+     - moderate
+     - Late misses count twice and the tune gets 16 trials. No stage stops
+       on a lead under 0.68 ns.
+     - read slacks at global route; sign-off setup at 8.016 ns
+   * - L5
+     - The stitch by clock branch reads the branches before the tree, so
+       links between leaves of the ungated clock keep their skew:
+       ``elapsed[2]`` to ``period[9]`` with 0.0875 ns of skew holds by
+       0.040 ns at sign-off in shift, where the flow read 0.104 ns.
+     - minor
+     - None in the stitch; the routed repair covers such links with the
+       margin of L1.
+     - sign-off hold in shift mode
+   * - L6
+     - A staging-to-shadow and a shadow-to-active transfer at the fast
+       corner with 5% OCV after the tree change.
+     - none
+     - Worked case, no fault.
+     - sign-off hold and setup of the transfers
+   * - L7
+     - A scan link between the two leaves of largest skew.
+     - none
+     - Worked case: ``active[4]`` to ``low_e3[0]``, 0.112 ns of skew, held
+       by 1,100 um of wire.
+     - sign-off hold in shift mode
+   * - L8
+     - The SRAM read at 8.016 ns after the tree change.
+     - none
+     - Worked case, no fault on run hold_r5.
+     - sign-off setup at 8.016 ns
+   * - L9
+     - Blanking power if a gate moves or merges, or delay buffers stand in
+       front of gates.
+     - none
+     - Worked case: the 657 hold buffers draw 0.1 uW in blanking, delay
+       buffers would add 8 to 9 uW, below the 1% allowance of 21 uW.
+     - ``make power`` and ``power-fast`` on the final netlist
+   * - L10
+     - The self-test's BIST pins after the change.
+     - none
+     - Worked case, no fault on run hold_r5.
+     - BIST inputs in the final reports; sign-off slack
+   * - L11
+     - Floorplan check, abstract comparison and chains on the new layouts.
+     - none
+     - Worked case, no fault.
+     - ``make check-floorplan``, ``lef-compare``, ``scan-shift``
 
 2 Results
 =========

@@ -1005,3 +1005,122 @@ upwards were reused. The RTL, model and bench changes were patches applied
 to a copy of the tree. The gates, the database edit, the timing and the
 verification of that ECO are given in "Dannevirke-DMS release 2.2 ECO",
 sections 2 to 6, in doc/ of commit ``bfd93e8``.
+
+16 Layout recovery
+==================
+
+16.1 Starting point
+-------------------
+
+Release 2.3 is a new layout of the release 2.2 function, with the header
+check of section 15 in the RTL and the boundary of release 2.2. Release 2.1
+added 492 hold buffers over release 2.0 and 34,000 um2 of cell area, and
+release 2.2 kept both. The hold buffers of a layout are counted by
+``make hold-count``, which follows each buffer of the hold repair to the
+pins that it delays and sorts the buffers by the class of those pins. The
+count of the release 2.2 layout is given below. A buffer whose pins fall in
+two classes is counted once, under "mixed".
+
+=========================================  ========  =====
+Class of the delayed pins                  Buffers   Pins
+=========================================  ========  =====
+Configuration shadow set, D                241       323
+Configuration scan inputs                  117       205
+Both of the above (mixed)                  75
+Other scan links                           93        98
+Input register, D                          31        22
+``m_axis_tdata``, ``tlast``, ``tuser``     26        26
+Memory test, BIST pins and registers       10        10
+Other, and other mixed classes             64        62
+Total                                      657
+=========================================  ========  =====
+
+16.2 Causes
+-----------
+
+Three causes were found in the paths and the tree's reports, and a fourth
+in the cell counts.
+
+1. The repair held a margin of 0.10 ns on the placement's estimate after
+   the tree, and repaired again on the global routes. That estimate parts
+   from sign-off's hold slack on the same endpoint by up to 0.17 ns either
+   way. Before the repair only 3 endpoints missed hold, and 359 were under
+   the margin. The global routes read up to 0.13 ns more skew at the fast
+   corner than the extraction, and a repair there with no margin took 611
+   buffers (run hold_r1). The router's hold repair also pads endpoints
+   that meet the margin narrowly: 314 buffers for 42 endpoints (run
+   hold_r2).
+2. The staging, shadow and active sets each have a clock gate, and each
+   set passes its values to the next with no logic between them. The tree
+   builder balances the three gated branches coarsely, and their order
+   changes from one layout to the next. In release 2.2 the shadow set was
+   clocked 0.017 ns ahead of the staging set, and in run hold_r3 the
+   shadow gate landed 0.08 ns ahead of the other two, which cost 309
+   buffers at the active set's D pins.
+3. The scan chains were stitched by place alone, so neighbouring registers
+   of different gated branches followed each other in a chain. Scan data
+   passes from Q to the scan input with no logic, so a link from a branch
+   clocked early to one clocked late misses hold.
+4. The tie repair leaves one tie cell on each of the 1,712 constant SRAM
+   pins (the unused write port's data and masks, the unused bits, and the
+   delay pins), 11,000 um2 of cell area, while it merges the ties of
+   standard cells up to the fanout limit.
+
+16.3 Changes
+------------
+
+Hold is closed once, on the routed extraction. The repair after the tree
+takes only the endpoints that miss hold outright, the global-route stage
+repairs setup alone, and the repair on the routed layout aims at 0.09 ns
+at the endpoints under it and pads no others. The margin covers the worst
+difference seen between the flow's extraction and sign-off at endpoints
+under 0.12 ns: 0.088 ns on the layout of run hold_r5, from leaf skew that
+sign-off reads larger and from the port budgets' reference register. The
+routed stage reads its constraints after the parasitics, so that the port
+budgets count from the mean arrival on the extracted wires. Read the other
+way round, the input register's hold read 0.047 ns better there than at
+sign-off.
+
+The shadow and the active gates are moved after the tree to tree nets that
+clock their set a step of 0.04 ns ahead of the set that feeds it, as mean
+arrivals at the fast corner, where hold is closed. The staging gate keeps
+its place on the tree. Each move is tried on up to 8 tree nets with room,
+within 400 um of the gate, and the nearest to the target stays. Every
+transfer then launches at or after its capture edge, and its setup path has
+a whole period with no logic. A form with delay buffers in front of the
+shadow and staging gates gave steps of 0.17 and 0.23 ns at the slow
+corner, one buffer driving 275 um of clock wire, and made the entry into
+the staging set the largest-skew scan link, so it was not kept.
+
+The scan stitch keeps its three regions and snake tour, and within each
+region it stitches the registers of one clock branch together, visiting
+the branches by their centres. The configuration sets are stitched as one
+branch in the order staging, shadow, active, so that each link between
+them runs from a later clock to an earlier one. The branches are read
+before the tree, so links between leaves of the ungated clock keep the
+tree's skew, and the routed repair mends those that need it.
+
+Runs of neighbouring constant SRAM pins of one value within 30 um along
+the pin edge share one tie cell, up to the kit's fanout limit of 8, which
+leaves 288 ties. The shared ties and their nets are held as dont_touch,
+because the later repairs split them again otherwise.
+
+The SRAM branches of section 12 are tuned as before, but a branch that
+lands late counts twice its miss against one that lands early, since a
+late branch costs the read setup of the fast grade and an early one costs
+hold at the SRAM inputs, which the routed repair mends. The tuning gets 16
+trials.
+
+The port hold budgets are the limits' own, with the input and output
+delays' minimum at 0 ns from the mean clock arrival. The input register and
+the output registers keep any buffers that their place on the tree needs,
+since a budget of 0 ns leaves them no slack for a later clock.
+
+16.4 Unchanged
+--------------
+
+The outline, pins and pin order, SRAM placement, power grid, routing
+layers, the spare kinds and their reach, the SRAM clock branches and their
+lead of 0.90 ns, the clock gates and the logic are those of release 2.2.
+The number of spare groups follows the cover of the placed registers, as in
+release 2.1.
