@@ -126,3 +126,20 @@ eco_fast_rec2,2026-12-25,4a4b2d6,signoff,,,,,,,dms_fast_eco power and ir with th
 make_signoff_release_2_2,2026-12-25,bfd93e8,signoff,1.761,0,0.091,,0,719226,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 dms_eco 31 dms_fast_eco 31; every own check passed on both final netlists; make exit 0 after 6263 s; flow 111 s ECO 122 s stage 24 s; frozen 0 cells changed 75 nets rerouted
 ci_release_2_2,2026-12-25,bfd93e8,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 14 passed 0 failed in 942 s
 ci_release_2_2_records,2026-12-25,1098912,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit that names release 2.2: 14 passed 0 failed in 659 s
+hold_base,2026-12-25,bfd93e8,count,,,,,,719226,hold-buffer count of the release 2.2 layout by class: 657 (shadow D 241 config scan 117 both 75 other scan 93 input register 31 outputs 26 memory test 10 other 64)
+hold_r0,2026-12-25,9bb1e79,final,0.126,0,0.066,0,0,724103,release 2.3 RTL through the release 2.2 flow: 865 hold buffers (313 after the tree 642 after global route); flow figures at 8.016 ns slow and fast hold
+hold_r1,2026-12-25,9bb1e79,final,0.148,0,0.061,0,0,720808,margin 0 after the tree and at global route 0.05 routed: 27 / 638 / 694 hold buffers; global route took 611
+hold_r2,2026-12-25,9bb1e79,final,0.168,0,0.055,0,0,717795,no hold repair at global route: 27 / 27 / 341; routed repair padded 314 buffers for 42 endpoints
+hold_r3,2026-12-25,9bb1e79,final,0.052,0,0.032,0,0,725110,SRAM ties shared: 491 after the tree with 309 pins at the active set's D (shadow gate 0.08 ns early)
+hold_r4,2026-12-25,9bb1e79,final,-0.007,-0.054,0.048,0,0,729088,shadow and active gates moved to tree nets: shadow found no better net; 483 hold buffers
+hold_r5,2026-12-25,9bb1e79,signoff slack,0.138,0,0.005,0,0,712148,scan chains by clock branch: 15 hold buffers; sign-off slack dms_fast setup +0.138 hold +0.005 (input register) dms setup +1.742
+hold_r6,2026-12-25,9bb1e79,final,0.053,0,0.052,0,0,714095,configuration gates behind delay buffers: 18 hold buffers; steps 0.17 and 0.23 ns slow; blend gate path at 0.053
+hold_r7,2026-12-25,9bb1e79,final,0.083,0,0.069,0,0,714496,routed margins setup 0.15 hold 0.07: 66 hold buffers; SRAM g_pair[3] high branch 0.205 ns late
+hold_r8,2026-12-25,9bb1e79,final,0.083,0,0.052,0,0,714097,routed setup margin 0.15 hold 0.05: 16 hold buffers; same SRAM branch
+hold_r6b,2026-12-25,9bb1e79,signoff slack,0.014,0,0.037,0,0,714080,as hold_r6 with the routed stage reading constraints after the parasitics (flow +0.053 at 8.016 ns): sign-off dms_fast setup +0.014 dms +1.618 hold +0.037
+hold_r9,2026-12-25,9bb1e79,final,0.023,0,0.051,0,0,721839,scan enable tree built by hand (798 buffers for 1254 taken out): the repair rebuilt it and cell area rose 7700 um2; reverted
+hold_r10,2026-12-25,9bb1e79,final,0.014,0,0.052,0,0,716668,hold_r9 with late SRAM branch misses counted twice and 16 trials: 24 hold buffers; reverted with hold_r9
+hold_r11,2026-12-25,9bb1e79,final,-0.028,-0.028,0.052,0,0,716465,late SRAM branch misses counted twice without the scan enable tree: global-route read slacks 0.240 to 0.474 ns; active-to-lane path -0.028
+hold_r12,2026-12-25,9bb1e79,final,-0.028,-0.028,0.065,0,0,716929,hold_r11 with routed margins setup 0.15 hold 0.07: the routed setup repair stopped at the shadow gate's enable; SRAM ties found split again by the repair
+hold_r15,2026-12-25,4ece8bd,final,0.120,0,0.065,0,0,703497,gates moved to tree nets again shared ties dont_touch routed hold margin 0.09: 1 / 1 / 63 hold buffers; 77 spare groups 25 with a flop reach 114.1 um
+record_release_2_3,2026-12-25,4ece8bd,signoff record,0.136,0,0.050,,,703497,sign-off --record of size bench placement routing power slack constrained exceptions on the hold_r15 layout: dms setup +1.740 dms_fast +0.136 hold +0.050 wire 3.196 m power 36.802 / 44.163 mW

@@ -200,8 +200,20 @@ def count(def_path, lef_paths, prefix):
                     raise CheckError(f"hold buffers form a loop at {instance}")
                 found.extend(delayed(instance, seen | {instance}))
             else:
-                found.append((instance, pin))
+                found.append(port_behind(instance, pin))
         return found
+
+    # A port's own buffer stands for the port that it drives.
+    def port_behind(instance, pin):
+        if instance == "PIN":
+            return instance, pin
+        pins = masters[components[instance]]["pins"]
+        ins = [p for p, way in pins.items() if way == "INPUT"]
+        out = [p for p, way in pins.items() if way == "OUTPUT"]
+        if len(ins) != 1 or len(out) != 1 or (instance, out[0]) not in net_of:
+            return instance, pin
+        ports = [p for i, p in nets[net_of[(instance, out[0])]] if i == "PIN"]
+        return ("PIN", ports[0]) if len(ports) == 1 else (instance, pin)
 
     buffer_class = {}
     class_pins = defaultdict(set)
