@@ -1107,9 +1107,11 @@ because the later repairs split them again otherwise.
 
 The SRAM branches of section 12 are tuned as before, but a branch that
 lands late counts twice its miss against one that lands early, since a
-late branch costs the read setup of the fast grade and an early one costs
-hold at the SRAM inputs, which the routed repair mends. The tuning gets 16
-trials.
+late branch costs the read setup of the fast grade and an early one takes
+from the setup of the SRAM inputs, which have about 5.9 ns to spare
+(section 12.3). The tuning gets 16 trials. The global-route stage also
+stops when the slow-corner lead of any SRAM falls under the 0.68 ns that
+section 12.3 derives.
 
 The port hold budgets are the limits' own, with the input and output
 delays' minimum at 0 ns from the mean clock arrival. The input register and

@@ -219,6 +219,7 @@ proc note_srams {stage corner {scene ""}} {
     note [format "%-8s %-5s SRAM clock lead on the capture registers %.3f to %.3f ns, hold slack at SRAM inputs %.3f ns" \
         $stage $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
         [get_property [lindex $paths 0] slack]]
+    return [tcl::mathfunc::min {*}$leads]
 }
 
 # Worst setup and hold slack at the SRAMs' BIST inputs, worst slack of the

@@ -121,7 +121,14 @@ estimate_parasitics -global_routing
 note_timing grt
 note_clock grt
 foreach corner [dict keys $corner_libs] {
-    note_srams grt $corner $corner
+    dict set leads $corner [note_srams grt $corner $corner]
+}
+
+# The read at the fast grade needs a lead of 0.68 ns at the slow corner
+# (specification, section 12.3).
+if {[dict get $leads slow] < $sram_lead_floor} {
+    stage_fail [format "an SRAM clock leads its capture registers by %.3f ns, under %.2f ns" \
+        [dict get $leads slow] $sram_lead_floor]
 }
 
 # The read has no later repair, so a branch that left its target far

@@ -102,9 +102,10 @@ proc move_tap {tap net x y} {
 }
 
 # A late branch costs the read setup of the fast grade, which binds, and an
-# early one costs hold at the SRAM inputs, which the routed repair mends. A
-# late miss therefore counts the more (run hold_r8: a branch left 0.205 ns
-# late where a trial had come 0.116 ns early).
+# early one takes from the setup of the SRAM inputs, which have about 5.9 ns
+# to spare (specification, section 12.3). A late miss therefore counts the
+# more (run hold_r8: a branch left 0.205 ns late where a trial had come
+# 0.116 ns early).
 proc branch_miss {reached target} {
     set miss [expr {$reached - $target}]
     return [expr {$miss > 0 ? $miss * $::sram_late_weight : -$miss}]
