@@ -107,7 +107,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) > build/signoff/$(DESIGN).log 2>&1 & dms_pid=$$!; \
 	signoff run $(SIGNOFF_FAST) > build/signoff/$(DESIGN_FAST).log 2>&1 & fast_pid=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	wait $$dms_pid || status=1; \
 	wait $$fast_pid || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN_FAST).log; \
@@ -263,7 +263,7 @@ eq-release: $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)/pass
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test sram-model bench gate-faults header-faults mutant-proof synth eq place eq-placed early \
+CI_STEPS ?= model-test sram-model bench gate-faults header-faults mutant-proof synth eq eq-release place eq-placed early \
             check-floorplan
 
 .PHONY: ci

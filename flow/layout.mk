@@ -173,9 +173,26 @@ $(SHIFT_MODELS): export LAYOUT_CORNER = $*
 $(SHIFT_MODELS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(MODEL_INPUTS) $(LAYOUT_SHIFT_SDC) $(LAYOUT_DIR)/6_final_%.spef
 	$(call layout_stage,flow/timing_model.tcl,6_final_model_shift_$*)
 
-$(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_slow.lib ;
-$(HANDOFF_DIR)/$(TOP)_125mhz.sdc: $(HANDOFF_DIR)/$(TOP)_125mhz_slow.lib ;
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_shift_slow.lib ;
+# The hand-off constraints of each mode come from a session that loads both
+# corners, so that the port budgets' reference register sits at the mean
+# clock arrival of each.
+SDC_INPUTS := flow/handoff_sdc.tcl $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_DIR)/6_final.odb \
+              $(LAYOUT_DIR)/6_final_slow.spef
+
+$(HANDOFF_DIR)/$(TOP).sdc: export LAYOUT_MODE = func
+$(HANDOFF_DIR)/$(TOP).sdc: export LAYOUT_MODEL_SDC = $(HANDOFF_FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP).sdc: $(SDC_INPUTS) $(HANDOFF_FUNC_SDC)
+	$(call layout_stage,flow/handoff_sdc.tcl,6_final_sdc)
+
+$(HANDOFF_DIR)/$(TOP)_125mhz.sdc: export LAYOUT_MODE = func_125mhz
+$(HANDOFF_DIR)/$(TOP)_125mhz.sdc: export LAYOUT_MODEL_SDC = $(HANDOFF_FAST_FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_125mhz.sdc: $(SDC_INPUTS) $(HANDOFF_FAST_FUNC_SDC)
+	$(call layout_stage,flow/handoff_sdc.tcl,6_final_sdc_125mhz)
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: export LAYOUT_MODE = shift
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: export LAYOUT_MODEL_SDC = $(LAYOUT_SHIFT_SDC)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SDC_INPUTS) $(LAYOUT_SHIFT_SDC)
+	$(call layout_stage,flow/handoff_sdc.tcl,6_final_sdc_shift)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@

@@ -29,7 +29,6 @@ if {[info exists ::env(LAYOUT_MODEL_SDC)]} {
 set functional [expr {$mode ne "shift"}]
 set view     ${design_top}${infix}_$corner
 set tag      [string trimleft ${infix}_$corner _]
-set sdc_name ${design_top}$infix.sdc
 
 # One corner a session: with several loaded, the view of the fast corner
 # takes the slow corner's clock-to-output delays.
@@ -92,8 +91,3 @@ report_checks -path_delay max -group_path_count $report_path_count -endpoint_pat
 report_checks -path_delay min -group_path_count $report_path_count -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $layout_dir 6_final_${tag}_hold.txt]
 
-# The hand-off constraints of the mode come from its slow session, with the
-# port budgets already counted from this layout's mean clock arrival.
-if {$corner eq "slow"} {
-    write_sdc [file join $handoff_dir $sdc_name]
-}
