@@ -182,6 +182,7 @@ set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
 set cts_cluster_size    8
 set cts_max_skew        0.10
+set cts_leaf_slew       0.108
 set sram_clock_lead     0.90
 set sram_clock_tap      sg13g2_buf_8
 set sram_clock_buffer   sg13g2_buf_4
