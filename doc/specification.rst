@@ -1113,6 +1113,21 @@ from the setup of the SRAM inputs, which have about 5.9 ns to spare
 stops when the slow-corner lead of any SRAM falls under the 0.68 ns that
 section 12.3 derives.
 
+The clock tree's leaves aim at a register slew of 108 ps, the worst that
+the tree of release 2.2 reached. The tree builder's own aim of 83.6 ps gave
+twice the 8x buffers of release 2.2 (474 against 236) and 5% more
+standard-cell power in the self-test, mostly in the gated branches of the
+shadow and active sets and of the memory-test pairs, which the held reset
+opens during the test (run make_signoff_release_2_3_rehearsal). With the
+aim of release 2.2 the tree takes 342 2x, 588 4x and 161 8x buffers (run
+hold_r17).
+
+The hand-off constraints of each mode are written in a session that loads
+both corners, so that the register that the port budgets take as their
+reference lies at the mean clock arrival of each corner. Written from the
+slow corner's session, the reference lay 0.029 ns after the fast corner's
+mean.
+
 The port hold budgets are the limits' own, with the input and output
 delays' minimum at 0 ns from the mean clock arrival. The input register and
 the output registers keep any buffers that their place on the tree needs,
