@@ -696,6 +696,11 @@ Spare list                        every listed spare placed with its master and 
 (``make spare-list``)             place, every spare of the final DEF listed, every   master, a place 0.01 um off, a spare
                                   input on a tie of its own group, every output       input and a spare output on a logic
                                   open, the flops' clock pins on a clock net          net, a logic pin on a tie net
+Hold count                        every hold buffer of the final layout followed      a truncated DEF, a hold buffer with its
+(``make hold-count``)             through further hold buffers and port buffers to    input net taken off, a missing cell
+                                  the pins that it delays, counted by class; at most  LEF, the release 2.2 layout against
+                                  200; an unparsed line, a buffer without input or    the limit of 200
+                                  load or a cell without a LEF view fails
 ================================  ==================================================  ========================================
 
 The header faults were each caught on commit ``7cb7ff7``, with 3,841 to
