@@ -32,17 +32,16 @@ proc read_tree_constraints {{mode free}} {
     set_propagated_clock [all_clocks]
 }
 
-# Options of the hold repair that only the installed router takes come from
-# the tool hooks.
+# Options of the repairs that only the installed router takes, and its
+# routing of nets that the read-back found split, come from the tool hooks.
+set hold_repair_options {}
 set repair_hook [file join [file dirname [info script]] .. tools hooks repair.tcl]
+if {[file exists $repair_hook]} {
+    source $repair_hook
+}
 
 proc hold_repair_options {} {
-    set hold_repair_options {}
-    set hook $::repair_hook
-    if {[file exists $hook]} {
-        source $hook
-    }
-    return $hold_repair_options
+    return $::hold_repair_options
 }
 
 # ---------------------------------------------------------------------------

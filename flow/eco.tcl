@@ -32,8 +32,18 @@ set hold_miss  [expr {[worst_slack -min] < $eco_hold_margin}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 
+# Antenna pins and split nets that the read-back of the routed DEF found
+set findings {}
+set stream [open [file join $layout_dir 6_route_read_back.txt]]
+foreach line [split [read $stream] \n] {
+    if {[llength $line] > 0} {
+        lappend findings $line
+    }
+}
+close $stream
+
 # A routed database that keeps the margins is passed on as it is.
-if {!$setup_miss && !$hold_miss && $electrical == 0} {
+if {!$setup_miss && !$hold_miss && $electrical == 0 && [llength $findings] == 0} {
     note "eco      nothing to repair"
     close_report
     save_stage 7_eco
@@ -73,6 +83,39 @@ if {$setup_miss} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 
+# Each antenna pin of the read-back gets a diode beside it, and each split
+# net is routed anew.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set split_nets   {}
+set diodes       0
+foreach finding $findings {
+    lassign $finding kind net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        stage_fail "the read-back names net $net_name, which the database lacks"
+    }
+    if {$kind eq "split"} {
+        lappend split_nets $net_name
+        continue
+    }
+    set box {}
+    foreach iterm [$net getITerms] {
+        set name [string cat [string map {\\ {}} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]]
+        if {$name eq [string map {\\ {}} $pin_name]} {
+            set box [$iterm getBBox]
+        }
+    }
+    if {$box eq ""} {
+        stage_fail "net $net_name has no pin $pin_name"
+    }
+    set diode [odb::dbInst_create $block $diode_master read_back_diode_$diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+note "eco      read-back: $diodes antenna diodes, [llength $split_nets] split nets routed anew"
+
 # Cells that the repair left as they were are locked, so that legalizing
 # moves only the new and resized ones.
 set locked {}
@@ -107,6 +150,12 @@ dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
         dict set touched $name 1
     }
+}
+foreach name $split_nets {
+    dict set touched $name 1
+}
+if {[llength $split_nets] > 0 && [info commands route_split_nets] ne ""} {
+    route_split_nets $split_nets
 }
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]

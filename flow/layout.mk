@@ -109,7 +109,24 @@ $(LAYOUT_DIR)/6_route_slow.spef: export LAYOUT_STAGE := 6_route
 $(LAYOUT_DIR)/6_route_slow.spef: flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_route.odb
 	$(call layout_stage,flow/extract.tcl,6_route_extract)
 
-$(LAYOUT_DIR)/7_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_slow.spef
+# The routed DEF read back in OpenROAD, whose antenna check and extraction
+# sign-off shares. The repair stage mends what it finds, and the final
+# layout must read back with no finding.
+define read_back
+	@rm -f $@
+	LAYOUT_STAGE=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) flow/read_back.tcl \
+	    > $(LAYOUT_DIR)/$(1)_read_back.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)_read_back.log; exit 1; }
+	python3 flow/read_back_findings.py $(2) $(LAYOUT_DIR)/$(1)_read_back_antenna.rpt \
+	    $(LAYOUT_DIR)/$(1)_read_back.spef $@.new
+	mv $@.new $@
+endef
+
+$(LAYOUT_DIR)/6_route_read_back.txt: flow/read_back.tcl flow/read_back_findings.py $(LAYOUT_COMMON) \
+                                     $(LAYOUT_DIR)/6_route.odb
+	$(call read_back,6_route,)
+
+$(LAYOUT_DIR)/7_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_slow.spef \
+                         $(LAYOUT_DIR)/6_route_read_back.txt
 	$(call layout_stage,flow/eco.tcl,7_eco)
 
 # ---------------------------------------------------------------------------
@@ -137,7 +154,11 @@ $(LAYOUT_DIR)/6_final_slow.spef: flow/extract.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)
 $(addprefix $(LAYOUT_DIR)/,6_route_fast.spef 6_final_fast.spef): $(LAYOUT_DIR)/%_fast.spef: $(LAYOUT_DIR)/%_slow.spef ;
 $(addprefix $(LAYOUT_DIR)/,6_route_nominal.spef 6_final_nominal.spef): $(LAYOUT_DIR)/%_nominal.spef: $(LAYOUT_DIR)/%_slow.spef ;
 
-$(LAYOUT_DIR)/6_final.gds: flow/gds_merge.py $(LAYOUT_DIR)/6_final.def
+$(LAYOUT_DIR)/6_final_read_back.txt: flow/read_back.tcl flow/read_back_findings.py $(LAYOUT_COMMON) \
+                                     $(LAYOUT_DIR)/6_final.odb
+	$(call read_back,6_final,--none)
+
+$(LAYOUT_DIR)/6_final.gds: flow/gds_merge.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final_read_back.txt
 	GDS_DEF=$(LAYOUT_DIR)/6_final.def GDS_OUTPUT=$@ GDS_LAYER_MAP=$(GDS_LAYER_MAP) \
 	    GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	    $(KLAYOUT_PYTHON) flow/gds_merge.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
