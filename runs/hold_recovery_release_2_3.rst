@@ -45,7 +45,9 @@ hold_r9    scan enable tree built by the flow      10     10     33     721,839 
 hold_r10   hold_r9, late SRAM misses count twice   10     18     24     716,668  0.014   0.052
 hold_r11   late SRAM misses count twice            0      0      17     716,465  -0.028  0.052
 hold_r12   hold_r11, ECO margins 0.15 and 0.07     0      0      66     716,929  -0.028  0.065
-hold_r15   final flow                              1      1      63     703,497  0.120   0.065
+hold_r15   gates moved again, ties held, 0.09 ECO  1      1      63     703,497  0.120   0.065
+hold_r17   tree leaves aim at 108 ps               0      0      47     702,503  0.194   0.052
+hold_r18   read-back repair (final flow)           0      0      47     702,509  0.194   0.052
 =========  ======================================  =====  =====  =====  =======  ======  =====
 
 3 Causes and fixes
@@ -106,8 +108,57 @@ the later repairs split them again (review row L2), so hold_r3 to hold_r12
 gained nothing from it. Held as dont_touch in hold_r15 they stay shared,
 and the cell area fell by 11,000 um2.
 
+Release rehearsal. ``make signoff`` in a clean clone of ``e724a63``, the
+flow of hold_r15 (run make_signoff_release_2_3_rehearsal, make exit 2 after
+2,016 s), gave SIGNOFF FAIL at both levels with 28 checks passed and two
+failed, and the hand-off read-back failed in its three fast sessions.
+
+::
+
+    fail slow_1p08V_125C: 1 of 41021 loaded nets have no or partial parasitics
+         (unrouted or open?): spare_memory_test_0_tie1_net
+    fail slew/func/typ_1p20V_25C: 154.38 ps (at most 150), spare_configuration_5_flop/CLK
+    FAIL  sdc_mean_arrival  reference pin at 0.8551 ns, mean of 5623 registers 0.8264 ns,
+          at the fast corner
+
+Its scan shift, four-state simulation and floorplan check passed, and its
+power was 29.898 mW at full load, 2.040 mW in blanking, 13.891 mW dark and
+8.538 mW in the self-test at 103.95 MHz (35.879, 2.446, 16.670 and 10.245 mW
+at 124.75 MHz). The self-test drew 5.0% more than release 2.2 and full
+load 0.96% more. The instance power of the self-test put the rise in the
+clock tree (3.90 to 4.24 mW), mostly in the gated branches of the shadow
+and active sets and of the memory-test pairs, whose buffers the tree
+builder had sized up: 474 8x buffers against release 2.2's 236, with its
+leaves aimed at 83.6 ps where release 2.2's tree had reached 108 ps.
+
+Hold_r17 aimed the leaves at 108 ps. Its tree took 342 2x, 588 4x and 161
+8x buffers, and its power fell below release 2.2's in every scene (29.055,
+1.964, 13.404 and 8.060 mW at 103.95 MHz; 34.868, 2.355, 16.084 and 9.671 mW
+at 124.75 MHz). Its record run passed clocks, and ``--only
+parasitics,antenna,routing`` on it failed antenna and parasitics:
+
+::
+
+    fail nets: 1 nets break an antenna rule: net11577 on Metal2 at
+         u_line_buffer.g_pair[3].u_high.u_macro/B_BIST_ADDR[3] (ratio 257.52, at most 200.00)
+    fail slow_1p08V_125C: 1 of 41370 loaded nets have no or partial parasitics
+         (unrouted or open?): spare_memory_test_0_tie1_net
+
+The router's own check passed net11577, and its extraction and wiring check
+found the tie net whole. OpenROAD, reading the routed DEF, found both: the
+tie net's two pins behind a stacked via on a routing patch come apart in
+its extraction. The hand-off constraints, written in the slow session
+alone, took a reference register 0.029 ns off the fast corner's mean.
+Hold_r18 added the read-back of the routed DEF, a diode beside each
+antenna pin that it finds, new routing on Metal2 for each split net (the
+same net routed again on its old layers came back the same), and hand-off
+constraints written in a session of both corners. Its final layout reads
+back with no finding, and sign-off's antenna, parasitics, clocks, slack,
+electrical and routing checks pass on it at 124.75 MHz (setup +0.143 ns,
+hold +0.044 ns).
+
 4 Failed rounds
-===============
+================
 
 Hold_r9 replaced the scan enable's tree of 1,254 buffers and inverters,
 which the timing-driven placement and the repair had built for 5,571 loads,
@@ -123,9 +174,10 @@ changed the next round.
 5 Result
 ========
 
-The final flow (commit ``4ece8bd``, run hold_r15) against release 2.2 is
-given in the following table. Sign-off figures come from run
-record_release_2_3 on the same layout.
+The figures of the final flow are those of the release run in the release
+notes. The layout of hold_r15 (commit ``4ece8bd``) against release 2.2 is
+given in the following table, with sign-off figures from run
+record_release_2_3 on that layout.
 
 ==========================================  =============  =============
 Figure                                      Release 2.2    Release 2.3

@@ -143,3 +143,8 @@ hold_r11,2026-12-25,9bb1e79,final,-0.028,-0.028,0.052,0,0,716465,late SRAM branc
 hold_r12,2026-12-25,9bb1e79,final,-0.028,-0.028,0.065,0,0,716929,hold_r11 with routed margins setup 0.15 hold 0.07: the routed setup repair stopped at the shadow gate's enable; SRAM ties found split again by the repair
 hold_r15,2026-12-25,4ece8bd,final,0.120,0,0.065,0,0,703497,gates moved to tree nets again shared ties dont_touch routed hold margin 0.09: 1 / 1 / 63 hold buffers; 77 spare groups 25 with a flop reach 114.1 um
 record_release_2_3,2026-12-25,4ece8bd,signoff record,0.136,0,0.050,,,703497,sign-off --record of size bench placement routing power slack constrained exceptions on the hold_r15 layout: dms setup +1.740 dms_fast +0.136 hold +0.050 wire 3.196 m power 36.802 / 44.163 mW
+make_signoff_release_2_3_rehearsal,2026-12-25,e724a63,signoff,0.136,0,0.050,,0,703497,clean clone: SIGNOFF FAIL dms and dms_fast (28 passed; parasitics: spare_memory_test_0_tie1_net split; clocks: spare flop clock slew 154 ps typical); read-back failed in three fast sessions (reference 0.029 ns off the fast mean); self-test power +5.0% full load +0.96%; make exit 2 after 2016 s
+ci_release_2_3_rehearsal,2026-12-25,e724a63,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 12 passed 0 failed in 1050 s
+hold_r17,2026-12-25,f6e2a51,final,0.194,0,0.052,0,0,702503,tree leaves aimed at 108 ps: 47 hold buffers; 342 2x 588 4x 161 8x clock buffers; power 29.055 1.964 13.404 8.060 mW at 103.95 MHz and 34.868 2.355 16.084 9.671 mW at 124.75 MHz; sign-off antenna fails on net11577 (257) and parasitics on a spare tie net
+hold_r18,2026-12-25,56715a6,signoff slack,0.143,0,0.044,0,0,702509,read-back repair: one diode and one split net routed on Metal2; final read-back clean; sign-off antenna parasitics clocks slack electrical routing pass at 124.75 MHz
+record_release_2_3_r18,2026-12-25,56715a6,signoff record,0.143,0,0.044,,,702509,sign-off --record on the hold_r18 layout at both grades: dms setup +1.747 dms_fast +0.143 hold +0.044 wire 3.210 m
