@@ -1128,6 +1128,14 @@ reference lies at the mean clock arrival of each corner. Written from the
 slow corner's session, the reference lay 0.029 ns after the fast corner's
 mean.
 
+The routed DEF is read back in OpenROAD, whose antenna check and
+extraction sign-off shares. The router's own check passed an SRAM BIST
+address pin at an antenna ratio of 257 against 200, and its extraction
+joined a spare tie net whose two pins behind a stacked via on a routing
+patch OpenROAD's extraction cuts off. The routed repair puts an antenna
+diode beside each pin that the read-back finds, routes each split net
+anew on Metal2 alone, and the final layout must read back with no finding.
+
 The port hold budgets are the limits' own, with the input and output
 delays' minimum at 0 ns from the mean clock arrival. The input register and
 the output registers keep any buffers that their place on the tree needs,
