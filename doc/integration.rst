@@ -14,7 +14,7 @@ These notes describe release 2.3 of the block, a new layout of the
 boundary of release 2.2. The block rejects a configuration packet whose
 header sets any of bits 31:8 (interface datasheet, section 3.3). Release
 2.2 added that check as a metal-only change of the release 2.1 layout
-(section 1.1), and from release 2.3 it is part of the RTL, with its bits
+(section 1.2), and from release 2.3 it is part of the RTL, with its bits
 and outcome unchanged. Release 2.1 added the memory self-test (section 11)
 and spare cells (section 10) to release 2.0. One layout is signed off at
 two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz (8.016 ns), whose
@@ -28,14 +28,12 @@ antenna figures follow the new routing (``make lef-compare``). No spare
 cell is in use, and the hand-off spare list matches the final layout
 (``make spare-list``).
 
-Every figure names the run that gave it, and none was measured on the
-release 2.3 layout yet. Run make_signoff_release_2_1 wrote the views of
-release 2.1 with ``make handoff`` from the routed database of the release
-2.1 flow, in a clean clone of the release commit, and read them back with
-``make handoff-readback``. Figures that name a run of releases 1.0 to 2.0
-(make_signoff_release, make_signoff_release_1_1, make_signoff_release_1_2,
-make_signoff_release_2_0) describe the layout of that release and were not
-measured again on the layout of release 2.1.
+Every figure names the run that gave it. Run make_signoff_release_2_3
+wrote the views of release 2.3 with ``make handoff`` from the routed
+database of the release 2.3 flow, in a clean clone of the release commit
+(``beceea3``), and read them back with ``make handoff-readback``. Figures
+that name a run of an earlier release describe the layout of that release
+and were not measured again on the layout of release 2.3.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
@@ -61,7 +59,6 @@ dms_top.sdc              functional  103.95 MHz  both    block constraints, 9.62
 dms_top_125mhz.sdc       functional  124.75 MHz  both    block constraints, 8.016 ns, budgets as in dms_top.sdc
 dms_top_shift.sdc        scan shift  both        both    block constraints of scan shift at 25 MHz
 scan_chains.txt          scan shift  both        n/a     register order of each chain, from scan_in to scan_out
-spare_cells.txt          all         both        n/a     spare cells: instance, cell, place, region (section 10)
 spare_cells.txt          all         both        n/a     spare cells for a metal-only change, with cell, place and
                                                          region (section 10)
 =======================  ==========  ==========  ======  ===========================================================
@@ -113,17 +110,17 @@ checked for every port that the mode needs, the parent is timed with the
 specification's port budgets at the block's clock pin (4.8 ns in and
 3.4 ns out at both grades, 10 ns in shift), and the hand-off SDC of the
 mode and grade is read on the block's netlist. Run
-make_signoff_release_2_1 gave the following figures.
+make_signoff_release_2_3 gave the following figures.
 
 ==========  ==========  ======  ==========  ==========
 Mode        Grade       Corner  Setup (ns)  Hold (ns)
 ==========  ==========  ======  ==========  ==========
-functional  103.95 MHz  slow    +4.211      +0.609
-functional  103.95 MHz  fast    +4.558      +0.195
-functional  124.75 MHz  slow    +2.607      +0.609
-functional  124.75 MHz  fast    +2.954      +0.195
-scan shift  both        slow    +27.991     +0.609
-scan shift  both        fast    +29.097     +0.195
+functional  103.95 MHz  slow    +3.845      +0.507
+functional  103.95 MHz  fast    +4.345      +0.144
+functional  124.75 MHz  slow    +2.241      +0.507
+functional  124.75 MHz  fast    +2.741      +0.144
+scan shift  both        slow    +27.787     +0.507
+scan shift  both        fast    +29.034     +0.144
 ==========  ==========  ======  ==========  ==========
 
 The parent's figures differ from the
@@ -134,24 +131,53 @@ insertion delay inside the model.
 The same sessions that write the Liberty views also time the block's own
 netlist with its parasitics and the view's constraints. Their final
 reports gave the figures in the following table (run
-make_signoff_release_2_1). They come from the layout flow's timer and are
+make_signoff_release_2_3). They come from the layout flow's timer and are
 not sign-off figures.
 
 ==========  ==========  ======  ===============  ============  ==============
 Mode        Grade       Corner  Setup WNS (ns)   TNS (ns)      Hold WNS (ns)
 ==========  ==========  ======  ===============  ============  ==============
-functional  103.95 MHz  slow    +1.753           0.000         +0.194
-functional  103.95 MHz  fast    +3.923           0.000         +0.085
-functional  124.75 MHz  slow    +0.149           0.000         +0.194
-functional  124.75 MHz  fast    +2.319           0.000         +0.085
-scan shift  both        slow    +27.140          0.000         +0.194
-scan shift  both        fast    +28.649          0.000         +0.085
+functional  103.95 MHz  slow    +1.798           0.000         +0.269
+functional  103.95 MHz  fast    +3.734           0.000         +0.052
+functional  124.75 MHz  slow    +0.194           0.000         +0.269
+functional  124.75 MHz  fast    +2.130           0.000         +0.052
+scan shift  both        slow    +27.069          0.000         +0.269
+scan shift  both        fast    +28.644          0.000         +0.052
 ==========  ==========  ======  ===============  ============  ==============
 
 The Liberty views model the paths through the ports alone, so the
 block's internal paths do not show at the parent.
 
-1.1 Changes of release 2.2 from release 2.1
+1.1 Changes of release 2.3 from release 2.2
+-------------------------------------------
+
+Release 2.3 is a new layout of the boundary of release 2.2, so every view
+that comes from placement or wiring changes. The views change against
+release 2.2 as given in the following table.
+
+=======================  ==============================================================================
+File                     Change against release 2.2
+=======================  ==============================================================================
+dms_top.gds              new placement and wiring; outline, pins, SRAM places, grid and layers unchanged
+dms_top.lef              equal to release 2.2's apart from 1,042 antenna figures on 182 pins, which
+                         follow the new wiring (``make lef-compare``); outline, pins, pin order,
+                         shapes and obstructions unchanged
+dms_top.v                new netlist of the same function: 47 hold buffers, 288 SRAM tie cells
+SPEF, both corners       parasitics of the new wiring
+Liberty, all six         same names and arcs, values of the new layout
+dms_top.sdc,             same constraints and budgets; the reference register is chosen with both
+dms_top_125mhz.sdc,      corners loaded and lies within 0.005 ns of the mean clock arrival of each
+dms_top_shift.sdc
+scan_chains.txt          new order: each region's registers by clock branch, 699 or 700 to a chain
+spare_cells.txt          77 groups, 25 with a flop, none in use (872 listed)
+=======================  ==============================================================================
+
+A parent must take the new LEF for its antenna check, or keep the old one
+for placement and routing alone, and take the new Liberty views or the new
+netlist and SPEF for its timing. A parent's scan pattern set must be
+generated again from the new chain order.
+
+1.2 Changes of release 2.2 from release 2.1
 -------------------------------------------
 
 Release 2.2 keeps every cell of release 2.1 in its place, fill included,
@@ -178,7 +204,7 @@ spare_cells.txt          the 31 spares in use are left out (875 listed)
 A parent that took the release 2.1 abstract needs no change. Its timing
 must take the new Liberty views or the new netlist and SPEF.
 
-1.2 Changes of release 2.1 from release 2.0
+1.3 Changes of release 2.1 from release 2.0
 -------------------------------------------
 
 Release 2.1 builds a new layout from the RTL, so every view that comes from
@@ -202,7 +228,7 @@ scan_chains.txt          chain order of the new layout, with the self-test's reg
 spare_cells.txt          new
 =======================  ==============================================================================
 
-1.3 Changes of release 2.0 from release 1.2
+1.4 Changes of release 2.0 from release 1.2
 -------------------------------------------
 
 Release 1.2 was an ECO on release 1.1's routed database, with views of its
@@ -596,33 +622,36 @@ make_signoff_release_1_1). Release 1.0 gave 33.91, 2.61 and 18.41 mW
 10 Spare cells
 ==============
 
-From release 2.1 the block holds 80 groups of spare cells for a
-metal-only change (specification, section 14). Each group has one
-inverter (sg13g2_inv_2), NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and one
-buffer (sg13g2_buf_4), with a tie-high and two tie-low cells that hold
-their inputs. The 26 groups that lie near the ungated clock tree also hold
-a flip-flop with reset (sg13g2_dfrbpq_1), whose clock pin is on a net of
-that tree. Every output is open, and the gates and ties are placed FIXED.
-The groups by region are given in the following table (run
-spare_r9_beside).
+From release 2.1 the block holds groups of spare cells for a metal-only
+change (specification, section 14). Each group has one inverter
+(sg13g2_inv_2), NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and one buffer
+(sg13g2_buf_4), with a tie-high and two tie-low cells that hold their
+inputs. The groups that lie near the ungated clock tree also hold a
+flip-flop with reset (sg13g2_dfrbpq_1), whose clock pin is on a net of that
+tree. Every output is open, and the gates and ties are placed FIXED. The
+number of groups follows the cover of the placed registers: release 2.1
+and 2.2 held 80 groups, 26 with a flop, and release 2.3 holds 77, 25 with a
+flop. The groups of release 2.3 by region are given in the following table
+(run make_signoff_release_2_3).
 
 ==============  ======  =====  ===============================================
 Region          Groups  Flops  Logic reached
 ==============  ======  =====  ===============================================
-lane_pair_0     11      1      lane pair 0 with SRAM pair 0's capture strips
-lane_pair_1     7       1      lane pair 1 with SRAM pair 1's capture strips
-lane_pair_2     11      2      lane pair 2 with SRAM pair 2's capture strips
-lane_pair_3     11      1      lane pair 3 with SRAM pair 3's capture strips
-lane_pair_4     6       2      lane pair 4, the current row
-configuration   13      8      configuration staging, shadow and active sets
+lane_pair_0     10      1      lane pair 0 with SRAM pair 0's capture strips
+lane_pair_1     6       0      lane pair 1 with SRAM pair 1's capture strips
+lane_pair_2     10      2      lane pair 2 with SRAM pair 2's capture strips
+lane_pair_3     13      2      lane pair 3 with SRAM pair 3's capture strips
+lane_pair_4     6       3      lane pair 4, the current row
+configuration   15      9      configuration staging, shadow and active sets
 memory_test     1       1      memory self-test controller
-input_write     5       3      input, write path, row timing, reset
-arm             15      7      window, direction scoring, interpolation, output
+input_write     3       3      input, write path, row timing, reset
+arm             13      4      window, direction scoring, interpolation, output
 ==============  ======  =====  ===============================================
 
-Every register has a group centre within 115 um on the placed layout. A
-register is at most 628 um from a spare flop, and 76% of the registers
-are within 200 um of one. ``spare_cells.txt`` lists each spare cell with
+Every register has a group centre within 115 um on the final layout of
+release 2.3 (farthest 114.1 um). In release 2.1 a register was at most
+628 um from a spare flop, and 76% of the registers were within 200 um of
+one; this was not measured again. ``spare_cells.txt`` lists each spare cell with
 its master, the lower-left corner of its place in um and its region. The
 group is the name without its last field (``spare_arm_0``).
 
@@ -714,7 +743,7 @@ The following limitations concern integration.
   (specification, section 12.3).
 * The clock, supply, scan, clock-gating and power figures of sections 4
   to 9 name runs of releases 1.0 to 1.2 and were not measured again on the
-  layout of release 2.0.
+  layout of release 2.0 or later.
 
 * The static drop of section 4.2 is the block's share alone, with ideal
   supplies at its TopMetal1 pins, at ``workload`` activity. On the first

@@ -738,21 +738,52 @@ the ECO alone and closed with it in release 2.3.
 12 Release 2.3
 ==============
 
-Release 2.3 is in preparation as a full respin, a new layout of the
-boundary of release 2.2. The header format check of release 2.2 is folded
-into ``dms_config``, the reference model, the bench, the case generator and
-the design description, and the model writes the cases again (``header``
-added, the 13 others unchanged). The ECO levels ``dms_eco`` and
-``dms_fast_eco`` are retired, and ``make signoff`` builds and signs off
-``dms`` and ``dms_fast`` alone. Release 2.2 stays buildable from
-``bfd93e8``.
+Release 2.3 is a full respin of the release 2.2 function on a new layout
+of the same boundary, with the hold buffers and cell area that release 2.1
+added taken back. The stream ports, their cycle timing, latency, the
+header check and every other function are those of release 2.2. Release
+2.2 stays buildable from ``bfd93e8``.
 
-The checks that ran on the ECO's patched copy run on the tree itself. The
-header run is part of the bench, ``make header-faults`` plants the nine
-header faults in the RTL, and ``make eq-release`` proves the synthesized
-netlist equal to the RTL of release 2.2. ``make lef-compare`` holds the
-hand-off abstract to that of release 2.2, which ``make release-lef`` builds
-from an unpatched tree of ``bfd93e8``, and allows differences in the pins'
-antenna figures alone. ``make spare-list`` checks that the hand-off spare
-list matches the final DEF and that no spare is in use. The figures of
-release 2.3 follow with its sign-off run.
+12.1 Changes
+------------
+
+* The header format check of release 2.2 is folded into ``dms_config``,
+  the reference model and its tests, the bench, the case generator and the
+  design description, and the model writes the cases again (``header``
+  added, the 13 others unchanged). The equivalence checker proves the
+  synthesized netlist equal to the RTL of release 2.2, the patched tree of
+  ``bfd93e8``, in both modes (``make eq-release``), beside its proof
+  against the release 2.3 RTL. The ECO levels ``dms_eco`` and
+  ``dms_fast_eco``, their patches and stage leave the tree, and
+  ``make signoff`` builds and signs off ``dms`` and ``dms_fast``.
+* ``make hold-count`` counts the hold buffers of a layout by the class of
+  the pins that they delay. It gives 657 on the release 2.2 layout.
+* Hold is closed once, on the routed extraction, with a margin of 0.09 ns
+  derived from the flow's and sign-off's slack on the same endpoints; the
+  repairs after the tree and at global routing no longer pad
+  (specification, section 16).
+* The shadow and active configuration gates are moved to tree nets ahead of
+  the set that feeds them, and the scan chains are stitched by clock branch
+  with the configuration sets in the order staging, shadow, active.
+* Neighbouring constant SRAM pins share tie cells (288 ties for 1,712
+  pins), held whole as dont_touch.
+* The tree's leaves aim at the 108 ps register slew that release 2.2's
+  tree reached, which halved the 8x clock buffers against the tree
+  builder's own aim and brought the power of every scene below release
+  2.2's.
+* The SRAM branch tune counts a late miss twice and gets 16 trials, and
+  the global-route stage stops on a lead under 0.68 ns.
+* The routed DEF is read back in OpenROAD. The routed repair puts a diode
+  beside each antenna pin that it finds and routes each split net anew,
+  and the final layout must read back with no finding.
+* The hand-off constraints are written in a session of both corners, so
+  that the port budgets' reference register sits at the mean clock arrival
+  of each.
+* ``make lef-compare`` holds the hand-off abstract to release 2.2's, which
+  ``make release-lef`` builds from an unpatched tree of ``bfd93e8``, apart
+  from the pins' antenna figures. ``make spare-list`` checks the hand-off
+  spare list against the final layout. ``make header-faults`` plants the
+  nine header faults in the RTL.
+* The plan of the recovery was reviewed before the final layout round
+  (design review rows L1 to L11). The rounds are recorded in "Release 2.3
+  hold-buffer and cell-area recovery" in runs/.
