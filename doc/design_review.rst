@@ -783,4 +783,15 @@ H5    items spare:wiring and spare:used pass; every tie net keeps its own group'
 H6    paths from the header bits +5.014 ns at 9.62 ns and +3.410 ns at 8.016 ns (slow), hold +0.665 ns (fast); the endpoint's worst path from ``config_e0`` +2.668 ns and +1.064 ns (run eco_term1); sign-off setup +1.761 ns and +0.157 ns, hold +0.091 ns, as release 2.1 (run rec_eco_1)
 H7    112 of 112 stuck-at faults on the 56 wired inputs caught by ``header`` (run eco_stuck_1)
 H8    the interface datasheet, section 3.3, and the specification, section 15, state the rule
+L1    routed margin 0.09 ns, constraints read after the parasitics: sign-off hold +0.044 ns at both grades and modes (run make_signoff_release_2_3); the two-corner reference register still puts 39 buffers on the output stream
+L2    288 SRAM tie cells on the final layout, cell area 702,509 um2 against 719,226 (run make_signoff_release_2_3)
+L3    shadow set 0.984 ns against 0.976 ns, active 0.937 ns against 0.944 ns at the fast corner; no hold buffer on a configuration set's D pin; one on a configuration scan input (run make_signoff_release_2_3)
+L4    slow lead 0.826 to 0.981 ns at global route and 0.858 to 0.981 ns final; sign-off setup at 8.016 ns +0.143 ns (run make_signoff_release_2_3); the stage stopped as it should with the floor at 2.00 ns (run hold_r16bad)
+L5    sign-off hold in shift mode +0.044 ns at the fast corner; 4 hold buffers on other scan links (run make_signoff_release_2_3)
+L6    sign-off hold and setup of the whole design met at both corners, transfers included (run make_signoff_release_2_3); the transfers' own slacks were measured on run hold_r5 (+0.139 and +0.168 ns hold, +5.70 and +5.73 ns setup)
+L7    sign-off hold in shift mode met (run make_signoff_release_2_3); the named link was measured on run hold_r5
+L8    sign-off setup at 8.016 ns +0.143 ns, no SRAM lead under 0.858 ns (run make_signoff_release_2_3)
+L9    blanking 1.964 mW at 103.95 MHz and 2.355 mW at 124.75 MHz, below release 2.2's 2.149 and 2.577 mW (run make_signoff_release_2_3)
+L10   BIST inputs and enable bound met in the final reports and at sign-off (run make_signoff_release_2_3)
+L11   floorplan check, abstract comparison (1,042 antenna figures on 182 pins apart), scan shift and spare list pass (run make_signoff_release_2_3)
 ====  ==========================================================================================

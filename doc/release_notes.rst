@@ -787,3 +787,87 @@ header check and every other function are those of release 2.2. Release
 * The plan of the recovery was reviewed before the final layout round
   (design review rows L1 to L11). The rounds are recorded in "Release 2.3
   hold-buffer and cell-area recovery" in runs/.
+
+12.2 Verdict
+------------
+
+Release 2.3 is commit ``beceea3``. ``make signoff`` in a clean clone of
+``beceea3`` beside the lock, with an empty build folder, built the layout
+from the RTL in 123 s and gave **SIGNOFF PASS dms: 30 passed** and
+**SIGNOFF PASS dms_fast: 30 passed**, the two sign-off runs side by side
+with the record compared (22 of 22 items). Every own check passed on the
+final netlist: scan shift through all eight chains (699 or 700 registers,
+7,700 shifts), the four-state simulation (27,811 cycles), the floorplan
+check with the spare groups, the power ratios at 103.95 and 124.75 MHz,
+the read-back of the hand-off views of both grades and both modes at both
+corners, the hold count (47, at most 200), the abstract comparison (equal
+to release 2.2's apart from 1,042 antenna figures on 182 pins) and the
+spare list (872 spares, none in use). make exited 0 after 1,983 s (run
+make_signoff_release_2_3, verdict lines in
+runs/excerpts/make_signoff_release_2_3.txt). CI (``.ci/run`` with an empty
+HOME in a fresh clone of ``beceea3``) passed 13 of 13 steps in 1,026 s
+(run ci_release_2_3).
+
+12.3 Figures
+------------
+
+The targets of the release against release 2.2 are given in the following
+table. Sign-off figures come from run make_signoff_release_2_3 and release
+2.2's from run make_signoff_release_2_2. Power is standard-cell power at
+the typical corner over 20-row windows, on the final netlist.
+
+=======================================  ===============  ===============  ==================
+Figure                                   Release 2.2      Release 2.3      Target
+=======================================  ===============  ===============  ==================
+Hold buffers (``make hold-count``)       657              47               at most 200
+Cell area, fill aside                    719,226 um2      702,509 um2      at most 712,000 um2
+Setup, 103.95 MHz, slow                  +1.761 ns        +1.747 ns        met
+Setup, 124.75 MHz, slow                  +0.157 ns        +0.143 ns        at least +0.10 ns
+Hold, both corners and modes             +0.091 ns        +0.044 ns        met
+Full load, 103.95 MHz                    29.613 mW        29.056 mW        at most 33.91 mW
+Blanking, 103.95 MHz                     2.149 mW         1.964 mW         ratio at most 7.69%
+Blanking ratio, 103.95 MHz               7.26%            6.76%
+Dark scene, 103.95 MHz                   13.794 mW        13.404 mW        ratio at most 50.0%
+Dark ratio, 103.95 MHz                   46.58%           46.13%
+Self-test, 103.95 MHz                    8.129 mW         8.061 mW
+Full load, 124.75 MHz                    35.537 mW        34.869 mW
+Blanking, 124.75 MHz                     2.577 mW         2.355 mW         ratio at most 7.69%
+Dark scene, 124.75 MHz                   16.552 mW        16.084 mW        ratio at most 50.0%
+Self-test, 124.75 MHz                    9.754 mW         9.672 mW
+Workload power, SRAMs in (sign-off)      36.686 mW        36.267 mW
+Static IR drop, worst rail               0.084%           0.103%           at most 3%
+Wire length                              3.401 m          3.210 m
+Line and branch coverage                 99.33%, 98.35%   99.33%, 98.35%   no lower
+Mutants, all and control                 30/30, 18/20     30/30, 18/20     both bars
+=======================================  ===============  ===============  ==================
+
+No scene draws more than release 2.2's figure at either grade. The IR drop
+at 124.75 MHz is 0.123% (release 2.2: 0.100%). Throughput is 960 clocks a
+row, latency 3,097 clocks with a spread of 0, and all 14 locked cases pass.
+The 47 hold buffers delay ``m_axis_tdata``, ``tlast`` and ``tuser`` (39),
+scan links (4), a configuration scan input, the input register, a
+memory-test register and one other register's D pin (1 each).
+
+12.4 Open items
+---------------
+
+* The routed repair reads output hold about 0.05 ns pessimistic and the
+  input register about 0.025 ns optimistic against sign-off, because the
+  port budgets' reference register differs between its session of two
+  corners and sign-off's of one (design review, row L1). Most of the 47
+  hold buffers are on ``m_axis_tdata`` for that reason. A repair session
+  of one corner was not built.
+* The stitch by clock branch reads the branches before the tree, so links
+  between leaves of the ungated clock keep the tree's skew (row L5).
+* The hand-off abstract differs from release 2.2's in 1,042 antenna
+  figures on 182 pins, which follow the new wiring (integration notes,
+  section 1.1).
+* The block holds 77 spare groups, 25 with a flop, against release 2.2's
+  80 and 26, because the groups follow the cover of the placed registers;
+  every kind and the reach of 115 um hold (integration notes, section 10).
+* The scan enable's tree of the repair (about 1,250 buffers and inverters
+  for 5,571 loads) was not reduced: a tree built by the flow was rebuilt by
+  the repair and cost cell area (runs record "Release 2.3 hold-buffer and
+  cell-area recovery", section 4).
+* The earlier open items of section 11.4 stand, apart from the hold
+  buffers of release 2.1 and those that belonged to the ECO mechanism.

@@ -86,7 +86,10 @@ largest-skew scan link onto the entry into the staging set (review row
 L3), so hold_r15 went back to moved gates. In hold_r15 the shadow set
 reached 0.896 ns against a target of 0.910 ns, and the active gate found
 no net nearer its target than the shadow's (0.910 against 0.856 ns), so
-the active and shadow sets are clocked together there.
+the active and shadow sets are clocked together there. On the final layout
+(hold_r17, hold_r18 and the release run, whose tree differs by its leaf
+aim) the shadow set reached 0.984 ns against 0.976 ns and the active set
+0.937 ns against 0.944 ns.
 
 Routed margin. Sign-off slack of hold_r5 found the input register at
 +0.005 ns, where the routed repair had read it above 0.05 ns. The routed

@@ -148,3 +148,6 @@ ci_release_2_3_rehearsal,2026-12-25,e724a63,ci,,,,,,,.ci/run with an empty HOME 
 hold_r17,2026-12-25,f6e2a51,final,0.194,0,0.052,0,0,702503,tree leaves aimed at 108 ps: 47 hold buffers; 342 2x 588 4x 161 8x clock buffers; power 29.055 1.964 13.404 8.060 mW at 103.95 MHz and 34.868 2.355 16.084 9.671 mW at 124.75 MHz; sign-off antenna fails on net11577 (257) and parasitics on a spare tie net
 hold_r18,2026-12-25,56715a6,signoff slack,0.143,0,0.044,0,0,702509,read-back repair: one diode and one split net routed on Metal2; final read-back clean; sign-off antenna parasitics clocks slack electrical routing pass at 124.75 MHz
 record_release_2_3_r18,2026-12-25,56715a6,signoff record,0.143,0,0.044,,,702509,sign-off --record on the hold_r18 layout at both grades: dms setup +1.747 dms_fast +0.143 hold +0.044 wire 3.210 m
+make_signoff_release_2_3,2026-12-25,beceea3,signoff,0.143,0,0.044,,0,702509,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (setup +1.747 / +0.143 hold +0.044); every own check passed; 47 hold buffers; power 29.056 1.964 13.404 8.061 / 34.869 2.355 16.084 9.672 mW; flow 123 s; make exit 0 after 1983 s
+ci_release_2_3,2026-12-25,beceea3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1026 s
+hold_r16bad,2026-12-25,f63644c,global route,,,,0,,,the SRAM lead floor set to 2.00 ns on the hold_r15 flow: the global-route stage stopped with a lead of 0.775 ns as it should

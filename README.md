@@ -13,48 +13,58 @@ level `dms` and at 124.75 MHz as level `dms_fast`.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
-The picture shows the routed layout of release 2.1, on which release 2.2
-made its change (`make layout-pictures`, run make_signoff_release_2_1).
+The picture shows the routed layout of release 2.3 (`make layout-pictures`
+on the flow of commit `beceea3`).
 
-Release 2.3 is in preparation as a new layout of the same boundary. The
-header format check of release 2.2 is part of its RTL, model, bench and
-cases, and `make signoff` builds and signs off `dms` and `dms_fast` alone.
-Release 2.2 (commit `bfd93e8`) was signed off at four levels, `dms`, `dms_fast` and the ECO levels `dms_eco` and `dms_fast_eco`, and stays buildable from that commit.
-Every release is described in "Dannevirke-DMS release notes".
+Release 2.3 is commit `beceea3`, a full respin of release 2.2 on a new
+layout of the same boundary. The header format check of release 2.2 is
+part of the RTL, and the hold buffers and cell area that release 2.1
+added are taken back: hold is closed once on the routed extraction, the
+configuration sets are clocked in the order of their transfers, the scan
+chains are stitched by clock branch, constant SRAM pins share tie cells and
+the clock tree keeps release 2.2's leaf slew. Release 2.2 (commit
+`bfd93e8`) was signed off at four levels and stays buildable from that
+commit. Every release is described in "Dannevirke-DMS release notes".
 
 ## Targets and results
 
-Until release 2.3 is signed off, the following table gives each target of
-the block specification against release 2.2's figures, from run
-make_signoff_release_2_2 (commit `bfd93e8`, SIGNOFF PASS at every level,
-every own check passed).
+The following table gives each target against release 2.3, from run
+make_signoff_release_2_3 (a clean clone of `beceea3` with an empty build
+folder: SIGNOFF PASS `dms` and `dms_fast`, 30 checks each, and every own
+check passed).
 
-| Target | Specification | Release 2.2, 103.95 MHz | Release 2.2, 124.75 MHz |
+| Target | Specification or release target | 103.95 MHz (`dms`) | 124.75 MHz (`dms_fast`) |
 |---|---|---|---|
-| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns | +1.761 ns worst slack, TNS 0 | +0.157 ns worst slack, TNS 0 |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.091 ns worst | +0.091 ns worst |
-| Scan shift mode | 25 MHz, eight chains | passes sign-off, `scan_en` timed; 8 chains of 699 or 700, shift simulation passes | same |
+| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns, at least +0.10 ns | +1.747 ns worst slack, TNS 0 | +0.143 ns worst slack, TNS 0 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.044 ns worst | +0.044 ns worst |
+| Hold buffers | at most 200 (release 2.2: 657) | 47 (`make hold-count`) | same layout |
+| Cell area, fill aside | at most 712,000 um2 (release 2.2: 719,226) | 702,509 um2 | same layout |
+| Scan shift mode | 25 MHz, eight chains | passes sign-off; 8 chains of 699 or 700, shift simulation passes | same |
 | Port budgets | input 4.8 ns, output 3.4 ns | met (sign-off) | met (sign-off) |
 | Throughput | 960 clocks per row | 960 (bench workload run) | 960 |
 | Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | 3,097, spread 0 |
-| Outline | fixed at RTL freeze, 3,081.60 x 1,927.80 um | die area 5,940,708 um2 | same layout |
-| Starting utilization | 53% | 53.61% of the L | same layout |
+| Outline and boundary | fixed at RTL freeze, 3,081.60 x 1,927.80 um; release 2.2's abstract | die 5,940,708 um2; abstract equal apart from 1,042 pin antenna figures | same layout |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | same layout |
-| Static IR drop | 3% per rail | 0.084% worst rail | 0.100% worst rail |
-| Power in vertical blanking (standard cells, typical corner) | at most 15% of full load (7.69% since release 1.1) | 7.26% (2.149 mW) | 7.25% (2.577 mW) |
-| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.58% (13.794 mW) | 46.58% (16.552 mW) |
-| Full load | at most 33.91 mW at 103.95 MHz (release 1.1) | 29.613 mW | 35.537 mW |
+| Static IR drop | 3% per rail | 0.103% worst rail | 0.123% worst rail |
+| Power in vertical blanking (standard cells, typical) | at most 15% of full load (7.69% since release 1.1) | 6.76% (1.964 mW) | 6.75% (2.355 mW) |
+| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.13% (13.404 mW) | 46.13% (16.084 mW) |
+| Full load | at most 33.91 mW at 103.95 MHz; no scene 1% above release 2.2 | 29.056 mW (release 2.2: 29.613) | 34.869 mW (35.537) |
+| Self-test | no more than 1% above release 2.2 | 8.061 mW (8.129) | 9.672 mW (9.754) |
 | Size | about 31,000 cells, 8 SRAMs | 34,159 synthesized cells | same netlist |
 | DRC and LVS | no marker, no waiver | passes sign-off | same layout |
 | Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both grades and both modes at both corners, read back by a parent netlist | same |
 
 ## Open items and known weaknesses
 
+- The routed repair reads output hold 0.05 ns pessimistic, so most hold buffers sit on `m_axis_tdata` (design review, row L1).
+- Scan links between leaves of the ungated clock keep the tree's skew (design review, row L5).
+- The abstract's pin antenna figures differ from release 2.2's (integration notes, section 1.1).
+- 77 spare groups, 25 with a flop, against release 2.2's 80 and 26 (integration notes, section 10).
+- The scan enable's tree from the repair was not reduced (runs record "Release 2.3 hold-buffer and cell-area recovery", section 4).
 - The 124.75 MHz grade rests on the SRAM's access arc and input checks alone (specification, section 12.3).
 - The beats left unspecified after an early frame start can differ between releases (design review, row E1).
 - The glitch power that the zero-delay activity leaves out is not measured (Dannevirke-DMS flow tools, section 6).
 - A scene in which about one sample in four blends was not simulated (design review, row P6).
-- The ungated clock tree draws 1.26 mW in every cycle, 70% of blanking power (power record of release 1.1, section 6).
 - Power-only mutants survive the sign-off mutant check and are caught by `make gate-faults` (verification plan, section 4).
 - The lane's blend gate assertion checks the enable and skips the first three lane edges (verification plan, section 2).
 - The gate assertions never see `scan_en` high (verification plan, section 4).
@@ -64,11 +74,9 @@ every own check passed).
 - The self-test's backgrounds miss some coupling faults between two bits of one word (specification, section 13.1).
 - The SRAM's Liberty gives A_BIST_EN and B_BIST_EN no timing check (integration notes, section 11).
 - No check proves that the two registers of the function's reset gate never change at one edge (runs record "Layout runs of the memory self-test", section 2).
-- Spare flops stand only in the groups near the ungated clock and are on no scan chain (specification, section 14).
-- The hold buffers rose from 165 to 657 in release 2.1, and the cause was not chased (release notes, section 10.3).
 - The cycle of each rejection pulse is checked only in the model's unit tests (verification plan, section 8.3).
 
-The full text of each item stands in the release notes, section 11.4.
+The full text of each item stands in the release notes, sections 11.4 and 12.4.
 
 ## Tools
 
@@ -87,14 +95,16 @@ from `$FLOW_HOME`.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model tests, the SRAM model comparison, the bench with coverage and
 mutants, the planted gate and header faults, the mirror-select proof,
-synthesis and the flow through placement with both equivalence proofs,
+synthesis and the flow through placement with the equivalence proofs
+(against this RTL and release 2.2's),
 `signoff --early` on both grades and the floorplan check.
 
 `make signoff` builds the layout from the RTL to GDS and the hand-off
 views, runs the sign-off command at both grades side by side and the
 project's own checks (`make own-checks`: scan shift, four-state
-simulation, floorplan check, power ratios at both grades and the read-back
-of the hand-off views). Any failure fails it. The other targets are listed
+simulation, floorplan check, power ratios at both grades, the read-back
+of the hand-off views, the hold count, the abstract comparison and the
+spare list). Any failure fails it. The other targets are listed
 in the following table.
 
 | Command | Result |
@@ -104,6 +114,7 @@ in the following table.
 | `make lef-compare` | the hand-off abstract against release 2.2's (`LEF_BEFORE`, built by `make release-lef` from an unpatched tree of `bfd93e8`), equal apart from the pins' antenna figures |
 | `make spare-list` | the hand-off spare list against the final DEF, with no spare in use |
 | `make eq-release` | proves the synthesized netlist equal to the RTL of release 2.2 |
+| `make hold-count`, `make hold-count-stages` | the hold buffers of the final layout by class against 200, and of the tree, global-route and routed stages |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gate-faults` | plants the clock-gate faults and requires the bench's gate assertions to catch them |
 | `make header-faults` | plants nine faults in the header format term and requires the `header` case to catch each |
