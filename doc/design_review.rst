@@ -645,7 +645,7 @@ break the plan.
      - sign-off slack of the final layout at both corners and grades
    * - L2
      - The SRAM tie sharing is undone at detailed placement: the repair
-       splits the shared ties again ("added 1424"), and 1,712 ties stand
+       splits the shared ties again (1,424 ties added back), and 1,712 ties stand
        on 6_final as before, one of them 214 um from its pin.
      - moderate
      - Shared ties and their nets are dont_touch.
