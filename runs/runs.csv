@@ -151,3 +151,4 @@ record_release_2_3_r18,2026-12-25,56715a6,signoff record,0.143,0,0.044,,,702509,
 make_signoff_release_2_3,2026-12-25,beceea3,signoff,0.143,0,0.044,,0,702509,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (setup +1.747 / +0.143 hold +0.044); every own check passed; 47 hold buffers; power 29.056 1.964 13.404 8.061 / 34.869 2.355 16.084 9.672 mW; flow 123 s; make exit 0 after 1983 s
 ci_release_2_3,2026-12-25,beceea3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1026 s
 hold_r16bad,2026-12-25,f63644c,global route,,,,0,,,the SRAM lead floor set to 2.00 ns on the hold_r15 flow: the global-route stage stopped with a lead of 0.775 ns as it should
+ci_release_2_3_records,2026-12-25,4b4f991,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit that names release 2.3: 13 passed 0 failed in 644 s
