@@ -180,10 +180,11 @@ Bits    Content
 95:80   B of pixel 2b+1
 ======  ================================
 
-The latency is fixed. Output beat b of output row c is presented exactly
-2T + 17 cycles after input beat b of input row c was presented, for every
-beat, row and frame, flush rows included. With T = 1,540 this is 3,097
-clocks, within the specification's 2T + 20.
+The latency is fixed. Output beat b of output row c is presented b + 17
+cycles after the start of the run of input row c+2, or of its flush row.
+With rows T apart this is 2T + 17 cycles after input beat b of input row c
+was presented, for every beat, row and frame, flush rows included. With
+T = 1,540 this is 3,097 clocks, within the specification's 2T + 20.
 
 The serializer's pin order, used for the output pins on the notch edge, runs
 from north to south: ``m_axis_tvalid``, ``m_axis_tuser``,
@@ -346,7 +347,7 @@ Frame of fewer than 4 rows                     one sts_format_error pulse when i
 Row later than T after the previous row        the frame has ended at T; the late beats fall in a flush row and are ignored as above
 Configuration beat during a run                the step has no pixel beat, as above; the packet is parsed as usual
 Packet cut by a pixel beat                     rejected at that beat, whether the beat is taken or ignored; the shadow set is unchanged
-Packet of more than 10 beats                   rejected at beat 11; its later beats are ignored until tlast
+Packet of more than 10 beats                   rejected at beat 11; its later beats are ignored until tlast or a pixel beat
 Packet of fewer than 10 beats                  rejected at its tlast
 Wrong header or CRC                            rejected at its tlast; the shadow set is unchanged (header bits 31:8 checked from release 2.2, section 3.3)
 =============================================  ==========================================================================
@@ -357,7 +358,7 @@ block is still held in reset (section 9) are not seen at all. Idle cycles do not
 rejected at beat 11 is not rejected again when a pixel beat follows. Output
 beats of a frame that are still in the pipeline when the next frame starts
 are produced on time, and their content is not specified if that frame start
-loads a different active set.
+loads an active set with different values.
 
 The fused value cannot exceed 65,504 (L' = 4095 with the largest ratio), so
 only the lower clamp of section 5.1 can act.
@@ -569,7 +570,7 @@ goes through the steps in the following table.
 =======================  ====================================================================
 Cycle or edge            Event
 =======================  ====================================================================
-cycle m+2 on             ``mbist_done`` low; no further operation is issued
+cycle m+2 on             ``mbist_done`` low, also where it would rise in that cycle; no further operation is issued
 edge m+3                 last SRAM edge of an operation, at the latest
 cycle m+5 on             A_BIST_EN and B_BIST_EN low
 cycle m+6 on             final ``mbist_fail`` of an ended test
