@@ -69,3 +69,13 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchronizer so that scan controls every clear, and rst_n stays high while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# Resets that fall in the low phase of clk, and the self-test's output clear
+[[extra_bench]]
+top      = "dms_reset_tb"
+files    = ["tb/sram_2p_model_pkg.sv", "tests/dms_reset_tb.sv"]
+plusargs = ["+test=reset_blanking", "+test=reset_row", "+test=reset_packet", "+test=reset_selftest",
+            "+test=selftest_row"]
