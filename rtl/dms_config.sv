@@ -285,21 +285,24 @@ module dms_config (
   // Clock-gate rules
   // ==========================================================================
 
-  // Each gated clock is sampled at the falling edge, so a pulse shows one
-  // cycle after the enable that let it through. A packet is taken as accepted
-  // when its closing beat gives no rejection pulse.
+  // The rules run at both clock edges and check each gated clock at the
+  // falling edge. Their terms are taken at the rising edge that ends each
+  // earlier cycle, where the gate latch takes its enable, so a reset that
+  // falls in the low phase counts in that cycle. $past(x, 2k-1) is x at the
+  // end of the k-th cycle back. A packet is taken as accepted when its
+  // closing beat gives no rejection pulse.
   property staging_gate_rule;
-    @(negedge clk) !$isunknown($past(config_e0)) |->
+    @(edge clk) clk && !$isunknown($past(config_e0)) |->
       staging_clk == ($past(scan_en) || $past(config_e0));
   endproperty
 
   property shadow_gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n, 2)) |->
-      shadow_clk == ($past(scan_en) || !$past(rst_n) || ($past(closing, 2) && !$past(sts_cfg_rejected)));
+    @(edge clk) clk && !$isunknown($past(rst_n, 3)) |->
+      shadow_clk == ($past(scan_en) || !$past(rst_n) || ($past(closing, 3) && !$past(sts_cfg_rejected)));
   endproperty
 
   property active_gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n)) |->
+    @(edge clk) clk && !$isunknown($past(rst_n)) |->
       active_clk == ($past(scan_en) || !$past(rst_n) || $past(frame_start_e1));
   endproperty
 

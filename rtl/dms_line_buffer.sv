@@ -184,17 +184,19 @@ module dms_line_buffer (
     assign high_e4[24*pair +: 24] = high_transport;
     assign low_e4[24*pair +: 24]  = low_transport;
 
-    // Each gated clock is sampled at the falling edge, so a pulse shows one
-    // cycle after the enable that let it through. The rules are built from
+    // The rules run at both clock edges and check each gated clock at the
+    // falling edge, with terms taken at the rising edge that ends each
+    // earlier cycle ($past(x, 2k-1) is x at the end of the k-th cycle back),
+    // as in the configuration unit. The rules are built from
     // the SRAM enables and the reset, not from the busy inputs, so that a
     // fault in the enable path shows. The self-test term comes from the
     // read strobe at the SRAM pins, two cycles before the capture edge.
     property pair_gate_rule;
-      @(negedge clk) !$isunknown($past(rst_n, 2)) && !$isunknown($past(test_rst_n, 2)) |->
+      @(edge clk) clk && !$isunknown($past(rst_n, 3)) && !$isunknown($past(test_rst_n, 3)) |->
         pair_clk == ($past(scan_en)
-                     || ($past(rst_n) && $past(rst_n, 2)
-                         && ($past(read_enable_e1, 2) || $past(read_enable_e1, 3)))
-                     || ($past(test_rst_n) && $past(test_rst_n, 2) && $past(bist_read, 2)));
+                     || ($past(rst_n) && $past(rst_n, 3)
+                         && ($past(read_enable_e1, 3) || $past(read_enable_e1, 5)))
+                     || ($past(test_rst_n) && $past(test_rst_n, 3) && $past(bist_read, 3)));
     endproperty
 
     assert property (pair_gate_rule)
@@ -204,7 +206,7 @@ module dms_line_buffer (
 
   // Write path rule, from the beat class and the write enables at E1
   property write_gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n)) |->
+    @(edge clk) clk && !$isunknown($past(rst_n)) |->
       write_path_clk == ($past(scan_en) || $past(pixel_e0) || $past(|write_enable_e1));
   endproperty
 
@@ -242,10 +244,10 @@ module dms_line_buffer (
 
   // Current-row steps are the read steps that also write
   property current_gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n, 2)) |->
+    @(edge clk) clk && !$isunknown($past(rst_n, 3)) |->
       current_clk == ($past(scan_en)
-                      || ($past(rst_n) && $past(rst_n, 2)
-                          && ($past(read_enable_e1 && |write_enable_e1, 2) || $past(read_enable_e1 && |write_enable_e1, 3))));
+                      || ($past(rst_n) && $past(rst_n, 3)
+                          && ($past(read_enable_e1 && |write_enable_e1, 3) || $past(read_enable_e1 && |write_enable_e1, 5))));
   endproperty
 
   assert property (current_gate_rule)

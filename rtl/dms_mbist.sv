@@ -224,9 +224,10 @@ module dms_mbist (
   // Checks
   // ==========================================================================
 
-  // Gate rule, from the port register and the state
+  // Gate rule, from the port register and the state at the end of the
+  // cycle, as in the configuration unit
   property gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n)) |->
+    @(edge clk) clk && !$isunknown($past(rst_n)) |->
       controller_clk == ($past(scan_en) || ($past(rst_n) && ($past(run) || $past(state != IDLE))));
   endproperty
 

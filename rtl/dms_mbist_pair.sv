@@ -122,10 +122,11 @@ module dms_mbist_pair (
   // Checks
   // ==========================================================================
 
-  // Gate rule, from the controller's busy state two cycles back
+  // Gate rule, from the controller's busy state two cycles back, with terms
+  // taken at the end of each cycle as in the configuration unit
   property gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n, 2)) |->
-      test_clk == ($past(scan_en) || ($past(rst_n) && $past(rst_n, 2) && $past(busy, 2)));
+    @(edge clk) clk && !$isunknown($past(rst_n, 3)) |->
+      test_clk == ($past(scan_en) || ($past(rst_n) && $past(rst_n, 3) && $past(busy, 3)));
   endproperty
 
   assert property (gate_rule)

@@ -64,9 +64,10 @@ module dms_stream_out (
   // Data gate rule
   // ==========================================================================
 
-  // The beat's own cycle and the one before it
+  // The beat's own cycle and the one before it, with terms taken at the
+  // end of each cycle as in the configuration unit
   property data_gate_rule;
-    @(negedge clk) !$isunknown($past(rst_n)) |->
+    @(edge clk) clk && !$isunknown($past(rst_n)) |->
       data_clk == ($past(scan_en) || $past(valid_e14) || $past(m_axis_tvalid));
   endproperty
 

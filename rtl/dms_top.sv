@@ -262,20 +262,22 @@ module dms_top #(
       .gated_clk   (lane_clk)
     );
 
-    // Each gated clock is sampled at the falling edge, so a pulse shows one
-    // cycle after the enable that let it through. A reset clears the step
+    // The rules run at both clock edges and check each gated clock at the
+    // falling edge, with terms taken at the rising edge that ends each
+    // earlier cycle ($past(x, 2k-1) is x at the end of the k-th cycle back),
+    // as in the configuration unit. A reset clears the step
     // pipes, so the reset must also have been released in every cycle since
     // the read step. Pair 4 takes only the read steps that also write.
     property lane_gate_rule;
-      @(negedge clk) !$isunknown($past(function_rst_n, 7)) |->
+      @(edge clk) clk && !$isunknown($past(function_rst_n, 13)) |->
         lane_clk == ($past(scan_en)
-                     || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
-                         && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
-                         && ($past(read_enable_e1 && (pair != 4 || |write_enable_e1), 4)
-                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 5)
-                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 6)
-                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 7)
-                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 8))));
+                     || ($past(function_rst_n) && $past(function_rst_n, 3) && $past(function_rst_n, 5) && $past(function_rst_n, 7)
+                         && $past(function_rst_n, 9) && $past(function_rst_n, 11) && $past(function_rst_n, 13)
+                         && ($past(read_enable_e1 && (pair != 4 || |write_enable_e1), 7)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 9)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 11)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 13)
+                             || $past(read_enable_e1 && (pair != 4 || |write_enable_e1), 15))));
     endproperty
 
     assert property (lane_gate_rule)
@@ -346,12 +348,12 @@ module dms_top #(
   // Output steps run one cycle past the read steps, so each read step opens
   // the window for two cycles.
   property window_gate_rule;
-    @(negedge clk) !$isunknown($past(function_rst_n, 9)) |->
+    @(edge clk) clk && !$isunknown($past(function_rst_n, 17)) |->
       window_clk == ($past(scan_en)
-                     || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
-                         && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
-                         && $past(function_rst_n, 8) && $past(function_rst_n, 9)
-                         && ($past(read_enable_e1, 9) || $past(read_enable_e1, 10))));
+                     || ($past(function_rst_n) && $past(function_rst_n, 3) && $past(function_rst_n, 5) && $past(function_rst_n, 7)
+                         && $past(function_rst_n, 9) && $past(function_rst_n, 11) && $past(function_rst_n, 13)
+                         && $past(function_rst_n, 15) && $past(function_rst_n, 17)
+                         && ($past(read_enable_e1, 17) || $past(read_enable_e1, 19))));
   endproperty
 
   assert property (window_gate_rule)
@@ -397,14 +399,14 @@ module dms_top #(
 
   // Back-end gate rule, from the read steps as for the window
   property backend_gate_rule;
-    @(negedge clk) !$isunknown($past(function_rst_n, 13)) |->
+    @(edge clk) clk && !$isunknown($past(function_rst_n, 25)) |->
       backend_clk == ($past(scan_en)
-                      || ($past(function_rst_n) && $past(function_rst_n, 2) && $past(function_rst_n, 3) && $past(function_rst_n, 4)
-                          && $past(function_rst_n, 5) && $past(function_rst_n, 6) && $past(function_rst_n, 7)
-                          && $past(function_rst_n, 8) && $past(function_rst_n, 9) && $past(function_rst_n, 10)
-                          && $past(function_rst_n, 11) && $past(function_rst_n, 12) && $past(function_rst_n, 13)
-                          && ($past(read_enable_e1, 10) || $past(read_enable_e1, 11) || $past(read_enable_e1, 12)
-                              || $past(read_enable_e1, 13) || $past(read_enable_e1, 14))));
+                      || ($past(function_rst_n) && $past(function_rst_n, 3) && $past(function_rst_n, 5) && $past(function_rst_n, 7)
+                          && $past(function_rst_n, 9) && $past(function_rst_n, 11) && $past(function_rst_n, 13)
+                          && $past(function_rst_n, 15) && $past(function_rst_n, 17) && $past(function_rst_n, 19)
+                          && $past(function_rst_n, 21) && $past(function_rst_n, 23) && $past(function_rst_n, 25)
+                          && ($past(read_enable_e1, 19) || $past(read_enable_e1, 21) || $past(read_enable_e1, 23)
+                              || $past(read_enable_e1, 25) || $past(read_enable_e1, 27))));
   endproperty
 
   assert property (backend_gate_rule)
