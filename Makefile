@@ -29,8 +29,10 @@ SIGNOFF_FAST    := signoff/dms_fast.toml
 SIGNOFF_TCL_DIR ?= /opt/signoff
 
 # Release 2.2 is the release 2.1 tree of its commit with the patches of its
-# ECO applied. The patched copy serves the proof that the RTL of this
-# release equals it. The ECO kept the release 2.1 layout's abstract byte for
+# ECO applied. The patched copy serves the proof that the RTL of release 2.3
+# equals it (eq-release, which holds at commit beceea3 and is left out of CI
+# since the output and status registers took the self-test hold as a
+# synchronous clear). The ECO kept the release 2.1 layout's abstract byte for
 # byte, so the abstract of release 2.2 is built from the unpatched tree.
 RELEASE_BEFORE_COMMIT := bfd93e8
 RELEASE_BEFORE_TAG    := 2_2
@@ -119,9 +121,9 @@ signoff:
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SCAN_CHAINS   := $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback hold-count hold-count-stages lef-compare spare-list
+.PHONY: own-checks scan-shift xprop xprop-rtl handoff-readback hold-clear hold-count hold-count-stages lef-compare spare-list
 
-own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback hold-count lef-compare spare-list
+own-checks: scan-shift xprop check-floorplan power power-fast handoff-readback hold-clear hold-count lef-compare spare-list
 
 scan-shift: $(FINAL_NETLIST)
 	tools/run_scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
@@ -168,6 +170,24 @@ handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF)
 	done; \
 	exit $$status
 
+# No path from the self-test hold reaches an output port through a clear
+# arc, at either grade and corner, and the paths that carry the hold to the
+# ports meet their checks. Every session runs, and any failure fails.
+HOLD_CLEAR_MODES := func func_125mhz
+
+hold-clear: $(FINAL_NETLIST) $(LAYOUT_DIR)/6_final_slow.spef $(LAYOUT_DIR)/6_final_fast.spef
+	@status=0; \
+	for mode in $(HOLD_CLEAR_MODES); do \
+	  for corner in slow fast; do \
+	    log=$(LAYOUT_DIR)/hold_clear_$${mode}_$$corner.log; \
+	    echo "=== self-test hold to the ports, $$mode mode, $$corner corner"; \
+	    MODE=$$mode CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) \
+	      $(STA) -no_init -no_splash -exit scripts/check_hold_clear.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |HOLD CLEAR' $$log || { tail -n 20 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # The new layout keeps the boundary of the earlier release, so its abstract
 # may differ from that one in the pins' antenna figures alone.
 LEF_BEFORE ?= $(RELEASE_BEFORE_LEF)
@@ -181,7 +201,7 @@ spare-list: $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt
 # ----------------------------------------------------------------------------
 # Model, cases and bench
 # ----------------------------------------------------------------------------
-.PHONY: model-test cases bench gate-faults header-faults mutant-proof sram-model
+.PHONY: model-test cases bench reset-bench gate-faults header-faults mutant-proof sram-model
 
 model-test:
 	python3 -m pytest -q model
@@ -196,6 +216,14 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# The reset bench in the simulator. Sign-off runs it in its coverage and
+# mutant checks.
+RESET_BENCH       := tests/dms_reset_tb.sv
+RESET_BENCH_TESTS := reset_blanking reset_row reset_packet reset_selftest selftest_row
+
+reset-bench:
+	tools/run_bench.sh -s poppy -b $(RESET_BENCH) $(RESET_BENCH_TESTS)
 
 # The project's SRAM model against the kit's, pin for pin in two and four
 # states
@@ -263,8 +291,8 @@ eq-release: $(EQ_DIR)/release_$(RELEASE_BEFORE_TAG)/pass
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= model-test sram-model bench gate-faults header-faults mutant-proof synth eq eq-release place eq-placed early \
-            check-floorplan
+CI_STEPS ?= model-test sram-model bench reset-bench gate-faults header-faults mutant-proof synth eq place eq-placed \
+            early check-floorplan
 
 .PHONY: ci
 ci:

@@ -268,6 +268,49 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set start [expr {$end + 1}]
 }
 
+# A chain ends on a register without a reset. The function reset, which the
+# self-test hold asserts, would otherwise reach a scan output through a
+# clear arc, which the timer does not trace. Where the cut falls on a
+# register with one, the nearest register of the chain without a reset
+# moves behind it.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    return [expr {$pin ne "NULL" && ![is_constant [$pin getNet]]}]
+}
+
+set moved 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set last    [lindex $members end]
+    if {![has_reset $last]} {
+        continue
+    }
+    lassign [centre $last] last_x last_y
+    set best          -1
+    set best_distance 0.0
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set inst [lindex $members $index]
+        if {[has_reset $inst]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best          $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        stage_fail "chain $chain has no register without a reset to end on"
+    }
+    set end     [lindex $members $best]
+    set members [concat [lreplace $members $best $best] [list $end]]
+    lset chains $chain $members
+    incr moved
+    puts [format "Scan: chain %d ends on %s, %.1f um from %s" $chain [$end getName] $best_distance [$last getName]]
+}
+puts "Scan: $moved chain ends moved off registers with a reset"
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net   [$iterm getNet]

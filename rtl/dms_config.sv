@@ -6,6 +6,8 @@
 module dms_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         status_rst_n,
+  input  logic         hold_next,
   input  logic         scan_en,
   input  logic [47:0]  data_e0,
   input  logic         config_e0,
@@ -157,10 +159,20 @@ module dms_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept_e1        <= 1'b0;
+      accept_e1 <= 1'b0;
+    end else begin
+      accept_e1 <= accepted;
+    end
+  end
+
+  // The status outputs take the self-test hold as a synchronous clear, so
+  // that their fall is a timed path to the ports
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      sts_cfg_rejected <= 1'b0;
+    end else if (hold_next) begin
       sts_cfg_rejected <= 1'b0;
     end else begin
-      accept_e1        <= accepted;
       sts_cfg_rejected <= rejected;
     end
   end
@@ -273,8 +285,10 @@ module dms_config (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      sts_cfg_applied <= 1'b0;
+    end else if (hold_next) begin
       sts_cfg_applied <= 1'b0;
     end else begin
       sts_cfg_applied <= frame_start_e1 && shadow_fresh;

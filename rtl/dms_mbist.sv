@@ -11,6 +11,7 @@ module dms_mbist (
   input  logic       mbist_run,
   input  logic [7:0] pair_fail,
   output logic       hold,
+  output logic       hold_next,
   output logic       busy,
   output logic       command_enable,
   output logic       command_start,
@@ -98,7 +99,6 @@ module dms_mbist (
   always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
-      hold            <= 1'b0;
       step            <= 3'd0;
       background      <= 1'b0;
       element         <= 3'd0;
@@ -128,7 +128,6 @@ module dms_mbist (
           IDLE: begin
             if (run) begin
               state          <= HOLD;
-              hold           <= 1'b1;
               command_enable <= 1'b1;
             end
           end
@@ -195,7 +194,6 @@ module dms_mbist (
               command_enable <= 1'b0;
             end
             if (step == LAST_STEP) begin
-              hold  <= 1'b0;
               state <= IDLE;
             end
           end
@@ -205,6 +203,24 @@ module dms_mbist (
           end
         endcase
       end
+    end
+  end
+
+  // ==========================================================================
+  // Hold
+  // ==========================================================================
+
+  // The hold rises as the test leaves IDLE and falls as it returns there.
+  // Its next value goes out too: the output and status registers take it as
+  // a synchronous clear, so that they fall at the edge at which the hold
+  // rises, by a path that the timer traces.
+  assign hold_next = (state == IDLE) ? (run || hold) : (hold && !(state == LEAVE && step == LAST_STEP));
+
+  always_ff @(posedge controller_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
     end
   end
 

@@ -6,6 +6,8 @@
 module dms_row_timing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
+  input  logic        hold_next,
   input  logic        pixel_e0,
   input  logic        sof_e0,
   input  logic        last_e0,
@@ -376,8 +378,11 @@ module dms_row_timing (
 
   assign format_events = {ignored_beat, malformed_run, early_frame, short_frame};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Cleared by the self-test hold synchronously, as the other status outputs
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      sts_format_error <= 1'b0;
+    end else if (hold_next) begin
       sts_format_error <= 1'b0;
     end else begin
       sts_format_error <= |format_events;

@@ -6,6 +6,7 @@
 module dms_stream_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         hold_next,
   input  logic         scan_en,
   input  logic [95:0]  rgb_e14,
   input  logic         valid_e14,
@@ -21,8 +22,15 @@ module dms_stream_out (
   // Sideband
   // ==========================================================================
 
+  // rst_n is the reset without the self-test hold. The hold clears these
+  // registers synchronously, at the edge at which it rises, so that the
+  // ports fall by a timed path and not by a clear arc.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tuser  <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+    end else if (hold_next) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser  <= 1'b0;
       m_axis_tlast  <= 1'b0;
@@ -54,6 +62,8 @@ module dms_stream_out (
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
+      m_axis_tdata <= '0;
+    end else if (hold_next) begin
       m_axis_tdata <= '0;
     end else begin
       m_axis_tdata <= valid_e14 ? rgb_e14 : '0;

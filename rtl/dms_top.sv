@@ -33,10 +33,13 @@ module dms_top #(
   // ==========================================================================
 
   // The memory self-test holds every functional register in reset while it
-  // runs. Its own registers take the plain synchronized reset.
+  // runs. Its own registers take the plain synchronized reset, and so do the
+  // registers behind the output and status ports, which the hold clears
+  // synchronously instead.
   logic sync_rst_n;
   logic function_rst_n;
   logic test_hold;
+  logic test_hold_next;
 
   dms_reset_sync u_reset_sync (
     .clk            (clk),
@@ -74,6 +77,7 @@ module dms_top #(
     .mbist_run       (mbist_run),
     .pair_fail       (pair_fail),
     .hold            (test_hold),
+    .hold_next       (test_hold_next),
     .busy            (test_busy),
     .command_enable  (command_enable),
     .command_start   (command_start),
@@ -129,6 +133,8 @@ module dms_top #(
   dms_config u_config (
     .clk              (clk),
     .rst_n            (function_rst_n),
+    .status_rst_n     (sync_rst_n),
+    .hold_next        (test_hold_next),
     .scan_en          (scan_en),
     .data_e0          (data_e0),
     .config_e0        (config_e0),
@@ -174,6 +180,8 @@ module dms_top #(
   dms_row_timing u_row_timing (
     .clk                (clk),
     .rst_n              (function_rst_n),
+    .status_rst_n       (sync_rst_n),
+    .hold_next          (test_hold_next),
     .pixel_e0           (pixel_e0),
     .sof_e0             (sof_e0),
     .last_e0            (last_e0),
@@ -438,7 +446,8 @@ module dms_top #(
 
   dms_stream_out u_stream_out (
     .clk           (clk),
-    .rst_n         (function_rst_n),
+    .rst_n         (sync_rst_n),
+    .hold_next     (test_hold_next),
     .scan_en       (scan_en),
     .rgb_e14       (rgb_e14),
     .valid_e14     (valid_e14),

@@ -130,6 +130,7 @@ module dms_backend_tb;
     dms_stream_out u_stream_out (
       .clk            (clk),
       .rst_n          (rst_n),
+      .hold_next      (1'b0),
       .rgb_e14        (rgb_e14),
       .valid_e14      (valid_at[14]),
       .sof_e14        (sof_at[14]),
