@@ -187,7 +187,7 @@ set sram_clock_lead     0.90
 set sram_clock_tap      sg13g2_buf_8
 set sram_clock_buffer   sg13g2_buf_4
 set sram_clock_tries    16
-set sram_late_weight    2.0
+set sram_late_weight    10.0
 set sram_lead_floor     0.68
 set sram_lead_tolerance 0.03
 set sram_lead_retune    0.05

@@ -55,6 +55,43 @@ improve_placement
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
+
+# The improvement pass moves a spare flop, which has a clock pin alone, and
+# took one 131 um from every sink of the ungated clock (run
+# layout_release_2_4_r1). A flop left beyond the flop reach of every sink of
+# the ungated clock goes back beside the nearest one and is legalized
+# there.
+set clock_sinks {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match $spare_prefix* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend clock_sinks [$iterm getBBox]
+    }
+}
+set reach    [expr {$spare_flop_reach * [$block getDbUnitsPerMicron]}]
+set returned 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {![string match $spare_prefix* [$inst getName]] || $clock eq "NULL"} {
+        continue
+    }
+    set pin [$clock getBBox]
+    set nearest {}
+    foreach box $clock_sinks {
+        set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [$box xCenter] [$box yCenter]]
+        }
+    }
+    if {$nearest ne "" && [lindex $nearest 0] > $reach} {
+        $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+        incr returned
+    }
+}
+puts "Spare cells: $returned flops returned beside a sink of the ungated clock"
+if {$returned > 0} {
+    detailed_placement
+}
 check_placement
 
 # ===========================================================================

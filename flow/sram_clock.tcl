@@ -103,9 +103,12 @@ proc move_tap {tap net x y} {
 
 # A late branch costs the read setup of the fast grade, which binds, and an
 # early one takes from the setup of the SRAM inputs, which have about 5.9 ns
-# to spare (specification, section 12.3). A late miss therefore counts the
-# more (run hold_r8: a branch left 0.205 ns late where a trial had come
-# 0.116 ns early).
+# to spare, and from the capture registers' fast hold, which allows a fast
+# lead of 2.45 ns (specification, section 12.3). The lead has 0.22 ns over
+# its floor, so a late miss counts ten times an early one. At twice, a
+# branch stayed 0.163 ns late where a trial had come 0.54 ns early, and the
+# global-route stage stopped on a lead of 0.634 ns (run
+# layout_release_2_4_r3).
 proc branch_miss {reached target} {
     set miss [expr {$reached - $target}]
     return [expr {$miss > 0 ? $miss * $::sram_late_weight : -$miss}]
