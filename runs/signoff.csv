@@ -6,19 +6,19 @@ dms,bench_mbist_clocks,19209
 dms,bench_mbist_elements,6
 dms,bench_mbist_operations,19200
 dms,bench_row_clocks,960
-dms,cell_area_um2,702508
+dms,cell_area_um2,695940
 dms,core_area_um2,5.89898e+06
 dms,die_area_um2,5.94071e+06
 dms,excepted_endpoints,16
 dms,exceptions,5
-dms,hold_slack_ns,0.044186
+dms,hold_slack_ns,0.08505
 dms,max_delays_ns,9.62
 dms,period_ns,9.62
-dms,power_mw,36.267
-dms,setup_slack_ns,1.74684
-dms,synth_cells,34159
+dms,power_mw,36.1975
+dms,setup_slack_ns,1.91288
+dms,synth_cells,34174
 dms,timed_endpoints,32262
-dms,wire_length_um,3.21012e+06
+dms,wire_length_um,3.1791e+06
 dms_eco,bench_latency_clocks,3097
 dms_eco,bench_latency_spread_clocks,0
 dms_eco,bench_mbist_backgrounds,2
@@ -46,19 +46,19 @@ dms_fast,bench_mbist_clocks,19209
 dms_fast,bench_mbist_elements,6
 dms_fast,bench_mbist_operations,19200
 dms_fast,bench_row_clocks,960
-dms_fast,cell_area_um2,702508
+dms_fast,cell_area_um2,695940
 dms_fast,core_area_um2,5.89898e+06
 dms_fast,die_area_um2,5.94071e+06
 dms_fast,excepted_endpoints,16
 dms_fast,exceptions,5
-dms_fast,hold_slack_ns,0.044186
+dms_fast,hold_slack_ns,0.08505
 dms_fast,max_delays_ns,8.016
 dms_fast,period_ns,8.016
-dms_fast,power_mw,43.5212
-dms_fast,setup_slack_ns,0.142837
-dms_fast,synth_cells,34159
+dms_fast,power_mw,43.4379
+dms_fast,setup_slack_ns,0.308881
+dms_fast,synth_cells,34174
 dms_fast,timed_endpoints,32262
-dms_fast,wire_length_um,3.21012e+06
+dms_fast,wire_length_um,3.1791e+06
 dms_fast_eco,bench_latency_clocks,3097
 dms_fast_eco,bench_latency_spread_clocks,0
 dms_fast_eco,bench_mbist_backgrounds,2
