@@ -223,7 +223,7 @@ RESET_BENCH       := tests/dms_reset_tb.sv
 RESET_BENCH_TESTS := reset_blanking reset_row reset_packet reset_selftest selftest_row
 
 reset-bench:
-	tools/run_bench.sh -s poppy -b $(RESET_BENCH) $(RESET_BENCH_TESTS)
+	tools/run_bench.sh -s $(SIM) -b $(RESET_BENCH) $(RESET_BENCH_TESTS)
 
 # The project's SRAM model against the kit's, pin for pin in two and four
 # states
