@@ -42,7 +42,9 @@ recovery of release 2.3 (specification, section 16), from a reading of the
 specification, the recovery plan and the layouts of runs hold_r5 and
 hold_r6 with the sign-off timing of hold_r5, made before the final layout
 round. Rows L6 to L11 are the cases that the review worked and that did not
-break the plan.
+break the plan. Rows M1 to M3 are faults of release 2.3 found after its
+sign-off, from a reading of the interface datasheet, sections 2, 11 and 12,
+against the RTL's gate rules and the timer's settings.
 
 .. list-table::
    :header-rows: 1
@@ -712,6 +714,46 @@ break the plan.
      - none
      - Worked case, no fault.
      - ``make check-floorplan``, ``lef-compare``, ``scan-shift``
+   * - M1
+     - The clock-gate rules take the reset, and the registers that it
+       clears, at the falling edge of ``clk``. A reset asserted after that
+       edge counts a cycle late, while the gate latch acts on it at once,
+       so a legal reset in the low phase stops any simulation:
+       ``dms_config: shadow clock gate passed an edge that its rule holds``
+       when idle, the back-end and pair 3 gates "held an edge that its rule
+       passes" during an output row. The gates and ports behave as sections
+       11.1 and 11.2 require.
+     - moderate
+     - Every term of the rules of the configuration unit, the top, the line
+       buffer, the output stream and both self-test units is taken at the
+       rising edge that ends its cycle, where the latch takes its enable.
+       No enable changes.
+     - reset bench, runs ``reset_blanking``, ``reset_row``,
+       ``reset_packet`` and ``reset_selftest``
+   * - M2
+     - The self-test hold cleared the output stream and status registers
+       through the function reset and their clear-to-output arcs, which the
+       timer leaves out, so the path from the hold register to the ports
+       was timed by nothing. A miss would let the serializer take a last
+       beat with ``m_axis_tvalid`` high and ``m_axis_tdata`` partly
+       cleared. Chain 1 ended on a configuration register, so the hold also
+       reached ``scan_out[1]`` that way.
+     - serious
+     - The output and status registers take the reset of ``rst_n`` alone
+       and the hold's next value as a synchronous clear. No scan chain ends
+       on a register with a reset.
+     - ``make hold-clear`` at both grades and corners; reset bench run
+       ``selftest_row``
+   * - M3
+     - The hold still reaches the data pins of 2,167 functional registers,
+       112 SRAM pins and 27 clock-gate enables through the clears of the
+       registers that it holds, and no timing check bounds those paths.
+       The registers are held in reset and no output reads them before the
+       release, which recovery times, but the SRAMs' functional enables
+       must be low by the edge that ends cycle n+2.
+     - minor
+     - None. The reach was measured with the clear arcs on.
+     - run hold_reach_r1
 
 2 Results
 =========
@@ -794,4 +836,7 @@ L8    sign-off setup at 8.016 ns +0.143 ns, no SRAM lead under 0.858 ns (run mak
 L9    blanking 1.964 mW at 103.95 MHz and 2.355 mW at 124.75 MHz, below release 2.2's 2.149 and 2.577 mW (run make_signoff_release_2_3)
 L10   BIST inputs and enable bound met in the final reports and at sign-off (run make_signoff_release_2_3)
 L11   floorplan check, abstract comparison (1,042 antenna figures on 182 pins apart), scan shift and spare list pass (run make_signoff_release_2_3)
+M1    the four reset runs fail on the release 2.3 rules, each at the falling edge of cycle c+1 (run reset_bench_r1), and pass on the new rules in both simulators, also at 8.016 ns (run reset_bench_r2); the top-level bench passes and ``make gate-faults`` catches 16 of 16 (run gate_faults_release_2_4)
+M2    ``make hold-clear`` fails in all four sessions on the release 2.3 layout, with the 99 stream bits, the three status outputs and ``scan_out[1]`` reached through clear arcs (run hold_clear_rel23), and passes in all four on the final layout (run make_signoff_release_2_4); ``selftest_row`` passes and fails on copies that clear the stream one edge or half an edge late (run reset_bench_r1)
+M3    with the clear arcs on, at 124.75 MHz and the slow corner, the SRAM memory and write enables are reached 2.520 ns before the edge that ends cycle n+2, the other SRAM pins 1.056 ns and the enables of the lane-pair and other gates 1.777 ns before it; the 10 blend-gate enables and 2,167 data pins up to 1.633 ns after it, behind lane-pair gates that have closed (run hold_reach_r1)
 ====  ==========================================================================================

@@ -10,12 +10,14 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 2.3 of the block, a new layout of the
-boundary of release 2.2. The block rejects a configuration packet whose
-header sets any of bits 31:8 (interface datasheet, section 3.3). Release
-2.2 added that check as a metal-only change of the release 2.1 layout
-(section 1.2), and from release 2.3 it is part of the RTL, with its bits
-and outcome unchanged. Release 2.1 added the memory self-test (section 11)
+These notes describe release 2.4 of the block, a new layout of the
+boundary of release 2.2. In release 2.4 the output stream and status
+registers take the memory self-test's hold as a synchronous clear, so the
+ports fall at a clock edge within the output budget (section 1.1). The
+block rejects a configuration packet whose header sets any of bits 31:8
+(interface datasheet, section 3.3). Release 2.2 added that check as a
+metal-only change of the release 2.1 layout (section 1.3), and from
+release 2.3 it is part of the RTL, with its bits and outcome unchanged. Release 2.1 added the memory self-test (section 11)
 and spare cells (section 10) to release 2.0. One layout is signed off at
 two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz (8.016 ns), whose
 functional constraints differ in the clock period alone. Scan shift at
@@ -28,12 +30,12 @@ antenna figures follow the new routing (``make lef-compare``). No spare
 cell is in use, and the hand-off spare list matches the final layout
 (``make spare-list``).
 
-Every figure names the run that gave it. Run make_signoff_release_2_3
-wrote the views of release 2.3 with ``make handoff`` from the routed
-database of the release 2.3 flow, in a clean clone of the release commit
-(``beceea3``), and read them back with ``make handoff-readback``. Figures
+Every figure names the run that gave it. Run make_signoff_release_2_4
+wrote the views of release 2.4 with ``make handoff`` from the routed
+database of the release 2.4 flow, in a clean clone of the release commit
+(``c1047cf``), and read them back with ``make handoff-readback``. Figures
 that name a run of an earlier release describe the layout of that release
-and were not measured again on the layout of release 2.3.
+and were not measured again on the layout of release 2.4.
 
 ``make handoff`` writes the views of the block into build/dms/handoff/, as
 listed in the following table.
@@ -110,17 +112,17 @@ checked for every port that the mode needs, the parent is timed with the
 specification's port budgets at the block's clock pin (4.8 ns in and
 3.4 ns out at both grades, 10 ns in shift), and the hand-off SDC of the
 mode and grade is read on the block's netlist. Run
-make_signoff_release_2_3 gave the following figures.
+make_signoff_release_2_4 gave the following figures.
 
 ==========  ==========  ======  ==========  ==========
 Mode        Grade       Corner  Setup (ns)  Hold (ns)
 ==========  ==========  ======  ==========  ==========
-functional  103.95 MHz  slow    +3.845      +0.507
-functional  103.95 MHz  fast    +4.345      +0.144
-functional  124.75 MHz  slow    +2.241      +0.507
-functional  124.75 MHz  fast    +2.741      +0.144
-scan shift  both        slow    +27.787     +0.507
-scan shift  both        fast    +29.034     +0.144
+functional  103.95 MHz  slow    +3.828      +0.600
+functional  103.95 MHz  fast    +4.308      +0.200
+functional  124.75 MHz  slow    +2.224      +0.600
+functional  124.75 MHz  fast    +2.704      +0.200
+scan shift  both        slow    +27.633     +0.600
+scan shift  both        fast    +29.058     +0.200
 ==========  ==========  ======  ==========  ==========
 
 The parent's figures differ from the
@@ -131,24 +133,57 @@ insertion delay inside the model.
 The same sessions that write the Liberty views also time the block's own
 netlist with its parasitics and the view's constraints. Their final
 reports gave the figures in the following table (run
-make_signoff_release_2_3). They come from the layout flow's timer and are
+make_signoff_release_2_4). They come from the layout flow's timer and are
 not sign-off figures.
 
 ==========  ==========  ======  ===============  ============  ==============
 Mode        Grade       Corner  Setup WNS (ns)   TNS (ns)      Hold WNS (ns)
 ==========  ==========  ======  ===============  ============  ==============
-functional  103.95 MHz  slow    +1.798           0.000         +0.269
-functional  103.95 MHz  fast    +3.734           0.000         +0.052
-functional  124.75 MHz  slow    +0.194           0.000         +0.269
-functional  124.75 MHz  fast    +2.130           0.000         +0.052
-scan shift  both        slow    +27.069          0.000         +0.269
-scan shift  both        fast    +28.644          0.000         +0.052
+functional  103.95 MHz  slow    +1.874           0.000         +0.318
+functional  103.95 MHz  fast    +3.762           0.000         +0.093
+functional  124.75 MHz  slow    +0.270           0.000         +0.318
+functional  124.75 MHz  fast    +2.158           0.000         +0.093
+scan shift  both        slow    +26.923          0.000         +0.318
+scan shift  both        fast    +28.550          0.000         +0.093
 ==========  ==========  ======  ===============  ============  ==============
 
 The Liberty views model the paths through the ports alone, so the
 block's internal paths do not show at the parent.
 
-1.1 Changes of release 2.3 from release 2.2
+1.1 Changes of release 2.4 from release 2.3
+-------------------------------------------
+
+Release 2.4 is a new layout of the boundary of release 2.3, from RTL in
+which the registers behind ``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``, ``m_axis_tdata`` and the three status outputs take the
+memory self-test's hold as a synchronous clear. The ports keep their
+cycle timing (interface datasheet, section 12.3), and their fall at the
+start of a self-test is a register-to-port path within the output
+budget, where it was a clear arc before. The views change against release
+2.3 as given in the following table.
+
+=======================  ==============================================================================
+File                     Change against release 2.3
+=======================  ==============================================================================
+dms_top.gds              new placement and wiring; outline, pins, SRAM places, grid and layers unchanged
+dms_top.lef              equal to release 2.2's apart from 1,102 antenna figures on 184 pins, which
+                         follow the new wiring (``make lef-compare``); outline, pins, pin order,
+                         shapes and obstructions unchanged
+dms_top.v                new netlist: output and status registers with a synchronous clear, 14 hold
+                         buffers
+SPEF, both corners       parasitics of the new wiring
+Liberty, all six         same names and arcs, values of the new layout
+dms_top.sdc,             same constraints and budgets, reference register of the new layout
+dms_top_125mhz.sdc,
+dms_top_shift.sdc
+scan_chains.txt          new order; no chain ends on a register with a reset
+spare_cells.txt          78 groups, 24 with a flop, none in use (882 listed)
+=======================  ==============================================================================
+
+A parent must take the new views, as for release 2.3, and generate its
+scan patterns again from the new chain order.
+
+1.2 Changes of release 2.3 from release 2.2
 -------------------------------------------
 
 Release 2.3 is a new layout of the boundary of release 2.2, so every view
@@ -177,7 +212,7 @@ for placement and routing alone, and take the new Liberty views or the new
 netlist and SPEF for its timing. A parent's scan pattern set must be
 generated again from the new chain order.
 
-1.2 Changes of release 2.2 from release 2.1
+1.3 Changes of release 2.2 from release 2.1
 -------------------------------------------
 
 Release 2.2 keeps every cell of release 2.1 in its place, fill included,
@@ -204,7 +239,7 @@ spare_cells.txt          the 31 spares in use are left out (875 listed)
 A parent that took the release 2.1 abstract needs no change. Its timing
 must take the new Liberty views or the new netlist and SPEF.
 
-1.3 Changes of release 2.1 from release 2.0
+1.4 Changes of release 2.1 from release 2.0
 -------------------------------------------
 
 Release 2.1 builds a new layout from the RTL, so every view that comes from
@@ -228,7 +263,7 @@ scan_chains.txt          chain order of the new layout, with the self-test's reg
 spare_cells.txt          new
 =======================  ==============================================================================
 
-1.4 Changes of release 2.0 from release 1.2
+1.5 Changes of release 2.0 from release 1.2
 -------------------------------------------
 
 Release 1.2 was an ECO on release 1.1's routed database, with views of its
@@ -494,7 +529,8 @@ not verify it.
 
 Every register of the block is a scan register in one of eight chains,
 stitched by location after placement, apart from the spare flops
-(section 10). The scan ports are listed in the following table.
+(section 10). No chain ends on a register with a reset, so no reset
+reaches a scan output through a clear arc. The scan ports are listed in the following table.
 
 =============  ===  ============================================================================
 Port           Dir  Function
@@ -630,26 +666,26 @@ inputs. The groups that lie near the ungated clock tree also hold a
 flip-flop with reset (sg13g2_dfrbpq_1), whose clock pin is on a net of that
 tree. Every output is open, and the gates and ties are placed FIXED. The
 number of groups follows the cover of the placed registers: release 2.1
-and 2.2 held 80 groups, 26 with a flop, and release 2.3 holds 77, 25 with a
-flop. The groups of release 2.3 by region are given in the following table
-(run make_signoff_release_2_3).
+and 2.2 held 80 groups, 26 with a flop, release 2.3 held 77, 25 with a
+flop, and release 2.4 holds 78, 24 with a flop. The groups of release 2.4
+by region are given in the following table (run make_signoff_release_2_4).
 
 ==============  ======  =====  ===============================================
 Region          Groups  Flops  Logic reached
 ==============  ======  =====  ===============================================
-lane_pair_0     10      1      lane pair 0 with SRAM pair 0's capture strips
-lane_pair_1     6       0      lane pair 1 with SRAM pair 1's capture strips
-lane_pair_2     10      2      lane pair 2 with SRAM pair 2's capture strips
-lane_pair_3     13      2      lane pair 3 with SRAM pair 3's capture strips
-lane_pair_4     6       3      lane pair 4, the current row
-configuration   15      9      configuration staging, shadow and active sets
+lane_pair_0     10      0      lane pair 0 with SRAM pair 0's capture strips
+lane_pair_1     7       2      lane pair 1 with SRAM pair 1's capture strips
+lane_pair_2     7       2      lane pair 2 with SRAM pair 2's capture strips
+lane_pair_3     13      1      lane pair 3 with SRAM pair 3's capture strips
+lane_pair_4     7       2      lane pair 4, the current row
+configuration   13      10     configuration staging, shadow and active sets
 memory_test     1       1      memory self-test controller
-input_write     3       3      input, write path, row timing, reset
-arm             13      4      window, direction scoring, interpolation, output
+input_write     4       4      input, write path, row timing, reset
+arm             16      2      window, direction scoring, interpolation, output
 ==============  ======  =====  ===============================================
 
 Every register has a group centre within 115 um on the final layout of
-release 2.3 (farthest 114.1 um). In release 2.1 a register was at most
+release 2.4 (farthest 109.1 um). In release 2.1 a register was at most
 628 um from a spare flop, and 76% of the registers were within 200 um of
 one; this was not measured again. ``spare_cells.txt`` lists each spare cell with
 its master, the lower-left corner of its place in um and its region. The
@@ -715,7 +751,8 @@ A test is run as follows.
 #. ``mbist_run`` is raised and held high, with ``test_mode`` at 0. The
    block takes no stream beat from the next cycle on, its output stream and
    status outputs go low a cycle later, and its configuration returns to its
-   reset values.
+   reset values. The outputs fall at a clock edge from their registers,
+   within the output budget like every other change of the ports.
 #. ``mbist_done`` rises 19,209 cycles after the first cycle in which
    ``mbist_run`` is high: 184.79 us at 103.95 MHz and 153.98 us at
    124.75 MHz. With ``mbist_done`` high, ``mbist_fail`` at 0 is a pass and a

@@ -861,7 +861,7 @@ memory-test register and one other register's D pin (1 each).
   between leaves of the ungated clock keep the tree's skew (row L5).
 * The hand-off abstract differs from release 2.2's in 1,042 antenna
   figures on 182 pins, which follow the new wiring (integration notes,
-  section 1.1).
+  section 1.2).
 * The block holds 77 spare groups, 25 with a flop, against release 2.2's
   80 and 26, because the groups follow the cover of the placed registers;
   every kind and the reach of 115 um hold (integration notes, section 10).
@@ -871,3 +871,137 @@ memory-test register and one other register's D pin (1 each).
   cell-area recovery", section 4).
 * The earlier open items of section 11.4 stand, apart from the hold
   buffers of release 2.1 and those that belonged to the ECO mechanism.
+
+13 Release 2.4
+==============
+
+Release 2.4 mends two faults of release 2.3 on a new layout of the same
+boundary. The stream ports, their cycle timing, latency, the header check,
+the memory self-test and every other function are those of release 2.3.
+Release 2.3 stays buildable from ``beceea3``.
+
+13.1 Changes
+------------
+
+* The clock-gate rules of the RTL take every term at the rising edge that
+  ends its cycle, where the gate latch takes its enable, and check the
+  gated clock at the falling edge. A reset asserted in the low phase of
+  the clock counted a cycle late before and stopped the simulation,
+  although the gates and ports behaved as the interface datasheet,
+  sections 11.1 and 11.2, requires. No enable changed.
+* A reset bench (``dms_reset_tb``) asserts ``rst_n`` in the low phase of
+  the clock while idle, during an output row, inside a packet and during a
+  self-test, and raises ``mbist_run`` during an output row. It is an extra
+  bench of both sign-off levels and runs in the simulator in CI
+  (``make reset-bench``).
+* The registers behind the output stream and the three status outputs
+  take the memory self-test's hold as a synchronous clear, from the
+  controller's next-state term, and the reset of ``rst_n`` alone as their
+  clear. They fall at edge n+2 as before, now by register paths that the
+  timer checks, where the hold had cleared them through clear arcs that no
+  timing check traced. No scan chain ends on a register with a reset, so
+  the hold reaches no scan output that way either.
+* ``make hold-clear``, one of the own checks of ``make signoff``, fails on
+  any path from the hold register to an output port through a clear arc
+  and gives the slack of the paths that carry the hold to the ports. It
+  failed on the release 2.3 layout.
+* A spare flop that the placement improvement pass carries beyond 75 um
+  of every sink of the ungated clock goes back beside the nearest one, and
+  the SRAM branch tune counts a late miss ten times an early one (was
+  twice), from the margins of specification, section 12.3.
+* The equivalence proof against release 2.2's RTL (``make eq-release``)
+  holds at ``beceea3`` only and left CI.
+
+13.2 Verdict
+------------
+
+Release 2.4 is commit ``c1047cf``. ``make signoff`` in a clean clone of
+``c1047cf`` beside the lock, with an empty build folder, built the layout
+from the RTL in 165 s and gave **SIGNOFF PASS dms: 30 passed** and
+**SIGNOFF PASS dms_fast: 30 passed**, the two sign-off runs side by side
+with the record compared (22 of 22 items). Every own check passed on the
+final netlist: scan shift through all eight chains (699 or 700 registers,
+7,700 shifts), the four-state simulation (27,811 cycles), the floorplan
+check with the spare groups, the power ratios at both grades, the
+read-back of the hand-off views of both grades and both modes at both
+corners, the self-test hold paths at both grades and corners, the hold
+count (14, at most 200), the abstract comparison (equal to release 2.2's
+apart from 1,102 antenna figures on 184 pins) and the spare list (882
+spares, none in use). make exited 0 after 2,565 s (run
+make_signoff_release_2_4, verdict lines in
+runs/excerpts/make_signoff_release_2_4.txt). CI (``.ci/run`` with an empty
+HOME in a fresh clone of ``c1047cf``) passed 13 of 13 steps in 1,359 s (run ci_release_2_4).
+
+13.3 Figures
+------------
+
+The targets of the release against release 2.3 are given in the following
+table. Sign-off figures come from run make_signoff_release_2_4 and release
+2.3's from run make_signoff_release_2_3. Power is standard-cell power at
+the typical corner over 20-row windows, on the final netlist.
+
+=======================================  ===============  ===============  ==================
+Figure                                   Release 2.3      Release 2.4      Target
+=======================================  ===============  ===============  ==================
+Hold buffers (``make hold-count``)       47               14               at most 200
+Cell area, fill aside                    702,509 um2      695,940 um2      at most 712,000 um2
+Setup, 103.95 MHz, slow                  +1.747 ns        +1.913 ns        met
+Setup, 124.75 MHz, slow                  +0.143 ns        +0.309 ns        at least +0.10 ns
+Hold, both corners and modes             +0.044 ns        +0.085 ns        met
+Full load, 103.95 MHz                    29.056 mW        29.011 mW        at most 33.91 mW
+Blanking, 103.95 MHz                     1.964 mW         1.841 mW         ratio at most 7.69%
+Blanking ratio, 103.95 MHz               6.76%            6.34%
+Dark scene, 103.95 MHz                   13.404 mW        13.376 mW        ratio at most 50.0%
+Dark ratio, 103.95 MHz                   46.13%           46.11%
+Self-test, 103.95 MHz                    8.061 mW         7.620 mW
+Full load, 124.75 MHz                    34.869 mW        34.814 mW
+Blanking, 124.75 MHz                     2.355 mW         2.207 mW         ratio at most 7.69%
+Dark scene, 124.75 MHz                   16.084 mW        16.052 mW        ratio at most 50.0%
+Self-test, 124.75 MHz                    9.672 mW         9.144 mW
+Workload power, SRAMs in (sign-off)      36.267 mW        36.198 mW
+Static IR drop, worst rail               0.103%           0.125%           at most 3%
+Wire length                              3.210 m          3.179 m
+Line and branch coverage, all benches    99.33%, 98.35%   99.35%, 98.43%   no lower
+Mutants, all and control                 30/30, 18/20     30/30, 18/20     both bars
+=======================================  ===============  ===============  ==================
+
+The IR drop at 124.75 MHz is 0.150% (release 2.3: 0.123%). Throughput is
+960 clocks a row, latency 3,097 clocks with a spread of 0, and all 14
+locked cases pass. The 14 hold buffers delay the input register's D pins
+(10) and four other logic inputs. None is on the output stream, where
+release 2.3 had 39. The hold paths to the ports are given in the
+following table (``make hold-clear``, run make_signoff_release_2_4). No
+path from the hold register reaches an output port through a clear arc.
+
+==========  ======  ===================================  ===================================
+Grade       Corner  Controller to the port registers     Port registers to the ports
+                    (setup, hold)                        (setup, hold)
+==========  ======  ===================================  ===================================
+103.95 MHz  slow    +3.944 ns, +1.529 ns                 +3.446 ns, +0.431 ns
+103.95 MHz  fast    +7.403 ns, +0.537 ns                 +5.114 ns, +0.144 ns
+124.75 MHz  slow    +2.340 ns, +1.529 ns                 +1.842 ns, +0.431 ns
+124.75 MHz  fast    +5.799 ns, +0.537 ns                 +3.510 ns, +0.144 ns
+==========  ======  ===================================  ===================================
+
+13.4 Open items
+---------------
+
+* The hold still reaches the data pins of the functional registers, 112
+  SRAM pins and 27 clock-gate enables through the clears of the registers
+  that it holds, and no timing check bounds those paths. Measured once,
+  the SRAM enables are met by 2.520 ns at 124.75 MHz and the slow corner,
+  and the blend-gate enables and data pins that arrive late sit behind
+  lane-pair gates that have closed (design review, row M3).
+* The reset bench has not run on a netlist, because sign-off's
+  gate-level simulation runs the top-level testbench alone.
+* The fusion lane unit testbench stops on the lane's blend gate assertion,
+  as it has since the release 1.2 change was folded into the RTL
+  (verification plan, section 10.3).
+* ``make eq-release`` holds at ``beceea3`` only, since the output and
+  status registers changed their clears.
+* The routed repair's port budgets still count from a reference register
+  that differs from sign-off's (row L1), although this layout has no hold
+  buffer on the output stream.
+* The block holds 78 spare groups, 24 with a flop, against release 2.2's
+  80 and 26 (integration notes, section 10).
+* The open items of section 12.4 stand otherwise.

@@ -257,6 +257,9 @@ the blend, and in the dark scene 99.8 %.
 synchronizer. In ``test_mode`` the reset comes straight from ``rst_n``.
 Every register is a scan register in one of eight balanced chains, stitched
 by location after global placement. The spare flops of section 14 are not.
+No chain ends on a register with a reset. Where a cut falls on one, the
+nearest register of the chain without a reset moves behind it, so that no
+reset reaches a scan output through a clear arc (section 13.2).
 ``scan_en`` is the test enable of every clock gate, and holds the SRAM
 enables off while it is high, the memory self-test's enables included.
 
@@ -666,8 +669,15 @@ the internal reset of every functional register asserted from the cycle
 after ``mbist_run`` is registered until the BIST enables have been low for
 two cycles. The hold is a register of the controller that gates the output
 of the reset synchronizer, which keeps the synchronizer's two stages as they
-are. The SRAM's datasheet allows no read or write in the cycle before, the
-cycle of, or the cycle after a change of A_BIST_EN or B_BIST_EN, and the
+are. The registers behind the output stream and the three status outputs
+take the synchronizer's output without the hold as their reset, and the
+hold's next value from the controller as a synchronous clear, so that they
+fall at the edge at which the hold rises. The timer leaves preset and clear
+arcs out, so a port that the hold cleared through a clear arc would be
+timed by nothing. Their clear is a register path to the ports, which the
+output budget bounds. The SRAM's datasheet allows no read or write in the
+cycle before, the cycle of, or the cycle after a change of A_BIST_EN or
+B_BIST_EN, and the
 hold leaves such a quiet cycle on both sides of every change. So a
 test started in mid-frame, in blanking or right after a reset always begins
 from the same state, and no functional SRAM enable is high while a BIST
@@ -901,13 +911,15 @@ keeps other cells out of it.
 
 A group holds a flop only where a register or clock gate of the ungated
 clock stands within 75 um of its centre, and the flop starts beside that
-sink. After the tree is built, each flop joins the nearest leaf net of
-the ungated tree that has room for a load under the fanout limit of 8. A
-leaf net is driven by a tree buffer and has a register or clock gate
-among its loads, and the SRAM branches are not used. Where no such leaf
-lies within 75 um, the flop joins the nearest branch net of the ungated
-tree instead, which shifts the arrival of that subtree by a few
-picoseconds. No clock buffer is added. In run spare_r9_beside 12 flops
+sink. The placement improvement pass can carry a flop away, since it has a
+clock pin alone, so after the last legalization a flop beyond 75 um of every
+sink goes back beside the nearest one. After the tree is built, each flop
+joins the nearest leaf net of the ungated tree that has room for a load
+under the fanout limit of 8. A leaf net is driven by a tree buffer and has a
+register or clock gate among its loads, and the SRAM branches are not used.
+Where no such leaf lies within 75 um, the flop joins the nearest branch net
+of the ungated tree instead, which shifts the arrival of that subtree by a
+few picoseconds. No clock buffer is added. In run spare_r9_beside 12 flops
 joined a leaf of their own region, 10 a leaf of another region and 4 a
 branch net, and the farthest flop is 120.6 um from its net.
 
@@ -1105,13 +1117,14 @@ the pin edge share one tie cell, up to the kit's fanout limit of 8, which
 leaves 288 ties. The shared ties and their nets are held as dont_touch,
 because the later repairs split them again otherwise.
 
-The SRAM branches of section 12 are tuned as before, but a branch that
-lands late counts twice its miss against one that lands early, since a
-late branch costs the read setup of the fast grade and an early one takes
-from the setup of the SRAM inputs, which have about 5.9 ns to spare
-(section 12.3). The tuning gets 16 trials. The global-route stage also
-stops when the slow-corner lead of any SRAM falls under the 0.68 ns that
-section 12.3 derives.
+The SRAM branches of section 12 are tuned as before, but a branch that lands
+late counts ten times its miss against one that lands early. A late branch
+costs the read setup of the fast grade, where the lead has 0.22 ns over its
+floor, and an early one takes from the setup of the SRAM inputs, which have
+about 5.9 ns to spare, and from the capture registers' fast hold, which
+allows a fast lead of 2.45 ns (section 12.3). The tuning gets 16 trials. The
+global-route stage also stops when the slow-corner lead of any SRAM falls
+under the 0.68 ns that section 12.3 derives.
 
 The clock tree's leaves aim at a register slew of 108 ps, the worst that
 the tree of release 2.2 reached. The tree builder's own aim of 83.6 ps gave

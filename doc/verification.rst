@@ -710,3 +710,109 @@ release 2.2's apart from 1,083 antenna figures on 182 pins, and the spare
 list held 911 spares in 81 groups, 20 of them flops, none in use. The
 stuck-at faults of the wired spares and the case comparison of the patched
 copy ended with the ECO.
+
+10 Release 2.4
+==============
+
+10.1 Reset bench
+----------------
+
+The reset bench (tests/dms_reset_tb.sv, module ``dms_reset_tb``) drives
+``dms_top`` as the top-level testbench does and asserts ``rst_n`` 2.4 ns
+after a falling edge of ``clk``, in the low phase of cycle c. It is low in
+cycle c+1 and released shortly after the rising edge that starts cycle c+2.
+Its runs are given in the following table.
+
+==============  ==================================================================
+Run             Content
+==============  ==================================================================
+reset_blanking  the reset after 20 idle cycles that follow a release
+reset_row       the reset at beat 300 of output row 0 of a frame
+reset_packet    the reset after beat 4 of a configuration packet, with an accepted
+                packet waiting for a frame start
+reset_selftest  the reset 5,001 cycles into a memory self-test, ``mbist_run`` high
+selftest_row    ``mbist_run`` raised in cycle n at beat 400 of an output row
+==============  ==================================================================
+
+Every output and status port, ``mbist_done`` and ``mbist_fail`` are sampled
+0.3 ns after the edge that starts each cycle and 0.2 ns before the edge
+that ends it, so a register that takes a clear one edge late is seen. The
+bench checks the outputs of interface datasheet sections 9 and 12.3: the
+outputs low while the reset or the hold acts, ``m_axis_tdata`` zero
+whenever ``m_axis_tvalid`` is low, no status pulse for what the reset cut,
+beats of the two cycles after a release not seen, the fail bits cleared
+and a self-test restarted when ``mbist_run`` stays high, and the next frame
+presenting its output rows at 2T + 17 with ``m_axis_tuser`` and
+``m_axis_tlast`` in place. In ``selftest_row`` the beat of cycle n+1 is
+presented as usual and every output and status port is low from cycle n+2
+to cycle m+6. The RTL's clock-gate assertions are on in every run.
+
+The bench is an extra bench of both sign-off levels, so the coverage and
+mutant checks run it. Sign-off's bench and gate-level checks run the
+top-level testbench alone. ``make reset-bench`` runs it in the simulator,
+and CI runs that target. With ``+reset_phase=high`` the reset falls 0.1 ns
+after the rising edge instead, which serves as the control.
+
+10.2 Hold paths to the ports
+----------------------------
+
+``make hold-clear`` (scripts/check_hold_clear.tcl) reads the final netlist
+with its parasitics and the functional constraints at each grade and
+corner. It turns the timer's preset and clear arcs on and fails on any
+path from the self-test hold register to an output port, then gives the
+worst setup and hold slack from the controller's registers to the 102
+registers behind the output stream and status ports, and from those
+registers to the ports. A session fails when the hold register, a port
+group, a path or the clear arcs themselves are not found. It is one of the
+own checks of ``make signoff``.
+
+10.3 Results and weaknesses
+---------------------------
+
+The checks were seen failing as given in the following table.
+
+==============================  ======================================================  ==========================
+Check                           Seen failing on                                         Run
+==============================  ======================================================  ==========================
+``reset_blanking``              the release 2.3 RTL: shadow and active gates passed an  reset_bench_r1
+                                edge that their rules hold
+``reset_row``                   the same: 16 rules, the back-end gate and pair 3 among  reset_bench_r1
+                                them, held an edge that their rules pass
+``reset_packet``                the same: staging gate held, shadow and active passed   reset_bench_r1
+``reset_selftest``              the same: controller, four test pairs and four line-    reset_bench_r1
+                                buffer pairs held
+``selftest_row``                a copy of the RTL whose output stream clears one edge   reset_bench_r1
+                                late, and one that clears it at the falling edge
+reset checks, high phase        copies whose output sideband, packet parser or fail     reset_bench_r1
+                                bits clear only at a clock edge
+``make hold-clear``             the release 2.3 layout, rebuilt from ``beceea3``: 99    hold_clear_rel23
+                                stream bits, the three status outputs and
+                                ``scan_out[1]`` reached through clear arcs, in all
+                                four sessions
+==============================  ======================================================  ==========================
+
+On the mended RTL the reset bench passes 5 of 5 runs in both simulators,
+also at 8.016 ns (run reset_bench_r2), and the planted gate faults are all
+caught (16 of 16, run gate_faults_release_2_4). On the final layout
+``make hold-clear`` passes in all four sessions, with the slacks that the
+release notes give in section 13.3. With the reset bench the sign-off
+coverage reaches 99.35% of lines and 98.43% of branches (the top-level
+testbench alone 99.3% and 98.4%), and the mutant check catches 30 of 30
+and 18 of 20, the two survivors being the lane blend terms of section 4
+(run make_signoff_release_2_4).
+
+The following are not covered.
+
+* Sign-off's gate-level simulation runs the top-level testbench alone, so
+  the reset bench has not run on a netlist.
+* The reset bench checks no pixel data, which the top-level testbench and
+  its cases cover.
+* The hold still reaches the functional registers through their clears,
+  which no timing check bounds (design review, row M3).
+* The fusion lane unit testbench (``tools/run_unit.sh dms_fusion_lane``)
+  stops on the lane's blend gate assertion at 5,285 us: the gate was
+  enabled for an edge that its rule holds, which costs power and changes no
+  output. It has failed since the clip term of release 1.2 was folded into
+  the RTL (commit ``b86ae0c``; it passes at the commit before), on every
+  release since, and the top-level runs hold the same assertion without a
+  failure. Its cause was not looked into.
