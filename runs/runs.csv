@@ -152,3 +152,18 @@ make_signoff_release_2_3,2026-12-25,beceea3,signoff,0.143,0,0.044,,0,702509,clea
 ci_release_2_3,2026-12-25,beceea3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1026 s
 hold_r16bad,2026-12-25,f63644c,global route,,,,0,,,the SRAM lead floor set to 2.00 ns on the hold_r15 flow: the global-route stage stopped with a lead of 0.775 ns as it should
 ci_release_2_3_records,2026-12-25,4b4f991,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit that names release 2.3: 13 passed 0 failed in 644 s
+reset_bench_r1,2026-12-25,0030fb7,bench,,,,,,,reset bench on the release 2.3 RTL in both simulators: reset_blanking reset_row reset_packet reset_selftest fail at the falling edge of cycle c+1 on the gate rules; selftest_row passes; all five pass with +reset_phase=high; selftest_row fails on copies clearing the stream one edge or half an edge late
+reset_bench_r2,2026-12-25,be36582,bench,,,,,,,reset bench on the gate rules taken at the end of each cycle: 5 of 5 in both simulators and at 8.016 ns; top-level bench 12 of 12 in both
+gate_faults_release_2_4,2026-12-25,be36582,gate faults,,,,,,,make gate-faults on the new gate rules: 16 of 16 caught
+hold_clear_rel23,2026-12-25,5ee32da,hold clear,,,,,,,scripts/check_hold_clear.tcl on the release 2.3 layout rebuilt from beceea3 (47 hold buffers): FAIL in all four sessions with 99 stream bits and the three status outputs and scan_out[1] reached through clear arcs
+layout_release_2_4_r1,2026-12-25,5ee32da,final,0.235,0,0.094,0,,700020,new RTL with chains ending on registers without a reset: flow 199 s; 22 hold buffers; SRAM lead 0.740 grt 0.779 final; spare flop 131.4 um from every ungated sink (floorplan check fails); sign-off record setup +1.843 / +0.238 hold +0.092
+pre_signoff_release_2_4_r1,2026-12-25,5ee32da,signoff,0.238,0,0.092,,,700020,full sign-off of both levels on r1 in the working tree: every check to lvs passed (coverage with the reset bench; mutants 30/30 and 18/20; gatesim 24 of 24); drc stopped when the layout changed; own checks: spare:clock failed
+layout_release_2_4_r2,2026-12-25,af6a887,final,-0.044,-0.520,0.068,0,,,uncommitted: spare flops held through the improvement pass: placement moved; pair 0 high SRAM lead 0.755 grt 0.575 final; farthest spare flop 50.0 um
+layout_release_2_4_r3,2026-12-25,af6a887,global route,,,,0,,,uncommitted: two spare flops returned beside a sink after legalization: the branch tune left pair 1 low 0.163 ns late; global route stopped on an SRAM lead of 0.634 ns
+layout_release_2_4_r4,2026-12-25,a0a2ae0,final,0.270,0,0.093,0,,695940,flops returned and late SRAM branch misses weighed ten times: flow 248 s; leads 0.861 grt 0.886 final; 14 hold buffers; 975 tree buffers; farthest spare flop 74.5 um
+hold_reach_r1,2026-12-25,a0a2ae0,analysis,,,,,,,timer with clear arcs on the r4 layout: hold reaches 4267 endpoints; SRAM enables +2.520 ns and other SRAM pins +1.056 ns at 8.016 ns slow; blend gate enables -1.633 ns and data pins -1.524 ns behind closed lane-pair gates
+record_release_2_4,2026-12-25,1cc49d3,signoff record,0.309,0,0.085,,,695940,sign-off --record on the r4 layout at both grades: dms setup +1.913 dms_fast +0.309 hold +0.085 wire 3.179 m power 36.198 / 43.438 mW
+make_signoff_release_2_4_rc1,2026-12-25,1cc49d3,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30; every own check passed; 14 hold buffers; flow 226 s; make exit 0 after 3022 s; the commit's Makefile named the simulator and the release moved to the commit that mends it
+ci_release_2_4_rc1,2026-12-25,1cc49d3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1853 s
+make_signoff_release_2_4,2026-12-25,c1047cf,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (setup +1.913 / +0.309 hold +0.085); every own check passed with make hold-clear in all four sessions; 14 hold buffers; power 29.011 1.841 13.376 7.620 / 34.814 2.207 16.052 9.144 mW; flow 165 s; make exit 0 after 2565 s
+ci_release_2_4,2026-12-25,c1047cf,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1359 s

@@ -13,56 +13,62 @@ level `dms` and at 124.75 MHz as level `dms_fast`.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
-The picture shows the routed layout of release 2.3 (`make layout-pictures`
-on the flow of commit `beceea3`).
+The picture shows the routed layout of release 2.4 (`make layout-pictures`
+on the flow of commit `c1047cf`).
 
-Release 2.3 is commit `beceea3`, a full respin of release 2.2 on a new
-layout of the same boundary. The header format check of release 2.2 is
-part of the RTL, and the hold buffers and cell area that release 2.1
-added are taken back: hold is closed once on the routed extraction, the
-configuration sets are clocked in the order of their transfers, the scan
-chains are stitched by clock branch, constant SRAM pins share tie cells and
-the clock tree keeps release 2.2's leaf slew. Release 2.2 (commit
-`bfd93e8`) was signed off at four levels and stays buildable from that
-commit. Every release is described in "Dannevirke-DMS release notes".
+Release 2.4 is commit `c1047cf`, a new layout of the release 2.3 boundary
+with two faults of release 2.3 mended. The RTL's clock-gate rules take
+every term at the edge that ends its cycle, so a reset asserted in the low
+phase of the clock no longer stops a simulation, and a reset bench covers
+that case. The output stream and status registers take the memory
+self-test's hold as a synchronous clear, so that the path from the hold to
+the ports is timed, and no scan chain ends on a register with a reset.
+Release 2.3 (commit `beceea3`) and release 2.2 (commit `bfd93e8`) stay
+buildable from their commits. Every release is described in
+"Dannevirke-DMS release notes".
 
 ## Targets and results
 
-The following table gives each target against release 2.3, from run
-make_signoff_release_2_3 (a clean clone of `beceea3` with an empty build
+The following table gives each target against release 2.4, from run
+make_signoff_release_2_4 (a clean clone of `c1047cf` with an empty build
 folder: SIGNOFF PASS `dms` and `dms_fast`, 30 checks each, and every own
 check passed).
 
 | Target | Specification or release target | 103.95 MHz (`dms`) | 124.75 MHz (`dms_fast`) |
 |---|---|---|---|
-| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns, at least +0.10 ns | +1.747 ns worst slack, TNS 0 | +0.143 ns worst slack, TNS 0 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.044 ns worst | +0.044 ns worst |
-| Hold buffers | at most 200 (release 2.2: 657) | 47 (`make hold-count`) | same layout |
-| Cell area, fill aside | at most 712,000 um2 (release 2.2: 719,226) | 702,509 um2 | same layout |
+| Core clock, setup at slow corner, 0.29 ns uncertainty | 9.62 ns; fast grade 8.016 ns, at least +0.10 ns | +1.913 ns worst slack, TNS 0 | +0.309 ns worst slack, TNS 0 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.085 ns worst | +0.085 ns worst |
+| Self-test hold to the output ports | timed against the 3.4 ns output budget, no path through a clear arc | no path through a clear arc; to the port registers +3.944 ns setup, +0.537 ns hold; to the ports +3.446 ns, +0.144 ns (`make hold-clear`) | no path through a clear arc; +2.340 ns, +0.537 ns; +1.842 ns, +0.144 ns |
+| Hold buffers | at most 200 | 14 (`make hold-count`) | same layout |
+| Cell area, fill aside | at most 712,000 um2 | 695,940 um2 (release 2.3: 702,509) | same layout |
 | Scan shift mode | 25 MHz, eight chains | passes sign-off; 8 chains of 699 or 700, shift simulation passes | same |
 | Port budgets | input 4.8 ns, output 3.4 ns | met (sign-off) | met (sign-off) |
 | Throughput | 960 clocks per row | 960 (bench workload run) | 960 |
 | Latency | at most 2T + 20 = 3,100 clocks, fixed | 3,097, spread 0 | 3,097, spread 0 |
-| Outline and boundary | fixed at RTL freeze, 3,081.60 x 1,927.80 um; release 2.2's abstract | die 5,940,708 um2; abstract equal apart from 1,042 pin antenna figures | same layout |
+| Outline and boundary | fixed at RTL freeze, 3,081.60 x 1,927.80 um; release 2.2's abstract | die 5,940,708 um2; abstract equal apart from 1,102 pin antenna figures | same layout |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | same layout |
-| Static IR drop | 3% per rail | 0.103% worst rail | 0.123% worst rail |
-| Power in vertical blanking (standard cells, typical) | at most 15% of full load (7.69% since release 1.1) | 6.76% (1.964 mW) | 6.75% (2.355 mW) |
-| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.13% (13.404 mW) | 46.13% (16.084 mW) |
-| Full load | at most 33.91 mW at 103.95 MHz; no scene 1% above release 2.2 | 29.056 mW (release 2.2: 29.613) | 34.869 mW (35.537) |
-| Self-test | no more than 1% above release 2.2 | 8.061 mW (8.129) | 9.672 mW (9.754) |
-| Size | about 31,000 cells, 8 SRAMs | 34,159 synthesized cells | same netlist |
+| Static IR drop | 3% per rail | 0.125% worst rail | 0.150% worst rail |
+| Power in vertical blanking (standard cells, typical) | at most 15% of full load (7.69% since release 1.1) | 6.34% (1.841 mW) | 6.34% (2.207 mW) |
+| Power, mostly dark scene | at most 55% of full load (50.0% since release 1.1) | 46.11% (13.376 mW) | 46.11% (16.052 mW) |
+| Full load | at most 33.91 mW at 103.95 MHz | 29.011 mW (release 2.3: 29.056) | 34.814 mW (34.869) |
+| Self-test | measured | 7.620 mW (8.061) | 9.144 mW (9.672) |
+| Size | about 31,000 cells, 8 SRAMs | 34,174 synthesized cells | same netlist |
 | DRC and LVS | no marker, no waiver | passes sign-off | same layout |
 | Hand-off views | GDS, LEF, netlist, Liberty at slow and fast, SPEF, SDC | both grades and both modes at both corners, read back by a parent netlist | same |
 
 ## Open items and known weaknesses
 
-- The routed repair reads output hold 0.05 ns pessimistic, so most hold buffers sit on `m_axis_tdata` (design review, row L1).
+- The self-test hold still reaches the functional registers, SRAM pins and clock-gate enables through their clears, untimed by any check; the SRAM enables are met by 2.5 ns at 124.75 MHz (design review, row M3).
+- The reset bench has not run on a netlist: sign-off's gate-level simulation runs the top-level testbench alone (verification plan, section 10.3).
+- The fusion lane unit testbench stops on the lane's blend gate assertion, as it has since release 1.2 was folded into the RTL (verification plan, section 10.3).
+- The equivalence proof against release 2.2's RTL (`make eq-release`) holds at commit `beceea3` only and is outside CI.
+- The routed repair's port budgets still count from a reference register that differs from sign-off's; this layout has no hold buffer on the output stream, against 39 in release 2.3 (design review, row L1).
 - Scan links between leaves of the ungated clock keep the tree's skew (design review, row L5).
 - The abstract's pin antenna figures differ from release 2.2's (integration notes, section 1.1).
-- 77 spare groups, 25 with a flop, against release 2.2's 80 and 26 (integration notes, section 10).
+- 78 spare groups, 24 with a flop, against release 2.2's 80 and 26 (integration notes, section 10).
 - The scan enable's tree from the repair was not reduced (runs record "Release 2.3 hold-buffer and cell-area recovery", section 4).
 - The 124.75 MHz grade rests on the SRAM's access arc and input checks alone (specification, section 12.3).
-- The beats left unspecified after an early frame start can differ between releases (design review, row E1).
+- The beats left unspecified after an early frame start that loads different values can differ between releases (design review, row E1).
 - The glitch power that the zero-delay activity leaves out is not measured (Dannevirke-DMS flow tools, section 6).
 - A scene in which about one sample in four blends was not simulated (design review, row P6).
 - Power-only mutants survive the sign-off mutant check and are caught by `make gate-faults` (verification plan, section 4).
@@ -76,7 +82,7 @@ check passed).
 - No check proves that the two registers of the function's reset gate never change at one edge (runs record "Layout runs of the memory self-test", section 2).
 - The cycle of each rejection pulse is checked only in the model's unit tests (verification plan, section 8.3).
 
-The full text of each item stands in the release notes, sections 11.4 and 12.4.
+The full text of each item stands in the release notes, sections 11.4, 12.4 and 13.4.
 
 ## Tools
 
@@ -94,17 +100,17 @@ from `$FLOW_HOME`.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model tests, the SRAM model comparison, the bench with coverage and
-mutants, the planted gate and header faults, the mirror-select proof,
-synthesis and the flow through placement with the equivalence proofs
-(against this RTL and release 2.2's),
-`signoff --early` on both grades and the floorplan check.
+mutants (the reset bench among them), the reset bench in the simulator,
+the planted gate and header faults, the mirror-select proof, synthesis and
+the flow through placement with the equivalence proofs, `signoff --early`
+on both grades and the floorplan check.
 
 `make signoff` builds the layout from the RTL to GDS and the hand-off
 views, runs the sign-off command at both grades side by side and the
 project's own checks (`make own-checks`: scan shift, four-state
 simulation, floorplan check, power ratios at both grades, the read-back
-of the hand-off views, the hold count, the abstract comparison and the
-spare list). Any failure fails it. The other targets are listed
+of the hand-off views, the self-test hold paths to the ports, the hold
+count, the abstract comparison and the spare list). Any failure fails it. The other targets are listed
 in the following table.
 
 | Command | Result |
@@ -113,7 +119,9 @@ in the following table.
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both grades and both modes, scan chain order, spare list, in `build/dms/handoff/` |
 | `make lef-compare` | the hand-off abstract against release 2.2's (`LEF_BEFORE`, built by `make release-lef` from an unpatched tree of `bfd93e8`), equal apart from the pins' antenna figures |
 | `make spare-list` | the hand-off spare list against the final DEF, with no spare in use |
-| `make eq-release` | proves the synthesized netlist equal to the RTL of release 2.2 |
+| `make eq-release` | at commit `beceea3` only: proves the synthesized netlist equal to the RTL of release 2.2 |
+| `make hold-clear` | fails on any path from the self-test hold to an output port through a clear arc, and gives the slack of the paths that carry the hold to the ports, at both grades and corners |
+| `make reset-bench` | the reset bench (resets in the low phase of the clock, self-test output clear) in the simulator |
 | `make hold-count`, `make hold-count-stages` | the hold buffers of the final layout by class against 200, and of the tree, global-route and routed stages |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gate-faults` | plants the clock-gate faults and requires the bench's gate assertions to catch them |
@@ -129,11 +137,11 @@ Every result is rebuilt from committed files, and `build/` is not committed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | top-level testbench, the SRAM model with its fault planting, unit testbenches, scan, four-state and power benches, generated cases, planted gate and header faults, mutant proof |
+| `tb/`, `tests/` | top-level testbench, the SRAM model with its fault planting, reset bench, unit testbenches, scan, four-state and power benches, generated cases, planted gate and header faults, mutant proof |
 | `model/` | bit-exact and cycle-exact reference model and its tests |
 | `constraints/` | SDC of the functional mode of each grade and of the scan shift mode |
 | `flow/` | floorplan, grid, scan, placement by lane pair, clock tree with the early SRAM branches, routing, repair, finish and hand-off stages |
-| `scripts/` | floorplan check, power ratios, cell power and glitch share, hand-off read-back, abstract comparison, spare list check, pin tables, cell count |
+| `scripts/` | floorplan check, power ratios, cell power and glitch share, hand-off read-back, self-test hold paths, abstract comparison, spare list check, pin tables, cell count |
 | `signoff/` | sign-off configurations and locked limits of `dms` and `dms_fast` |
 | `tools/` | tool commands, synthesis script, hooks and log excerpts |
 | `doc/` | specification, interface datasheet, design review, verification plan, integration notes, release notes |
