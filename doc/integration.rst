@@ -10,19 +10,19 @@ Dannevirke-DMS integration notes
 1 Views
 =======
 
-These notes describe release 2.4 of the block, a new layout of the
-boundary of release 2.2. In release 2.4 the output stream and status
-registers take the memory self-test's hold as a synchronous clear, so the
-ports fall at a clock edge within the output budget (section 1.1). The
-block rejects a configuration packet whose header sets any of bits 31:8
-(interface datasheet, section 3.3). Release 2.2 added that check as a
-metal-only change of the release 2.1 layout (section 1.3), and from
-release 2.3 it is part of the RTL, with its bits and outcome unchanged. Release 2.1 added the memory self-test (section 11)
-and spare cells (section 10) to release 2.0. One layout is signed off at
-two speed grades, 103.95 MHz (9.62 ns) and 124.75 MHz (8.016 ns), whose
-functional constraints differ in the clock period alone. Scan shift at
-25 MHz serves both grades. Synthesis and layout take the 124.75 MHz
-grade's constraints.
+These notes describe release 2.4 of the block, a new layout of the boundary
+of release 2.2. In release 2.4 the output stream and status registers take
+the memory self-test's hold as a synchronous clear, so the ports fall at a
+clock edge within the output budget (section 1.1). The block rejects a
+configuration packet whose header sets any of bits 31:8 (interface
+datasheet, section 3.3). Release 2.2 added that check as a metal-only change
+of the release 2.1 layout (section 1.3), and from release 2.3 it is part of
+the RTL, with its bits and outcome unchanged. Release 2.1 added the memory
+self-test (section 11) and spare cells (section 10) to release 2.0. One
+layout is signed off at two speed grades, 103.95 MHz (9.62 ns) and 124.75
+MHz (8.016 ns), whose functional constraints differ in the clock period
+alone. Scan shift at 25 MHz serves both grades. Synthesis and layout take
+the 124.75 MHz grade's constraints.
 
 Against release 2.2 the outline, the pins, their order and layers, and the
 abstract's shapes and obstructions stay as they are, and only the pins'
