@@ -167,3 +167,4 @@ make_signoff_release_2_4_rc1,2026-12-25,1cc49d3,signoff,0.309,0,0.085,,0,695940,
 ci_release_2_4_rc1,2026-12-25,1cc49d3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1853 s
 make_signoff_release_2_4,2026-12-25,c1047cf,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (setup +1.913 / +0.309 hold +0.085); every own check passed with make hold-clear in all four sessions; 14 hold buffers; power 29.011 1.841 13.376 7.620 / 34.814 2.207 16.052 9.144 mW; flow 165 s; make exit 0 after 2565 s
 ci_release_2_4,2026-12-25,c1047cf,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1359 s
+ci_release_2_4_records,2026-12-25,fa19c20,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit after the documents that name release 2.4: 13 passed 0 failed in 1053 s
