@@ -160,8 +160,8 @@ layout_release_2_4_r1,2026-12-25,5ee32da,final,0.235,0,0.094,0,,700020,new RTL w
 pre_signoff_release_2_4_r1,2026-12-25,5ee32da,signoff,0.238,0,0.092,,,700020,full sign-off of both levels on r1 in the working tree: every check to lvs passed (coverage with the reset bench; mutants 30/30 and 18/20; gatesim 24 of 24); drc stopped when the layout changed; own checks: spare:clock failed
 layout_release_2_4_r2,2026-12-25,af6a887,final,-0.044,-0.520,0.068,0,,,uncommitted: spare flops held through the improvement pass: placement moved; pair 0 high SRAM lead 0.755 grt 0.575 final; farthest spare flop 50.0 um
 layout_release_2_4_r3,2026-12-25,af6a887,global route,,,,0,,,uncommitted: two spare flops returned beside a sink after legalization: the branch tune left pair 1 low 0.163 ns late; global route stopped on an SRAM lead of 0.634 ns
-layout_release_2_4_r4,2026-12-25,a0a2ae0,final,0.270,0,0.093,0,,695940,flops returned and late SRAM branch misses weighed ten times: flow 248 s; leads 0.861 grt 0.886 final; 14 hold buffers; 975 tree buffers; farthest spare flop 74.5 um
-hold_reach_r1,2026-12-25,a0a2ae0,analysis,,,,,,,timer with clear arcs on the r4 layout: hold reaches 4267 endpoints; SRAM enables +2.520 ns and other SRAM pins +1.056 ns at 8.016 ns slow; blend gate enables -1.633 ns and data pins -1.524 ns behind closed lane-pair gates
+layout_release_2_4_r4,2026-12-25,4c4ff39,final,0.270,0,0.093,0,,695940,flops returned and late SRAM branch misses weighed ten times: flow 248 s; leads 0.861 grt 0.886 final; 14 hold buffers; 975 tree buffers; farthest spare flop 74.5 um
+hold_reach_r1,2026-12-25,4c4ff39,analysis,,,,,,,timer with clear arcs on the r4 layout: hold reaches 4267 endpoints; SRAM enables +2.520 ns and other SRAM pins +1.056 ns at 8.016 ns slow; blend gate enables -1.633 ns and data pins -1.524 ns behind closed lane-pair gates
 record_release_2_4,2026-12-25,1cc49d3,signoff record,0.309,0,0.085,,,695940,sign-off --record on the r4 layout at both grades: dms setup +1.913 dms_fast +0.309 hold +0.085 wire 3.179 m power 36.198 / 43.438 mW
 make_signoff_release_2_4_rc1,2026-12-25,1cc49d3,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30; every own check passed; 14 hold buffers; flow 226 s; make exit 0 after 3022 s; the commit's Makefile named the simulator and the release moved to the commit that mends it
 ci_release_2_4_rc1,2026-12-25,1cc49d3,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1853 s
