@@ -218,12 +218,19 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
 # The reset bench in the simulator. Sign-off runs it in its coverage and
-# mutant checks.
+# mutant checks. The late runs present every input 4.8 ns after the rising
+# edge at 8.016 ns, the input delay of the specification (section 12.1), and
+# 6.3 ns after it at 9.62 ns, inside the slow input window at the clk pin
+# (integration notes, section 5).
 RESET_BENCH       := tests/dms_reset_tb.sv
 RESET_BENCH_TESTS := reset_blanking reset_row reset_packet reset_selftest selftest_row
 
 reset-bench:
-	tools/run_bench.sh -s $(SIM) -b $(RESET_BENCH) $(RESET_BENCH_TESTS)
+	@status=0; \
+	tools/run_bench.sh -s $(SIM) -b $(RESET_BENCH) $(RESET_BENCH_TESTS) || status=1; \
+	tools/run_bench.sh -s $(SIM) -b $(RESET_BENCH) -p +period_ns=8.016 -p +input_delay_ns=4.8 late_inputs || status=1; \
+	tools/run_bench.sh -s $(SIM) -b $(RESET_BENCH) -p +period_ns=9.62 -p +input_delay_ns=6.3 late_inputs || status=1; \
+	exit $$status
 
 # The project's SRAM model against the kit's, pin for pin in two and four
 # states

@@ -65,9 +65,10 @@ reason = "test_mode bypasses the synchronizer so that scan controls every clear,
 # ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
-# Resets that fall in the low phase of clk, and the self-test's output clear
+# Resets that fall in the low phase of clk, inputs presented late in the
+# cycle, and the self-test's output clear
 [[extra_bench]]
 top      = "dms_reset_tb"
 files    = ["tb/sram_2p_model_pkg.sv", "tests/dms_reset_tb.sv"]
 plusargs = ["+test=reset_blanking", "+test=reset_row", "+test=reset_packet", "+test=reset_selftest",
-            "+test=selftest_row"]
+            "+test=selftest_row", "+test=late_inputs +input_delay_ns=6.3"]

@@ -1,6 +1,6 @@
 // ============================================================================
 // dms_reset_tb.sv
-// Low-phase resets and the self-test output clear
+// Low-phase resets, late inputs and the self-test output clear
 // ============================================================================
 
 module dms_reset_tb;
@@ -28,11 +28,9 @@ module dms_reset_tb;
   localparam int      TEST_CUT        = 5_001;
   localparam int      TEST_HOLD       = 40;
 
-  // Inputs change this long after the rising edge, as in the top-level
-  // testbench. Each cycle is sampled shortly after the edge that starts it
-  // and just before the edge that ends it, so that a register that takes a
-  // clear one edge late is seen.
-  localparam realtime DRIVE_DELAY     = 100ps;
+  // Each cycle is sampled shortly after the edge that starts it and just
+  // before the edge that ends it, so that a register that takes a clear one
+  // edge late is seen.
   localparam realtime EARLY_SAMPLE    = 300ps;
   localparam realtime LATE_SAMPLE     = 200ps;
   localparam realtime RESET_AFTER_LOW = 2400ps;
@@ -90,6 +88,10 @@ module dms_reset_tb;
   // ==========================================================================
 
   real period_ns = 9.62;
+
+  // Every input changes this long after the rising edge, 0.1 ns as in the
+  // top-level testbench unless +input_delay_ns sets it
+  real input_delay_ns = 0.1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -187,13 +189,14 @@ module dms_reset_tb;
   // Port checks
   // ==========================================================================
 
-  longint cycle            = 0;
-  logic   checking         = 1'b0;
-  int     mismatches       = 0;
-  int     samples          = 0;
-  bit     reset_high_phase = 1'b0;
-  longint reset_fall       = -1;
-  longint reset_rise       = -1;
+  longint  cycle            = 0;
+  realtime cycle_start      = 0;
+  logic    checking         = 1'b0;
+  int      mismatches       = 0;
+  int      samples          = 0;
+  bit      reset_high_phase = 1'b0;
+  longint  reset_fall       = -1;
+  longint  reset_rise       = -1;
 
   function automatic void report(input string message);
     mismatches++;
@@ -232,6 +235,7 @@ module dms_reset_tb;
     forever begin
       @(posedge clk);
       cycle++;
+      cycle_start = $realtime;
       #(EARLY_SAMPLE);
       if (checking && cycle < MAX_CYCLES && !(cycle == reset_fall && !reset_high_phase)) begin
         check_sample(cycle, 1'b0);
@@ -262,7 +266,7 @@ module dms_reset_tb;
 
   task automatic next_cycle();
     @(posedge clk);
-    #(DRIVE_DELAY);
+    #(input_delay_ns * 1ns);
   endtask
 
   task automatic wait_cycle(input longint target);
@@ -384,13 +388,22 @@ module dms_reset_tb;
   // --------------------------------------------------------------------------
 
   // Called in cycle c. rst_n falls 2.4 ns after the falling edge of clk, or
-  // with +reset_phase=high as the inputs change, just after the rising edge.
-  // It is low in cycle c+1 and rises in cycle c+2, where the task returns.
+  // with +reset_phase=high as the inputs change. It is low in cycle c+1 and
+  // rises in cycle c+2, where the task returns. The fall is timed from the
+  // rising edge, because a late input delay can pass the falling edge of
+  // cycle c before the task is called.
   task automatic pulse_reset();
+    realtime fall_time = cycle_start + period_ns * 0.5ns + RESET_AFTER_LOW;
+
     reset_fall = cycle;
     if (!reset_high_phase) begin
-      @(negedge clk);
-      #(RESET_AFTER_LOW);
+      if ($realtime > fall_time) begin
+        report($sformatf("inputs presented at %0.3f ns come after the low-phase fall of rst_n",
+                         input_delay_ns));
+      end
+      else begin
+        #(fall_time - $realtime);
+      end
     end
     rst_n = 1'b0;
     cut(reset_fall, reset_high_phase, 1'b1);
@@ -551,15 +564,26 @@ module dms_reset_tb;
     $timeformat(-9, 2, " ns", 0);
     build_packet();
 
+    // The period is read again, since the clock's block may not have run yet
     test_name = "";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reset_phase=%s", phase_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("input_delay_ns=%f", input_delay_ns));
     reset_high_phase = phase_name == "high";
     if (phase_name != "high" && phase_name != "low") begin
       report($sformatf("+reset_phase=%s is neither low nor high", phase_name));
     end
-    $display("CASE %s, rst_n falling in the %s phase of clk, period %0.3f ns", test_name, phase_name,
-             period_ns);
+    $display("CASE %s, rst_n falling in the %s phase of clk, period %0.3f ns, inputs at %0.3f ns",
+             test_name, phase_name, period_ns, input_delay_ns);
+
+    // A delay outside the cycle would drive into the wrong cycle
+    if (!(input_delay_ns > 0.0 && input_delay_ns < period_ns)) begin
+      report($sformatf("+input_delay_ns=%0.3f is not inside the period of %0.3f ns", input_delay_ns,
+                       period_ns));
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // Outputs are judged from the third cycle of the first reset, which a
     // netlist started from a random state needs.
@@ -576,6 +600,7 @@ module dms_reset_tb;
       "reset_packet":   reset_packet();
       "reset_selftest": reset_selftest();
       "selftest_row":   selftest_row();
+      "late_inputs":    recover();
       default:          report($sformatf("unknown +test=%s", test_name));
     endcase
 
