@@ -51,10 +51,12 @@ module dms_stream_in (
   // Data gate rule
   // ==========================================================================
 
-  // The gated clock is sampled at the falling edge, so a pulse shows one
-  // cycle after the beat that let it through.
+  // The rule runs at both clock edges and checks the gated clock at the
+  // falling edge. Its terms are taken at the rising edge that ends the cycle
+  // before, where the gate latch takes its enable, so an input that changes
+  // after the falling edge counts in its own cycle.
   property data_gate_rule;
-    @(negedge clk) !$isunknown($past(s_axis_tvalid)) |->
+    @(edge clk) clk && !$isunknown($past(s_axis_tvalid)) |->
       data_clk == ($past(scan_en) || $past(s_axis_tvalid));
   endproperty
 
