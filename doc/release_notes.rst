@@ -883,12 +883,13 @@ Release 2.3 stays buildable from ``beceea3``.
 13.1 Changes
 ------------
 
-* The clock-gate rules of the RTL take every term at the rising edge that
-  ends its cycle, where the gate latch takes its enable, and check the
-  gated clock at the falling edge. A reset asserted in the low phase of
-  the clock counted a cycle late before and stopped the simulation,
-  although the gates and ports behaved as the interface datasheet,
-  sections 11.1 and 11.2, requires. No enable changed.
+* The clock-gate rules of the configuration unit, the top, the line
+  buffer, the output stream and both self-test units take every term at
+  the rising edge that ends its cycle, where the gate latch takes its
+  enable, and check the gated clock at the falling edge. A reset asserted
+  in the low phase of the clock counted a cycle late before and stopped
+  the simulation, although the gates and ports behaved as the interface
+  datasheet, sections 11.1 and 11.2, requires. No enable changed.
 * A reset bench (``dms_reset_tb``) asserts ``rst_n`` in the low phase of
   the clock while idle, during an output row, inside a packet and during a
   self-test, and raises ``mbist_run`` during an output row. It is an extra
@@ -1005,3 +1006,60 @@ Grade       Corner  Controller to the port registers     Port registers to the p
 * The block holds 78 spare groups, 24 with a flop, against release 2.2's
   80 and 26 (integration notes, section 10).
 * The open items of section 12.4 stand otherwise.
+
+14 Release 2.4.1
+================
+
+Release 2.4.1 is the layout of release 2.4 with the RTL's input data gate
+rule mended. The netlist, the layout and the hand-off views are byte for
+byte those of release 2.4.
+
+14.1 Changes
+------------
+
+* The input data gate rule takes ``s_axis_tvalid`` and ``scan_en`` at the
+  rising edge that ends each cycle and checks the gated clock at the
+  falling edge, as the other gate rules do. An input presented after the
+  falling edge, as the input delay of specification, section 12.1, allows
+  at 8.016 ns, no longer stops a simulation. No enable changed, and
+  synthesis ignores the rule.
+* The reset bench presents its inputs as late as ``+input_delay_ns`` sets.
+  Its run ``late_inputs`` sends a packet and a four-row frame with every
+  input 4.8 ns after the rising edge at 8.016 ns and 6.3 ns after it at
+  9.62 ns. Both sign-off levels run it at their own period, and
+  ``make reset-bench`` runs both timings.
+
+14.2 Verdict
+------------
+
+Release 2.4.1 is commit ``d30b474``. ``make signoff`` in a clean clone of
+``d30b474`` beside the lock, with an empty build folder, built the layout
+from the RTL in 243 s and gave **SIGNOFF PASS dms: 30 passed** and
+**SIGNOFF PASS dms_fast: 30 passed**, with the record compared (22 of 22
+items). Every own check passed. make exited 0 after 2,787 s (run
+make_signoff_release_2_4_1, verdict lines in
+runs/excerpts/make_signoff_release_2_4_1.txt). The synthesized and final
+netlists, the final layout and all 16 hand-off views are byte-equal to
+those of run make_signoff_release_2_4 (run layout_compare_release_2_4_1).
+CI (``.ci/run`` with an empty HOME in a fresh clone of ``d30b474``)
+passed 13 of 13 steps in 1,713 s (run ci_release_2_4_1).
+
+14.3 Figures
+------------
+
+Every figure of section 13.3 holds for release 2.4.1, from run
+make_signoff_release_2_4_1. The line and branch coverage of all benches,
+99.35% and 98.43%, and the mutant results, 30 of 30 and 18 of 20, are
+unchanged by the new run.
+
+14.4 Open items
+---------------
+
+* Only ``late_inputs`` presents the inputs late, for one packet and one
+  frame. The top-level testbench drives every input 0.1 ns after the
+  rising edge (verification plan, section 10.3).
+* The bench runner judges a run by its exit status and last line and
+  reads no error line itself, so a Verilator run with a raised error limit
+  that ends in ``BENCH PASS`` would count as passed (verification plan,
+  section 10.3).
+* The open items of section 13.4 stand.

@@ -54,7 +54,10 @@ the ports, and the sign-off rules keep the bench from reaching inside the
 design. Each module that holds a clock gate therefore asserts its gated
 clock against the enable rule of the interface datasheet, section 11, built
 from the SRAM enables, the configuration strobes, the beat classes and the
-reset. A fusion lane has no free-running clock to sample its blend gate
+reset. Each assertion checks its gated clock at the falling edge and takes
+its terms at the rising edge that ends each earlier cycle, where the gate
+latch takes its enable, so an input or a reset that changes in the low
+phase counts in its own cycle. A fusion lane has no free-running clock to sample its blend gate
 with, so its assertion checks the gate's enable at every edge of the lane
 clock. It decides from the high-gain code, the black level, the table and
 the knee of the lane edge at which each sample left E4, not from the mask
@@ -721,7 +724,9 @@ The reset bench (tests/dms_reset_tb.sv, module ``dms_reset_tb``) drives
 ``dms_top`` as the top-level testbench does and asserts ``rst_n`` 2.4 ns
 after a falling edge of ``clk``, in the low phase of cycle c. It is low in
 cycle c+1 and released shortly after the rising edge that starts cycle c+2.
-Its runs are given in the following table.
+Every input changes 0.1 ns after the rising edge, or as late as
+``+input_delay_ns`` sets, which must lie inside the period. Its runs are
+given in the following table.
 
 ==============  ==================================================================
 Run             Content
@@ -732,6 +737,12 @@ reset_packet    the reset after beat 4 of a configuration packet, with an accept
                 packet waiting for a frame start
 reset_selftest  the reset 5,001 cycles into a memory self-test, ``mbist_run`` high
 selftest_row    ``mbist_run`` raised in cycle n at beat 400 of an output row
+late_inputs     20 idle cycles after the release, a configuration packet and a
+                four-row frame at T = 962, with every input presented 4.8 ns after
+                the rising edge at 8.016 ns (the input delay of the specification,
+                section 12.1) and 6.3 ns after it at 9.62 ns (inside the input
+                window at the ``clk`` pin of the integration notes, section 5),
+                both after the falling edge
 ==============  ==================================================================
 
 Every output and status port, ``mbist_done`` and ``mbist_fail`` are sampled
@@ -748,9 +759,10 @@ presented as usual and every output and status port is low from cycle n+2
 to cycle m+6. The RTL's clock-gate assertions are on in every run.
 
 The bench is an extra bench of both sign-off levels, so the coverage and
-mutant checks run it. Sign-off's bench and gate-level checks run the
-top-level testbench alone. ``make reset-bench`` runs it in the simulator,
-and CI runs that target. With ``+reset_phase=high`` the reset falls 0.1 ns
+mutant checks run it, with ``late_inputs`` at each level's own period.
+Sign-off's bench and gate-level checks run the top-level testbench alone.
+``make reset-bench`` runs all seven runs in the simulator, and CI runs
+that target. With ``+reset_phase=high`` the reset falls 0.1 ns
 after the rising edge instead, which serves as the control.
 
 10.2 Hold paths to the ports
@@ -785,21 +797,24 @@ Check                           Seen failing on                                 
                                 late, and one that clears it at the falling edge
 reset checks, high phase        copies whose output sideband, packet parser or fail     reset_bench_r1
                                 bits clear only at a clock edge
+``late_inputs``                 the release 2.4 RTL in both simulators and at both      late_inputs_r1
+                                periods: the input data gate "passed an edge that its
+                                rule holds" at the falling edge after the first beat
+``+input_delay_ns``             0, -1 and 12 at 9.62 ns and 8.016 at 8.016 ns           late_inputs_r1
 ``make hold-clear``             the release 2.3 layout, rebuilt from ``beceea3``: 99    hold_clear_rel23
                                 stream bits, the three status outputs and
                                 ``scan_out[1]`` reached through clear arcs, in all
                                 four sessions
 ==============================  ======================================================  ==========================
 
-On the mended RTL the reset bench passes 5 of 5 runs in both simulators,
-also at 8.016 ns (run reset_bench_r2), and the planted gate faults are all
-caught (16 of 16, run gate_faults_release_2_4). On the final layout
-``make hold-clear`` passes in all four sessions, with the slacks that the
-release notes give in section 13.3. With the reset bench the sign-off
-coverage reaches 99.35% of lines and 98.43% of branches (the top-level
-testbench alone 99.3% and 98.4%), and the mutant check catches 30 of 30
-and 18 of 20, the two survivors being the lane blend terms of section 4
-(run make_signoff_release_2_4).
+The reset bench passes 7 of 7 runs in both simulators (run
+late_inputs_r2), and the planted gate faults are all caught (16 of 16, run
+gate_faults_r1). On the final layout ``make hold-clear`` passes in all
+four sessions, with the slacks that the release notes give in section
+13.3. With the reset bench the sign-off coverage reaches 99.35% of lines
+and 98.43% of branches (the top-level testbench alone 99.3% and 98.4%),
+and the mutant check catches 30 of 30 and 18 of 20, the two survivors
+being the lane blend terms of section 4 (run make_signoff_release_2_4_1).
 
 The following are not covered.
 
@@ -816,3 +831,13 @@ The following are not covered.
   the RTL (commit ``b86ae0c``; it passes at the commit before), on every
   release since, and the top-level runs hold the same assertion without a
   failure. Its cause was not looked into.
+* The top-level testbench presents every input 0.1 ns after the rising
+  edge, so its random and workload runs have not run with late inputs.
+  Only ``late_inputs`` does, for one packet and one frame.
+* With ``+reset_phase=high`` and a late input delay the reset falls as the
+  inputs change, which can be in the low phase. No run uses that pair.
+* tools/run_bench.sh judges a run by its exit status and its last line and
+  does not look for error lines itself. An error stops a run in Verilator
+  and makes the simulator exit non-zero, and sign-off reads the messages,
+  but a Verilator run with a raised error limit that still ends in
+  ``BENCH PASS`` would be counted as passed.

@@ -24,8 +24,8 @@ reset_packet    51     staging held; shadow and active passed
 reset_selftest  5027   controller, the four test pairs and line-buffer pairs 0 to 3 held
 ==============  =====  ======================================================================
 
-The rules now take every term at the rising edge that ends its cycle
-(commit ``be36582``). The reset bench passed 5 of 5 runs in both
+The rules of these units now take every term at the rising edge that
+ends its cycle (commit ``be36582``). The reset bench passed 5 of 5 runs in both
 simulators, also at 8.016 ns (run reset_bench_r2), the top-level bench 12
 of 12 in both, and ``make gate-faults`` caught 16 of 16 (run
 gate_faults_release_2_4).

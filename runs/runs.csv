@@ -168,3 +168,9 @@ ci_release_2_4_rc1,2026-12-25,1cc49d3,ci,,,,,,,.ci/run with an empty HOME in a f
 make_signoff_release_2_4,2026-12-25,c1047cf,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (setup +1.913 / +0.309 hold +0.085); every own check passed with make hold-clear in all four sessions; 14 hold buffers; power 29.011 1.841 13.376 7.620 / 34.814 2.207 16.052 9.144 mW; flow 165 s; make exit 0 after 2565 s
 ci_release_2_4,2026-12-25,c1047cf,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1359 s
 ci_release_2_4_records,2026-12-25,fa19c20,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit after the documents that name release 2.4: 13 passed 0 failed in 1053 s
+late_inputs_r1,2026-12-25,67d5d2f,bench,,,,,,,reset bench run late_inputs on the release 2.4 RTL in both simulators: fails at 8.016 ns with inputs at 4.8 ns and at 9.62 ns with inputs at 6.3 ns on the input data gate rule at the falling edge of cycle 27 (216.432 / 259.74 ns) with 0 port mismatches in 13542 samples; passes with the 0.1 ns drive; +input_delay_ns 0 -1 12 (9.62 ns) and 8.016 (8.016 ns) fail the run; five other runs pass
+late_inputs_r2,2026-12-25,d30b474,bench,,,,,,,make reset-bench on the data gate rule taken at the rising edge: 7 of 7 in the simulator and in Verilator; synthesized netlist byte-equal to release 2.4's
+gate_faults_r1,2026-12-25,d30b474,gate faults,,,,,,,make gate-faults on the mended rule: 16 of 16 caught in 410 s
+make_signoff_release_2_4_1,2026-12-25,d30b474,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (record 22 of 22); every own check passed with the figures of make_signoff_release_2_4 line for line; coverage 99.35% / 98.43% with the reset bench; mutants 30/30 18/20; flow 243 s; make exit 0 after 2787 s
+layout_compare_release_2_4_1,2026-12-25,d30b474,compare,,,,,,,files of make_signoff_release_2_4_1 against those of make_signoff_release_2_4 (c1047cf): synthesized and final netlists and final DEF ODB and GDS byte-equal; all 16 hand-off views (GDS LEF netlist SPEF Liberty SDC scan chains spare list) byte-equal
+ci_release_2_4_1,2026-12-25,d30b474,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1713 s (reset-bench 7 of 7)

@@ -13,26 +13,28 @@ level `dms` and at 124.75 MHz as level `dms_fast`.
 
 <img src="doc/layout_routed.png" alt="Routed layout of dms" width="480">
 
-The picture shows the routed layout of release 2.4 (`make layout-pictures`
-on the flow of commit `c1047cf`).
+The picture shows the routed layout of releases 2.4 and 2.4.1, which is
+the same (`make layout-pictures` on the flow of commit `c1047cf`).
 
-Release 2.4 is commit `c1047cf`, a new layout of the release 2.3 boundary
-with two faults of release 2.3 mended. The RTL's clock-gate rules take
-every term at the edge that ends its cycle, so a reset asserted in the low
-phase of the clock no longer stops a simulation, and a reset bench covers
-that case. The output stream and status registers take the memory
+Release 2.4.1 is commit `d30b474`. It is the layout of release 2.4, byte
+for byte, with the RTL's input data gate rule mended. Every clock-gate
+rule now takes its terms at the rising edge that ends each cycle, so
+neither a reset asserted in the low phase of the clock nor an input
+presented after the falling edge, as the input delay allows, stops a
+simulation. A reset bench covers both cases. Release 2.4 (commit
+`c1047cf`) made the output stream and status registers take the memory
 self-test's hold as a synchronous clear, so that the path from the hold to
-the ports is timed, and no scan chain ends on a register with a reset.
-Release 2.3 (commit `beceea3`) and release 2.2 (commit `bfd93e8`) stay
-buildable from their commits. Every release is described in
-"Dannevirke-DMS release notes".
+the ports is timed. Releases 2.4, 2.3 (commit `beceea3`) and 2.2 (commit
+`bfd93e8`) stay buildable from their commits. Every release is described
+in "Dannevirke-DMS release notes".
 
 ## Targets and results
 
-The following table gives each target against release 2.4, from run
-make_signoff_release_2_4 (a clean clone of `c1047cf` with an empty build
+The following table gives each target against release 2.4.1, from run
+make_signoff_release_2_4_1 (a clean clone of `d30b474` with an empty build
 folder: SIGNOFF PASS `dms` and `dms_fast`, 30 checks each, and every own
-check passed).
+check passed). Every figure equals release 2.4's (run
+make_signoff_release_2_4), since the layout is the same.
 
 | Target | Specification or release target | 103.95 MHz (`dms`) | 124.75 MHz (`dms_fast`) |
 |---|---|---|---|
@@ -60,6 +62,8 @@ check passed).
 
 - The self-test hold still reaches the functional registers, SRAM pins and clock-gate enables through their clears, untimed by any check; the SRAM enables are met by 2.5 ns at 124.75 MHz (design review, row M3).
 - The reset bench has not run on a netlist: sign-off's gate-level simulation runs the top-level testbench alone (verification plan, section 10.3).
+- Only the reset bench's `late_inputs` run presents the inputs late in the cycle, for one packet and one frame; the top-level testbench drives them 0.1 ns after the edge (verification plan, section 10.3).
+- The bench runner judges a run by its exit status and last line and reads no error line itself (verification plan, section 10.3).
 - The fusion lane unit testbench stops on the lane's blend gate assertion, as it has since release 1.2 was folded into the RTL (verification plan, section 10.3).
 - The equivalence proof against release 2.2's RTL (`make eq-release`) holds at commit `beceea3` only and is outside CI.
 - The routed repair's port budgets still count from a reference register that differs from sign-off's; this layout has no hold buffer on the output stream, against 39 in release 2.3 (design review, row L1).
@@ -82,7 +86,7 @@ check passed).
 - No check proves that the two registers of the function's reset gate never change at one edge (runs record "Layout runs of the memory self-test", section 2).
 - The cycle of each rejection pulse is checked only in the model's unit tests (verification plan, section 8.3).
 
-The full text of each item stands in the release notes, sections 11.4, 12.4 and 13.4.
+The full text of each item stands in the release notes, sections 11.4, 12.4, 13.4 and 14.4.
 
 ## Tools
 
@@ -121,7 +125,7 @@ in the following table.
 | `make spare-list` | the hand-off spare list against the final DEF, with no spare in use |
 | `make eq-release` | at commit `beceea3` only: proves the synthesized netlist equal to the RTL of release 2.2 |
 | `make hold-clear` | fails on any path from the self-test hold to an output port through a clear arc, and gives the slack of the paths that carry the hold to the ports, at both grades and corners |
-| `make reset-bench` | the reset bench (resets in the low phase of the clock, self-test output clear) in the simulator |
+| `make reset-bench` | the reset bench (resets in the low phase of the clock, inputs late in the cycle at both grades, self-test output clear) in the simulator |
 | `make hold-count`, `make hold-count-stages` | the hold buffers of the final layout by class against 200, and of the tree, global-route and routed stages |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gate-faults` | plants the clock-gate faults and requires the bench's gate assertions to catch them |
