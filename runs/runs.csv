@@ -174,3 +174,4 @@ gate_faults_r1,2026-12-25,d30b474,gate faults,,,,,,,make gate-faults on the mend
 make_signoff_release_2_4_1,2026-12-25,d30b474,signoff,0.309,0,0.085,,0,695940,clean clone beside the lock with an empty build folder: SIGNOFF PASS dms 30 dms_fast 30 (record 22 of 22); every own check passed with the figures of make_signoff_release_2_4 line for line; coverage 99.35% / 98.43% with the reset bench; mutants 30/30 18/20; flow 243 s; make exit 0 after 2787 s
 layout_compare_release_2_4_1,2026-12-25,d30b474,compare,,,,,,,files of make_signoff_release_2_4_1 against those of make_signoff_release_2_4 (c1047cf): synthesized and final netlists and final DEF ODB and GDS byte-equal; all 16 hand-off views (GDS LEF netlist SPEF Liberty SDC scan chains spare list) byte-equal
 ci_release_2_4_1,2026-12-25,d30b474,ci,,,,,,,.ci/run with an empty HOME in a fresh clone: 13 passed 0 failed in 1713 s (reset-bench 7 of 7)
+ci_release_2_4_1_records,2026-12-25,1acb54d,ci,,,,,,,.ci/run with an empty HOME in a fresh clone of the commit that names release 2.4.1: 13 passed 0 failed in 982 s
